@@ -1,0 +1,411 @@
+Tomar-MFC interface
+===================
+
+Tomar-MFC is the memory flow controller of one tile. It moves data between the
+tile's 256 KB local store and the chip fabric for queued get and put commands.
+A get reads fabric memory and writes the local store. A put reads the local
+store and writes fabric memory. This note gives what is seen at the ports and
+registers, and is the reference for the testbench and the reference model.
+
+All signals are active high unless their name ends in ``_n`` or ``n``. Every
+interface but the TAP is synchronous to ``clk``. Every output comes straight
+from a register and every input goes straight into one.
+
+Conventions
+-----------
+
+* A valid/ready handshake completes at a rising edge of ``clk`` at which both
+  are high. Valid and the payload stay stable until then. Ready may depend on
+  nothing but the block's own state.
+* Bytes are little-endian. Byte ``i`` of a 16-byte line is bits
+  ``8*i+7:8*i`` of a 128-bit data word, and local-store byte address ``A`` is
+  byte ``A mod 16`` of line ``A / 16``.
+* ``N`` is the sizing parameter ``OUTSTANDING``. Each direction has ``N + 4``
+  tracker slots, numbered from 0.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ============================================================
+port              dir  width  function
+================  ===  =====  ============================================================
+``clk``           in   1      block clock, 933 MHz
+``rst_n``         in   1      functional reset, asynchronous, active low
+``tck``           in   1      TAP clock, 25 MHz, asynchronous to ``clk``
+``trst_n``        in   1      TAP reset, asynchronous, active low
+``tms``           in   1      TAP mode select
+``tdi``           in   1      TAP data in
+``tdo``           out  1      TAP data out, changes on the falling edge of ``tck``
+``scan_en``       in   1      scan shift enable
+``scan_in``       in   16     scan chain inputs
+``scan_out``      out  16     scan chain outputs
+================  ===  =====  ============================================================
+
+Command port (west)
+~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ====================================
+port              dir  width  function
+================  ===  =====  ====================================
+``cmd_valid``     in   1      a command is offered
+``cmd_ready``     out  1      the block takes a command
+``cmd_data``      in   128    the command word
+================  ===  =====  ====================================
+
+Local-store ports (west)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ===  =====  ===========================================
+port                  dir  width  function
+====================  ===  =====  ===========================================
+``ls_rd_req_valid``   out  1      read request
+``ls_rd_req_ready``   in   1      the local store takes the read
+``ls_rd_req_addr``    out  14     line address
+``ls_rd_rsp_valid``   in   1      read data is present
+``ls_rd_rsp_data``    in   128    read data
+``ls_wr_valid``       out  1      write request
+``ls_wr_ready``       in   1      the local store takes the write
+``ls_wr_addr``        out  14     line address
+``ls_wr_data``        out  128    write data
+``ls_wr_mask``        out  16     byte enables, bit ``i`` for byte ``i``
+====================  ===  =====  ===========================================
+
+A read accepted at edge ``t`` returns its data with ``ls_rd_rsp_valid`` high
+at edge ``t + 2``, exactly. Responses come in request order and are never
+refused. A write accepted at an edge updates the bytes whose mask bits are set.
+
+Fabric port (east)
+~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ==========================================================
+port                   dir  width  function
+=====================  ===  =====  ==========================================================
+``fab_link_up``        out  1      the block is out of reset and clean
+``fab_req_valid``      out  1      request, one cycle, uses one request credit
+``fab_req_write``      out  1      1 for a put (write to fabric memory), 0 for a get
+``fab_req_addr``       out  64     real byte address
+``fab_req_len``        out  8      length in bytes, 1 to 128
+``fab_req_tag``        out  7      bit 6 direction (1 put), bits 5:0 tracker slot
+``fab_req_credit``     in   1      one request credit returned
+``fab_wd_valid``       out  1      put data beat, one cycle, uses one data credit
+``fab_wd_tag``         out  7      the transfer's tag
+``fab_wd_beat``        out  3      beat index within the 128-byte block
+``fab_wd_data``        out  128    data
+``fab_wd_strb``        out  16     byte strobes
+``fab_wd_last``        out  1      last beat of the transfer
+``fab_wd_credit``      in   1      one data credit returned
+``fab_rsp_valid``      in   1      get data beat
+``fab_rsp_tag``        in   7      the transfer's tag
+``fab_rsp_beat``       in   3      beat index within the 128-byte block
+``fab_rsp_data``       in   128    data
+``fab_rsp_err``        in   1      the beat could not be read
+``fab_ack_valid``      in   1      put acknowledgement
+``fab_ack_tag``        in   7      the transfer's tag
+``fab_ack_err``        in   1      the write failed
+=====================  ===  =====  ==========================================================
+
+Refill port (south)
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ================================================
+port                   dir  width  function
+=====================  ===  =====  ================================================
+``rfl_link_up``        out  1      the block is out of reset and takes responses
+``rfl_req_valid``      out  1      translation request
+``rfl_req_ready``      in   1      the table walker takes it
+``rfl_req_vsid``       out  40     virtual segment
+``rfl_req_page``       out  16     page within the segment (EA bits 27:12)
+``rfl_rsp_valid``      in   1      translation response
+``rfl_rsp_ready``      out  1      the block takes it
+``rfl_rsp_vsid``       in   40     the request's VSID, echoed
+``rfl_rsp_page``       in   16     the request's page, echoed
+``rfl_rsp_rpn``        in   52     real page number
+``rfl_rsp_perm``       in   2      bit 0 read allowed (gets), bit 1 write allowed (puts)
+``rfl_rsp_fault``      in   1      no translation exists
+=====================  ===  =====  ================================================
+
+AHB-Lite slave (north)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ===========================================
+port                   dir  width  function
+=====================  ===  =====  ===========================================
+``ahb_hresetn``        in   1      bus reset, synchronous to ``clk``, active low
+``ahb_hsel``           in   1      slave select
+``ahb_haddr``          in   32     address, bits 11:0 decoded
+``ahb_htrans``         in   2      transfer type
+``ahb_hwrite``         in   1      write
+``ahb_hsize``          in   3      size, only 2 (word) is legal
+``ahb_hwdata``         in   32     write data
+``ahb_hready``         in   1      the bus is ready
+``ahb_hreadyout``      out  1      this slave is ready
+``ahb_hrdata``         out  32     read data
+``ahb_hresp``          out  1      1 for ERROR
+=====================  ===  =====  ===========================================
+
+Commands
+--------
+
+A command is one 128-bit word, taken from the command port or written to the
+proxy registers.
+
+==========  ==============================================================
+bits        field
+==========  ==============================================================
+0           direction: 0 get, 1 put
+1           list
+2           fence
+3           barrier
+8:4         tag group, 0 to 31
+15:9        ignored
+30:16       size in bytes (plain) or list length in bytes (list)
+31          ignored
+49:32       local-store byte address (``LSA``)
+63:50       ignored
+127:64      effective address (``EA``), plain command
+127:96      upper 32 bits of every element's EA, list command
+81:64       local-store byte address of the list, list command
+==========  ==============================================================
+
+A plain command is legal when one of these holds:
+
+* size is 1, 2, 4 or 8, both ``LSA`` and ``EA`` are aligned to the size, and
+  ``LSA[3:0] = EA[3:0]``;
+* size is a multiple of 16 from 16 to 16384, and ``LSA[3:0] = EA[3:0] = 0``.
+
+A list command is legal when its length is a multiple of 8 from 8 to 16384
+and its list address is a multiple of 8. A list holds ``length / 8``
+elements of 8 bytes each. Element bits 31:0 are EA bits 31:0, bits 46:32 are
+the size, and bits 63:47 are ignored. Elements are read in address order and
+the element at the lower address is the lower half of a local-store line.
+
+Element ``k`` moves data at ``EA = {command EA[63:32], element[31:0]}`` and
+at ``LSA_k = {R_k[17:4], EA[3:0]}``, where ``R_0`` is the command's ``LSA`` and
+``R_(k+1)`` is ``LSA_k + size_k`` rounded up to a multiple of 16. Each
+element must meet the size and alignment rules of a plain command. Local-store
+addresses wrap at 256 KB.
+
+A command that breaks a rule, or whose segment misses the SLB, completes with
+an error and moves no data. A list element that breaks a rule, misses the SLB
+or faults ends its command with an error: earlier elements and transfers
+complete normally and no later element is read. A fabric error, an
+acknowledgement error, a refill fault or a permission error also ends the
+command with an error once its issued transfers have completed. A get beat
+with ``fab_rsp_err`` set is not written to the local store.
+
+Ordering
+~~~~~~~~
+
+Commands are unordered except by their flags, and each tag group is ordered
+on its own. Commands of one direction start in enqueue order unless one is
+held.
+
+* A fenced command starts only after every earlier command of its tag group,
+  of either direction, has completed.
+* A barrier command starts like a fenced one and also holds every later
+  command of its tag group, of either direction, until it completes.
+* A held command also holds every later command of its own direction.
+
+A command has started when its first transfer has been requested (or, for a
+command that ends with an error before any transfer, when its error is
+recorded). Transfers of one command are requested in address order and may
+complete in any order. The age of queued commands is tracked exactly, so it
+never wraps, however long a command stays in the queue.
+
+Completion
+~~~~~~~~~~
+
+A get completes when the local store has accepted its last beat. A put
+completes when the acknowledgement of its last transfer has arrived. A
+command that ends with an error completes when its issued transfers have
+completed. A completed command leaves the queue and is counted out of its tag
+group in the same cycle.
+
+Translation
+-----------
+
+The SLB has eight entries, written over AHB-Lite, each with a valid bit, an
+ESID (EA bits 63:28) and a 40-bit VSID. The lowest-numbered valid entry whose
+ESID equals EA bits 63:28 gives the VSID. Software changes an entry only while
+no command that uses it is in flight.
+
+The TLB holds 256 translations of 4 KB pages in 64 sets of four ways, indexed
+by EA bits 17:12 and tagged with the VSID and EA bits 27:18. The real address
+is ``{RPN, EA[11:0]}``. A get needs permission bit 0 and a put bit 1. The
+replacement choice is free within a set.
+
+On a miss the block sends one refill request with the VSID and EA bits 27:12
+and waits for the response. Only one refill is outstanding at a time. A
+response whose VSID and page equal those of the outstanding refill is taken:
+with ``rfl_rsp_fault`` clear it is written into the TLB and the command
+replays, with it set the command ends with an error. Any other response is
+taken and dropped. ``rfl_rsp_ready`` is high whenever no refill response is
+being written, including while no refill is outstanding.
+
+``rfl_link_up`` is low from the functional reset until the block is clean. The
+table walker must discard every response that it owes from before the reset
+while ``rfl_link_up`` is low. The block sends no request and takes no response
+while it is low.
+
+A write to ``TLB_INVALIDATE`` invalidates every entry. No transfer requested
+after the write's data phase uses a translation from before it. A lookup in
+flight is repeated, a refill outstanding at the time is marked stale so that
+its response is dropped and the miss is requested again, and a refill being
+written at the time is not installed. ``TLB_STATUS`` bit 0 rises once every
+transfer requested under an older translation has completed.
+
+Fabric transfers
+----------------
+
+A command is cut into transfers that each lie within one aligned 128-byte
+block of EA. A transfer covers the 16-byte lines from ``EA[6:4]`` of its first
+byte to ``EA[6:4]`` of its last, and each line is one beat with that beat
+index. A 4 KB page crossing starts a new lookup.
+
+* Requests need a request credit. The counter starts at zero after reset and
+  counts ``fab_req_credit`` pulses. A credit returned in a cycle can be used
+  from the next cycle on.
+* Put data beats need a data credit each, counted the same way. The beats of
+  one put transfer are sent in ascending beat order after its request, with
+  ``fab_wd_last`` on the highest, and the transfers' data is sent in request
+  order without interleaving. Strobes mark the bytes of the command.
+* Get data beats arrive in any order within and across transfers, without
+  back-pressure. Their data is the whole line; only the command's bytes are
+  written to the local store.
+* A put acknowledgement arrives only after the transfer's last data beat has
+  been sent.
+* A beat or acknowledgement whose tag has no outstanding transfer, or a
+  second beat of one index, is ignored and sets ``FABRIC_STATUS`` bit 1. A
+  return for a slot in the cycle that the slot is freed is such a return: a
+  freed slot is reused from the next cycle on.
+
+``fab_link_up`` is low from the functional reset until the block is clean,
+and rises within eight cycles of the end of the reset. While it is low the
+block ignores ``fab_rsp_*``, ``fab_ack_*`` and both credit inputs, and the
+ring stop discards the block's partial transfers and every return that it
+owes. After it rises the ring stop returns its full credit counts.
+
+Registers
+---------
+
+The AHB-Lite slave has zero wait states, decodes ``ahb_haddr[11:2]`` and takes
+only word transfers. An unmapped address, a size other than a word, and every
+transfer while the functional logic is in reset (or MBIST runs) get a
+two-cycle ERROR response and change nothing. Reads of a write-only register
+return 0.
+
+==========  ===============  ======  ===========  ===============================================
+offset      name             access  reset        contents
+==========  ===============  ======  ===========  ===============================================
+0x000       PROXY_CMD0       RW      0            command bits 31:0
+0x004       PROXY_CMD1       RW      0            command bits 63:32
+0x008       PROXY_CMD2       RW      0            command bits 95:64
+0x00C       PROXY_CMD3       RW      0            command bits 127:96; a write also enqueues
+0x010       PROXY_STATUS     RO      0            bit 0: the proxy command waits for the queue
+0x020       TAG_COMPLETE     RO      0xFFFFFFFF   bit g: group g has no incomplete command
+0x024       TAG_ERROR        W1C     0            bit g: a command of group g ended with an error
+0x028       QUEUE_STATUS     RO      see text     bits 6:0 free queue slots; 13:8 free get slots; 21:16 free put slots
+0x02C       CONFIG           RW      1            bit 0: dispatch enabled
+0x030       TLB_INVALIDATE   WO      0            bit 0 written as 1 invalidates the TLB
+0x034       TLB_STATUS       RO      1            bit 0: no transfer under an old translation; bit 1: refill outstanding
+0x038       FABRIC_STATUS    RO/W1C  0            bit 0: ``fab_link_up``; bit 1 (W1C): protocol error
+0x03C       ID               RO      0x4D464300   bits 7:0 hold ``N``
+0x080+4g    TAG_COUNT[g]     RO      0            bits 6:0: incomplete commands of group g
+0x100+16i   SLB_ESID_LO[i]   RW      0            ESID bits 31:0
+0x104+16i   SLB_ESID_HI[i]   RW      0            bits 3:0 ESID bits 35:32; bit 31 valid
+0x108+16i   SLB_VSID_LO[i]   RW      0            VSID bits 31:0
+0x10C+16i   SLB_VSID_HI[i]   RW      0            bits 7:0 VSID bits 39:32
+==========  ===============  ======  ===========  ===============================================
+
+``QUEUE_STATUS`` reads 64 free queue slots and ``N + 4`` free slots in each
+direction when the block is idle. A write to PROXY_CMD0 to PROXY_CMD3 while
+PROXY_STATUS bit 0 is set is held with ``ahb_hreadyout`` low until the earlier
+proxy command has been enqueued. While CONFIG bit 0 is clear no command
+starts; commands already started run to completion.
+
+Where requests meet
+-------------------
+
+==================================================  =======================================================================
+case                                                outcome
+==================================================  =======================================================================
+command port and proxy enqueue in one cycle         one is taken; the other waits one cycle, and the two alternate while both wait; the first taken is older
+five updates to one tag-group counter in a cycle    all apply: the count moves by enqueues minus completions
+list fetch against put data on the read port        a list read wins while its context holds fewer than eight elements, put data otherwise
+refill write, invalidate and lookup on one set      the invalidate wins and the refill is not installed; a lookup meeting the refill's read-modify-write waits for it and sees the new entry
+bank write against drain read                       the write wins; the drain reads a bank only in a cycle in which it is not written, and takes a beat straight from the write register when it can
+credit return against request in one cycle          the request uses a credit held before the cycle; the returned credit counts from the next cycle
+fabric return for a slot in the cycle it is freed   the return is a protocol error, ignored and flagged
+TLB invalidate against a transfer request           transfers requested after the write's data phase use only newer translations
+two completions of one queue slot                   impossible: a slot completes once and is free from the next cycle
+==================================================  =======================================================================
+
+Resets
+------
+
+Each reset acts on its own domain and leaves the others running. No port takes
+a transfer while the logic behind it is in reset.
+
+================  ======================  ==========================================  =========================================
+reset             minimum length          resets                                      seen at the ports
+================  ======================  ==========================================  =========================================
+``rst_n``         8 ``clk`` cycles        queue, tag groups, SLB, TLB, contexts,     ``cmd_ready``, ``ls_*`` valids, ``fab_req_valid``,
+                                          tracker, staging control, proxy and         ``fab_wd_valid``, ``rfl_req_valid`` low; ``fab_link_up`` and
+                                          status registers                            ``rfl_link_up`` low; AHB-Lite answers ERROR
+``ahb_hresetn``   1 ``clk`` cycle         the AHB-Lite bus interface                  ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
+``trst_n``        2 ``tck`` and 8 ``clk``  TAP, instruction register (IDCODE), test   test mode off, MBIST stopped and its status
+                  cycles                  mode, MBIST control, MBIST engine and       cleared
+                                          status
+================  ======================  ==========================================  =========================================
+
+``rst_n`` is synchronized on both edges by two ``clk`` flip-flops, so the
+functional logic enters reset two or three cycles after ``rst_n`` falls and
+leaves it two or three cycles after it rises. Every functional register,
+ready and link outputs included, is reset at the same edge. A transfer that
+completes at the ports before the synchronized reset acts is taken and then
+lost with the rest of the state. A local-store read response owed from before
+the reset is ignored. ``cmd_ready`` and ``ahb_hreadyout`` work in the first
+cycle after the reset ends. The TAP is also reset by five ``tck`` cycles with
+``tms`` high.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``0001``. Instructions not in the table select BYPASS.
+
+==========  =============  ======================================================================
+code        instruction    data register
+==========  =============  ======================================================================
+``0001``    IDCODE         32 bits, ``0x4D464301``; selected after reset
+``1000``    SCAN_MODE      BYPASS; test mode is on while this instruction is current
+``1001``    MBIST_CTRL     1 bit: run
+``1010``    MBIST_STATUS   11 bits, captured: bit 0 done, bits 10:1 fail of each macro
+``1111``    BYPASS         1 bit
+==========  =============  ======================================================================
+
+MBIST runs March C- on all ten macros at once. To run it:
+
+1. Scan IR with MBIST_CTRL and DR with 1. At Update-DR the run bit is set.
+2. The functional logic is held in reset from then on, so the ports close and
+   ``fab_link_up`` falls. Then the macros are switched to the engine and
+   tested through both ports.
+3. Scan IR with MBIST_STATUS and DR until bit 0 (done) reads 1. Bits 10:1 are
+   the fail flags in macro order: queue 0 and 1, list 0 and 1, TLB tags, TLB
+   translations, get staging banks 0 and 1, put staging banks 0 and 1.
+4. Scan MBIST_CTRL with 0 to release the functional logic, which then starts
+   as after ``rst_n``.
+
+MBIST ends within 50,000 ``clk`` cycles of the Update-DR. Its status holds
+until the TAP is reset or the run bit is set again. ``rst_n`` does not clear it.
+
+In test mode the reset synchronizer is bypassed (``rst_n`` acts directly),
+clock gates are enabled by ``scan_en``, and each SRAM is bypassed by its
+collar, which returns its registered write data combined with its address and
+control inputs, so the logic on both sides of every macro is observed by scan.
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, are shifted with
+``scan_en`` high and ``clk`` and ``tck`` at 100 MHz from one source, and invert
+along their length.
