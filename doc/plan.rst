@@ -1,0 +1,253 @@
+Tomar-MFC plan
+==============
+
+Tomar-MFC is the memory flow controller of one tile of a 16-tile local-store
+processor. It moves data between the tile's 256 KB local store and the chip
+fabric for queued get and put commands, and it is hardened as one flat level,
+``mfc``, on ASAP7 at 933 MHz (1.072 ns). The fabric runs at one-eighth of the
+7,466 MT/s memory data rate, which gives that clock. The block carries full
+scan, memory BIST of its ten SRAM macros and an IEEE 1149.1 TAP that runs
+both. What is seen at the ports and registers is given in the interface note
+(Tomar-MFC interface); this note gives the structure behind it, the sizes and
+margins, the floorplan and the clocking.
+
+Data flow
+---------
+
+Puts flow west to east and gets east to west. Commands enter from the west
+(command port) and the north (AHB-Lite proxy).
+
+=====================  ===========================================================  ==================================
+unit                   function                                                     storage
+=====================  ===========================================================  ==================================
+command intake         command port and proxy into the queue, one a cycle           flops
+command queue          64 slots, free set, one age list a direction, age matrix     two ``fakeregfile_64x64``
+list engine            fetches 8-byte elements, two a local-store read              two ``fakeregfile_128x64``
+dispatch and splitter  a get context and a put context, one transfer a cycle each  flops
+translation            8-entry SLB, 256-entry 4-way TLB, one refill                 two ``fakeram7_64x256``
+tracker                ``N + 4`` slots a direction, slot number is the fabric tag   flops
+staging                64 slots of eight beats a direction, two banks each          four ``fakeram_256x128``
+local-store ports      read arbiter (list against put data), write drain            flops
+tag groups             32 counters with five updates a cycle, sticky errors         flops
+AHB-Lite slave         proxy, status, SLB, TLB invalidate, configuration            flops
+MBIST                  one March C- engine, a collar in each SRAM wrapper            flops
+TAP                    IEEE 1149.1, IDCODE, SCAN_MODE, MBIST_CTRL, MBIST_STATUS     flops on ``tck``
+=====================  ===========================================================  ==================================
+
+Sizing
+------
+
+``N`` (``OUTSTANDING`` in the RTL package) is the number of transfers that
+each direction can have on the fabric at once. A transfer carries up to eight
+beats, so at one beat a cycle a direction needs ``8N`` cycles of round trip
+covered. Each tracker slot is also held for the cycles that the block spends
+on it before the request leaves and after the data returns:
+
+* a get slot from D4 to its release is the round trip plus about 8 cycles
+  (request register, east edge register, write register, forward or bank
+  write, drain register, west edge register, local-store acceptance, release);
+* a put slot is the round trip plus about 4 cycles (request register, the
+  acknowledgement's edge register, lookup, release), because a put request
+  leaves at D5 and its data follows (see Pipelines).
+
+With ``N + 4`` slots a direction sustains ``min(1, 8(N + 4) / (8N + L))``
+beats a cycle, where ``L`` is the in-block lifetime. For ``L`` up to 32 this
+is 1 for every ``N``, so the rate does not depend on the choice of ``N``
+within 24 to 48. ``N`` is set by cell count (see Cell count).
+
+Clocks and modes
+----------------
+
+=========  ==========================================  ======================================
+clock      period                                      domain
+=========  ==========================================  ======================================
+``clk``    1.072 ns (func, capture, bist), 10 ns       every unit but the TAP
+``tck``    40 ns (func, capture, bist), 10 ns          TAP controller and its data registers
+=========  ==========================================  ======================================
+
+``clk`` and ``tck`` are asynchronous in every mode but shift, where both come
+from one 100 MHz source. Three signals cross: the MBIST run level (two-flop
+synchronized into ``clk``), the MBIST status (held data, qualified by its done
+level synchronized into ``tck``) and the test mode (static while it is used).
+The TAP's reset also crosses into ``clk`` through a two-flop synchronizer.
+
+=========  ========================================================
+mode       held by case analysis
+=========  ========================================================
+func       ``scan_en`` 0, test mode off, collars functional
+shift      ``scan_en`` 1, test mode on, both clocks at 10 ns
+capture    ``scan_en`` 0, test mode on
+bist       ``scan_en`` 0, test mode off, collars on the MBIST engine
+=========  ========================================================
+
+Resets
+------
+
+* ``rst_n`` is synchronized on both edges by two ``clk`` flip-flops, and every
+  functional register is reset synchronously from the synchronizer's output.
+  Synchronizing the assertion as well as the release keeps the ready and link
+  outputs and the other registers changing together on one timed edge, so no
+  neighbour sees a half-reset word (for example ``ls_wr_valid`` high with
+  part of its address already cleared). ASAP7's scan flops have no reset pin,
+  which is a second reason for synchronous resets. In test mode the
+  synchronizer is bypassed.
+* A transfer that completes at a port before the synchronized reset acts is
+  taken and then lost with the rest of the state. From the cycle in which the
+  reset acts until it ends no port takes a transfer.
+* The minimum length of ``rst_n`` is 8 ``clk`` cycles: up to three cycles
+  for the synchronizer, one for the synchronous reset to act, and the two
+  cycles of a local-store read still owed, with margin. The tracker, staging
+  control, credits, SLB, TLB valid bits and queue all reset in that one
+  cycle, because their free sets and valid bits are flops.
+* ``ahb_hresetn`` is synchronous to ``clk`` and resets only the AHB-Lite bus
+  interface. It has a minimum length of one cycle. While the functional logic
+  is in reset, the bus interface stays alive and answers every transfer with
+  a two-cycle ERROR, so no proxy write is dropped silently.
+* ``trst_n`` resets the TAP asynchronously (five ``tck`` cycles with ``tms``
+  high do the same). The TAP's reset level, synchronized into ``clk``, resets
+  the MBIST engine and its status. Its minimum length is two ``tck`` cycles
+  and eight ``clk`` cycles, whichever is longer.
+* ``fab_link_up`` and ``rfl_link_up`` are low from the reset until the block
+  is clean. The ring stop and the table walker then discard all that they owe,
+  so no reused tag meets a stale beat and no stale translation is installed.
+
+Pipelines
+---------
+
+Dispatch takes at most six cycles from the queue read to the fabric request on
+a TLB hit:
+
+=====  ==========================================================================
+cycle  work
+=====  ==========================================================================
+D0     queue read address registered into the macro
+D1     command out of the macro; rule check; SLB compare (8 x 36 bits); TLB index
+D2     TLB read and 4-way tag compare; hit way registered
+D3     translation selected, permission check, real address, length, next address
+D4     tracker slot taken; request registered
+D5     request on ``fab_req_*``
+=====  ==========================================================================
+
+Put and get requests both leave at D5. A put's data follows its request: the
+local-store reads start when the slot is taken, and the beats reach
+``fab_wd_*`` about five to twelve cycles after the request. The fabric
+acknowledges a put only after its last data beat, so the acknowledgement
+can never free a slot whose data is still in the block.
+
+A beat reaches the opposite edge within six cycles of entering when nothing
+ahead of it stalls: edge register, write register at the bank, bank write,
+bank read in the next cycle, data register, edge register. An arriving beat
+that the drain can take at once is forwarded from the write register, so
+returns in any order add latency only under back-pressure.
+
+Ordering
+--------
+
+The queue keeps the exact age relation of its slots in a 64 x 64 matrix of
+flops. A context's head waits while an older incomplete barrier of its tag
+group exists, and, when the head is fenced or a barrier, while any older
+incomplete command of its group exists. Waits point only from younger to older
+commands, so they never form a cycle. The matrix replaces 7-bit sequence
+numbers, which wrap: slots free out of order, so one long command can stay
+incomplete while more than 64 later commands pass through other slots, and a
+fenced command would then see it as younger.
+
+Translation
+-----------
+
+The current translation is held in each context, so a command looks up the
+TLB again only when it crosses a 4 KB page. TLB valid bits are flops, so an
+invalidate clears them in one cycle. A refill is installed by a
+read-modify-write of its set, because the 64 x 256 macros have no write mask.
+The refill port has a link signal like the fabric's: an echo of VSID and page
+cannot tell two requests for one page apart, so after a reset the walker must
+drop every response that it owes before the block sends a new request.
+
+Test
+----
+
+* Every flop is a scan flop except the TAP controller's state, its instruction
+  register and the falling-edge TDO flop. Those hold the test mode and the TAP
+  state while the chains shift, and they take the asynchronous ``trst_n``,
+  which ASAP7's scan flop lacks.
+* Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
+  by location after the first global placement, the longest within 2% of the
+  shortest, with a DLLx1 lockup latch where a chain passes between ``clk`` and
+  ``tck``, and no chain ends on a synchronizer's first stage.
+* Test mode comes from the SCAN_MODE instruction. It bypasses the reset
+  synchronizer, and switches each SRAM collar to a bypass register that
+  captures the write data combined with the macro's address and control
+  inputs. Scan therefore observes the functional address and enable logic of
+  every macro as well as its data, which MBIST (driving the collar's other
+  input) cannot.
+* MBIST runs March C- on all ten macros at once from one engine on ``clk``.
+  A macro with fewer than 256 words ignores the addresses above its depth.
+  Ten macros of up to 256 words take 10 x 256 operations plus pipeline, about
+  2,600 ``clk`` cycles, well within the 50,000 allowed.
+
+Floorplan
+---------
+
+The outline is a rectangle with height 1.3 times width at 54% utilization.
+The macros' area is 9,760 um2 (four 16.72 x 84.0, two 33.25 x 46.8, two
+8.36 x 28.0 and two 8.36 x 33.6). We project about 9,000 um2 of standard cells
+in the final layout (scan flops, logic, hold buffers, clock tree and repair).
+The core is then (9,760 + 9,000) / 0.54 = 34,700 um2, which gives a trial
+core of 163 x 212 um. The outline is frozen with the RTL from the first full
+pass's routed cell area.
+
+::
+
+                 north: ahb_*, clk, rst_n, tck, tms, tdi, tdo, trst_n, scan_*
+    +--------------------------------------------------------------------+
+    | AHB-Lite, TAP, MBIST              |  get | put |  tag groups       |
+    | [queue][queue]  command intake    | bank | bank|  tracker, credits |
+  W | [list][list]    list engine       |  0   |  0  |  fabric channels  | E
+    | local-store ports                 |  get | put |                   |
+    |                                   | bank | bank|  [TLB tag][TLB xl]|
+    |                                   |  1   |  1  |  dispatch         |
+    +--------------------------------------------------------------------+
+                 south: rfl_*
+
+* The staging banks stand as two back-to-back columns in the middle. Get banks
+  face west (drained to the local store) and put banks are mirrored to face
+  east (drained to the fabric). The 128-bit streams cross the column on M5 to
+  M7, over the macros' M1 to M4 obstructions.
+* The TLB macros sit in the south-east near the refill pins and the request
+  logic. The queue and list macros sit in the west near the command and
+  local-store pins.
+* The fakeram inputs need about 50 ps of hold at every corner, so each macro's
+  pin face keeps room for about five delay cells an input.
+
+Power
+-----
+
+* M1 and M2 rails, straps on M5 to M7 over the logic and the macros (whose
+  pins are on M4), and M8 and M9 meshes fed from the bumps.
+* The bumps form one array at a 50 um pitch, with VDD and VSS alternating in a
+  checkerboard, so each rail has half the sites and its nearest bumps stand
+  71 um apart. The sign-off feed points are taken from that same array.
+* The limit is 3% static drop per rail at 1.25 times the power of full-rate
+  gets and puts together. Drop scales with current, so the limit is 2.4% at
+  the workload's own power. The macros carry the estimates of 3.0 mW for each
+  256 x 128 and 64 x 256 macro and 1.5 mW for each two-clock macro.
+
+Timing
+------
+
+* Corners SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power.
+  The SRAMs have typical views only, so they carry a 10% derate, and every
+  figure through them is an estimate.
+* Uncertainty 32 ps for setup and 8 ps for hold on every clock, 5% OCV on
+  cells and nets.
+* The tight paths are the TLB read with its 4-way compare, the return's tag
+  lookup with the group update, the miss replay into dispatch, the two streams
+  across the macro column, and the port paths against 430 ps budgets. Each is
+  registered at the edges given above.
+
+Cell count
+----------
+
+``N`` is set once, after the first synthesis, to the value in 24 to 48 whose
+synthesized count of logic cells lies nearest 50,000. The counts are recorded
+here as they are measured.
