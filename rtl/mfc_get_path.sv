@@ -1,0 +1,408 @@
+// Get data from the fabric through the get staging banks to the local-store write port.
+module mfc_get_path
+  import mfc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+  input  bist_cmd_t   bist,
+  output logic [1:0]  bist_fail,
+
+  // FABRIC RETURNS
+  input  logic        fab_rsp_valid,
+  input  logic [6:0]  fab_rsp_tag,
+  input  logic [2:0]  fab_rsp_beat,
+  input  logic [127:0] fab_rsp_data,
+  input  logic        fab_rsp_err,
+  input  logic        link_seen,
+
+  // LOCAL-STORE WRITE PORT
+  output logic        ls_wr_valid,
+  input  logic        ls_wr_ready,
+  output logic [13:0] ls_wr_addr,
+  output logic [127:0] ls_wr_data,
+  output logic [15:0] ls_wr_mask,
+
+  // TRACKER
+  input  logic        alloc,
+  input  logic [5:0]  alloc_slot,
+  input  logic [TRACKER_SLOTS-1:0] busy,
+  input  logic [13:0] slot_base [TRACKER_SLOTS],
+  input  logic [2:0]  slot_first [TRACKER_SLOTS],
+  input  logic [2:0]  slot_last [TRACKER_SLOTS],
+  input  logic [3:0]  slot_start [TRACKER_SLOTS],
+  input  logic [3:0]  slot_end [TRACKER_SLOTS],
+  input  logic [7:0]  slot_done [TRACKER_SLOTS],
+  output logic        beat_valid,
+  output logic [5:0]  beat_slot,
+  output logic [2:0]  beat_index,
+  output logic        beat_err,
+  output logic        complete,
+  output logic [5:0]  complete_slot,
+
+  output logic        return_error
+);
+
+  localparam int SLOTS = TRACKER_SLOTS;
+  localparam int DEPTH = 4;                            // output queue, head drives ls_wr_*
+
+  typedef struct packed {
+    logic [13:0]  line;
+    logic [15:0]  mask;
+    logic [127:0] data;
+    logic         bad;
+    logic [5:0]   slot;
+    logic         last;
+  } drain_t;
+
+  function automatic logic [7:0] beat_range(input logic [2:0] first, input logic [2:0] last);
+    for (int b = 0; b < 8; b++) begin
+      beat_range[b] = (3'(b) >= first) && (3'(b) <= last);
+    end
+  endfunction
+
+  function automatic logic [15:0] byte_mask(input logic [2:0] beat, input logic [2:0] first,
+                                            input logic [2:0] last, input logic [3:0] start,
+                                            input logic [3:0] stop);
+    byte_mask = 16'hFFFF;
+    if (beat == first) begin
+      byte_mask = byte_mask & (16'hFFFF << start);
+    end
+    if (beat == last) begin
+      byte_mask = byte_mask & (16'hFFFF >> (4'd15 - stop));
+    end
+  endfunction
+
+  // EAST INPUT REGISTERS
+  logic         rsp_valid;
+  logic [6:0]   rsp_tag;
+  logic [2:0]   rsp_beat;
+  logic [127:0] rsp_data;
+  logic         rsp_err;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= fab_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag <= fab_rsp_tag;
+    rsp_beat <= fab_rsp_beat;
+    rsp_data <= fab_rsp_data;
+    rsp_err <= fab_rsp_err;
+  end
+
+  // RETURN CHECK
+  logic       rsp_known;
+  logic [5:0] rsp_slot;
+  logic [7:0] rsp_expected;
+  logic       rsp_accept;
+
+  assign rsp_known = !rsp_tag[6] && rsp_tag[5:0] < 6'(SLOTS);
+  assign rsp_slot = rsp_known ? rsp_tag[5:0] : 6'd0;
+  assign rsp_expected = beat_range(slot_first[rsp_slot], slot_last[rsp_slot]);
+  assign rsp_accept = rsp_valid && link_seen && rsp_known && busy[rsp_slot]
+                      && rsp_expected[rsp_beat] && !slot_done[rsp_slot][rsp_beat];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_error <= 1'b0;
+    end else begin
+      return_error <= rsp_valid && link_seen && !rsp_accept;
+    end
+  end
+
+  assign beat_valid = rsp_accept;
+  assign beat_slot = rsp_slot;
+  assign beat_index = rsp_beat;
+  assign beat_err = rsp_err;
+
+  // WRITE REGISTER
+  logic         write_valid;
+  logic [5:0]   write_slot;
+  logic [2:0]   write_beat;
+  drain_t       write_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= rsp_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot <= rsp_slot;
+    write_beat <= rsp_beat;
+    write_entry.line <= slot_base[rsp_slot] + 14'(rsp_beat);
+    write_entry.mask <= byte_mask(rsp_beat, slot_first[rsp_slot], slot_last[rsp_slot],
+                                  slot_start[rsp_slot], slot_end[rsp_slot]);
+    write_entry.data <= rsp_data;
+    write_entry.bad <= rsp_err;
+    write_entry.slot <= rsp_slot;
+    write_entry.last <= 1'b0;
+  end
+
+  // BEAT STATE
+  // beats sent toward the local store, and beats returned with an error
+  logic [7:0] launched [SLOTS];
+  logic [7:0] bad [SLOTS];
+
+  // DRAIN CHOICE
+  logic        drain_valid;
+  logic [5:0]  drain_slot;
+  logic [7:0]  drain_pending;
+  logic [7:0]  readable;
+  logic [2:0]  read_beat;
+  logic        read_go;
+  logic        forward_go;
+  logic        write_go;
+  logic [2:0]  queue_count;
+  logic        drain_load;
+  logic        read_pending;
+  logic        room;
+  logic        read_last;
+  logic        forward_last;
+  logic [2:0]  entries;
+
+  assign drain_pending = slot_done[drain_slot] & ~launched[drain_slot];
+
+  // A bank is read only when it is not written, so the written bank is masked whenever write_valid is set.
+  always_comb begin
+    readable = drain_valid ? drain_pending : 8'h00;
+    if (write_valid) begin
+      readable = readable & (write_beat[0] ? 8'b0101_0101 : 8'b1010_1010);
+    end
+    read_beat = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (readable[b]) begin
+        read_beat = 3'(b);
+      end
+    end
+  end
+
+  // Launch only while the queue can hold every beat in flight, because no stage ahead of it can wait.
+  assign entries = queue_count + 3'(drain_load) + 3'(read_pending);
+  assign room = entries <= 3'(DEPTH - 1);
+  assign read_go = room && |readable;
+  assign forward_go = room && write_valid && !read_go && !read_pending;
+  assign write_go = write_valid && !forward_go;
+
+  assign read_last = (launched[drain_slot] | (8'd1 << read_beat))
+                     == beat_range(slot_first[drain_slot], slot_last[drain_slot]);
+  assign forward_last = (launched[write_slot] | (8'd1 << write_beat))
+                        == beat_range(slot_first[write_slot], slot_last[write_slot]);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_slot == 6'(s)) begin
+        launched[s] <= '0;
+        bad[s] <= '0;
+      end else begin
+        if (read_go && drain_slot == 6'(s)) begin
+          launched[s][read_beat] <= 1'b1;
+        end
+        if (forward_go && write_slot == 6'(s)) begin
+          launched[s][write_beat] <= 1'b1;
+        end
+        if (rsp_accept && rsp_err && rsp_slot == 6'(s)) begin
+          bad[s][rsp_beat] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Drain slot for the next cycle. The slot emptied by this read is skipped.
+  logic [SLOTS-1:0] nonempty;
+  logic [SLOTS-1:0] nonempty_other;
+  logic             first_found;
+  logic [5:0]       first_slot;
+  logic             other_found;
+  logic [5:0]       other_slot;
+  logic             drain_emptied;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      nonempty[s] = |(slot_done[s] & ~launched[s]);
+    end
+    nonempty_other = nonempty;
+    nonempty_other[drain_slot] = 1'b0;
+  end
+
+  assign drain_emptied = read_go && (drain_pending & ~(8'd1 << read_beat)) == 8'h00;
+
+  mfc_find_first #(.WIDTH(SLOTS)) first_drain (
+    .vector (nonempty),
+    .found  (first_found),
+    .index  (first_slot)
+  );
+
+  mfc_find_first #(.WIDTH(SLOTS)) other_drain (
+    .vector (nonempty_other),
+    .found  (other_found),
+    .index  (other_slot)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_valid <= 1'b0;
+      drain_slot <= '0;
+    end else if (drain_emptied) begin
+      drain_valid <= other_found;
+      drain_slot <= other_slot;
+    end else begin
+      drain_valid <= first_found;
+      drain_slot <= first_slot;
+    end
+  end
+
+  // STAGING BANKS
+  logic         bank_ce [2];
+  logic         bank_we [2];
+  logic [7:0]   bank_addr [2];
+  logic [127:0] bank_rdata [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      bank_we[k] = write_go && write_beat[0] == 1'(k);
+      bank_ce[k] = bank_we[k] || (read_go && read_beat[0] == 1'(k));
+      bank_addr[k] = bank_we[k] ? {write_slot, write_beat[2:1]} : {drain_slot, read_beat[2:1]};
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_bank
+    mfc_ram_256x128 bank (
+      .clk       (clk),
+      .ce        (bank_ce[k]),
+      .we        (bank_we[k]),
+      .addr      (bank_addr[k]),
+      .wdata     (write_entry.data),
+      .rdata     (bank_rdata[k]),
+      .test_mode (test_mode),
+      .bist      (bist),
+      .bist_fail (bist_fail[k])
+    );
+  end
+
+  // READ TAG
+  logic [5:0] read_slot;
+  logic [2:0] read_index;
+  logic       read_bad;
+  logic       read_is_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= drain_slot;
+    read_index <= read_beat;
+    read_bad <= bad[drain_slot][read_beat];
+    read_is_last <= read_last;
+  end
+
+  // DRAIN REGISTER
+  drain_t drain_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_load <= 1'b0;
+    end else begin
+      drain_load <= forward_go || read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_go) begin
+      drain_entry <= write_entry;
+      drain_entry.last <= forward_last;
+    end else begin
+      drain_entry.line <= slot_base[read_slot] + 14'(read_index);
+      drain_entry.mask <= byte_mask(read_index, slot_first[read_slot], slot_last[read_slot],
+                                    slot_start[read_slot], slot_end[read_slot]);
+      drain_entry.data <= bank_rdata[read_index[0]];
+      drain_entry.bad <= read_bad;
+      drain_entry.slot <= read_slot;
+      drain_entry.last <= read_is_last;
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Only ls_wr_ready selects between holding and shifting here, so the pin sees little logic.
+  logic [DEPTH-1:0] queue_valid;
+  drain_t           queue [DEPTH];
+  logic [DEPTH-1:0] queue_valid_next;
+  drain_t           queue_next [DEPTH];
+  logic             accept;
+  logic [2:0]       kept;
+
+  assign accept = queue_valid[0] && (queue[0].bad || ls_wr_ready);
+  assign queue_count = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]);
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    queue_next = queue;
+    if (accept) begin
+      for (int i = 0; i < DEPTH - 1; i++) begin
+        queue_valid_next[i] = queue_valid[i+1];
+        queue_next[i] = queue[i+1];
+      end
+      queue_valid_next[DEPTH-1] = 1'b0;
+    end
+    kept = queue_count - 3'(accept);
+    if (drain_load) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (kept == 3'(i)) begin
+          queue_valid_next[i] = 1'b1;
+          queue_next[i] = drain_entry;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+      ls_wr_valid <= 1'b0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      ls_wr_valid <= queue_valid_next[0] && !queue_next[0].bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+  end
+
+  assign ls_wr_addr = queue[0].line;
+  assign ls_wr_data = queue[0].data;
+  assign ls_wr_mask = queue[0].mask;
+
+  assign complete = accept && queue[0].last;
+  assign complete_slot = queue[0].slot;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!drain_load || kept < 3'(DEPTH));
+      assert (!(read_go && forward_go));
+      if (read_go) begin
+        assert (busy[drain_slot] && !launched[drain_slot][read_beat]);
+      end
+      if (forward_go) begin
+        assert (!launched[write_slot][write_beat]);
+      end
+      if (bank_we[0] && bank_we[1]) begin
+        assert (1'b0);
+      end
+    end
+  end
+
+endmodule

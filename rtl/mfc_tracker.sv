@@ -1,0 +1,186 @@
+// Transfer slots of one direction, from the request until the transfer completes.
+module mfc_tracker
+  import mfc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // ALLOCATION
+  output logic        alloc_ready,                   // alloc_slot holds a free slot
+  output logic [5:0]  alloc_slot,
+  input  logic        alloc,
+  input  logic [5:0]  alloc_qslot,
+  input  logic [6:0]  alloc_addr,                    // byte address within the 128-byte block
+  input  logic [7:0]  alloc_len,
+  input  logic [17:0] alloc_lsa,
+  output logic [2:0]  new_first,
+  output logic [2:0]  new_last,
+  output logic [3:0]  new_start,
+  output logic [3:0]  new_end,
+  output logic [13:0] new_base,                      // local-store line of beat 0
+
+  // SLOT STATE
+  output logic [TRACKER_SLOTS-1:0] busy,
+  output logic [13:0] slot_base [TRACKER_SLOTS],
+  output logic [2:0]  slot_first [TRACKER_SLOTS],
+  output logic [2:0]  slot_last [TRACKER_SLOTS],
+  output logic [3:0]  slot_start [TRACKER_SLOTS],
+  output logic [3:0]  slot_end [TRACKER_SLOTS],
+  output logic [7:0]  slot_done [TRACKER_SLOTS],
+
+  // BEATS
+  input  logic        beat_valid,
+  input  logic [5:0]  beat_slot,
+  input  logic [2:0]  beat_index,
+  input  logic        beat_err,
+
+  // COMPLETION
+  input  logic        complete,
+  input  logic [5:0]  complete_slot,
+  input  logic        complete_err,
+  output logic        xfer_done,
+  output logic [5:0]  xfer_done_qslot,
+  output logic        xfer_done_err,
+
+  // TRANSLATION AGE
+  input  logic        tlb_inval,
+  output logic        old_clear,
+
+  output logic [5:0]  free_slots
+);
+
+  localparam int SLOTS = TRACKER_SLOTS;
+
+  logic [5:0]       qslot [SLOTS];
+  logic [SLOTS-1:0] slot_err;
+  logic [SLOTS-1:0] old;
+  logic [6:0]       end_offset;
+
+  logic [SLOTS-1:0] free_now;
+  logic [SLOTS-1:0] free_after;
+  logic             first_found;
+  logic [5:0]       first_free;
+  logic             second_found;
+  logic [5:0]       second_free;
+
+  // NEW TRANSFER
+  assign end_offset = 7'({1'b0, alloc_addr} + alloc_len - 8'd1);
+  assign new_first = alloc_addr[6:4];
+  assign new_last = end_offset[6:4];
+  assign new_start = alloc_addr[3:0];
+  assign new_end = end_offset[3:0];
+  assign new_base = alloc_lsa[17:4] - 14'(alloc_addr[6:4]);
+
+  // FREE SLOT PICK
+  // Both candidates come from registered state, so a freed slot is offered one cycle after it is freed.
+  always_comb begin
+    free_now = ~busy;
+    free_after = free_now;
+    free_after[alloc_slot] = 1'b0;
+  end
+
+  mfc_find_first #(.WIDTH(SLOTS)) first_pick (
+    .vector (free_now),
+    .found  (first_found),
+    .index  (first_free)
+  );
+
+  mfc_find_first #(.WIDTH(SLOTS)) second_pick (
+    .vector (free_after),
+    .found  (second_found),
+    .index  (second_free)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ready <= 1'b0;
+      alloc_slot <= '0;
+    end else if (alloc) begin
+      alloc_ready <= second_found;
+      alloc_slot <= second_free;
+    end else begin
+      alloc_ready <= first_found;
+      alloc_slot <= first_free;
+    end
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+      old <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (alloc && alloc_slot == 6'(s)) begin
+          busy[s] <= 1'b1;
+          old[s] <= tlb_inval;
+        end else if (complete && complete_slot == 6'(s)) begin
+          busy[s] <= 1'b0;
+          old[s] <= 1'b0;
+        end else if (tlb_inval && busy[s]) begin
+          old[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_slot == 6'(s)) begin
+        qslot[s] <= alloc_qslot;
+        slot_base[s] <= new_base;
+        slot_first[s] <= new_first;
+        slot_last[s] <= new_last;
+        slot_start[s] <= new_start;
+        slot_end[s] <= new_end;
+        slot_done[s] <= '0;
+        slot_err[s] <= 1'b0;
+      end else if (beat_valid && beat_slot == 6'(s)) begin
+        slot_done[s][beat_index] <= 1'b1;
+        slot_err[s] <= slot_err[s] | beat_err;
+      end
+    end
+  end
+
+  assign old_clear = ~|old;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slots <= 6'(SLOTS);
+    end else begin
+      free_slots <= free_slots - 6'(alloc) + 6'(complete);
+    end
+  end
+
+  // COMPLETION
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_done <= 1'b0;
+    end else begin
+      xfer_done <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xfer_done_qslot <= qslot[complete_slot];
+    xfer_done_err <= slot_err[complete_slot] | complete_err;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (alloc) begin
+        assert (alloc_ready && !busy[alloc_slot]);
+        assert (alloc_lsa[3:0] == alloc_addr[3:0]);
+      end
+      if (complete) begin
+        assert (complete_slot < 6'(SLOTS) && busy[complete_slot]);
+      end
+      if (beat_valid) begin
+        assert (busy[beat_slot] && !slot_done[beat_slot][beat_index]);
+      end
+      assert (free_slots <= 6'(SLOTS));
+    end
+  end
+
+endmodule
