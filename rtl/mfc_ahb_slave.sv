@@ -1,0 +1,352 @@
+// AHB-Lite slave with the control and status registers.
+module mfc_ahb_slave (
+  input  logic         clk,
+  input  logic         rst,
+
+  // bus
+  input  logic         ahb_hresetn,
+  input  logic         ahb_hsel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  ahb_haddr,  // bits 11:2 decoded
+  input  logic [1:0]   ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hresp,
+
+  // proxy command
+  output logic         proxy_valid,
+  output logic [127:0] proxy_data,
+  input  logic         proxy_take,
+
+  // configuration and side effects
+  output logic         dispatch_enable,
+  output logic         enable_changing,
+  output logic         tlb_inval,
+  output logic         slb_wr_valid,
+  output logic [2:0]   slb_wr_index,
+  output logic [1:0]   slb_wr_word,
+  output logic [31:0]  slb_wr_data,
+
+  // status
+  input  logic [6:0]   tag_count [32],
+  input  logic [31:0]  tag_error,
+  output logic [31:0]  tag_error_clear,
+  input  logic [31:0]  busy_groups,
+  input  logic [6:0]   free_queue_slots,
+  input  logic [5:0]   free_get_slots,
+  input  logic [5:0]   free_put_slots,
+  input  logic         refill_outstanding,
+  input  logic         inval_drained,
+  input  logic         link_up,
+  input  logic         proto_err
+);
+
+  // REGISTER MAP (word index)
+  localparam logic [9:0] PROXY_CMD3 = 10'd3;
+  localparam logic [9:0] PROXY_STATUS = 10'd4;
+  localparam logic [9:0] TAG_COMPLETE = 10'd8;
+  localparam logic [9:0] TAG_ERROR = 10'd9;
+  localparam logic [9:0] QUEUE_STATUS = 10'd10;
+  localparam logic [9:0] CONFIG = 10'd11;
+  localparam logic [9:0] TLB_INVALIDATE = 10'd12;
+  localparam logic [9:0] TLB_STATUS = 10'd13;
+  localparam logic [9:0] FABRIC_STATUS = 10'd14;
+  localparam logic [9:0] ID = 10'd15;
+  localparam logic [31:0] ID_VALUE = {24'h4D4643, 8'(mfc_pkg::OUTSTANDING)};
+  localparam logic [2:0] INVALIDATE_GUARD = 3'd4;  // cycles for the drained status to follow tlb_inval
+
+  // BUS INTERFACE STATE
+  logic       bus_reset;      // ahb_hresetn, registered
+  logic       error_first;    // first cycle of an ERROR response on the bus
+  logic       hold;           // proxy write held until the earlier proxy command is enqueued
+  logic       write_phase;    // write data phase that ends at the next edge
+  logic [9:0] write_index;
+  logic       live;           // the state above belongs to the current bus session
+  logic       write_now;      // a write takes effect at this edge
+
+  // FUNCTIONAL REGISTERS
+  logic [31:0] proxy_command [4];
+  logic        proxy_pending;
+  logic        protocol_error;
+  logic [2:0]  invalidate_guard;
+  logic [31:0] tag_complete;
+  logic [31:0] esid_low [8];
+  logic [4:0]  esid_high [8];  // valid, ESID bits 35:32
+  logic [31:0] vsid_low [8];
+  logic [7:0]  vsid_high [8];
+
+  assign live = !bus_reset;
+  assign write_now = live && write_phase && ahb_hresetn && !rst;
+
+  // ADDRESS PHASE DECODE
+  // The response registers are loaded at the end of the address phase, so the decode and the read
+  // multiplexer sit between the address inputs and those registers. This keeps zero wait states.
+  logic       address_phase;
+  logic [9:0] index;
+  logic       mapped;
+  logic       proxy_busy;
+  logic       proxy_address;
+
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign index = ahb_haddr[11:2];
+  assign proxy_address = index[9:2] == 8'd0;
+  assign proxy_busy = proxy_pending || (write_now && write_index == PROXY_CMD3);
+
+  always_comb begin
+    unique casez (index)
+      10'b00_0000_0???: mapped = index[2:0] != 3'd5 && index[2:0] != 3'd6 && index[2:0] != 3'd7;
+      10'b00_0000_1???: mapped = 1'b1;
+      10'b00_001?_????: mapped = 1'b1;
+      10'b00_010?_????: mapped = 1'b1;
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  // BUS STATE MACHINE
+  logic next_hreadyout;
+  logic next_hresp;
+  logic next_error_first;
+  logic next_hold;
+  logic next_write_phase;
+  logic load_read;
+
+  always_comb begin
+    next_hreadyout = 1'b1;
+    next_hresp = 1'b0;
+    next_error_first = 1'b0;
+    next_hold = 1'b0;
+    next_write_phase = 1'b0;
+    load_read = 1'b0;
+    if (live && error_first) begin
+      next_hresp = 1'b1;
+    end else if (live && hold) begin
+      if (rst) begin
+        next_hreadyout = 1'b0;
+        next_hresp = 1'b1;
+        next_error_first = 1'b1;
+      end else if (proxy_pending) begin
+        next_hreadyout = 1'b0;
+        next_hold = 1'b1;
+      end else begin
+        next_write_phase = 1'b1;
+      end
+    end else if (address_phase) begin
+      if (rst || !mapped || ahb_hsize != 3'b010) begin
+        next_hreadyout = 1'b0;
+        next_hresp = 1'b1;
+        next_error_first = 1'b1;
+      end else if (ahb_hwrite && proxy_address && proxy_busy) begin
+        next_hreadyout = 1'b0;
+        next_hold = 1'b1;
+      end else if (ahb_hwrite) begin
+        next_write_phase = 1'b1;
+      end else begin
+        load_read = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_reset <= !ahb_hresetn;
+    ahb_hreadyout <= next_hreadyout;
+    ahb_hresp <= next_hresp;
+    error_first <= next_error_first;
+    hold <= next_hold;
+    write_phase <= next_write_phase;
+    if (address_phase && !(live && (error_first || hold))) begin
+      write_index <= index;
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+  logic [31:0] forward_value;
+  logic        forward_hit;
+  logic [31:0] proxy_group_mask;
+  logic        proxy_write_now;
+  logic        drained;
+
+  assign proxy_write_now = write_now && write_index == PROXY_CMD3;
+  assign proxy_group_mask = 32'd1 << proxy_command[0][8:4];
+  assign drained = inval_drained && invalidate_guard == 3'd0 && !tlb_inval
+                   && !(write_now && write_index == TLB_INVALIDATE && ahb_hwdata[0]);
+
+  always_comb begin
+    read_value = '0;
+    unique casez (index)
+      10'b00_0000_00??: read_value = proxy_command[index[1:0]];
+      PROXY_STATUS: read_value = {31'd0, proxy_pending || proxy_write_now};
+      TAG_COMPLETE: read_value = tag_complete & ~(proxy_write_now ? proxy_group_mask : 32'd0);
+      TAG_ERROR: read_value = tag_error;
+      QUEUE_STATUS: read_value = {10'd0, free_put_slots, 2'd0, free_get_slots, 1'b0, free_queue_slots};
+      CONFIG: read_value = {31'd0, dispatch_enable};
+      TLB_STATUS: read_value = {30'd0, refill_outstanding, drained};
+      FABRIC_STATUS: read_value = {30'd0, protocol_error, link_up};
+      ID: read_value = ID_VALUE;
+      10'b00_001?_????: read_value = {25'd0, tag_count[index[4:0]]};
+      10'b00_010?_????: begin
+        unique case (index[1:0])
+          2'd0: read_value = esid_low[index[4:2]];
+          2'd1: read_value = {esid_high[index[4:2]][4], 27'd0, esid_high[index[4:2]][3:0]};
+          2'd2: read_value = vsid_low[index[4:2]];
+          default: read_value = {24'd0, vsid_high[index[4:2]]};
+        endcase
+      end
+      default: read_value = '0;
+    endcase
+  end
+
+  // A read in the data phase of a write to the same register returns the written value.
+  always_comb begin
+    forward_hit = 1'b0;
+    forward_value = ahb_hwdata;
+    if (write_now && write_index == index) begin
+      unique casez (write_index)
+        10'b00_0000_00??: forward_hit = 1'b1;
+        TAG_ERROR: begin
+          forward_hit = 1'b1;
+          forward_value = tag_error & ~ahb_hwdata;
+        end
+        CONFIG: begin
+          forward_hit = 1'b1;
+          forward_value = {31'd0, ahb_hwdata[0]};
+        end
+        FABRIC_STATUS: begin
+          forward_hit = 1'b1;
+          forward_value = {30'd0, protocol_error && !ahb_hwdata[1], link_up};
+        end
+        10'b00_010?_??01: begin
+          forward_hit = 1'b1;
+          forward_value = ahb_hwdata & 32'h8000_000F;
+        end
+        10'b00_010?_??11: begin
+          forward_hit = 1'b1;
+          forward_value = ahb_hwdata & 32'h0000_00FF;
+        end
+        10'b00_010?_???0: forward_hit = 1'b1;
+        default: forward_hit = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_read) begin
+      ahb_hrdata <= forward_hit ? forward_value : read_value;
+    end
+  end
+
+  // PROXY COMMAND
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int w = 0; w < 4; w++) begin
+        proxy_command[w] <= '0;
+      end
+      proxy_pending <= 1'b0;
+    end else begin
+      if (write_now && write_index[9:2] == 8'd0) begin
+        proxy_command[write_index[1:0]] <= ahb_hwdata;
+      end
+      if (proxy_take) begin
+        proxy_pending <= 1'b0;
+      end else if (proxy_write_now) begin
+        proxy_pending <= 1'b1;
+      end
+    end
+  end
+
+  assign proxy_valid = proxy_pending;
+  assign proxy_data = {proxy_command[3], proxy_command[2], proxy_command[1], proxy_command[0]};
+
+  // CONFIGURATION, INVALIDATE AND FABRIC STATUS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dispatch_enable <= 1'b1;
+      tlb_inval <= 1'b0;
+      invalidate_guard <= '0;
+      protocol_error <= 1'b0;
+    end else begin
+      if (write_now && write_index == CONFIG) begin
+        dispatch_enable <= ahb_hwdata[0];
+      end
+      tlb_inval <= write_now && write_index == TLB_INVALIDATE && ahb_hwdata[0];
+      if (tlb_inval) begin
+        invalidate_guard <= INVALIDATE_GUARD;
+      end else if (invalidate_guard != 3'd0) begin
+        invalidate_guard <= invalidate_guard - 3'd1;
+      end
+      if (proto_err) begin
+        protocol_error <= 1'b1;
+      end else if (write_now && write_index == FABRIC_STATUS && ahb_hwdata[1]) begin
+        protocol_error <= 1'b0;
+      end
+    end
+  end
+
+  assign enable_changing = write_phase && live && write_index == CONFIG;
+  assign tag_error_clear = write_now && write_index == TAG_ERROR ? ahb_hwdata : 32'd0;
+
+  // TAG COMPLETE
+  // A group reads incomplete from the data phase of its proxy write until its counter returns to zero.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_complete <= '1;
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        tag_complete[g] <= tag_count[g] == 7'd0 && !busy_groups[g]
+                           && !((proxy_pending || proxy_write_now) && proxy_group_mask[g]);
+      end
+    end
+  end
+
+  // SEGMENT LOOKASIDE BUFFER
+  // Dispatch holds the entries. This copy serves the register reads.
+  logic [31:0] slb_value;
+
+  always_comb begin
+    unique case (write_index[1:0])
+      2'd1: slb_value = ahb_hwdata & 32'h8000_000F;
+      2'd3: slb_value = ahb_hwdata & 32'h0000_00FF;
+      default: slb_value = ahb_hwdata;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 8; i++) begin
+        esid_low[i] <= '0;
+        esid_high[i] <= '0;
+        vsid_low[i] <= '0;
+        vsid_high[i] <= '0;
+      end
+      slb_wr_valid <= 1'b0;
+    end else begin
+      slb_wr_valid <= write_now && write_index[9:5] == 5'b00010;
+      if (write_now && write_index[9:5] == 5'b00010) begin
+        unique case (write_index[1:0])
+          2'd0: esid_low[write_index[4:2]] <= ahb_hwdata;
+          2'd1: esid_high[write_index[4:2]] <= {ahb_hwdata[31], ahb_hwdata[3:0]};
+          2'd2: vsid_low[write_index[4:2]] <= ahb_hwdata;
+          default: vsid_high[write_index[4:2]] <= ahb_hwdata[7:0];
+        endcase
+      end
+    end
+    slb_wr_index <= write_index[4:2];
+    slb_wr_word <= write_index[1:0];
+    slb_wr_data <= slb_value;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (live) begin
+      assert (!(hold && write_phase));
+      assert (!(proxy_take && proxy_write_now));
+      assert (!(error_first && (hold || write_phase)));
+    end
+  end
+
+endmodule

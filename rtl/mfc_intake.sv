@@ -1,0 +1,155 @@
+// Command port and proxy command into the queue, one enqueue a cycle.
+module mfc_intake (
+  input  logic         clk,
+  input  logic         rst,
+
+  // command port
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [127:0] cmd_data,
+
+  // proxy command
+  input  logic         proxy_valid,
+  input  logic [127:0] proxy_data,
+  output logic         proxy_take,
+
+  // slot allocation
+  input  logic         allocate_ready,
+  input  logic [5:0]   allocate_slot,
+  output logic         allocate_take,
+
+  // enqueue register
+  output logic         enqueue_valid,
+  output logic [5:0]   enqueue_slot,
+  output logic [127:0] enqueue_data,
+
+  // groups of the commands held here
+  output logic [31:0]  busy_groups
+);
+
+  // EDGE REGISTERS
+  logic         port_valid;
+  logic         port_ready;  // cmd_ready as seen at the same edge
+  logic [127:0] port_data;
+  logic         accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= cmd_valid;
+      port_ready <= cmd_ready;
+    end
+    port_data <= cmd_data;
+  end
+
+  assign accepted = port_valid && port_ready;
+
+  // COMMAND BUFFER
+  // Two entries behind the edge register. cmd_ready is a register, so it is lowered while the buffer and the
+  // command that may arrive at the next edge could not both be kept.
+  logic [127:0] buffer [2];
+  logic [1:0]   buffer_count;
+  logic         command_valid;
+  logic [127:0] command_data;
+
+  assign command_valid = buffer_count != 2'd0 || accepted;
+  assign command_data = buffer_count != 2'd0 ? buffer[0] : port_data;
+
+  // ARBITRATION
+  // Round robin between the two sources when both wait, the earlier enqueue being the older command.
+  logic proxy_turn;
+  logic command_take;
+  logic take;
+
+  always_comb begin
+    if (command_valid && proxy_valid) begin
+      proxy_take = allocate_ready && proxy_turn;
+      command_take = allocate_ready && !proxy_turn;
+    end else begin
+      proxy_take = allocate_ready && proxy_valid;
+      command_take = allocate_ready && command_valid;
+    end
+  end
+
+  assign take = proxy_take || command_take;
+  assign allocate_take = take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proxy_turn <= 1'b0;
+    end else if (take) begin
+      proxy_turn <= command_take;
+    end
+  end
+
+  // BUFFER UPDATE
+  logic       pop;
+  logic       push;
+  logic [1:0] kept;
+  logic [1:0] buffer_count_next;
+
+  assign pop = command_take && buffer_count != 2'd0;
+  assign push = accepted && !(command_take && buffer_count == 2'd0);
+  assign kept = buffer_count - {1'b0, pop};
+  assign buffer_count_next = kept + {1'b0, push};
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      buffer[0] <= buffer[1];
+    end
+    if (push) begin
+      buffer[kept[0]] <= port_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+      cmd_ready <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      cmd_ready <= ({1'b0, buffer_count_next} + {2'd0, cmd_ready}) < 3'd2;
+    end
+  end
+
+  // ENQUEUE REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enqueue_valid <= 1'b0;
+    end else begin
+      enqueue_valid <= take;
+    end
+    if (take) begin
+      enqueue_slot <= allocate_slot;
+      enqueue_data <= proxy_take ? proxy_data : command_data;
+    end
+  end
+
+  // BUSY GROUPS
+  always_comb begin
+    busy_groups = '0;
+    if (accepted) begin
+      busy_groups[port_data[8:4]] = 1'b1;
+    end
+    if (buffer_count != 2'd0) begin
+      busy_groups[buffer[0][8:4]] = 1'b1;
+    end
+    if (buffer_count == 2'd2) begin
+      busy_groups[buffer[1][8:4]] = 1'b1;
+    end
+    if (enqueue_valid) begin
+      busy_groups[enqueue_data[8:4]] = 1'b1;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!push || kept != 2'd2);
+      assert (!(proxy_take && command_take));
+    end
+  end
+
+endmodule
