@@ -114,7 +114,7 @@ var
   epoch: Epoch;
   resets_left: 0..1;
 
--- HELPERS
+-- FUNCTIONS
 function beats_of(d: Direction): BeatCount;
 begin
   if d = GETS then return 1; else return PUT_BEATS; end;
