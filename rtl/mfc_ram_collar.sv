@@ -23,6 +23,7 @@ module mfc_ram_collar #(
 
   mfc_pkg::bist_cmd_t      command;   // broadcast, registered at the macro
   logic                    in_range;
+  logic                    engine_selected;
   logic                    check;     // read data of the engine returns
   logic                    expected;
   logic [CONTROL_BITS-1:0] control;
@@ -40,13 +41,20 @@ module mfc_ram_collar #(
     assign in_range = 1'b1;
   end
 
+  // ENGINE SELECT
+  // Kit buffer so that the BIST mode's case analysis has one leaf pin to name
+  BUFx2_ASAP7_75t_R u_engine_buffer (
+    .A(command.en),
+    .Y(engine_selected)
+  );
+
   // MACRO INPUTS
   // The functional enable is dropped in test mode to keep scan shifting from
   // writing the macro.
-  assign macro_ce = command.en ? (command.valid && in_range) : (ce && !test_mode);
-  assign macro_we = command.en ? command.write : we;
-  assign macro_addr = command.en ? command.addr[ADDR_BITS-1:0] : addr;
-  assign macro_wdata = command.en ? {WIDTH{command.pattern}} : wdata;
+  assign macro_ce = engine_selected ? (command.valid && in_range) : (ce && !test_mode);
+  assign macro_we = engine_selected ? command.write : we;
+  assign macro_addr = engine_selected ? command.addr[ADDR_BITS-1:0] : addr;
+  assign macro_wdata = engine_selected ? {WIDTH{command.pattern}} : wdata;
 
   // COMPARE
   always_ff @(posedge clk) begin

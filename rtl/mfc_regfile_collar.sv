@@ -25,6 +25,7 @@ module mfc_regfile_collar #(
 
   mfc_pkg::bist_cmd_t      command;   // broadcast, registered at the macro
   logic                    in_range;
+  logic                    engine_selected;
   logic                    check;     // read data of the engine returns
   logic                    expected;
   logic [CONTROL_BITS-1:0] control;
@@ -42,15 +43,22 @@ module mfc_regfile_collar #(
     assign in_range = 1'b1;
   end
 
+  // ENGINE SELECT
+  // Kit buffer so that the BIST mode's case analysis has one leaf pin to name
+  BUFx2_ASAP7_75t_R u_engine_buffer (
+    .A(command.en),
+    .Y(engine_selected)
+  );
+
   // MACRO INPUTS
   // The engine writes through the write port and reads through the read
   // port. Functional enables are dropped in test mode to keep scan shifting
   // from writing the macro.
-  assign macro_wen = command.en ? (command.valid && in_range && command.write) : (wen && !test_mode);
-  assign macro_waddr = command.en ? command.addr[ADDR_BITS-1:0] : waddr;
-  assign macro_wdata = command.en ? {WIDTH{command.pattern}} : wdata;
-  assign macro_ren = command.en ? (command.valid && in_range && !command.write) : (ren && !test_mode);
-  assign macro_raddr = command.en ? command.addr[ADDR_BITS-1:0] : raddr;
+  assign macro_wen = engine_selected ? (command.valid && in_range && command.write) : (wen && !test_mode);
+  assign macro_waddr = engine_selected ? command.addr[ADDR_BITS-1:0] : waddr;
+  assign macro_wdata = engine_selected ? {WIDTH{command.pattern}} : wdata;
+  assign macro_ren = engine_selected ? (command.valid && in_range && !command.write) : (ren && !test_mode);
+  assign macro_raddr = engine_selected ? command.addr[ADDR_BITS-1:0] : raddr;
 
   // COMPARE
   always_ff @(posedge clk) begin

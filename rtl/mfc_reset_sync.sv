@@ -18,7 +18,17 @@ module mfc_reset_sync (
     .q  (rst_n_sync)
   );
 
-  // Scan drives the reset straight from the pin
-  assign rst = test_mode ? !rst_n : !rst_n_sync;
+  // Scan drives the reset straight from the pin. The bypass is a kit gate of
+  // its own, so that synthesis cannot merge it with the synchronizer output
+  // and the raw pin reaches the registers only through this gate.
+  logic pin_reset;
+
+  AND2x2_ASAP7_75t_R u_bypass_gate (
+    .A(test_mode),
+    .B(!rst_n),
+    .Y(pin_reset)
+  );
+
+  assign rst = pin_reset || (!test_mode && !rst_n_sync);
 
 endmodule

@@ -71,7 +71,15 @@ module mfc_tap (
 
   // Test mode only changes between scan loads, so the clk domain takes it
   // without a synchronizer.
-  assign test_mode = (instruction == SCAN_MODE);
+  logic scan_mode_decode;
+
+  assign scan_mode_decode = (instruction == SCAN_MODE);
+
+  // Kit buffer so that the test modes' case analysis has one leaf pin to name
+  BUFx2_ASAP7_75t_R u_test_mode_buffer (
+    .A(scan_mode_decode),
+    .Y(test_mode)
+  );
 
   // BYPASS AND IDCODE
   always_ff @(posedge tck) begin
