@@ -1,0 +1,211 @@
+Tomar-MFC timing constraints
+============================
+
+Tomar-MFC has two clocks, ``clk`` for the whole data path and ``tck`` for the
+TAP, and is timed in four modes. Each mode has a short SDC file that sets its
+periods and its case analysis and then reads ``constraints/mfc.sdc``, which
+holds the clocks, derates, port budgets, resets and crossings for all of them.
+The files are in ps and fF, the units of the ASAP7 Liberty.
+
+Clocks
+------
+
+=========  ========  ===============================  ======  =====
+clock      port      period                           setup   hold
+                                                      margin  margin
+=========  ========  ===============================  ======  =====
+``clk``    ``clk``   1072 ps (func, capture, bist),   32 ps   8 ps
+                     10000 ps (shift)
+``tck``    ``tck``   40000 ps (func, capture, bist),  32 ps   8 ps
+                     10000 ps (shift)
+=========  ========  ===============================  ======  =====
+
+In shift both clocks come from one 100 MHz tester source, so paths between
+them are timed as ordinary paths, lockup latches included. In the other modes
+the two clocks are asynchronous. We declare no clock groups, because a group
+would also remove the bound on the crossings. Instead every crossing has its
+own bound (see Exceptions), and any other path between the clocks is timed as
+if the clocks were related, so that it shows up as a failure.
+
+Once the tree is built (``::clock_tree_built`` set to 1 before the SDC is
+read) all clocks are propagated. The SDC must then be read again, between
+clock tree synthesis and timing repair, so that the port budgets take their
+reference pins from the built tree.
+
+Cells and nets carry a 5% derate, early and late. The ten SRAM macros have
+typical views only and carry 10% on their cell delays, so every path figure
+through a macro is an estimate.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers, through
+``at_mean_arrival`` of the sign-off Tcl library (``/opt/signoff/sdc.tcl``). Before
+the tree this gives the plain clock, and after it a register near the mean as
+the reference pin. Synthesis must be given ``/opt/signoff`` as its SDC folder,
+so that the ``source`` line works there too. Every input is driven by
+``BUFx4_ASAP7_75t_R``, and every minimum input delay is 0 ps.
+
+The inside budget is what the port delay leaves of the period for the path
+between the port and its register. For an input it is the period less the
+setup margin, the input delay and the flop's setup time (28 ps for
+``DFFHQNx1`` at SS). For an output it is the period less the setup margin,
+the output delay and the flop's clock-to-output delay (107 ps for
+``DFFHQNx2`` at SS). The port buffer, the wire to the pin and the 5% derate
+come out of it, and so does the distance of the port register's clock
+arrival from the mean.
+
+======================  =====  ======  ====  ======  ======
+interface               input  output  load  inside  inside
+                                             input   output
+======================  =====  ======  ====  ======  ======
+command (``cmd_``)      430    430     3     582     503
+local store (``ls_``)   430    430     3     582     503
+fabric (``fab_``)       590    540     8     422     393
+refill (``rfl_``)       540    540     6     472     393
+AHB-Lite (``ahb_``)     540    540     6     472     393
+======================  =====  ======  ====  ======  ======
+
+Delays and budgets are in ps, loads in fF. Every input goes straight into a
+register and every output comes straight from one, so the tightest figure,
+393 ps for an output, is spent on the port buffer and the route from the
+register to the pin. The same delays stand in shift. There the west outputs
+take a 6 fF load, which the specification gives every port without a budget
+of its own.
+
+The test ports have budgets of our own, scaled with the period:
+
+* ``tms`` and ``tdi``: 75% of the ``tck`` period (30 ns, and 7.5 ns in
+  shift). The chip's TAP changes them on the falling edge of ``tck`` (IEEE
+  1149.1), and we allow a quarter period for its pads and wiring. The minimum
+  stays 0 in case the chip launches them on the rising edge.
+* ``tdo``: 25% of the ``tck`` period. It leaves on our falling edge and is
+  taken on the chip's next rising edge, so a quarter period remains inside.
+* ``scan_in``, ``scan_out`` and ``scan_en``: 40% of the ``clk`` period on each
+  side (4 ns in shift). The tester reaches them through the chip's pads, and
+  a chain's ends are single flops, so 20% of the period is plenty inside. In
+  the at-speed modes the scan ports carry no data but keep the same share.
+
+``scan_en`` is held by case analysis in every mode, so its input delay times
+nothing. It changes only in the dead cycles that the tester puts between the
+last shift and the capture pulses, and its buffer tree must settle within one
+shift cycle (10 ns).
+
+Modes
+-----
+
+=======  ===========  =========  ================  ================
+mode     ``scan_en``  test mode  collars           ``clk``, ``tck``
+=======  ===========  =========  ================  ================
+func     0            off        functional ports  1072 ps, 40 ns
+shift    1            on         free              10 ns, 10 ns
+capture  0            on         free              1072 ps, 40 ns
+bist     0            off        MBIST engine      1072 ps, 40 ns
+=======  ===========  =========  ================  ================
+
+The collars are left free in shift and capture, since their engine select is
+a scan flop there. Func and bist hold the collars apart so that each mode
+times only its own paths into the macros.
+
+Case analysis on inner pins needs names that synthesis and layout keep, and a
+point at which the constant cuts the logic in the netlist as it does in the
+RTL. Three kit cells are instantiated for that:
+
+================================  ======================  ======================================
+instance                          cell                    purpose
+================================  ======================  ======================================
+``u_tap.u_test_mode_buffer``      ``BUFx2_ASAP7_75t_R``   drives ``test_mode``, case analysis on
+                                                          its ``Y``
+``*.u_collar.u_engine_buffer``    ``BUFx2_ASAP7_75t_R``   drives the collar's engine select, case
+                                                          analysis on its ``Y``
+``u_reset_sync.u_bypass_gate``    ``AND2x2_ASAP7_75t_R``  passes ``rst_n`` to the test-mode
+                                                          bypass
+================================  ======================  ======================================
+
+The test mode is decoded from the TAP's instruction register, and synthesis
+spreads that decode into the logic that reads it. A constant on one
+instruction bit then cuts the wrong paths, or none. The AND gate is needed
+because synthesis merges the bypass multiplexer with the synchronizer's
+output. Without it, ``rst_n`` reaches the functional registers through gates
+that test mode alone does not block. The crossings check then sees ``rst_n``
+on some 2,700 registers in func and bist, and all those paths are timed
+against the 1072 ps bound.
+
+Exceptions
+----------
+
+There is no multicycle path, no false path between registers of one clock
+and no clock group. The exceptions below are all bounds on asynchronous
+signals, each a maximum delay that ignores clock latency, with no hold check.
+The longest bound is 1072 ps, the specification's limit.
+
+====================  ===================================================  =============================
+signal                paths                                                check
+====================  ===================================================  =============================
+``rst_n``             from the port, every mode                            crossings, synchroniser
+``trst_n``            from the port, every mode                            crossings, listed with reason
+MBIST run, TAP reset  ``tck`` to the first stage of ``u_mbist.u_sync``     crossings, synchroniser
+MBIST done            ``clk`` to the first stage of ``u_tap.u_done_sync``  crossings, synchroniser
+MBIST status          ``u_mbist.status`` to ``tck``                        crossings, qualified
+scan chain hop        from each ``scan_lockup_*`` latch                    none, ``scan_en`` is low
+====================  ===================================================  =============================
+
+The crossing bounds apply in func, capture and bist. In shift the clocks are
+related and the same paths are timed with setup and hold.
+
+* ``rst_n`` is asynchronous and is synchronized on both edges by two ``clk``
+  flops, so in func and bist its paths end at the first stage. In shift and
+  capture it also reaches every reset through the bypass, and the bound then
+  covers the whole reset tree (about 500 ps after placement). The crossings
+  check proves the synchronizer's structure in func and bist. In the test
+  modes it is listed with its reason.
+* ``trst_n`` clears the TAP asynchronously and is released while ``tms`` is
+  high, so its release changes no state.
+* The MBIST run bit and the TAP reset are held levels that the engine takes
+  through a two-flop synchronizer.
+* MBIST done is a held level that the TAP takes through a two-flop
+  synchronizer.
+* The MBIST status is held from done until the next run or TAP reset. The
+  TAP captures it together with the synchronized done, at least two ``tck``
+  cycles (80 ns) after it last changed, which the 1072 ps bound keeps well
+  inside. The bench's MBIST run must read the status only after done, and
+  the reset runs must cover each cycle of this crossing.
+* Where a chain passes from one clock to the other, the stitching puts a
+  ``DLLx1`` lockup latch (``scan_lockup_*``). With ``scan_en`` low the hop
+  carries nothing, but it is still a path between asynchronous clocks, so it
+  is bounded like the crossings rather than cut. The netlists before
+  stitching have no such latch, and the SDC then sets nothing here.
+
+Test mode also crosses from ``tck`` into ``clk``, but it is a case-analysis
+constant in every mode, so no timed path and no crossing remains. It changes
+only at Update-IR, between scan loads.
+
+Flow notes
+----------
+
+* Synthesis reads ``mfc_func.sdc`` with ``/opt/signoff`` as its SDC folder.
+* The layout reads the same SDC. It must read it again after the chains are
+  stitched, since the lockup bounds are set only for latches that exist when
+  the file is read, and again after clock tree synthesis with
+  ``::clock_tree_built`` set.
+* The three case-analysis cells keep ``set_dont_touch`` through the layout.
+* Every chain must begin and end on a ``clk`` flop, with the ``tck`` flops
+  inside it between two lockup latches. The scan ports are timed against
+  ``clk``, so a chain end on a ``tck`` flop is a path between asynchronous
+  clocks in func, capture and bist, and it fails there.
+* Lockup latches keep the prefix ``scan_lockup_``, which the SDC and the
+  sign-off configuration's latch allowance name.
+* The flow's own timing reports list ``u_reset_sync.u_sync.meta/D`` as an
+  unconstrained endpoint, because only the bound on ``rst_n`` reaches it.
+  Sign-off's constrained check counts that bound.
+
+What was checked
+----------------
+
+The early sign-off run (sdc, constrained, exceptions) passes in all four modes
+on a placed and stitched layout built from RTL that has the three cells
+above, and the crossings check passes on its synthesized netlist. On that
+layout the crossings check also finds one chain that ends on a ``tck`` flop
+(``scan_out[15]``), which the stitching rule above removes. Slack, clock
+latencies and reference pins are judged only by a full run after routing,
+which has not been made.
