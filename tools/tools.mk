@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH_CMD = gatesyn tools/synth.tcl
+SYNTH_ENV = TOP=$(TOP) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
+    SDC_DIR=$(SDC_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v STAGES_DIR=$(SYNTH_DIR)/stages \
+    REPORTS_DIR=$(SYNTH_DIR)
+
+# LAYOUT
+# The router takes OpenROAD's Tcl, so the stage scripts under flow/ run on it unchanged.
+LAYOUT_CMD = laypnr -threads $(THREADS) -exit
+
+# EQUIVALENCE
+REFERENCE_CMD = gatesyn ref --top $(TOP) --threads $(THREADS) \
+    $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+    $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port))
+EQUIVALENCE_CMD = eqcheck --config
+EQUIVALENCE_JOB = tools/eqcheck.yaml
