@@ -1,0 +1,154 @@
+export TOP := mfc
+BUILD ?= build
+FLOW_DIR := $(abspath flow)
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES ?= rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= constraints/mfc_func.sdc
+SDC_DIR ?= /opt/signoff
+SIGNOFF_CONFIG ?= signoff/mfc.toml
+SIGNOFF_JOBS ?= 4
+SCAN_OUTPUTS = scan_out
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIVALENCE_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),"$(lib)"))
+
+# BUILD FOLDER
+# CI checks out without the link to the build cache, so build/ is made as a plain folder.
+ifeq ($(BUILD),build)
+$(shell [ -e build ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
+endif
+
+STAGES := $(abspath $(BUILD))/$(TOP)
+SYNTH_DIR := $(STAGES)/synth
+FLOORPLAN_DIR := $(STAGES)/floorplan
+PLACE_DIR := $(STAGES)/place
+EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
+
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stage's stamp holds the hashes of its input files and the settings that it reads. It is
+# rewritten only when these change, so a stage runs again only when its inputs' content does.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# SYNTHESIS
+SYNTH_SETTINGS = TOP=$(TOP) DONT_USE='$(DONT_USE)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) \
+    SLOW_LIBS='$(SLOW_LIBS)'
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_ENV) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SETTINGS = $(SYNTH_SETTINGS) PROJECTED_CELL_AREA=$(PROJECTED_CELL_AREA) TARGET_UTIL=$(TARGET_UTIL) ASPECT=$(ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+    MACRO_HALO=$(MACRO_HALO) HOLD_CELLS_PER_PIN=$(HOLD_CELLS_PER_PIN) HOLD_CELL=$(HOLD_CELL) \
+    PIN_FACE_FILL=$(PIN_FACE_FILL) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) \
+    SCAN_CELL=$(SCAN_CELL) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
+    ASYNC_INPUTS='$(ASYNC_INPUTS)'
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$< $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(MACRO_LEF),$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	NETLIST=$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(abspath $(SDC_FILE)) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(FLOORPLAN_DIR) REPORTS_DIR=$(FLOORPLAN_DIR) \
+	$(LAYOUT_CMD) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	    || { tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	grep -E '^(outline|scan swap)' $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+# PLACEMENT
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+PLACE_SETTINGS = $(FLOORPLAN_SETTINGS) PLACE_DENSITY=$(PLACE_DENSITY) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+    LAYER_ADJUST=$(LAYER_ADJUST) SCAN_CHAINS=$(SCAN_CHAINS) LOCKUP_CELL=$(LOCKUP_CELL) \
+    SCAN_EN_GROUP=$(SCAN_EN_GROUP)
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
+	ODB=$(FLOORPLAN_DIR)/$(TOP).odb SDC_FILE=$(abspath $(SDC_FILE)) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR) \
+	$(LAYOUT_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	    || { tail -40 $(PLACE_DIR)/place.log; exit 1; }
+	grep -E '^(placed|scan chains|check)' $(PLACE_DIR)/place.log
+
+place: $(PLACE_DIR)/$(TOP).def
+
+ci-flow: place
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with its inputs one level below.
+$(STAGES)/equivalence.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(PLACE_DIR)/$(TOP).v $(RTL_FILES) $(EQUIVALENCE_JOB) scripts/remove_ports.py,$(SCAN_OUTPUTS))
+
+$(EQUIVALENCE_DIR)/result: $(STAGES)/equivalence.sha
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(REFERENCE_CMD) -o $(EQUIVALENCE_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py $(PLACE_DIR)/$(TOP).v $(EQUIVALENCE_DIR)/in/net.v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1; \
+	    status=$$?; tail -5 check.log; echo "exit $$status" > result; exit $$status
+
+equivalence: $(EQUIVALENCE_DIR)/result
+
+# CHECKS
+early: $(PLACE_DIR)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $<
+
+check-floorplan: $(PLACE_DIR)/$(TOP).def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	    --chains $(PLACE_DIR)/scan_chains.txt --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
+	python3 -m pytest -q tests
+	$(MAKE) ci-flow
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# POWER SOURCES
+# The bump array's feed points for sign-off, written into the repository from the floorplan.
+power-sources: $(FLOORPLAN_DIR)/$(TOP).odb
+	python3 scripts/bump_sources.py --def $(FLOORPLAN_DIR)/$(TOP).def --config flow/config.mk \
+	    --out signoff/mfc_power.toml
+
+# PICTURE
+# Cells vanish from pictures below some 900 pixels, so the picture is drawn large and reduced.
+runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
+	DEF=$< IMAGE=$(PLACE_DIR)/placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
+
+picture: runs/placed.png
+
+# MODEL
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(STAGES)

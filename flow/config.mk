@@ -1,0 +1,59 @@
+# KIT
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export SLOW_LIBS = $(foreach vt,RVT LVT,\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+export MACRO_NAMES = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128
+export MACRO_LEF = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export SITE = asap7sc7p5t
+export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export THREADS = 4
+
+# FLOORPLAN
+export PROJECTED_CELL_AREA = 9000
+export ASPECT = 1.3
+export CORE_MARGIN = 1.08
+export TARGET_UTIL = 54
+export MACRO_HALO = 1.5
+export HOLD_CELLS_PER_PIN = 5
+export HOLD_CELL = BUFx2_ASAP7_75t_R
+export PIN_FACE_FILL = 50
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# POWER
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+
+# PLACEMENT
+# The target density stands some ten points above the standard cells' share of the free core
+# area, so that cells spread into the channels and leave room for the tree and hold cells.
+export PLACE_DENSITY = 0.62
+# Placed utilization leaves room for the clock tree, hold cells and repair, which bring it
+# to the final target.
+export PLACE_UTIL_BAND = 44 54
+export LAYER_ADJUST = 0.3
+
+# ROUTING
+export SIGNAL_LAYERS = M2-M7
+export SUPPLY_LAYERS = M1-M9
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_BALANCE_PCT = 2
+export SCAN_CELL = SDFHx1_ASAP7_75t_R
+export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_EN_GROUP = 40
+export ASYNC_INPUTS = rst_n trst_n

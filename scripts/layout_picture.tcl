@@ -1,0 +1,18 @@
+# Run with openroad -no_init. The layout comes as DEF, since the router's database does not
+# load here.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -width 900 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
+    -display_option {Layers/M7 false} \
+    -display_option {Layers/M6 false} \
+    -display_option {Layers/M5 false} \
+    $::env(IMAGE)

@@ -1,0 +1,9 @@
+export SITE = asap7sc7p5t
+export ASPECT = 1.3
+export PLACE_UTIL_BAND = 20 54
+export MACRO_HALO = 1.5
+export SIGNAL_LAYERS = M2-M7
+export SUPPLY_LAYERS = M1-M9
+export SCAN_CELL = SDFHx1_ASAP7_75t_R
+export SCAN_CHAINS = 16
+export SCAN_BALANCE_PCT = 2
