@@ -362,8 +362,9 @@ reset             minimum length          resets                                
 ================  ======================  ==========================================  =========================================
 
 ``rst_n`` is synchronized on both edges by two ``clk`` flip-flops, so the
-functional logic enters reset two or three cycles after ``rst_n`` falls and
-leaves it two or three cycles after it rises. Every functional register,
+functional logic enters reset three or four cycles after ``rst_n`` falls and
+leaves it three or four cycles after it rises (the synchronizer and one
+register that starts each unit's reset tree). Every functional register,
 ready and link outputs included, is reset at the same edge. A transfer that
 completes at the ports before the synchronized reset acts is taken and then
 lost with the rest of the state. A local-store read response owed from before

@@ -95,8 +95,9 @@ Resets
   taken and then lost with the rest of the state. From the cycle in which the
   reset acts until it ends no port takes a transfer.
 * The minimum length of ``rst_n`` is 8 ``clk`` cycles: up to three cycles
-  for the synchronizer, one for the synchronous reset to act, and the two
-  cycles of a local-store read still owed, with margin. The tracker, staging
+  for the synchronizer, one for the register that starts each unit's reset
+  tree, one for the synchronous reset to act, and the two cycles of a
+  local-store read still owed. The tracker, staging
   control, credits, SLB, TLB valid bits and queue all reset in that one
   cycle, because their free sets and valid bits are flops.
 * ``ahb_hresetn`` is synchronous to ``clk`` and resets only the AHB-Lite bus
@@ -190,10 +191,10 @@ Floorplan
 
 The outline is a rectangle with height 1.3 times width at 54% utilization.
 The macros' area is 9,760 um2 (four 16.72 x 84.0, two 33.25 x 46.8, two
-8.36 x 28.0 and two 8.36 x 33.6). We project about 9,000 um2 of standard cells
-in the final layout (scan flops, logic, hold buffers, clock tree and repair).
-The core is then (9,760 + 9,000) / 0.54 = 34,700 um2, which gives a trial
-core of 163 x 212 um. The outline is frozen with the RTL from the first full
+8.36 x 28.0 and two 8.36 x 33.6). The first synthesis gave 20,060 um2 of standard cells, and we project 24,000
+um2 in the final layout (scan flops, logic, hold buffers, clock tree and
+repair). The core is then (9,760 + 24,000) / 0.54 = 62,500 um2, which gives a
+trial core of 219 x 286 um (see Cell count). The outline is frozen with the RTL from the first full
 pass's routed cell area.
 
 ::
@@ -249,5 +250,24 @@ Cell count
 ----------
 
 ``N`` is set once, after the first synthesis, to the value in 24 to 48 whose
-synthesized count of logic cells lies nearest 50,000. The counts are recorded
-here as they are measured.
+synthesized count of cells lies nearest 50,000. The first full synthesis
+(SS, RVT and LVT, registers kept) gave:
+
+=====  ======  =========  =========
+``N``  cells   registers  area um2
+=====  ======  =========  =========
+24     74,519  17,038     20,060
+32     77,467  17,838
+48     85,641  19,438     21,616
+=====  ======  =========  =========
+
+No value in the range comes near 50,000, so ``N`` is 24, the nearest, and the
+planned size is corrected to about 75,000 synthesized cells. The count is
+larger than planned mainly because of the exact age matrix of the queue
+(about 4,100 flops and 10,000 cells), the 128-bit edge, write and drain
+registers of both streams, and the per-slot tables of the trackers. With
+``N + 4 = 28`` slots a direction against a round trip of 192 cycles the rate
+is still one beat a cycle (see Sizing). The trial core grows with the area:
+(9,760 + 24,000) / 0.54 = 62,500 um2, about 219 x 286 um, where 24,000 um2 is
+the synthesized area plus a fifth for the scan swap, hold cells, clock tree
+and repair.

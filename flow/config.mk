@@ -22,7 +22,10 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export THREADS = 4
 
 # FLOORPLAN
-export PROJECTED_CELL_AREA = 9000
+# Synthesis gave 20,060 um2 at OUTSTANDING = 24. The scan swap, hold cells,
+# clock tree and repair are taken as a fifth more, which the first routed
+# pass replaces with its measured area.
+export PROJECTED_CELL_AREA = 24000
 export ASPECT = 1.3
 export CORE_MARGIN = 1.08
 export TARGET_UTIL = 54

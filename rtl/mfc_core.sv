@@ -126,9 +126,22 @@ module mfc_core (
 
   assign bist_fail = {back_bist_fail, dispatch_bist_fail, front_bist_fail};
 
+  // RESET DISTRIBUTION
+  // A register for each unit starts each reset tree near its loads, which
+  // takes the tree's delay off the paths that the reset gates.
+  logic rst_front;
+  logic rst_dispatch;
+  logic rst_back;
+
+  always_ff @(posedge clk) begin
+    rst_front <= rst;
+    rst_dispatch <= rst;
+    rst_back <= rst;
+  end
+
   mfc_front front (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_front),
     .test_mode          (test_mode),
     .bist               (bist),
     .bist_fail          (front_bist_fail),
@@ -177,7 +190,7 @@ module mfc_core (
 
   mfc_dispatch dispatch (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_dispatch),
     .test_mode          (test_mode),
     .bist               (bist),
     .bist_fail          (dispatch_bist_fail),
@@ -225,7 +238,7 @@ module mfc_core (
 
   mfc_back back (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_back),
     .test_mode       (test_mode),
     .bist            (bist),
     .bist_fail       (back_bist_fail),

@@ -2,7 +2,7 @@
 package mfc_pkg;
 
   // SIZING
-  localparam int OUTSTANDING = 32;                 // transfers on the fabric per direction
+  localparam int OUTSTANDING = 24;                 // transfers on the fabric per direction
   localparam int TRACKER_SLOTS = OUTSTANDING + 4;  // slots per direction, covering in-block lifetime
   localparam int TRACKER_BITS = 6;
   localparam int QUEUE_SLOTS = 64;
