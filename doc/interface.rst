@@ -291,11 +291,12 @@ owes. After it rises the ring stop returns its full credit counts.
 Registers
 ---------
 
-The AHB-Lite slave has zero wait states, decodes ``ahb_haddr[11:2]`` and takes
-only word transfers. An unmapped address, a size other than a word, and every
-transfer while the functional logic is in reset (or MBIST runs) get a
-two-cycle ERROR response and change nothing. Reads of a write-only register
-return 0.
+Every transfer to the AHB-Lite slave takes one wait state, because the address
+decode and the read multiplexer sit between registers. The slave decodes
+``ahb_haddr[11:2]`` and takes only word transfers. An unmapped address, a size
+other than a word, and every transfer while the functional logic is in reset
+(or MBIST runs) get a two-cycle ERROR response and change nothing. Reads of a
+write-only register return 0.
 
 ==========  ===============  ======  ===========  ===============================================
 offset      name             access  reset        contents

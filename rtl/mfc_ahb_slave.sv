@@ -62,9 +62,13 @@ module mfc_ahb_slave (
 
   // BUS INTERFACE STATE
   logic       bus_reset;      // ahb_hresetn, registered
+  logic       request;        // first data-phase cycle, the wait state
+  logic [9:0] request_index;
+  logic       request_write;
+  logic [2:0] request_size;
   logic       error_first;    // first cycle of an ERROR response on the bus
   logic       hold;           // proxy write held until the earlier proxy command is enqueued
-  logic       write_phase;    // write data phase that ends at the next edge
+  logic       write_phase;    // last data-phase cycle of a write
   logic [9:0] write_index;
   logic       live;           // the state above belongs to the current bus session
   logic       write_now;      // a write takes effect at this edge
@@ -81,25 +85,33 @@ module mfc_ahb_slave (
   logic [7:0]  vsid_high [8];
 
   assign live = !bus_reset;
-  assign write_now = live && write_phase && ahb_hresetn && !rst;
+  assign write_now = live && write_phase && !rst;
 
-  // ADDRESS PHASE DECODE
-  // The response registers are loaded at the end of the address phase, so the decode and the read
-  // multiplexer sit between the address inputs and those registers. This keeps zero wait states.
-  logic       address_phase;
-  logic [9:0] index;
-  logic       mapped;
-  logic       proxy_busy;
-  logic       proxy_address;
+  // ADDRESS PHASE
+  // The address-phase inputs go straight into registers and are decoded in the wait state that
+  // follows, so the decode and the read multiplexer stay off the input paths. The address
+  // registers load every cycle and are only looked at while request is set.
+  logic address_phase;
 
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign index = ahb_haddr[11:2];
-  assign proxy_address = index[9:2] == 8'd0;
-  assign proxy_busy = proxy_pending || (write_now && write_index == PROXY_CMD3);
+
+  always_ff @(posedge clk) begin
+    request <= address_phase;
+    request_index <= ahb_haddr[11:2];
+    request_write <= ahb_hwrite;
+    request_size <= ahb_hsize;
+  end
+
+  // DECODE
+  logic mapped;
+  logic proxy_address;
+
+  assign proxy_address = request_index[9:2] == 8'd0;
 
   always_comb begin
-    unique casez (index)
-      10'b00_0000_0???: mapped = index[2:0] != 3'd5 && index[2:0] != 3'd6 && index[2:0] != 3'd7;
+    unique casez (request_index)
+      10'b00_0000_0???: mapped = request_index[2:0] != 3'd5 && request_index[2:0] != 3'd6
+                                 && request_index[2:0] != 3'd7;
       10'b00_0000_1???: mapped = 1'b1;
       10'b00_001?_????: mapped = 1'b1;
       10'b00_010?_????: mapped = 1'b1;
@@ -108,7 +120,7 @@ module mfc_ahb_slave (
   end
 
   // BUS STATE MACHINE
-  logic next_hreadyout;
+  logic next_ready;
   logic next_hresp;
   logic next_error_first;
   logic next_hold;
@@ -116,7 +128,7 @@ module mfc_ahb_slave (
   logic load_read;
 
   always_comb begin
-    next_hreadyout = 1'b1;
+    next_ready = 1'b1;
     next_hresp = 1'b0;
     next_error_first = 1'b0;
     next_hold = 1'b0;
@@ -126,24 +138,24 @@ module mfc_ahb_slave (
       next_hresp = 1'b1;
     end else if (live && hold) begin
       if (rst) begin
-        next_hreadyout = 1'b0;
+        next_ready = 1'b0;
         next_hresp = 1'b1;
         next_error_first = 1'b1;
       end else if (proxy_pending) begin
-        next_hreadyout = 1'b0;
+        next_ready = 1'b0;
         next_hold = 1'b1;
       end else begin
         next_write_phase = 1'b1;
       end
-    end else if (address_phase) begin
-      if (rst || !mapped || ahb_hsize != 3'b010) begin
-        next_hreadyout = 1'b0;
+    end else if (live && request) begin
+      if (rst || !mapped || request_size != 3'b010) begin
+        next_ready = 1'b0;
         next_hresp = 1'b1;
         next_error_first = 1'b1;
-      end else if (ahb_hwrite && proxy_address && proxy_busy) begin
-        next_hreadyout = 1'b0;
+      end else if (request_write && proxy_address && proxy_pending) begin
+        next_ready = 1'b0;
         next_hold = 1'b1;
-      end else if (ahb_hwrite) begin
+      end else if (request_write) begin
         next_write_phase = 1'b1;
       end else begin
         load_read = 1'b1;
@@ -151,92 +163,60 @@ module mfc_ahb_slave (
     end
   end
 
+  // A transfer that starts in this cycle takes hreadyout low for its wait state. The start term
+  // is the only input logic in front of the bus registers.
   always_ff @(posedge clk) begin
     bus_reset <= !ahb_hresetn;
-    ahb_hreadyout <= next_hreadyout;
+    ahb_hreadyout <= next_ready && !address_phase;
     ahb_hresp <= next_hresp;
     error_first <= next_error_first;
     hold <= next_hold;
     write_phase <= next_write_phase;
-    if (address_phase && !(live && (error_first || hold))) begin
-      write_index <= index;
+    if (live && request) begin
+      write_index <= request_index;
     end
   end
 
   // READ DATA
+  // A write takes effect at the edge that ends its data phase, ahead of the wait state of the
+  // next transfer. A read right after a write therefore sees the new value without forwarding.
   logic [31:0] read_value;
-  logic [31:0] forward_value;
-  logic        forward_hit;
   logic [31:0] proxy_group_mask;
   logic        proxy_write_now;
   logic        drained;
 
   assign proxy_write_now = write_now && write_index == PROXY_CMD3;
   assign proxy_group_mask = 32'd1 << proxy_command[0][8:4];
-  assign drained = inval_drained && invalidate_guard == 3'd0 && !tlb_inval
-                   && !(write_now && write_index == TLB_INVALIDATE && ahb_hwdata[0]);
+  assign drained = inval_drained && invalidate_guard == 3'd0 && !tlb_inval;
 
   always_comb begin
     read_value = '0;
-    unique casez (index)
-      10'b00_0000_00??: read_value = proxy_command[index[1:0]];
-      PROXY_STATUS: read_value = {31'd0, proxy_pending || proxy_write_now};
-      TAG_COMPLETE: read_value = tag_complete & ~(proxy_write_now ? proxy_group_mask : 32'd0);
+    unique casez (request_index)
+      10'b00_0000_00??: read_value = proxy_command[request_index[1:0]];
+      PROXY_STATUS: read_value = {31'd0, proxy_pending};
+      TAG_COMPLETE: read_value = tag_complete;
       TAG_ERROR: read_value = tag_error;
       QUEUE_STATUS: read_value = {10'd0, free_put_slots, 2'd0, free_get_slots, 1'b0, free_queue_slots};
       CONFIG: read_value = {31'd0, dispatch_enable};
       TLB_STATUS: read_value = {30'd0, refill_outstanding, drained};
       FABRIC_STATUS: read_value = {30'd0, protocol_error, link_up};
       ID: read_value = ID_VALUE;
-      10'b00_001?_????: read_value = {25'd0, tag_count[index[4:0]]};
+      10'b00_001?_????: read_value = {25'd0, tag_count[request_index[4:0]]};
       10'b00_010?_????: begin
-        unique case (index[1:0])
-          2'd0: read_value = esid_low[index[4:2]];
-          2'd1: read_value = {esid_high[index[4:2]][4], 27'd0, esid_high[index[4:2]][3:0]};
-          2'd2: read_value = vsid_low[index[4:2]];
-          default: read_value = {24'd0, vsid_high[index[4:2]]};
+        unique case (request_index[1:0])
+          2'd0: read_value = esid_low[request_index[4:2]];
+          2'd1: read_value = {esid_high[request_index[4:2]][4], 27'd0, esid_high[request_index[4:2]][3:0]};
+          2'd2: read_value = vsid_low[request_index[4:2]];
+          default: read_value = {24'd0, vsid_high[request_index[4:2]]};
         endcase
       end
       default: read_value = '0;
     endcase
   end
 
-  // A read in the data phase of a write to the same register returns the written value.
-  always_comb begin
-    forward_hit = 1'b0;
-    forward_value = ahb_hwdata;
-    if (write_now && write_index == index) begin
-      unique casez (write_index)
-        10'b00_0000_00??: forward_hit = 1'b1;
-        TAG_ERROR: begin
-          forward_hit = 1'b1;
-          forward_value = tag_error & ~ahb_hwdata;
-        end
-        CONFIG: begin
-          forward_hit = 1'b1;
-          forward_value = {31'd0, ahb_hwdata[0]};
-        end
-        FABRIC_STATUS: begin
-          forward_hit = 1'b1;
-          forward_value = {30'd0, protocol_error && !ahb_hwdata[1], link_up};
-        end
-        10'b00_010?_??01: begin
-          forward_hit = 1'b1;
-          forward_value = ahb_hwdata & 32'h8000_000F;
-        end
-        10'b00_010?_??11: begin
-          forward_hit = 1'b1;
-          forward_value = ahb_hwdata & 32'h0000_00FF;
-        end
-        10'b00_010?_???0: forward_hit = 1'b1;
-        default: forward_hit = 1'b0;
-      endcase
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (load_read) begin
-      ahb_hrdata <= forward_hit ? forward_value : read_value;
+      ahb_hrdata <= read_value;
     end
   end
 
@@ -291,7 +271,7 @@ module mfc_ahb_slave (
   assign tag_error_clear = write_now && write_index == TAG_ERROR ? ahb_hwdata : 32'd0;
 
   // TAG COMPLETE
-  // A group reads incomplete from the data phase of its proxy write until its counter returns to zero.
+  // A group reads incomplete from its proxy write until its counter returns to zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_complete <= '1;
@@ -346,6 +326,7 @@ module mfc_ahb_slave (
       assert (!(hold && write_phase));
       assert (!(proxy_take && proxy_write_now));
       assert (!(error_first && (hold || write_phase)));
+      assert (!(request && (error_first || hold || write_phase)));
     end
   end
 
