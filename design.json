@@ -54,7 +54,35 @@
     "sync": false
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "mfc_tb",
+    "files": [
+      "tb/mfc_tb_pkg.sv",
+      "tb/mfc_tb_local_store.sv",
+      "tb/mfc_tb_ring_stop.sv",
+      "tb/mfc_tb_walker.sv",
+      "tb/mfc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=lists",
+      "+test=translation",
+      "+test=ordering",
+      "+test=errors",
+      "+test=ahb",
+      "+test=reset",
+      "+test=resets_other",
+      "+test=random +seed=1",
+      "+test=small"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/mfc_model.py",
   "macros": [

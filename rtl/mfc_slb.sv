@@ -1,0 +1,75 @@
+// Segment lookaside buffer of eight entries with one lookup port per context.
+module mfc_slb (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        wr_valid,
+  input  logic [2:0]  wr_index,
+  input  logic [1:0]  wr_word,
+  input  logic [31:0] wr_data,
+
+  input  logic [35:0] lookup_esid [2],
+  output logic [1:0]  lookup_hit,
+  output logic [7:0]  lookup_entry [2],   // one-hot, lowest matching entry
+
+  input  logic [7:0]  read_entry [2],     // one-hot, registered by the context
+  output logic [39:0] read_vsid [2]
+);
+
+  localparam int ENTRIES = 8;
+
+  logic [ENTRIES-1:0] valid;
+  logic [35:0]        esid [ENTRIES];
+  logic [39:0]        vsid [ENTRIES];
+
+  // ENTRY WRITES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else if (wr_valid && wr_word == 2'd1) begin
+      valid[wr_index] <= wr_data[31];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      case (wr_word)
+        2'd0: esid[wr_index][31:0] <= wr_data;
+        2'd1: esid[wr_index][35:32] <= wr_data[3:0];
+        2'd2: vsid[wr_index][31:0] <= wr_data;
+        default: vsid[wr_index][39:32] <= wr_data[7:0];
+      endcase
+    end
+  end
+
+  // LOOKUP PORTS
+  // The compare only picks the entry. Its VSID is read in the next cycle, beside the tag macro access.
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic [ENTRIES-1:0] match;
+
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        match[i] = valid[i] && esid[i] == lookup_esid[p];
+      end
+    end
+
+    always_comb begin
+      logic seen;
+      seen = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        lookup_entry[p][i] = match[i] && !seen;
+        seen = seen | match[i];
+      end
+    end
+
+    assign lookup_hit[p] = |match;
+
+    always_comb begin
+      read_vsid[p] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        read_vsid[p] = read_vsid[p] | ({40{read_entry[p][i]}} & vsid[i]);
+      end
+    end
+  end
+
+endmodule
