@@ -191,10 +191,11 @@ Floorplan
 
 The outline is a rectangle with height 1.3 times width at 54% utilization.
 The macros' area is 9,760 um2 (four 16.72 x 84.0, two 33.25 x 46.8, two
-8.36 x 28.0 and two 8.36 x 33.6). The first synthesis gave 20,060 um2 of standard cells, and we project 24,000
-um2 in the final layout (scan flops, logic, hold buffers, clock tree and
-repair). The core is then (9,760 + 24,000) / 0.54 = 62,500 um2, which gives a
-trial core of 219 x 286 um (see Cell count). The outline is frozen with the RTL from the first full
+8.36 x 28.0 and two 8.36 x 33.6). The first synthesis gave 10,300 um2 of standard cells and the first placement
+12,300 um2 after the scan swap and buffering. We project 14,000 um2 in the
+final layout (hold buffers, clock tree and repair added). The core is then
+(9,760 + 14,000) / 0.54 = 44,000 um2, which gives a trial core of 184 x 239
+um (see Cell count). The outline is frozen with the RTL from the first full
 pass's routed cell area.
 
 ::
@@ -253,13 +254,13 @@ Cell count
 synthesized count of cells lies nearest 50,000. The first full synthesis
 (SS, RVT and LVT, registers kept) gave:
 
-=====  ======  =========  =========
-``N``  cells   registers  area um2
-=====  ======  =========  =========
+=====  ======  =========  =======================
+``N``  cells   registers  area um2, macros included
+=====  ======  =========  =======================
 24     74,519  17,038     20,060
 32     77,467  17,838
 48     85,641  19,438     21,616
-=====  ======  =========  =========
+=====  ======  =========  =======================
 
 No value in the range comes near 50,000, so ``N`` is 24, the nearest, and the
 planned size is corrected to about 75,000 synthesized cells. The count is
@@ -267,7 +268,5 @@ larger than planned mainly because of the exact age matrix of the queue
 (about 4,100 flops and 10,000 cells), the 128-bit edge, write and drain
 registers of both streams, and the per-slot tables of the trackers. With
 ``N + 4 = 28`` slots a direction against a round trip of 192 cycles the rate
-is still one beat a cycle (see Sizing). The trial core grows with the area:
-(9,760 + 24,000) / 0.54 = 62,500 um2, about 219 x 286 um, where 24,000 um2 is
-the synthesized area plus a fifth for the scan swap, hold cells, clock tree
-and repair.
+is still one beat a cycle (see Sizing). The trial core follows from the
+measured area (see Floorplan).

@@ -22,10 +22,11 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export THREADS = 4
 
 # FLOORPLAN
-# Synthesis gave 20,060 um2 at OUTSTANDING = 24. The scan swap, hold cells,
-# clock tree and repair are taken as a fifth more, which the first routed
-# pass replaces with its measured area.
-export PROJECTED_CELL_AREA = 24000
+# Synthesis gave 10,300 um2 of standard cells at OUTSTANDING = 24 (20,060
+# with the macros), and placement 12,300 after the scan swap and buffering.
+# Hold cells, the clock tree and repair are taken as another seventh, until
+# the first routed pass gives the measured area.
+export PROJECTED_CELL_AREA = 14000
 export ASPECT = 1.3
 export CORE_MARGIN = 1.08
 export TARGET_UTIL = 54
@@ -55,6 +56,7 @@ export SUPPLY_LAYERS = M1-M9
 
 # SCAN
 export SCAN_CHAINS = 16
+export SCAN_CLOCK = clk
 export SCAN_BALANCE_PCT = 2
 export SCAN_CELL = SDFHx1_ASAP7_75t_R
 export LOCKUP_CELL = DLLx1_ASAP7_75t_R

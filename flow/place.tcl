@@ -8,14 +8,18 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $::env(ODB)
 
-set failures {}
-with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
-puts $sdc_messages
-foreach line [split $sdc_messages \n] {
-    if {[regexp {not found|does nothing|matches nothing} $line]} {
-        lappend failures "constraint: $line"
+proc read_constraints {} {
+    set failures {}
+    with_output_to_variable messages {read_sdc $::env(SDC_FILE)}
+    puts $messages
+    foreach line [split $messages \n] {
+        if {[regexp {not found|does nothing|matches nothing} $line]} {
+            lappend failures "constraint: $line"
+        }
     }
+    return $failures
 }
+set failures [read_constraints]
 
 # The database does not keep layer values, so M8 and M9 get their resistance again.
 source $::env(RC_FILE)
@@ -90,7 +94,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 unset_dont_touch [get_nets scan_en]
 
 # SCAN CHAINS
+# The constraints are read again once the chains are stitched, because their exceptions for
+# the lockup latches match only cells that exist when they are read.
 source $::env(FLOW_DIR)/scan_stitch.tcl
+lappend failures {*}[read_constraints]
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
 # ELECTRICAL REPAIR

@@ -19,8 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# A serpentine over horizontal bands keeps each chain in one patch of the die. The tck
-# elements follow the clk ones (the names sort so), and one chain crosses clocks once.
+# A serpentine over horizontal bands keeps each chain in one patch of the die.
 set core_bottom [[$block getCoreArea] yMin]
 set band [expr {round(10.0 * $dbu)}]
 proc serpentine {items band base} {
@@ -32,27 +31,59 @@ proc serpentine {items band base} {
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
-set by_clock [dict create]
-foreach element $elements {
-    dict lappend by_clock [lindex $element 1] $element
+proc by_location {elements band base} {
+    set located [lmap element $elements {list {*}[lrange $element 2 3] $element}]
+    lmap entry [serpentine $located $band $base] {lindex $entry 2}
 }
-set ordered {}
-foreach clock [lsort [dict keys $by_clock]] {
-    set located [lmap element [dict get $by_clock $clock] {list {*}[lrange $element 2 3] $element}]
-    foreach entry [serpentine $located $band $core_bottom] {
-        lappend ordered [lindex $entry 2]
+set main_clock $::env(SCAN_CLOCK)
+set main {}
+set other {}
+foreach element $elements {
+    if {[lindex $element 1] eq $main_clock} {
+        lappend main $element
+    } else {
+        lappend other $element
+    }
+}
+set main [by_location $main $band $core_bottom]
+set other [by_location $other $band $core_bottom]
+
+# BALANCE
+# Every chain starts and ends on the main clock. The elements of the other clock (the TAP's
+# registers on tck) go as one segment into the middle of the chain that passes nearest to
+# them, and that chain takes as many fewer main elements.
+set total [llength $elements]
+set base_length [expr {$total / $chain_count}]
+set longer [expr {$total % $chain_count}]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend lengths [expr {$base_length + ($chain < $longer ? 1 : 0)}]
+}
+
+proc distance {element x y} {
+    expr {abs([lindex $element 2] - $x) + abs([lindex $element 3] - $y)}
+}
+set host -1
+if {[llength $other]} {
+    lassign [lrange [lindex $other 0] 2 3] other_x other_y
+    set nearest 0
+    for {set index 1} {$index < [llength $main]} {incr index} {
+        if {[distance [lindex $main $index] $other_x $other_y]
+                < [distance [lindex $main $nearest] $other_x $other_y]} {
+            set nearest $index
+        }
+    }
+    set host [expr {min($nearest / $base_length, $chain_count - 1)}]
+    lset lengths $host [expr {[lindex $lengths $host] - [llength $other]}]
+    if {[lindex $lengths $host] < 2} {
+        error "scan: [llength $other] elements off $main_clock do not fit inside one chain"
     }
 }
 
-# BALANCE
-set total [llength $ordered]
-set base_length [expr {$total / $chain_count}]
-set longer [expr {$total % $chain_count}]
 set chains {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$base_length + ($chain < $longer ? 1 : 0)}]
-    lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+foreach length $lengths {
+    lappend chains [lrange $main $start [expr {$start + $length - 1}]]
     incr start $length
 }
 
@@ -65,16 +96,31 @@ proc ends_on_first_stage {chain} {
 set reordered {}
 foreach chain $chains {
     set last [expr {[llength $chain] - 1}]
-    for {set other [expr {$last - 1}]} {$other >= 0 && [ends_on_first_stage $chain]} {incr other -1} {
-        set candidate [lindex $chain $other]
+    for {set other_index [expr {$last - 1}]} {$other_index >= 0 && [ends_on_first_stage $chain]} {incr other_index -1} {
+        set candidate [lindex $chain $other_index]
         if {[odb::dbIntProperty_find [lindex $candidate 0] sync_first] eq "NULL"} {
-            set chain [lreplace $chain $other $other [lindex $chain $last]]
+            set chain [lreplace $chain $other_index $other_index [lindex $chain $last]]
             set chain [lreplace $chain $last $last $candidate]
         }
     }
     lappend reordered $chain
 }
 set chains $reordered
+
+# OTHER CLOCK SEGMENT
+# The segment enters after the host's element nearest to its first one, and at least one
+# main element stays on either side of it.
+if {$host >= 0} {
+    set chain [lindex $chains $host]
+    set entry 0
+    for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+        if {[distance [lindex $chain $index] $other_x $other_y]
+                < [distance [lindex $chain $entry] $other_x $other_y]} {
+            set entry $index
+        }
+    }
+    lset chains $host [linsert $chain [expr {$entry + 1}] {*}$other]
+}
 
 # STITCH
 proc pin_of {reference} {
@@ -106,7 +152,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$block findBTerm "scan_in\[$chain\]"] connect $head
     }
     [pin_of [lindex $elements 0 4]] connect $head
-    set names [list [[lindex $elements 0 0] getName]]
+    set names [list "[[lindex $elements 0 0] getName] [lindex $elements 0 1]"]
     set crossings 0
 
     for {set index 1} {$index < [llength $elements]} {incr index} {
@@ -115,7 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [output_net $previous scan_${chain}_$index]
         if {$clock ne $previous_clock} {
             set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$crossings]
-            set latched [odb::dbNet_create $block scan_lockup_${chain}_$crossings]
+            set latched [odb::dbNet_create $block scan_lockup_${chain}_${crossings}_net]
             [$lockup findITerm D] connect $net
             [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$lockup findITerm Q] connect $latched
@@ -126,7 +172,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             incr lockups
         }
         [pin_of $scan_in] connect $net
-        lappend names [$inst getName]
+        lappend names "[$inst getName] $clock"
     }
 
     # The scan output was tied low in the netlist. Its driver goes, and a buffer from the
@@ -155,7 +201,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 
 set lengths [lmap chain $chains {llength $chain}]
-puts "scan chains: [llength $chains], lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+puts "scan chains: [llength $chains], lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches, [llength $other] elements off $main_clock in chain $host"
 
 # SCAN ENABLE TREE
 # The enable reaches every scan cell and mux. Loads are grouped in chain order, which is also
@@ -171,7 +217,7 @@ while {[llength $loads] > $group_size} {
         set group [lrange $loads $first [expr {$first + $group_size - 1}]]
         set name scan_en_tree_${level}_[llength $drivers]
         set buffer [odb::dbInst_create $block $tree_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set sum_x 0
         set sum_y 0
         foreach iterm $group {

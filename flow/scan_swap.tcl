@@ -125,7 +125,7 @@ foreach inst $registers {
             [$inverter findITerm Y] connect $scan_en_n
         }
         set data [[$inst findITerm D] getNet]
-        set muxed_data [odb::dbNet_create $block scan_mux_$muxed]
+        set muxed_data [odb::dbNet_create $block scan_mux_${muxed}_net]
         set mux [odb::dbInst_create $block $mux_master scan_mux_$muxed]
         [$inst findITerm D] disconnect
         [$inst findITerm D] connect $muxed_data

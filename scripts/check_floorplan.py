@@ -42,13 +42,34 @@ def read_lef_sizes(paths):
 
 
 def read_chains(path):
+    """Each chain as a list of (name, clock) in scan order, a lockup latch as (name, None)."""
     chains = []
     for line in Path(path).read_text().splitlines():
         if line.startswith("chain "):
             chains.append([])
-        elif line.startswith("  ") and chains and "(lockup" not in line:
-            chains[-1].append(line.strip())
+        elif line.startswith("  ") and chains:
+            words = line.split()
+            if "(lockup" in line:
+                chains[-1].append((words[0], None))
+            else:
+                chains[-1].append((words[0], words[1] if len(words) > 1 else ""))
     return chains
+
+
+def clock_faults(number, chain, main_clock):
+    """Ends off the main clock, and changes of clock with no lockup latch between."""
+    flops = [element for element in chain if element[1] is not None]
+    if not flops or not flops[0][1]:
+        return []
+    faults = []
+    for end, (name, clock) in (("starts", flops[0]), ("ends", flops[-1])):
+        if clock != main_clock:
+            faults.append(f"chain {number} {end} on {name} ({clock}), not on {main_clock}")
+    for previous, current in zip(chain, chain[1:]):
+        if previous[1] and current[1] and previous[1] != current[1]:
+            faults.append(f"chain {number} passes from {previous[1]} to {current[1]} "
+                          f"at {current[0]} without a lockup latch")
+    return faults
 
 
 def read_left_out(path):
@@ -170,14 +191,16 @@ def check(args):
     expected = int(settings["SCAN_CHAINS"])
     if len(chains) != expected:
         failures.append(f"{len(chains)} scan chains, {expected} expected")
-    lengths = [len(chain) for chain in chains]
+    lengths = [sum(1 for _, clock in chain if clock is not None) for chain in chains]
     if lengths and min(lengths) > 0:
         spread = 100 * (max(lengths) - min(lengths)) / min(lengths)
         if spread > float(settings["SCAN_BALANCE_PCT"]):
             failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.1f}%")
     elif chains:
         failures.append("a scan chain is empty")
-    stitched = [name for chain in chains for name in chain]
+    for number, chain in enumerate(chains):
+        failures.extend(clock_faults(number, chain, settings["SCAN_CLOCK"]))
+    stitched = [name for chain in chains for name, clock in chain if clock is not None]
     if len(stitched) != len(set(stitched)):
         failures.append("a flop stands in two chains")
     missing = scan_flops - set(stitched)

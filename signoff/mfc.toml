@@ -1,4 +1,4 @@
-include = "signoff/mfc.limits.toml"
+include = ["signoff/mfc.limits.toml", "signoff/mfc_power.toml"]
 design = "design.json"
 
 [files]

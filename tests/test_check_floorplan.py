@@ -38,10 +38,32 @@ def test_mirrored_bank_and_misplaced_pin_fail():
 
 
 def test_unbalanced_chains_fail(tmp_path):
-    chains = (CASES / "chains.txt").read_text().replace("  chain15_flop1\n", "")
+    chains = (CASES / "chains.txt").read_text().replace("  chain15_flop1 clk\n", "")
     path = tmp_path / "chains.txt"
     path.write_text(chains)
     result = run_check("good.def", path)
     assert result.returncode == 1
     assert "chain lengths 1 to 2" in result.stdout
     assert "1 scan flops in no chain" in result.stdout
+
+
+def test_chain_ending_on_tck_fails(tmp_path):
+    chains = (CASES / "chains.txt").read_text().replace(
+        "  chain15_flop1 clk\n",
+        "  chain15_flop1 clk\n  scan_lockup_15_0 (lockup clk to tck)\n  chain15_flop2 tck\n")
+    path = tmp_path / "chains.txt"
+    path.write_text(chains)
+    result = run_check("good.def", path)
+    assert result.returncode == 1
+    assert "chain 15 ends on chain15_flop2 (tck), not on clk" in result.stdout
+
+
+def test_crossing_without_lockup_fails(tmp_path):
+    chains = (CASES / "chains.txt").read_text().replace(
+        "  chain3_flop0 clk\n", "  chain3_flop0 clk\n  chain3_tap tck\n")
+    path = tmp_path / "chains.txt"
+    path.write_text(chains)
+    result = run_check("good.def", path)
+    assert result.returncode == 1
+    assert "chain 3 passes from clk to tck at chain3_tap without a lockup latch" in result.stdout
+    assert "chain 3 passes from tck to clk at chain3_flop1 without a lockup latch" in result.stdout

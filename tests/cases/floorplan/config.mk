@@ -6,4 +6,5 @@ export SIGNAL_LAYERS = M2-M7
 export SUPPLY_LAYERS = M1-M9
 export SCAN_CELL = SDFHx1_ASAP7_75t_R
 export SCAN_CHAINS = 16
+export SCAN_CLOCK = clk
 export SCAN_BALANCE_PCT = 2
