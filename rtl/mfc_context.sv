@@ -167,6 +167,24 @@ module mfc_context #(
   logic [6:0] block_next;
 
   assign block_next = ea[6:0] + xfer_len[6:0];
+
+  // The page number's increment is registered one cycle ahead in two halves, so a page crossing only
+  // selects it. The next transfer is taken two cycles after any change of the page number at the earliest.
+  logic [31:12] page_low_next;
+  logic         page_low_full;
+  logic [63:32] page_high_next;
+  logic [63:12] page_next;
+  logic [5:0]   block_upper_next;
+
+  assign block_upper_next = {1'b0, ea[11:7]} + {5'd0, block_end};
+
+  always_ff @(posedge clk) begin
+    page_low_next <= ea[31:12] + 20'd1;
+    page_low_full <= &ea[31:12];
+    page_high_next <= ea[63:32] + 32'd1;
+  end
+
+  assign page_next = {page_low_full ? page_high_next : ea[63:32], page_low_next};
   assign last_piece = remaining == {7'd0, xfer_len};
   assign command_done = last_piece && (!list_mode || elements_left == '0);
 
@@ -297,7 +315,7 @@ module mfc_context #(
       remaining <= element_size;
       elements_left <= elements_left - 12'd1;
     end else if (xfer_take) begin
-      ea <= {ea[63:7] + {56'd0, block_end}, block_next};
+      ea <= {block_upper_next[5] ? page_next : ea[63:12], block_upper_next[4:0], block_next};
       lsa <= lsa + {10'd0, xfer_len};
       remaining <= remaining - {7'd0, xfer_len};
     end
@@ -380,6 +398,8 @@ module mfc_context #(
     !xfer_valid || (xfer_len != 8'd0 && xfer_len <= 8'd128 && {1'b0, xfer_addr[6:0]} + xfer_len <= 8'd128));
   a_error_empty: assert property (@(posedge clk) disable iff (rst) !(end_error && xfer_valid));
   a_load_empty: assert property (@(posedge clk) disable iff (rst) !((load_fresh || load_held) && xfer_valid));
+  a_page_next: assert property (@(posedge clk) disable iff (rst)
+    !(xfer_take && block_upper_next[5]) || page_next == ea[63:12] + 52'd1);
   a_remaining: assert property (@(posedge clk) disable iff (rst) state != WORK || remaining != '0);
 
 endmodule
