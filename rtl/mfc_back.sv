@@ -85,6 +85,8 @@ module mfc_back
   logic        return_error;
   logic        ack_error;
 
+  logic [1:0]  fill;
+  logic [5:0]  fill_slot [2];
   logic [2:0]  new_first [2];
   logic [2:0]  new_last [2];
   logic [3:0]  new_start [2];
@@ -120,6 +122,8 @@ module mfc_back
       .alloc_addr      (xfer_addr[d][6:0]),
       .alloc_len       (xfer_len[d]),
       .alloc_lsa       (xfer_lsa[d]),
+      .fill            (fill[d]),
+      .fill_slot       (fill_slot[d]),
       .new_first       (new_first[d]),
       .new_last        (new_last[d]),
       .new_start       (new_start[d]),
@@ -197,6 +201,8 @@ module mfc_back
     .ls_wr_mask    (ls_wr_mask),
     .alloc         (xfer_take[DIR_GET]),
     .alloc_slot    (slot_pick[DIR_GET]),
+    .fill          (fill[DIR_GET]),
+    .fill_slot     (fill_slot[DIR_GET]),
     .busy          (busy[DIR_GET]),
     .slot_base     (slot_base[DIR_GET]),
     .slot_first    (slot_first[DIR_GET]),
@@ -246,6 +252,8 @@ module mfc_back
     .link_seen       (link_seen),
     .alloc           (xfer_take[DIR_PUT]),
     .alloc_slot      (slot_pick[DIR_PUT]),
+    .fill            (fill[DIR_PUT]),
+    .fill_slot       (fill_slot[DIR_PUT]),
     .new_first       (new_first[DIR_PUT]),
     .new_last        (new_last[DIR_PUT]),
     .new_start       (new_start[DIR_PUT]),

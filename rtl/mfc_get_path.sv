@@ -26,6 +26,8 @@ module mfc_get_path
   // TRACKER
   input  logic        alloc,
   input  logic [5:0]  alloc_slot,
+  input  logic        fill,
+  input  logic [5:0]  fill_slot,
   input  logic [TRACKER_SLOTS-1:0] busy,
   input  logic [13:0] slot_base [TRACKER_SLOTS],
   input  logic [2:0]  slot_first [TRACKER_SLOTS],
@@ -44,7 +46,7 @@ module mfc_get_path
 );
 
   localparam int SLOTS = TRACKER_SLOTS;
-  localparam int DEPTH = 4;                            // output queue, head drives ls_wr_*
+  localparam int DEPTH = 5;                            // output queue, head drives ls_wr_*
 
   typedef struct packed {
     logic [13:0]  line;
@@ -104,7 +106,9 @@ module mfc_get_path
   assign rsp_known = !rsp_tag[6] && rsp_tag[5:0] < 6'(SLOTS);
   assign rsp_slot = rsp_known ? rsp_tag[5:0] : 6'd0;
   assign rsp_expected = beat_range(slot_first[rsp_slot], slot_last[rsp_slot]);
+  // The table of a slot taken last cycle is written only now, and its request has not left yet.
   assign rsp_accept = rsp_valid && link_seen && rsp_known && busy[rsp_slot]
+                      && !(fill && fill_slot == rsp_slot)
                       && rsp_expected[rsp_beat] && !slot_done[rsp_slot][rsp_beat];
 
   always_ff @(posedge clk) begin
@@ -159,22 +163,24 @@ module mfc_get_path
   logic [2:0]  read_beat;
   logic        read_go;
   logic        forward_go;
-  logic        write_go;
   logic [2:0]  queue_count;
   logic        drain_load;
+  logic        fetch;
   logic        read_pending;
   logic        room;
   logic        read_last;
   logic        forward_last;
-  logic [2:0]  entries;
+  logic [3:0]  entries;
 
   assign drain_pending = slot_done[drain_slot] & ~launched[drain_slot];
 
-  // A bank is read only when it is not written, so the written bank is masked whenever write_valid is set.
+  // A read chosen now uses its bank in the next cycle, when the beat of the return register is
+  // written. Its bank is masked on rsp_valid rather than rsp_accept to keep the return check off
+  // this path.
   always_comb begin
     readable = drain_valid ? drain_pending : 8'h00;
-    if (write_valid) begin
-      readable = readable & (write_beat[0] ? 8'b0101_0101 : 8'b1010_1010);
+    if (rsp_valid) begin
+      readable = readable & (rsp_beat[0] ? 8'b0101_0101 : 8'b1010_1010);
     end
     read_beat = 3'd0;
     for (int b = 7; b >= 0; b--) begin
@@ -185,11 +191,12 @@ module mfc_get_path
   end
 
   // Launch only while the queue can hold every beat in flight, because no stage ahead of it can wait.
-  assign entries = queue_count + 3'(drain_load) + 3'(read_pending);
-  assign room = entries <= 3'(DEPTH - 1);
-  assign read_go = room && |readable;
-  assign forward_go = room && write_valid && !read_go && !read_pending;
-  assign write_go = write_valid && !forward_go;
+  // A forward goes before a read, but waits while a read is in flight so that a transfer's last
+  // beat cannot pass an earlier one.
+  assign entries = 4'(queue_count) + 4'(drain_load) + 4'(read_pending) + 4'(fetch);
+  assign room = entries <= 4'(DEPTH - 1);
+  assign forward_go = room && write_valid && !fetch && !read_pending;
+  assign read_go = room && !forward_go && |readable;
 
   assign read_last = (launched[drain_slot] | (8'd1 << read_beat))
                      == beat_range(slot_first[drain_slot], slot_last[drain_slot]);
@@ -260,16 +267,36 @@ module mfc_get_path
   end
 
   // STAGING BANKS
-  logic         bank_ce [2];
-  logic         bank_we [2];
+  // The macro inputs come straight from registers. Every accepted beat is written from the
+  // write register, forwarded or not, because the forward is decided only in that cycle.
+  logic [1:0]   bank_ce;
+  logic [1:0]   bank_we;
+  logic [1:0]   bank_write_next;
   logic [7:0]   bank_addr [2];
   logic [127:0] bank_rdata [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      bank_we[k] = write_go && write_beat[0] == 1'(k);
-      bank_ce[k] = bank_we[k] || (read_go && read_beat[0] == 1'(k));
-      bank_addr[k] = bank_we[k] ? {write_slot, write_beat[2:1]} : {drain_slot, read_beat[2:1]};
+      bank_write_next[k] = rsp_accept && rsp_beat[0] == 1'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        bank_we[k] <= bank_write_next[k];
+        bank_ce[k] <= bank_write_next[k] || (read_go && read_beat[0] == 1'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      bank_addr[k] <= (rsp_valid && rsp_beat[0] == 1'(k)) ? {rsp_slot, rsp_beat[2:1]}
+                                                          : {drain_slot, read_beat[2:1]};
     end
   end
 
@@ -288,6 +315,11 @@ module mfc_get_path
   end
 
   // READ TAG
+  // fetch is the cycle of the bank access, read_pending the cycle of its data
+  logic [5:0] fetch_slot;
+  logic [2:0] fetch_index;
+  logic       fetch_bad;
+  logic       fetch_last;
   logic [5:0] read_slot;
   logic [2:0] read_index;
   logic       read_bad;
@@ -295,17 +327,23 @@ module mfc_get_path
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fetch <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_go;
+      fetch <= read_go;
+      read_pending <= fetch;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_slot <= drain_slot;
-    read_index <= read_beat;
-    read_bad <= bad[drain_slot][read_beat];
-    read_is_last <= read_last;
+    fetch_slot <= drain_slot;
+    fetch_index <= read_beat;
+    fetch_bad <= bad[drain_slot][read_beat];
+    fetch_last <= read_last;
+    read_slot <= fetch_slot;
+    read_index <= fetch_index;
+    read_bad <= fetch_bad;
+    read_is_last <= fetch_last;
   end
 
   // DRAIN REGISTER
@@ -341,28 +379,40 @@ module mfc_get_path
   logic [DEPTH-1:0] queue_valid_next;
   drain_t           queue_next [DEPTH];
   logic             accept;
-  logic [2:0]       kept;
+  logic [DEPTH-1:0] valid_above;
+  logic [DEPTH-1:0] valid_below;
+  logic [DEPTH-1:0] load_hold;                         // free entry for the drain register, no shift
+  logic [DEPTH-1:0] load_shift;                        // the same after a shift
+  drain_t           queue_above [DEPTH];
 
   assign accept = queue_valid[0] && (queue[0].bad || ls_wr_ready);
-  assign queue_count = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]);
 
   always_comb begin
-    queue_valid_next = queue_valid;
-    queue_next = queue;
-    if (accept) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        queue_valid_next[i] = queue_valid[i+1];
-        queue_next[i] = queue[i+1];
-      end
-      queue_valid_next[DEPTH-1] = 1'b0;
+    queue_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_count = queue_count + 3'(queue_valid[i]);
     end
-    kept = queue_count - 3'(accept);
-    if (drain_load) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (kept == 3'(i)) begin
-          queue_valid_next[i] = 1'b1;
-          queue_next[i] = drain_entry;
-        end
+  end
+
+  // The valid entries are contiguous from the head, so the free entry is found from neighbouring
+  // valid bits rather than from the count.
+  assign valid_above = {1'b0, queue_valid[DEPTH-1:1]};
+  assign valid_below = {queue_valid[DEPTH-2:0], 1'b1};
+  assign load_hold = {DEPTH{drain_load}} & ~queue_valid & valid_below;
+  assign load_shift = {DEPTH{drain_load}} & queue_valid & ~valid_above;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      queue_above[i] = queue[i+1];
+    end
+    queue_above[DEPTH-1] = queue[DEPTH-1];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accept) begin
+        queue_valid_next[i] = valid_above[i] || load_shift[i];
+        queue_next[i] = load_shift[i] ? drain_entry : queue_above[i];
+      end else begin
+        queue_valid_next[i] = queue_valid[i] || load_hold[i];
+        queue_next[i] = load_hold[i] ? drain_entry : queue[i];
       end
     end
   end
@@ -391,7 +441,8 @@ module mfc_get_path
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!drain_load || kept < 3'(DEPTH));
+      assert (!drain_load || accept || !queue_valid[DEPTH-1]);
+      assert (!drain_load || $onehot(accept ? load_shift : load_hold));
       assert (!(read_go && forward_go));
       if (read_go) begin
         assert (busy[drain_slot] && !launched[drain_slot][read_beat]);
@@ -401,6 +452,14 @@ module mfc_get_path
       end
       if (bank_we[0] && bank_we[1]) begin
         assert (1'b0);
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (bank_we[k]) begin
+          assert (write_valid && write_beat[0] == 1'(k));
+        end
+      end
+      if (fetch) begin
+        assert (bank_ce[fetch_index[0]] && !bank_we[fetch_index[0]]);
       end
     end
   end

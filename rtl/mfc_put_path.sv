@@ -39,6 +39,8 @@ module mfc_put_path
   // TRACKER
   input  logic        alloc,
   input  logic [5:0]  alloc_slot,
+  input  logic        fill,
+  input  logic [5:0]  fill_slot,
   input  logic [2:0]  new_first,
   input  logic [2:0]  new_last,
   input  logic [3:0]  new_start,
@@ -89,7 +91,8 @@ module mfc_put_path
   logic        issue_put;
   logic        issue_done;
 
-  assign room = queue_count != 3'(READS);
+  // A transfer taken last cycle is entered only now, so it holds its place already.
+  assign room = queue_count != 3'(READS) && !(fill && queue_count == 3'(READS - 1));
   assign put_want = queue_count != 3'd0;
   assign issue_beat = read_started ? read_next : queue_first[queue_head];
   assign issue_done = issue_put && issue_beat == queue_last[queue_head];
@@ -101,13 +104,13 @@ module mfc_put_path
       queue_count <= '0;
       read_started <= 1'b0;
     end else begin
-      if (alloc) begin
+      if (fill) begin
         queue_tail <= queue_tail + 2'd1;
       end
       if (issue_done) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(alloc) - 3'(issue_done);
+      queue_count <= queue_count + 3'(fill) - 3'(issue_done);
       if (issue_done) begin
         read_started <= 1'b0;
       end else if (issue_put) begin
@@ -117,8 +120,8 @@ module mfc_put_path
   end
 
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      queue_slot[queue_tail] <= alloc_slot;
+    if (fill) begin
+      queue_slot[queue_tail] <= fill_slot;
       queue_base[queue_tail] <= new_base;
       queue_first[queue_tail] <= new_first;
       queue_last[queue_tail] <= new_last;
@@ -230,16 +233,19 @@ module mfc_put_path
   assign lrd_rsp_data = rsp_data;
 
   // WRITE REGISTER
+  logic         write_next;
   logic         write_valid;
   logic [5:0]   write_slot;
   logic [2:0]   write_beat;
   logic [127:0] write_data;
 
+  assign write_next = rsp_valid && tag_valid[2] && !tag_list[2];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= rsp_valid && tag_valid[2] && !tag_list[2];
+      write_valid <= write_next;
     end
   end
 
@@ -282,19 +288,19 @@ module mfc_put_path
       order_tail <= '0;
       order_count <= '0;
     end else begin
-      if (alloc) begin
+      if (fill) begin
         order_tail <= order_step(order_tail);
       end
       if (current_load) begin
         order_head <= order_step(order_head);
       end
-      order_count <= order_count + 6'(alloc) - 6'(current_load);
+      order_count <= order_count + 6'(fill) - 6'(current_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      order_slot[order_tail] <= alloc_slot;
+    if (fill) begin
+      order_slot[order_tail] <= fill_slot;
       order_first[order_tail] <= new_first;
       order_last[order_tail] <= new_last;
       order_start[order_tail] <= new_start;
@@ -310,8 +316,8 @@ module mfc_put_path
   logic        forward_hit;
   logic        forward_go;
   logic        read_go;
-  logic        write_go;
   logic        launch;
+  logic        fetch;
   logic        read_pending;
   logic [15:0] launch_strb;
   logic        launch_last;
@@ -326,13 +332,16 @@ module mfc_put_path
 
   assign credit_new = credit_in && link_seen;
 
+  // A read chosen now uses the bank in the next cycle, so it avoids the bank that the next beat
+  // writes, and it may take the beat of the write register, which is in its bank by then.
+  // Forwarding waits while a read is in flight to keep the beats in order.
   assign send_ok = current_valid && requested[current_slot] && (credits != 8'd0 || credit_new);
   assign forward_hit = write_valid && write_slot == current_slot && write_beat == current_beat;
-  assign forward_go = send_ok && forward_hit && !read_pending;
-  assign read_go = send_ok && slot_done[current_slot][current_beat]
-                   && !(write_valid && write_beat[0] == current_beat[0]);
+  assign forward_go = send_ok && forward_hit && !fetch && !read_pending;
+  assign read_go = send_ok && !forward_go
+                   && (slot_done[current_slot][current_beat] || forward_hit)
+                   && !(write_next && tag_beat[2][0] == current_beat[0]);
   assign launch = forward_go || read_go;
-  assign write_go = write_valid && !forward_go;
   assign launch_strb = byte_mask(current_beat, current_first, current_last, current_start, current_end);
   assign launch_last = current_beat == current_last;
   assign current_finish = launch && launch_last;
@@ -369,21 +378,41 @@ module mfc_put_path
     end
   end
 
-  assign beat_valid = write_go;
+  // Every beat is written to its bank, forwarded or not.
+  assign beat_valid = write_valid;
   assign beat_slot = write_slot;
   assign beat_index = write_beat;
 
   // STAGING BANKS
-  logic         bank_ce [2];
-  logic         bank_we [2];
+  // The macro inputs come straight from registers, so the write and the read are set up a cycle ahead.
+  logic [1:0]   bank_ce;
+  logic [1:0]   bank_we;
+  logic [1:0]   bank_write_next;
   logic [7:0]   bank_addr [2];
   logic [127:0] bank_rdata [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      bank_we[k] = write_go && write_beat[0] == 1'(k);
-      bank_ce[k] = bank_we[k] || (read_go && current_beat[0] == 1'(k));
-      bank_addr[k] = bank_we[k] ? {write_slot, write_beat[2:1]} : {current_slot, current_beat[2:1]};
+      bank_write_next[k] = write_next && tag_beat[2][0] == 1'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        bank_we[k] <= bank_write_next[k];
+        bank_ce[k] <= bank_write_next[k] || (read_go && current_beat[0] == 1'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      bank_addr[k] <= bank_write_next[k] ? {tag_slot[2], tag_beat[2][2:1]}
+                                         : {current_slot, current_beat[2:1]};
     end
   end
 
@@ -402,6 +431,11 @@ module mfc_put_path
   end
 
   // READ TAG
+  // fetch is the cycle of the bank access, read_pending the cycle of its data
+  logic [5:0]  fetch_slot;
+  logic [2:0]  fetch_index;
+  logic [15:0] fetch_strb;
+  logic        fetch_last;
   logic [5:0]  read_slot;
   logic [2:0]  read_index;
   logic [15:0] read_strb;
@@ -409,17 +443,23 @@ module mfc_put_path
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      fetch <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_go;
+      fetch <= read_go;
+      read_pending <= fetch;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_slot <= current_slot;
-    read_index <= current_beat;
-    read_strb <= launch_strb;
-    read_last <= launch_last;
+    fetch_slot <= current_slot;
+    fetch_index <= current_beat;
+    fetch_strb <= launch_strb;
+    fetch_last <= launch_last;
+    read_slot <= fetch_slot;
+    read_index <= fetch_index;
+    read_strb <= fetch_strb;
+    read_last <= fetch_last;
   end
 
   // DATA REGISTER
@@ -534,13 +574,22 @@ module mfc_put_path
     if (!rst) begin
       assert (!(alloc && !room));
       assert (!(push && !push_ok));
-      assert (!(alloc && order_count == 6'(SLOTS)));
+      assert (!(fill && order_count == 6'(SLOTS)));
+      assert (!(fill && queue_count == 3'(READS)));
       assert (!launch || credits != 8'd0 || credit_new);
       assert (credits != 8'hFF || !credit_new);
       assert (!(read_go && forward_go));
       assert (!tag_valid[2] || rsp_valid);
-      if (write_go) begin
+      if (write_valid) begin
         assert (busy[write_slot] && !slot_done[write_slot][write_beat]);
+      end
+      if (fetch) begin
+        assert (bank_ce[fetch_index[0]] && !bank_we[fetch_index[0]]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (bank_we[k]) begin
+          assert (write_valid && write_beat[0] == 1'(k));
+        end
       end
       if (launch) begin
         assert (busy[current_slot]);

@@ -13,6 +13,8 @@ module mfc_tracker
   input  logic [6:0]  alloc_addr,                    // byte address within the 128-byte block
   input  logic [7:0]  alloc_len,
   input  logic [17:0] alloc_lsa,
+  output logic        fill,                          // fields of the slot taken last cycle are valid
+  output logic [5:0]  fill_slot,
   output logic [2:0]  new_first,
   output logic [2:0]  new_last,
   output logic [3:0]  new_start,
@@ -52,6 +54,7 @@ module mfc_tracker
   localparam int SLOTS = TRACKER_SLOTS;
 
   logic [5:0]       qslot [SLOTS];
+  logic [5:0]       fill_qslot;
   logic [SLOTS-1:0] slot_err;
   logic [SLOTS-1:0] old;
   logic [6:0]       end_offset;
@@ -64,12 +67,27 @@ module mfc_tracker
   logic [5:0]       second_free;
 
   // NEW TRANSFER
+  // The fields are registered at the allocation and written to the slot tables in the next
+  // cycle, to keep the dispatch register, the arithmetic and the table fanout in separate cycles.
   assign end_offset = 7'({1'b0, alloc_addr} + alloc_len - 8'd1);
-  assign new_first = alloc_addr[6:4];
-  assign new_last = end_offset[6:4];
-  assign new_start = alloc_addr[3:0];
-  assign new_end = end_offset[3:0];
-  assign new_base = alloc_lsa[17:4] - 14'(alloc_addr[6:4]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= 1'b0;
+    end else begin
+      fill <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot <= alloc_slot;
+    fill_qslot <= alloc_qslot;
+    new_first <= alloc_addr[6:4];
+    new_last <= end_offset[6:4];
+    new_start <= alloc_addr[3:0];
+    new_end <= end_offset[3:0];
+    new_base <= alloc_lsa[17:4] - 14'(alloc_addr[6:4]);
+  end
 
   // FREE SLOT PICK
   // Both candidates come from registered state, so a freed slot is offered one cycle after it is freed.
@@ -124,15 +142,23 @@ module mfc_tracker
     end
   end
 
+  // Done and error bits clear with the allocation, the fields follow one cycle later.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (alloc && alloc_slot == 6'(s)) begin
-        qslot[s] <= alloc_qslot;
+      if (fill && fill_slot == 6'(s)) begin
+        qslot[s] <= fill_qslot;
         slot_base[s] <= new_base;
         slot_first[s] <= new_first;
         slot_last[s] <= new_last;
         slot_start[s] <= new_start;
         slot_end[s] <= new_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_slot == 6'(s)) begin
         slot_done[s] <= '0;
         slot_err[s] <= 1'b0;
       end else if (beat_valid && beat_slot == 6'(s)) begin
@@ -144,11 +170,14 @@ module mfc_tracker
 
   assign old_clear = ~|old;
 
+  // complete arrives late from the acknowledgement lookup, so it only selects a step formed ahead.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_slots <= 6'(SLOTS);
-    end else begin
-      free_slots <= free_slots - 6'(alloc) + 6'(complete);
+    end else if (complete && !alloc) begin
+      free_slots <= free_slots + 6'd1;
+    end else if (alloc && !complete) begin
+      free_slots <= free_slots - 6'd1;
     end
   end
 
@@ -175,6 +204,7 @@ module mfc_tracker
       end
       if (complete) begin
         assert (complete_slot < 6'(SLOTS) && busy[complete_slot]);
+        assert (!(fill && fill_slot == complete_slot));
       end
       if (beat_valid) begin
         assert (busy[beat_slot] && !slot_done[beat_slot][beat_index]);
