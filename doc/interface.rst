@@ -194,7 +194,9 @@ or faults ends its command with an error: earlier elements and transfers
 complete normally and no later element is read. A fabric error, an
 acknowledgement error, a refill fault or a permission error also ends the
 command with an error once its issued transfers have completed. A get beat
-with ``fab_rsp_err`` set is not written to the local store.
+with ``fab_rsp_err`` set is not written to the local store. After a fabric or
+acknowledgement error, the bytes of the command's later transfers are
+undetermined, because those transfers may already have been requested.
 
 Ordering
 ~~~~~~~~
@@ -209,9 +211,11 @@ held.
   command of its tag group, of either direction, until it completes.
 * A held command also holds every later command of its own direction.
 
-A command has started when its first transfer has been requested (or, for a
-command that ends with an error before any transfer, when its error is
-recorded). Transfers of one command are requested in address order and may
+A command has started when its direction's context takes it from the queue.
+The head of a direction is the oldest command that no context has taken, and
+the fence and barrier rules are checked when the context takes it, which is
+enough because older commands can only complete. A context holds one command
+at a time, so commands of one direction start in enqueue order. Transfers of one command are requested in address order and may
 complete in any order. The age of queued commands is tracked exactly, so it
 never wraps, however long a command stays in the queue.
 
@@ -257,6 +261,17 @@ its response is dropped and the miss is requested again, and a refill being
 written at the time is not installed. ``TLB_STATUS`` bit 0 rises once every
 transfer requested under an older translation has completed.
 
+* A refill response taken in the cycle of an invalidate's data phase is not
+  installed.
+* After a stale refill, the new request for the same miss waits until the
+  stale response has been taken, because the echo cannot tell the two apart.
+* A request already on ``fab_req_*`` during the invalidate's data phase may
+  use the old translation. The invalidate stops every later request from
+  doing so, including one waiting in the transfer register, which is replayed
+  from the context's position.
+* A plain command that crosses into a segment that misses the SLB ends with
+  an error at that page crossing, after its earlier transfers.
+
 Fabric transfers
 ----------------
 
@@ -283,7 +298,10 @@ index. A 4 KB page crossing starts a new lookup.
   freed slot is reused from the next cycle on.
 
 ``fab_link_up`` is low from the functional reset until the block is clean,
-and rises within eight cycles of the end of the reset. While it is low the
+and rises within eight cycles of the end of the reset. It stays low for at
+least the minimum reset length plus four cycles, and the ring stop must
+finish discarding within that time. The same holds for ``rfl_link_up`` and the
+table walker. While it is low the
 block ignores ``fab_rsp_*``, ``fab_ack_*`` and both credit inputs, and the
 ring stop discards the block's partial transfers and every return that it
 owes. After it rises the ring stop returns its full credit counts.
