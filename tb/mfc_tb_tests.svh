@@ -1,0 +1,1102 @@
+  // SHARED STEPS
+
+
+
+  task automatic wait_cycle(longint t);
+    while (cycle < t) @(posedge clk);
+  endtask
+
+  task automatic wait_start(int c, int limit = 20000);
+    longint t = cycle;
+    while (commands[c].start < 0 && cycle - t < limit) @(posedge clk);
+    if (commands[c].start < 0) fail($sformatf("command %0d never started", c));
+  endtask
+
+  task automatic wait_enqueued(int c, int limit = 20000);
+    longint t = cycle;
+    while (commands[c].enq_hi < 0 && cycle - t < limit) @(posedge clk);
+    if (commands[c].enq_hi < 0) fail($sformatf("command %0d never taken", c));
+  endtask
+
+  // retires the groups that read complete, without waiting
+  task automatic retire_complete(output logic [31:0] retired);
+    logic [31:0] v;
+    retired = '0;
+    reg_read(TAG_COMPLETE, v);
+    #(0.001);
+    scoreboard::check_complete(v, ahb_addr_edge);
+    for (int g = 0; g < 32; g++)
+      if (v[g] && scoreboard::incomplete_in(g) > 0 && scoreboard::group_settled(32'(1) << g, ahb_addr_edge)) retired[g] = 1;
+    for (int c = command_base; c < command_count; c++)
+      if (commands[c].alive && !commands[c].retired && retired[commands[c].group]) scoreboard::retire(c);
+    if (retired != 0) check_errors(retired);
+  endtask
+
+
+
+
+  task automatic start_bist();
+    logic [63:0] v;
+    int n = 0;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr_shift(1, 64'd1, v);
+    tap_dr_update();
+    logic_held = 1;
+    while (fab_link_up || rfl_link_up || cmd_ready) begin
+      @(posedge clk);
+      if (++n == 24) begin
+        fail("ports still open 24 cycles after the MBIST run bit was set");
+        break;
+      end
+    end
+    bist_hold = 1;
+  endtask
+
+  task automatic finish_bist(output longint cycles);
+    logic [10:0] status;
+    longint update = tap_update_cycle;
+    tap_ir(IR_MBIST_STATUS);
+    forever begin
+      bist_status(status);
+      if (status[0]) break;
+      if (cycle - update > 60000) begin
+        fail("MBIST not done 60000 cycles after it started");
+        break;
+      end
+    end
+    cycles = tap_capture_cycle - update;
+    if (status[10:1] !== '0) fail($sformatf("MBIST fail flags %b", status[10:1]));
+  endtask
+
+  task automatic release_bist();
+    logic [63:0] v;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(1, 64'd0, v);
+    bist_hold = 0;
+    logic_held = 0;
+    wait_link();
+    program_slb();
+  endtask
+
+  task automatic expect_bist_status(logic [10:0] want);
+    logic [10:0] status;
+    tap_ir(IR_MBIST_STATUS);
+    bist_status(status);
+    if (status !== want) fail($sformatf("MBIST_STATUS reads %b, expected %b", status, want));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    // R1, R12: full rate in both directions at the N read from ID
+    longint unsigned base[8];
+    longint t0;
+    real get_pct;
+    real put_pct;
+    limit_cycles = cycle + 60000;
+
+    // TLB warm-up on every page of the stream
+    for (int i = 0; i < 8; i++) base[i] = scoreboard::segment_ea(0) + 64'h0100_0000 + 64'h4000 * i;
+    for (int i = 0; i < 8; i++)
+      for (int page = 0; page < 4; page++) send(scoreboard::plain_at(i >= 4, 31, 16, base[i] + 64'h1000 * page));
+    wait_sent();
+    wait_done(32'h8000_0000);
+
+    lat_mode = 1;
+    latency_check = 1;
+    count_beats = 1;
+    get_beat_edge.delete();
+    put_beat_edge.delete();
+    t0 = cycle;
+    for (int i = 0; i < 4; i++) begin
+      send(scoreboard::plain_at(0, i, 16384, base[i]));
+      send(scoreboard::plain_at(1, 4 + i, 16384, base[4 + i]));
+    end
+    wait_sent();
+    wait_done(32'h0000_00FF, 50000);
+    count_beats = 0;
+    latency_check = 0;
+
+    get_pct = scoreboard::beat_pct(get_beat_edge);
+    put_pct = scoreboard::beat_pct(put_beat_edge);
+    $display("FIGURE get_beat_pct %0.2f", get_pct);
+    $display("FIGURE put_beat_pct %0.2f", put_pct);
+    $display("FIGURE cycles %0d", cycle - t0);
+    if (get_beat_edge.size() != 4096) fail($sformatf("%0d get beats written, expected 4096", get_beat_edge.size()));
+    if (put_beat_edge.size() != 4096) fail($sformatf("%0d put beats sent, expected 4096", put_beat_edge.size()));
+    if (get_pct < 99.0) fail($sformatf("get beats per 100 cycles %0.2f, below 99", get_pct));
+    if (put_pct < 99.0) fail($sformatf("put beats per 100 cycles %0.2f, below 99", put_pct));
+    lat_mode = 0;
+    check_idle();
+  endtask
+
+  // MBIST
+  task automatic test_bist();
+    // R9: MBIST through the TAP, from idle and in mid-traffic
+    logic [31:0] v;
+    longint cycles;
+    limit_cycles = cycle + 300000;
+
+    // IDCODE, BYPASS and an unused code
+    tap_idle(2);
+    tap_idcode_check();
+    tap_ir(IR_BYPASS);
+    tap_bypass_check();
+    tap_ir(4'b0110);
+    tap_bypass_check();
+    tap_ir(IR_IDCODE);
+    tap_idcode_check();
+    expect_bist_status('0);
+
+    // run from idle
+    start_bist();
+    reg_expect_error(0, ID);
+    reg_expect_error(1, CONFIG);
+    finish_bist(cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > 50000) fail($sformatf("MBIST took %0d cycles, over 50000", cycles));
+
+    // rst_n while held, and after release, leaves the status
+    pulse_rst(8, 0);
+    expect_bist_status(11'b1);
+    release_bist();
+    check_idle();
+    pulse_rst(8);
+    expect_bist_status(11'b1);
+
+    // traffic after release
+    for (int i = 0; i < 6; i++) send(scoreboard::plain(i % 2, i, 128 * range(1, 16)));
+    wait_sent();
+    wait_done(32'h3F);
+
+    // started in mid-traffic
+    lat_min = 30;
+    lat_max = 90;
+    for (int i = 0; i < 3; i++) begin
+      send(scoreboard::plain(0, i, 16384));
+      send(scoreboard::plain(1, 8 + i, 16384));
+    end
+    repeat (400) @(posedge clk);
+    start_bist();
+    finish_bist(cycles);
+    $display("MBIST in mid-traffic took %0d cycles", cycles);
+    if (cycles > 50000) fail($sformatf("MBIST in mid-traffic took %0d cycles", cycles));
+    release_bist();
+    check_idle();
+    for (int i = 0; i < 4; i++) send(scoreboard::plain(i % 2, 16 + i, 2048));
+    wait_sent();
+    wait_done(32'h000F_0000);
+
+    // the TAP reset clears the status
+    tap_reset();
+    tap_idle();
+    expect_bist_status('0);
+    reg_read(FABRIC_STATUS, v);
+    if (v[0] !== 1'b1) fail("fab_link_up not shown in FABRIC_STATUS after the TAP reset");
+    check_idle();
+  endtask
+
+  // LISTS
+  task automatic test_lists();
+    // R4, R13: lists beside plain streams and the read-port bound
+    int sizes[$];
+    longint unsigned elements[$];
+    real bound = 100.0 * 16.0 / 17.0 - 1.0;
+    real pct;
+    real other;
+    limit_cycles = cycle + 200000;
+    lat_min = 16;
+    lat_max = 60;
+
+    // lists of 128-byte elements beside a plain stream
+    sizes = {};
+    repeat (16) sizes.push_back(128);
+    send(scoreboard::make_list(0, 1, sizes));
+    send(scoreboard::make_list(1, 2, sizes));
+    send(scoreboard::plain(0, 3, 16384));
+    send(scoreboard::plain(1, 4, 16384));
+    sizes = {1, 2, 4, 8, 16, 48, 128, 256, 1024, 4096 + 64, 8, 32};
+    send(scoreboard::make_list(0, 5, sizes));
+    send(scoreboard::make_list(1, 6, sizes));
+    wait_sent();
+    wait_done(32'h7E);
+
+    // put list alone, at the workload's round trip
+    lat_mode = 1;
+    sizes = {};
+    repeat (128) sizes.push_back(128);
+    put_beat_edge.delete();
+    count_beats = 1;
+    send(scoreboard::make_list(1, 7, sizes));
+    wait_sent();
+    wait_done(32'h80);
+    count_beats = 0;
+    pct = scoreboard::beat_pct(put_beat_edge);
+    $display("FIGURE list_put_beat_pct %0.2f", pct);
+    if (pct < bound) fail($sformatf("put list of 128-byte elements moves %0.2f beats per 100 cycles, below %0.2f", pct, bound));
+
+    // get list beside a 16 KB put stream
+    get_beat_edge.delete();
+    put_beat_edge.delete();
+    count_beats = 1;
+    send(scoreboard::make_list(0, 8, sizes));
+    send(scoreboard::plain(1, 9, 16384));
+    wait_sent();
+    wait_done(32'h300);
+    count_beats = 0;
+    pct = scoreboard::beat_pct(get_beat_edge);
+    other = scoreboard::beat_pct(put_beat_edge);
+    $display("FIGURE list_get_beat_pct %0.2f", pct);
+    $display("FIGURE list_stream_put_beat_pct %0.2f", other);
+    if (pct < bound) fail($sformatf("get list beside a put stream moves %0.2f beats per 100 cycles, below %0.2f", pct, bound));
+    if (other < bound) fail($sformatf("put stream beside a get list moves %0.2f beats per 100 cycles, below %0.2f", other, bound));
+    lat_mode = 0;
+
+    // element errors: SLB miss, fault, illegal size, misalignment
+    sizes = {};
+    repeat (6) sizes.push_back(128);
+    send(scoreboard::make_list(0, 10, sizes, 0, 0, 3, 1));
+    send(scoreboard::make_list(1, 11, sizes, 0, 0, 2, 2));
+    send(scoreboard::make_list(0, 12, {128, 128, 24, 128}));
+    send(scoreboard::make_list(1, 13, {64, 1, 16400, 64}));
+    elements = {{17'd0, 15'd8, 32'(scoreboard::alloc_ea(slb_esid[1], 512, 4))}, {17'd0, 15'd16, 32'(scoreboard::alloc_ea(slb_esid[1], 512, 0))}};
+    send(scoreboard::new_list(0, 14, scoreboard::alloc_ls(16), 16, scoreboard::alloc_ls(64), 64'h0001_2345, elements));
+    send(scoreboard::make_list(1, 15, {16, 32, 64}));
+
+    // list-level errors: length, list address
+    elements = {{17'd0, 15'd16, 32'(scoreboard::alloc_ea(slb_esid[0], 512, 0))}, {17'd0, 15'd16, 32'(scoreboard::alloc_ea(slb_esid[0], 512, 0))}};
+    send(scoreboard::new_list(0, 16, scoreboard::alloc_ls(32), 12, scoreboard::alloc_ls(64), 64'h0001_2345, elements));
+    send(scoreboard::new_list(1, 17, scoreboard::alloc_ls(32) + 4, 16, scoreboard::alloc_ls(64), 64'h0001_2345, elements));
+    send(scoreboard::new_list(0, 18, scoreboard::alloc_ls(32), 0, scoreboard::alloc_ls(64), 64'h0001_2345, elements));
+    send(scoreboard::new_list(1, 19, scoreboard::alloc_ls(32), 16392, scoreboard::alloc_ls(64), 64'h0001_2345, elements));
+    wait_sent();
+    wait_done(32'h000F_FC00);
+    check_idle();
+  endtask
+
+  // TRANSLATION
+  task automatic check_tlb_drained(int limit = 20000);
+    logic [31:0] v;
+    longint t = cycle;
+    forever begin
+      int old_open = 0;
+      reg_read(TLB_STATUS, v);
+      #(0.001);
+      foreach (open_by_epoch[e]) if (e < epoch) old_open += open_by_epoch[e];
+      if (v[0] && old_open > 0)
+        fail($sformatf("TLB_STATUS bit 0 set with %0d transfers under an old translation still open", old_open));
+      if (v[0]) break;
+      if (cycle - t > limit) begin
+        fail("TLB_STATUS bit 0 never rose after an invalidate");
+        break;
+      end
+      repeat (range(1, 8)) @(posedge clk);
+    end
+  endtask
+
+  task automatic invalidate_at(longint data_edge);
+    wait_cycle(data_edge - 2);
+    reg_write(TLB_INVALIDATE, 32'h1);
+    scoreboard::new_epoch(ahb_data_edge);
+  endtask
+
+  task automatic test_translation();
+    // R7, R8: misses, faults, permissions, invalidates and stale responses
+    longint unsigned ea;
+    logic [31:0] v;
+    int c;
+    int c2;
+    limit_cycles = cycle + 300000;
+    walker_lat_min = 3;
+    walker_lat_max = 30;
+    walker_ready_pct = 60;
+    lat_min = 12;
+    lat_max = 50;
+
+    // six pages on one TLB set, twice over
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 6; k++)
+        send(scoreboard::plain_at(k % 2, k, 1024, scoreboard::segment_ea(3) + 64'h0200_0000 + 64'h4_0000 * k + 64'h200));
+      wait_sent();
+      wait_done(32'h3F);
+    end
+
+    // entry 7 repeats entry 2's ESID, so entry 2 must give the VSID
+    send(scoreboard::plain(0, 7, 256, 2));
+    send(scoreboard::plain(1, 7, 256, 2));
+    wait_sent();
+    wait_done(32'h80);
+
+    // refill faults and permissions
+    ea = scoreboard::page_base(1, 3);
+    scoreboard::set_page(ea + 64'h1000, 2'b11, 1);
+    send(scoreboard::plain_at(0, 8, 3 * 4096, ea));
+    ea = scoreboard::page_base(1, 3);
+    scoreboard::set_page(ea + 64'h1000, 2'b11, 1);
+    send(scoreboard::plain_at(1, 9, 3 * 4096, ea));
+    ea = scoreboard::page_base(1, 1);
+    scoreboard::set_page(ea, 2'b11, 1);
+    send(scoreboard::plain_at(0, 10, 256, ea));
+    ea = scoreboard::page_base(2, 1);
+    scoreboard::set_page(ea, 2'b01, 0);
+    send(scoreboard::plain_at(1, 11, 256, ea));
+    send(scoreboard::plain_at(0, 12, 256, ea + 64'h400));
+    ea = scoreboard::page_base(2, 1);
+    scoreboard::set_page(ea, 2'b10, 0);
+    send(scoreboard::plain_at(0, 13, 256, ea));
+    send(scoreboard::plain_at(1, 14, 256, ea + 64'h400));
+    ea = scoreboard::page_base(2, 1);
+    scoreboard::set_page(ea, 2'b00, 0);
+    send(scoreboard::plain_at(0, 15, 256, ea));
+    send(scoreboard::plain_at(1, 15, 256, ea + 64'h400));
+    wait_sent();
+    wait_done(32'hFF00);
+
+    // invalidate at each step of the first lookup
+    walker_ready_pct = 100;
+    for (int k = 0; k < 12; k++) begin
+      c = scoreboard::plain(0, 16, 2048, 4);
+      c2 = scoreboard::plain(1, 17, 2048, 5);
+      send(c);
+      send(c2);
+      wait_enqueued(c);
+      invalidate_at(commands[c].enq_hi + 2 + k);
+      wait_done(32'h0003_0000);
+    end
+
+    // invalidate around the refill response, with the walker at a fixed latency
+    walker_lat_min = 10;
+    walker_lat_max = 10;
+    for (int k = -3; k < 5; k++) begin
+      int requests_seen = refill_requests;
+      c = scoreboard::plain(k % 2 != 0, 18, 1024, 4);
+      send(c);
+      while (refill_requests == requests_seen) @(posedge clk);
+      invalidate_at(u_walker.last_request + 10 + k);
+      wait_done(32'h0004_0000);
+    end
+
+    // invalidate under long streams, then wait for the old transfers
+    walker_lat_min = 3;
+    walker_lat_max = 20;
+    lat_min = 100;
+    lat_max = 200;
+    send(scoreboard::plain(0, 19, 16384, 1));
+    send(scoreboard::plain(1, 20, 16384, 2));
+    repeat (500) @(posedge clk);
+    invalidate_at(cycle + 2);
+    check_tlb_drained();
+    wait_done(32'h0018_0000);
+    lat_min = 12;
+    lat_max = 50;
+
+    // responses with a wrong VSID or page ahead of every real one
+    walker_stale_pct = 100;
+    for (int i = 0; i < 8; i++) send(scoreboard::plain(i % 2, 21, 128 * range(1, 40)));
+    wait_sent();
+    wait_done(32'h0020_0000);
+    walker_stale_pct = 0;
+
+    // an unsolicited response for a page about to be used must be dropped
+    ea = scoreboard::page_base(3, 1);
+    c = scoreboard::plain_at(0, 22, 256, ea);
+    begin
+      longint unsigned vsid;
+      void'(scoreboard::slb_lookup(ea, vsid));
+      u_walker.inject(40'(vsid), 16'(ea >> 12), 2'b11, 0);
+    end
+    repeat (20) @(posedge clk);
+    if (u_walker.owed.size() != 0) fail("unsolicited refill response not taken");
+    send(c);
+    wait_sent();
+    wait_done(32'h0040_0000);
+
+    // refill outstanding across rst_n: the walker drops it
+    walker_lat_min = 80;
+    walker_lat_max = 80;
+    ea = scoreboard::page_base(4, 1);
+    c = scoreboard::plain_at(0, 23, 64, ea);
+    send(c);
+    while (u_walker.owed_answers == 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+    reg_expect(TLB_STATUS, 32'h2, 32'h2);
+    pulse_rst(8);
+    walker_lat_min = 3;
+    walker_lat_max = 12;
+    send(scoreboard::plain_at(0, 23, 64, ea));
+    wait_sent();
+    wait_done(32'h0080_0000);
+
+    // a walker that keeps its response across the reset: the block drops it by VSID and page
+    walker_keep = 1;
+    walker_lat_min = 60;
+    walker_lat_max = 60;
+    ea = scoreboard::page_base(4, 8);
+    send(scoreboard::plain_at(0, 24, 64, ea));
+    while (u_walker.owed_answers == 0) @(posedge clk);
+    pulse_rst(8);
+    walker_lat_min = 3;
+    walker_lat_max = 12;
+    send(scoreboard::plain_at(0, 24, 64, ea + 64'h5000));
+    wait_sent();
+    wait_done(32'h0100_0000);
+    walker_keep = 0;
+    walker_ready_pct = 100;
+    check_idle();
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    // R5: fences and barriers across directions
+    longint unsigned ea;
+    int p;
+    int g;
+    int long_put;
+    int fenced;
+    int passed = 0;
+    logic [31:0] mask = '0;
+    limit_cycles = cycle + 200000;
+    lat_min = 20;
+    lat_max = 70;
+
+    // put, then a fenced get of the same EA, then both directions
+    ea = scoreboard::alloc_ea(slb_esid[1], 2048, 0);
+    p = scoreboard::plain_at(1, 3, 1024, ea);
+    g = scoreboard::plain_at(0, 3, 1024, ea, 1, 0);
+    send(p);
+    send(g);
+    send(scoreboard::plain(0, 3, 512));
+    send(scoreboard::plain(1, 3, 512));
+    send(scoreboard::plain(0, 4, 256));
+    wait_sent();
+    wait_done(32'h18);
+    for (int i = 0; i < 64; i++)
+      if (ls_mem[ls_line(commands[g].lsa + 16 * i)] !== ls_mem[ls_line(commands[p].lsa + 16 * i)]) begin
+        fail($sformatf("fenced get read line %0d before the put wrote it", i));
+        break;
+      end
+
+    // get, then a fenced put of the same local store
+    g = scoreboard::plain(0, 5, 1024);
+    p = scoreboard::new_plain(1, 5, 1024, commands[g].lsa, scoreboard::alloc_ea(slb_esid[2], 1024, 0), 1, 0, 0);
+    send(g);
+    send(p);
+    wait_sent();
+    wait_done(32'h20);
+
+    // barrier: later commands of its group wait, and later ones of each held direction
+    group_lat[6] = 150;
+    send(scoreboard::plain(0, 6, 2048));
+    send(scoreboard::plain(1, 6, 512, -1, -1, 0, 1));
+    send(scoreboard::plain(0, 6, 256));
+    send(scoreboard::plain(1, 6, 256));
+    send(scoreboard::plain(1, 7, 256));
+    send(scoreboard::plain(0, 7, 256));
+    send(scoreboard::plain(0, 8, 256, -1, -1, 0, 1));
+    send(scoreboard::plain(1, 8, 256, -1, -1, 1, 0));
+    wait_sent();
+    wait_done(32'h1C0);
+    group_lat[6] = -1;
+
+    // a fenced get behind a long put while small gets of other groups pass
+    group_lat[5] = 400;
+    long_put = scoreboard::plain(1, 5, 16384);
+    send(long_put);
+    for (int i = 0; i < 140; i++) begin
+      int gr = range(9, 31);
+      mask[gr] = 1;
+      send(scoreboard::plain(0, gr, 16));
+    end
+    fenced = scoreboard::plain(0, 5, 256, -1, -1, 1, 0);
+    send(fenced);
+    wait_sent();
+    wait_done(mask | 32'h20, 200000);
+    for (int c = long_put + 1; c < fenced; c++)
+      if (commands[c].done >= 0 && commands[c].done < commands[long_put].done) passed++;
+    $display("%0d small gets completed while the long put of group 5 ran", passed);
+    if (passed < 130) fail($sformatf("only %0d small gets passed the long put, so the sequence numbers did not wrap", passed));
+    group_lat[5] = -1;
+
+    // random fences and barriers in a few groups
+    for (int i = 0; i < 60; i++) begin
+      int c = scoreboard::plain(chance(50), range(0, 3), 16 * range(1, 64), -1, -1, chance(25), chance(10));
+      send(c);
+    end
+    wait_sent();
+    wait_done(32'hF);
+    check_idle();
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    // illegal commands, SLB misses, fabric and protocol errors
+    int size[$] = {0, 3, 6, 12, 24, 16400, 32767, 2, 4, 8, 4, 16, 32, 1, 16384 + 16, 8};
+    int ea_off[$] = {0, 0, 0, 0, 0, 0, 0, 1, 2, 4, 4, 8, 0, 3, 0, 8};
+    int lsa_off[$] = {0, 0, 0, 0, 0, 0, 0, 1, 2, 4, 8, 8, 4, 5, 0, 0};
+    limit_cycles = cycle + 200000;
+
+    // illegal sizes and alignment
+    foreach (size[i]) begin
+      longint unsigned ea = scoreboard::alloc_ea(slb_esid[range(0, 5)], (size[i] < 16 ? 16 : size[i]) + 256, 0) + ea_off[i];
+      int lsa = scoreboard::alloc_ls(size[i] + 32) + lsa_off[i];
+      send(scoreboard::new_plain(i % 2, 10 + i % 8, size[i], lsa, ea));
+    end
+    send(scoreboard::plain(0, 18, 1024));
+    send(scoreboard::plain(1, 18, 1024));
+    wait_sent();
+    wait_done(32'h0007_FC00);
+
+    // SLB misses: an unmapped segment, then an entry with its valid bit clear
+    send(scoreboard::new_plain(0, 19, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h1000));
+    send(scoreboard::new_plain(1, 19, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h2000));
+    wait_sent();
+    wait_done(32'h0008_0000);
+    reg_write(SLB + 16 * 5 + 4, {1'b0, 27'd0, slb_esid[5][35:32]});
+    slb_valid[5] = 0;
+    scoreboard::slb_winners();
+    send(scoreboard::plain(0, 20, 64, 5));
+    send(scoreboard::plain(1, 20, 64, 5));
+    send(scoreboard::plain(0, 21, 64, 4));
+    wait_sent();
+    wait_done(32'h0030_0000);
+    program_slb();
+
+    // fabric read errors and write errors
+    rsp_err_pct = 40;
+    ack_err_pct = 40;
+    for (int i = 0; i < 16; i++) send(scoreboard::plain(i % 2, 22 + i % 4, 128 * range(1, 16)));
+    wait_sent();
+    wait_done(32'h03C0_0000);
+    rsp_err_pct = 0;
+    ack_err_pct = 0;
+
+    // protocol errors
+    reg_expect(FABRIC_STATUS, 32'h1, 32'h3);
+    for (int i = 0; i < 6; i++) begin
+      case (i)
+        0: u_ring_stop.inject_rsp({1'b0, 6'd63}, 0);
+        1: u_ring_stop.inject_ack({1'b1, 6'd62});
+        2: u_ring_stop.inject_ack({1'b0, 6'd0});
+        3: u_ring_stop.inject_rsp({1'b0, 6'd2}, 3);
+        4: u_ring_stop.inject_rsp({1'b1, 6'd1}, 0);
+        default: u_ring_stop.inject_ack({1'b1, 6'(outstanding + 3)});
+      endcase
+      repeat (10) @(posedge clk);
+      reg_expect(FABRIC_STATUS, 32'h3, 32'h3);
+      reg_write(FABRIC_STATUS, 32'h1);
+      reg_expect(FABRIC_STATUS, 32'h3, 32'h3);
+      reg_write(FABRIC_STATUS, 32'h2);
+      reg_expect(FABRIC_STATUS, 32'h1, 32'h3);
+    end
+
+    // a second beat of one index
+    dup_pct = 100;
+    for (int i = 0; i < 4; i++) send(scoreboard::plain(0, 26, 512));
+    wait_sent();
+    wait_done(32'h0400_0000);
+    dup_pct = 0;
+    reg_expect(FABRIC_STATUS, 32'h3, 32'h3);
+    reg_write(FABRIC_STATUS, 32'h2);
+    check_idle();
+  endtask
+
+  // AHB-LITE
+  task automatic proxy_burst_check();
+    int stalls_seen = cmd_stalls;
+    int proxies[3];
+    longint last_accept;
+    int first;
+    cmd_longest_stall = 0;
+    first = command_count;
+    for (int i = 0; i < 60; i++) send(scoreboard::plain(0, 13 + i % 2, 16));
+    while (!cmd_valid) @(posedge clk);
+    for (int i = 0; i < 3; i++) begin
+      proxies[i] = scoreboard::plain(i % 2, 15, 16);
+      send_proxy(proxies[i]);
+    end
+    wait_sent();
+    last_accept = commands[first + 59].enq_hi;
+    foreach (proxies[i])
+      if (commands[proxies[i]].enq_lo > last_accept - 8)
+        fail("bench: proxy commands did not land inside the command burst");
+    if (cmd_stalls - stalls_seen != 3)
+      fail($sformatf("command port waited %0d cycles for 3 proxy commands, expected 3", cmd_stalls - stalls_seen));
+    if (cmd_longest_stall > 1) fail($sformatf("command port waited %0d cycles in a row beside proxy commands", cmd_longest_stall));
+    wait_done(32'h0000_E000);
+  endtask
+
+  task automatic test_ahb();
+    // R3, R10: registers, proxy commands, five counter updates
+    logic [31:0] v;
+    logic [31:0] w;
+    int c;
+    int c2;
+    int p1;
+    int p2;
+    bit error;
+    logic [31:0] unmapped[10] = '{32'h014, 32'h018, 32'h01C, 32'h040, 32'h07C, 32'h180, 32'h200, 32'h400, 32'h800, 32'hFFC};
+    logic [2:0] sizes[3] = '{3'd0, 3'd1, 3'd3};
+    limit_cycles = cycle + 200000;
+
+    // reset values and the ID
+    for (int i = 0; i < 4; i++) reg_expect(PROXY_CMD0 + 4 * i, 0);
+    reg_expect(PROXY_STATUS, 0, 32'h1);
+    reg_expect(TAG_ERROR, 0);
+    reg_expect(CONFIG, 1, 32'h1);
+    reg_expect(TLB_INVALIDATE, 0);
+    reg_expect(32'hABCD_E03C, {24'h4D4643, 8'(outstanding)});
+    check_idle();
+
+    // read back
+    for (int i = 0; i < 3; i++) begin
+      w = rand32();
+      reg_write(PROXY_CMD0 + 4 * i, w);
+      reg_expect(PROXY_CMD0 + 4 * i, w);
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(SLB + 16 * i, 32'(slb_esid[i]));
+      reg_expect(SLB + 16 * i + 4, {1'b1, 27'd0, slb_esid[i][35:32]}, 32'h8000_000F);
+      reg_expect(SLB + 16 * i + 8, 32'(slb_vsid[i]));
+      reg_expect(SLB + 16 * i + 12, {24'd0, slb_vsid[i][39:32]}, 32'hFF);
+    end
+    reg_write(TLB_INVALIDATE, 32'h0);
+    reg_expect(TLB_INVALIDATE, 0);
+    reg_write(TLB_INVALIDATE, 32'h1);
+    scoreboard::new_epoch(ahb_data_edge);
+    reg_expect(TLB_INVALIDATE, 0);
+
+    // unmapped addresses and sizes other than a word
+    foreach (unmapped[i]) begin
+      reg_expect_error(0, unmapped[i]);
+      reg_expect_error(1, unmapped[i]);
+    end
+    foreach (sizes[i]) begin
+      reg_expect_error(1, CONFIG, sizes[i]);
+      reg_expect_error(0, ID, sizes[i]);
+      reg_expect_error(1, PROXY_CMD0 + 12, sizes[i]);
+    end
+    reg_expect(CONFIG, 1, 32'h1);
+    reg_expect(PROXY_CMD0 + 12, 0);
+    check_idle();
+
+    // TAG_ERROR is write-one-to-clear
+    send(scoreboard::new_plain(0, 3, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h1000));
+    send(scoreboard::new_plain(1, 17, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h2000));
+    wait_sent();
+    do begin
+      reg_read(TAG_COMPLETE, v);
+      #(0.001);
+      scoreboard::check_complete(v, ahb_addr_edge);
+    end while (!(v[3] && v[17] && scoreboard::group_settled(32'h0002_0008, ahb_addr_edge)));
+    reg_expect(TAG_ERROR, 32'h0002_0008);
+    reg_write(TAG_ERROR, 32'h8);
+    reg_expect(TAG_ERROR, 32'h0002_0000);
+    reg_write(TAG_ERROR, 32'h0);
+    reg_expect(TAG_ERROR, 32'h0002_0000);
+    reg_write(TAG_ERROR, 32'h0002_0000);
+    reg_expect(TAG_ERROR, 32'h0);
+    for (int i = command_base; i < command_count; i++) if (commands[i].alive && !commands[i].retired) scoreboard::retire(i);
+    group_error[3] = 0;
+    group_error[17] = 0;
+
+    // proxy commands
+    for (int i = 0; i < 4; i++) send_proxy(scoreboard::plain(i % 2, 12, 256));
+    wait_done(32'h1000);
+
+    // proxy and command port in the same cycles
+    proxy_burst_check();
+
+    // five updates to one counter: enqueues, get and put completions, errors from both contexts
+    lat_min = 20;
+    lat_max = 26;
+    for (int i = 0; i < 240; i++) begin
+      case (range(0, 5))
+        0, 1: send(scoreboard::plain(0, 28, 16));
+        2, 3: send(scoreboard::plain(1, 28, 16));
+        4: send(scoreboard::new_plain(0, 28, 16, scoreboard::alloc_ls(32), ({32'h0001_2345, 4'hC} << 28) + 64'h100 * i));
+        default: send(scoreboard::new_plain(1, 28, 16, scoreboard::alloc_ls(32), ({32'h0001_2345, 4'hD} << 28) + 64'h100 * i));
+      endcase
+      if (i % 8 == 7) begin
+        wait_sent();
+        check_counts(32'h1000_0000);
+      end
+    end
+    wait_sent();
+    for (int i = 0; i < 10; i++) check_counts(32'h1000_0000);
+    wait_done(32'h1000_0000);
+    reg_expect(TAG_COUNT + 4 * 28, 0, 32'h7F);
+    lat_min = 12;
+    lat_max = 40;
+
+    // dispatch disabled
+    reg_write(CONFIG, 0);
+    for (int i = 0; i < 5; i++) send(scoreboard::plain(i % 2, 24, 64));
+    wait_sent();
+    repeat (200) @(posedge clk);
+    for (int i = command_count - 5; i < command_count; i++)
+      if (commands[i].start >= 0) fail("a command started while CONFIG bit 0 was clear");
+    reg_expect(QUEUE_STATUS, {10'd0, 6'(outstanding + 4), 2'd0, 6'(outstanding + 4), 1'b0, 7'd59}, 32'h003F_3F7F);
+    reg_expect(TAG_COUNT + 4 * 24, 5, 32'h7F);
+    reg_expect(TAG_COMPLETE, 32'hFEFF_FFFF);
+    reg_write(CONFIG, 1);
+    wait_done(32'h0100_0000);
+
+    // a started command runs to completion after dispatch is disabled
+    c = scoreboard::plain(0, 25, 16384);
+    send(c);
+    wait_start(c);
+    reg_write(CONFIG, 0);
+    c2 = scoreboard::plain(0, 25, 256);
+    send(c2);
+    while (commands[c].remaining > 0) @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (commands[c2].start >= 0) fail("a command started while CONFIG bit 0 was clear");
+    reg_write(CONFIG, 1);
+    wait_done(32'h0200_0000);
+
+    // queue full, a waiting proxy command and a held proxy write
+    group_lat[26] = 600;
+    for (int i = 0; i < 70; i++) send(scoreboard::plain(0, 26, 16));
+    repeat (200) @(posedge clk);
+    reg_expect(QUEUE_STATUS, 0, 32'h7F);
+    if (cmd_ready) fail("cmd_ready high with the queue full");
+    group_lat[26] = -1;
+    p1 = scoreboard::plain(1, 27, 64);
+    send_proxy(p1, 100000);
+    reg_expect(PROXY_STATUS, 1, 32'h1);
+    p2 = scoreboard::plain(0, 27, 64);
+    w = scoreboard::encode(p2)[31:0];
+    ahb_transfer(1, PROXY_CMD0, w, 3'd2, v, error);
+    if (error) fail("held proxy write got ERROR");
+    if (ahb_waits == 0) fail("proxy write not held while the earlier proxy command waited for the queue");
+    commands[p1].enq_hi = ahb_data_edge;
+    send_proxy(p2);
+    wait_sent();
+    wait_done(32'h0C00_0000, 200000);
+    check_idle();
+  endtask
+
+  // FUNCTIONAL RESET
+  task automatic reset_with_first_access(int cycles);
+    logic [31:0] v;
+    bit error;
+    int c;
+    int n = 0;
+    longint rise;
+    longint ok_edge = -1;
+    logic [31:0] ok_value;
+
+    #(period_ns * (0.05 + 0.9 * (rand32() % 1000) / 1000.0));
+    rst_n = 0;
+    u_ring_stop.junk_while_down = 1;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        reg_expect_error(chance(50), chance(50) ? TAG_COMPLETE : PROXY_CMD0);
+      end
+    join_none
+    #(period_ns * cycles);
+    u_ring_stop.junk_while_down = 0;
+
+    // a command waits at the port as the reset ends; the SLB is empty, so it ends in error
+    c = scoreboard::new_plain(0, 30, 16, scoreboard::alloc_ls(32), scoreboard::segment_ea(0) + 64'h10);
+    cmd_queue.delete();
+    send(c);
+    rst_n = 1;
+    rise = cycle;
+
+    // back-to-back writes as the reset ends: ERROR until it has, OKAY from then on
+    while (n < 12) begin
+      ahb_transfer(1, SLB + 8, 32'h5A00 + n, 3'd2, v, error);
+      if (!error && ok_edge < 0) begin
+        ok_edge = ahb_addr_edge;
+        ok_value = 32'h5A00 + n;
+      end
+      if (error && ahb_addr_edge >= rise + 4) fail($sformatf("AHB-Lite ERROR %0d edges after rst_n rose", ahb_addr_edge - rise));
+      if (!error) break;
+      n++;
+    end
+    if (ok_edge < 0 || ok_edge > rise + 6) fail("AHB-Lite not working soon after the reset ended");
+    wait_link();
+    reg_expect(SLB + 8, ok_value);
+    wait_enqueued(c, 20);
+    if (commands[c].enq_hi > rise + 4) fail($sformatf("first command taken %0d edges after rst_n rose", commands[c].enq_hi - rise));
+    wait_done(32'h4000_0000);
+    reg_expect(CONFIG, 1, 32'h1);
+    reg_expect(TLB_STATUS, 1, 32'h3);
+    check_idle();
+    program_slb();
+  endtask
+
+  task automatic test_reset();
+    // R6, R10: rst_n alone in mid-traffic, at its minimum length
+    limit_cycles = cycle + 300000;
+    lat_min = 12;
+    lat_max = 80;
+
+    // mid-traffic at a random phase
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 10; i++) begin
+        if (chance(15)) send(scoreboard::random_list(range(0, 29)));
+        else send(scoreboard::random_command(range(0, 29), 4096));
+      end
+      repeat (range(10, 300)) @(posedge clk);
+      reset_with_first_access(round == 0 ? 8 : range(8, 12));
+    end
+
+    // a reset in each cycle of one transfer, then the same transfer again
+    lat_min = 14;
+    lat_max = 14;
+    for (int dir = 0; dir < 2; dir++)
+      for (int k = 0; k < 44; k++) begin
+        int c = scoreboard::plain(dir, 1, 128, 0, 0);
+        send(c);
+        wait_enqueued(c);
+        wait_cycle(commands[c].enq_hi + k);
+        pulse_rst(8, 0);
+        wait_link();
+        program_slb(1);
+        send(scoreboard::plain(dir, 1, 128, 0, 0));
+        send(scoreboard::plain(!dir, 2, 128, 0, 0));
+        wait_sent();
+        wait_done(32'h6);
+      end
+    reg_expect(FABRIC_STATUS, 32'h1, 32'h3);
+    program_slb();
+    lat_min = 12;
+    lat_max = 40;
+    for (int i = 0; i < 12; i++) send(scoreboard::random_command(i));
+    wait_sent();
+    wait_done(32'hFFF);
+    check_idle();
+  endtask
+
+  // BUS AND TAP RESETS
+  task automatic test_resets_other();
+    // R9, R10: ahb_hresetn and trst_n alone and with rst_n, and across the TAP-to-BIST crossing
+    logic [31:0] v;
+    logic [63:0] d;
+    longint cycles;
+    limit_cycles = cycle + 400000;
+    lat_min = 20;
+    lat_max = 90;
+    tap_idle(2);
+
+    // ahb_hresetn alone for one cycle in mid-traffic, during a transfer
+    for (int i = 0; i < 12; i++) send(scoreboard::random_command(i, 4096));
+    for (int i = 0; i < 6; i++) begin
+      fork
+        begin
+          logic [31:0] unused;
+          bit error;
+          ahb_transfer(i % 2, i % 2 ? CONFIG : ID, 32'h1, 3'd2, unused, error);
+        end
+        begin
+          repeat (range(0, 2)) @(posedge clk);
+          @(negedge clk);
+          ahb_hresetn <= 0;
+          @(negedge clk);
+          ahb_hresetn <= 1;
+        end
+      join
+      @(posedge clk);
+      reg_expect(ID, {24'h4D4643, 8'(outstanding)});
+      reg_expect(CONFIG, 1, 32'h1);
+    end
+    wait_sent();
+    wait_done(32'hFFF);
+
+    // trst_n alone at its minimum length, then a TAP access at once
+    for (int i = 0; i < 12; i++) send(scoreboard::random_command(i, 4096));
+    tap_ir(IR_BYPASS);
+    tap_reset();
+    tap_idcode_check();
+    tap_ir(IR_BYPASS);
+    for (int i = 0; i < 5; i++) begin
+      bit unused;
+      tap_step(1, 0, unused);
+    end
+    tap_idle();
+    tap_idcode_check();
+    wait_sent();
+    wait_done(32'hFFF);
+    if (!fab_link_up) fail("fab_link_up fell on a TAP reset");
+
+    // all three resets together at their minimum lengths
+    for (int i = 0; i < 12; i++) send(scoreboard::random_command(i, 4096));
+    repeat (range(50, 200)) @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 0;
+    trst_n = 0;
+    ahb_hresetn = 0;
+    u_ring_stop.junk_while_down = 1;
+    #(period_ns);
+    ahb_hresetn = 1;
+    #(period_ns * 7.0);
+    u_ring_stop.junk_while_down = 0;
+    cmd_queue.delete();
+    rst_n = 1;
+    #(80.0 - period_ns * 8.0);
+    trst_n = 1;
+    tms = 0;
+    tap_idcode_check();
+    wait_link();
+    check_idle();
+    program_slb();
+
+    // a TAP reset in each clk cycle of the crossing stops MBIST and frees the logic
+    for (int k = 0; k < 8; k++) begin
+      send(scoreboard::plain(k % 2, 3, 1024));
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr_shift(1, 64'd1, d);
+      tap_dr_update();
+      wait_cycle(tap_update_cycle + k);
+      #(period_ns * 0.3);
+      trst_n = 0;
+      #(80.0);
+      trst_n = 1;
+      tms = 0;
+      cmd_queue.delete();
+      repeat (40) @(posedge clk);
+      wait_link();
+      if (rst_low_run == 0 && !cmd_ready) fail("cmd_ready low after the TAP reset released the logic");
+      tap_idle();
+      expect_bist_status('0);
+      program_slb();
+      send(scoreboard::plain(0, 4, 256));
+      wait_sent();
+      wait_done(32'h18);
+    end
+
+    // rst_n in the crossing and after: MBIST runs on and its status stays
+    for (int k = 1; k < 6; k += 3) begin
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr_shift(1, 64'd1, d);
+      tap_dr_update();
+      logic_held = 1;
+      wait_cycle(tap_update_cycle + k);
+      pulse_rst(8, 0);
+      bist_hold = 1;
+      finish_bist(cycles);
+      pulse_rst(8, 0);
+      bist_hold = 1;
+      expect_bist_status(11'b1);
+      release_bist();
+      expect_bist_status(11'b1);
+      send(scoreboard::plain(1, 5, 512));
+      wait_sent();
+      wait_done(32'h20);
+    end
+    tap_reset();
+    tap_idle();
+    expect_bist_status('0);
+    check_idle();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_phase(int commands_to_send, bit polls);
+    logic [31:0] retired;
+    int sent = 0;
+    while (sent < commands_to_send) begin
+      int c;
+      if (command_count - command_base > 0 && scoreboard::busy_groups() == 32'hFFFF_FFFF) begin
+        retire_complete(retired);
+        continue;
+      end
+      while (ls_reserved_lines > LS_LINES / 2) begin
+        retire_complete(retired);
+        repeat (20) @(posedge clk);
+      end
+      begin
+        int g = range(0, 31);
+        if (chance(10)) c = scoreboard::random_list(g);
+        else c = scoreboard::plain(chance(50), g, chance(40) ? 16 * range(1, 4) : scoreboard::random_size() > 8192 ? 2048 : scoreboard::random_size(),
+                       -1, -1, chance(8), chance(3));
+      end
+      if (chance(10)) send_proxy(c);
+      else send(c);
+      sent++;
+      if (polls && chance(30)) begin
+        retire_complete(retired);
+        check_counts(32'(1) << range(0, 31));
+      end
+      if (chance(20)) repeat (range(1, 40)) @(posedge clk);
+    end
+    wait_sent();
+    wait_done(scoreboard::busy_groups(), 200000);
+  endtask
+
+  task automatic test_random();
+    // R2, R11: random traffic, beat orders, back-pressure while polling
+    limit_cycles = cycle + 400000;
+    walker_lat_min = 2;
+    walker_lat_max = 20;
+
+    // even beats first, then random order, with the latency check
+    latency_check = 1;
+    beat_order = 1;
+    lat_min = 16;
+    lat_max = 48;
+    random_phase(40, 0);
+    beat_order = 0;
+    random_phase(40, 0);
+    latency_check = 0;
+
+    // back-pressure on both local-store ports and the walker, polling as data lands
+    ls_wr_ready_pct = 60;
+    ls_rd_ready_pct = 75;
+    walker_ready_pct = 60;
+    lat_min = 10;
+    lat_max = 120;
+    random_phase(150, 1);
+    ls_wr_ready_pct = 100;
+    ls_rd_ready_pct = 100;
+    walker_ready_pct = 100;
+    check_idle();
+  endtask
+
+  // SMALL TRANSFERS
+  task automatic test_small();
+    // sizes 1 to 8 at every aligned offset, 16-byte beats, page and block crossings, local-store wrap
+    int group = 0;
+    limit_cycles = cycle + 200000;
+
+    for (int s = 1; s <= 8; s *= 2) begin
+      for (int off = 0; off < 16; off += s) begin
+        send(scoreboard::plain(0, group, s, -1, 16 * range(0, 15) + off));
+        send(scoreboard::plain(1, group + 1, s, -1, 16 * range(0, 15) + off));
+      end
+      group += 2;
+    end
+    for (int b = 0; b < 8; b++) begin
+      send(scoreboard::plain(0, 8, 16, -1, 16 * b));
+      send(scoreboard::plain(1, 9, 16, -1, 16 * b));
+    end
+    wait_sent();
+    wait_done(32'h3FF);
+
+    // crossings of a 128-byte block and of a page
+    for (int i = 0; i < 6; i++) begin
+      longint unsigned ea = scoreboard::page_base(range(0, 6), 2) + 64'h1000 - 64'(16 * range(1, 12));
+      send(scoreboard::plain_at(i % 2, 10, 16 * range(2, 24), ea));
+      send(scoreboard::plain(i % 2, 11, 32, -1, 112));
+      send(scoreboard::plain(i % 2, 11, 16 * range(2, 40), -1, 16 * range(1, 7)));
+    end
+    wait_sent();
+    wait_done(32'hC00);
+
+    // local-store addresses wrap at 256 KB
+    for (int dir = 0; dir < 2; dir++) begin
+      int lines = 12;
+      int first = LS_LINES - 4;
+      int c;
+      wait_done(32'h1000);
+      if (!scoreboard::ls_free_run(first, lines)) fail("bench: the end of the local store is in use");
+      for (int i = 0; i < lines; i++) ls_reserved[(first + i) % LS_LINES] = 1;
+      c = scoreboard::new_plain(dir, 12, 128, first * 16, scoreboard::alloc_ea(slb_esid[0], 256, 0));
+      commands[c].region_bytes = 16 * lines - 16;
+      send(c);
+      wait_sent();
+      wait_done(32'h1000);
+    end
+    check_idle();
+  endtask
