@@ -685,7 +685,7 @@ module mfc_tb;
     end
   endtask
 
-  // COMMAND HELPERS
+  // COMMAND BUILDERS
 
 
   // elements of the given sizes in segments 0 to 5, which share EA bits 63:32

@@ -177,7 +177,7 @@ package mfc_tb_pkg;
     $error("cycle %0d: %s", cycle, msg);
   endfunction
 
-  // ADDRESS HELPERS
+  // ADDRESS FUNCTIONS
   function automatic int ls_line(int byte_addr);
     return (byte_addr >> 4) & (LS_LINES - 1);
   endfunction

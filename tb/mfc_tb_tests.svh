@@ -1,4 +1,4 @@
-  // SHARED STEPS
+  // COMMON STEPS
 
 
 
