@@ -19,13 +19,13 @@ R3  medium    enqueue, two context ends and two transfer completions in one     
 R4  medium    a get list beside a put stream needs 17 reads in 16 cycles         list read wins below eight buffered elements, put data otherwise    ``test=lists``
 R5  medium    put, fenced get and a get stream in one group: two age lists       queue slots held until completion with group, fence and barrier;   ``test=ordering``, message model
               cannot order them                                                  heads wait on older incomplete commands of their group
-R6  high      ``rst_n`` alone loses credits and meets a reused tag               link handshake, no timed quiet window                               ``test=reset_func``, message model
+R6  high      ``rst_n`` alone loses credits and meets a reused tag               link handshake, no timed quiet window                               ``test=reset``, message model
 R7  high      a refill response held across ``rst_n`` answers a later miss       echo of VSID and page, mismatch dropped; refill link (S2)           ``test=translation``
 R8  high      an invalidate while a put runs keeps the old real page             invalidate clears held translations and lookups, marks the refill  ``test=translation``, pipeline model
                                                                                  stale, is atomic against the read-modify-write
-R9  high      MBIST with traffic in flight, and ``rst_n`` clearing a failing     functional logic held in reset during MBIST; status reset only by  ``test=bist``, ``test=reset_other``
+R9  high      MBIST with traffic in flight, and ``rst_n`` clearing a failing     functional logic held in reset during MBIST; status reset only by  ``test=bist``, ``test=resets_other``
               status                                                             the TAP's reset
-R10 medium    ``rst_n`` falling just before an edge while ``cmd_ready`` is high;  assertion synchronized too (S3); separate ``ahb_hresetn`` and       ``test=reset_func``, ``test=ahb``
+R10 medium    ``rst_n`` falling just before an edge while ``cmd_ready`` is high;  assertion synchronized too (S3); separate ``ahb_hresetn`` and       ``test=reset``, ``test=ahb``
               an AHB-Lite write in reset dropped with OKAY                       ERROR while in reset
 R11 high      even-first beats write one bank four cycles in a row               write-register forwarding, read only an unwritten bank              ``test=random`` latency assertion
 R12 high      the rate stays below one at every ``N`` without extra slots         extra slots (R1); 99% goal over the steady state                   ``test=workload``; a run at N = 24 is
@@ -38,7 +38,7 @@ S1  high      7-bit sequence numbers wrap while a long put stays incomplete, so 
               a later fenced get of its group starts early
 S2  high      a refill response owed from before ``rst_n`` matches a new request  ``rfl_link_up``: the walker drops all it owes while the link is    ``test=translation``, message model
               for the same page and installs an old translation                  down; no request before it rises
-S3  high      an asynchronous reset assertion reaches ready outputs and          ``rst_n`` synchronized on both edges; every register reset on one   ``test=reset_func``
+S3  high      an asynchronous reset assertion reaches ready outputs and          ``rst_n`` synchronized on both edges; every register reset on one   ``test=reset``
               synchronous-reset registers at different times                     timed edge
 S4  medium    neither scan nor MBIST sees a stuck functional address bit at a    the collar's bypass register captures write data combined with      scan shift run on the final netlist
               macro                                                              address and control                                                 (not yet built)
