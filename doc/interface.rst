@@ -254,21 +254,26 @@ table walker must discard every response that it owes from before the reset
 while ``rfl_link_up`` is low. The block sends no request and takes no response
 while it is low.
 
-A write to ``TLB_INVALIDATE`` invalidates every entry. No transfer requested
-after the write's data phase uses a translation from before it. A lookup in
-flight is repeated, a refill outstanding at the time is marked stale so that
-its response is dropped and the miss is requested again, and a refill being
-written at the time is not installed. ``TLB_STATUS`` bit 0 rises once every
-transfer requested under an older translation has completed.
+A write to ``TLB_INVALIDATE`` invalidates every entry. Let edge ``D`` be the
+rising edge of ``clk`` that ends the write's data phase. A request seen on
+``fab_req_*`` at edge ``D + 4`` or earlier may use a translation from before
+the write, and every request seen at edge ``D + 5`` or later uses newer
+translations. The four edges cover the registered invalidate, a transfer
+handed to the request stage in that cycle, and up to two requests that wait
+there for their turn. The request stage takes a transfer only while its
+credits cover every waiting request and two more, so no request waits there
+for a credit. A lookup in flight is repeated, a refill outstanding at the
+time is marked stale so that its response is dropped and the miss is
+requested again, and a refill being written at the time is not installed.
+``TLB_STATUS`` bit 0 rises once every transfer requested under an older
+translation has completed.
 
 * A refill response taken in the cycle of an invalidate's data phase is not
   installed.
 * After a stale refill, the new request for the same miss waits until the
   stale response has been taken, because the echo cannot tell the two apart.
-* A request already on ``fab_req_*`` during the invalidate's data phase may
-  use the old translation. The invalidate stops every later request from
-  doing so, including one waiting in the transfer register, which is replayed
-  from the context's position.
+* A transfer waiting in a context's transfer register when the invalidate
+  acts is dropped and replayed from the context's position.
 * A plain command that crosses into a segment that misses the SLB ends with
   an error at that page crossing, after its earlier transfers.
 
@@ -345,6 +350,14 @@ PROXY_STATUS bit 0 is set is held with ``ahb_hreadyout`` low until the earlier
 proxy command has been enqueued. While CONFIG bit 0 is clear no command
 starts; commands already started run to completion.
 
+The command port takes a command only while a queue slot is free for it
+beyond those that its earlier commands and a waiting proxy command will use.
+A command taken at the port therefore enters the queue within a few cycles
+and is counted in ``TAG_COUNT`` from then on. The proxy command takes a slot
+only beyond those of the port's commands, and it waits while the queue is
+full. It is younger than every command that the port took before the edge
+that ends its PROXY_CMD3 write.
+
 Where requests meet
 -------------------
 
@@ -358,7 +371,7 @@ refill write, invalidate and lookup on one set      the invalidate wins and the 
 bank write against drain read                       the write wins; the drain reads a bank only in a cycle in which it is not written, and takes a beat straight from the write register when it can
 credit return against request in one cycle          the request uses a credit held before the cycle; the returned credit counts from the next cycle
 fabric return for a slot in the cycle it is freed   the return is a protocol error, ignored and flagged
-TLB invalidate against a transfer request           transfers requested after the write's data phase use only newer translations
+TLB invalidate against a transfer request           requests from edge ``D + 5`` on use only newer translations (see Translation)
 two completions of one queue slot                   impossible: a slot completes once and is free from the next cycle
 ==================================================  =======================================================================
 
@@ -390,6 +403,11 @@ lost with the rest of the state. A local-store read response owed from before
 the reset is ignored. ``cmd_ready`` and ``ahb_hreadyout`` work in the first
 cycle after the reset ends. The TAP is also reset by five ``tck`` cycles with
 ``tms`` high.
+
+``ahb_hresetn`` is sampled at the rising edge of ``clk``. The slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the first edge that samples
+it low, so a one-cycle bus reset is seen at the outputs, and its state is
+reset at the next edge.
 
 Test access
 -----------

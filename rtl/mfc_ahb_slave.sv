@@ -163,12 +163,14 @@ module mfc_ahb_slave (
     end
   end
 
-  // A transfer that starts in this cycle takes hreadyout low for its wait state. The start term
-  // is the only input logic in front of the bus registers.
+  // A transfer that starts in this cycle takes hreadyout low for its wait state. The start term and
+  // the bus reset are the only input logic in front of the bus registers. The bus reset acts on the two
+  // outputs at its own edge, so that they read ready and OKAY even during a one-cycle reset, and on the
+  // state from the next edge.
   always_ff @(posedge clk) begin
     bus_reset <= !ahb_hresetn;
-    ahb_hreadyout <= next_ready && !address_phase;
-    ahb_hresp <= next_hresp;
+    ahb_hreadyout <= !ahb_hresetn || (next_ready && !address_phase);
+    ahb_hresp <= ahb_hresetn && next_hresp;
     error_first <= next_error_first;
     hold <= next_hold;
     write_phase <= next_write_phase;

@@ -87,13 +87,27 @@ module mfc_fabric_request (
     end
   end
 
+  // CREDIT RESERVE
+  // A transfer is taken only while the credits cover every waiting request and two new ones, so a
+  // waiting request always leaves within two cycles. That bounds how long a request taken before a
+  // TLB invalidate can still appear on the pins.
+  logic credit_reserve;
+
+  always_comb begin
+    unique case (pending)
+      2'b00: credit_reserve = credits >= 8'd2;
+      2'b11: credit_reserve = credits >= 8'd4;
+      default: credit_reserve = credits >= 8'd3;
+    endcase
+  end
+
   // ARBITRATION
   // A waiting request goes before a new one, and the two directions alternate when both wait.
   always_comb begin
     room = {put_room, 1'b1};
     for (int d = 0; d < 2; d++) begin
       leave[d] = pending[d] & can_send & (!pending[1-d] | (turn == 1'(d)));
-      xfer_ready[d] = slot_ready[d] & room[d] & (!pending[d] | leave[d]);
+      xfer_ready[d] = slot_ready[d] & room[d] & (!pending[d] | leave[d]) & credit_reserve;
     end
     xfer_take = xfer_valid & xfer_ready;
     for (int d = 0; d < 2; d++) begin
@@ -160,6 +174,7 @@ module mfc_fabric_request (
       assert (credits != 8'hFF || !credit_new);
       assert (!(leave[0] && leave[1]));
       assert (!(direct[0] && direct[1]));
+      assert (credits >= 8'(pending[0]) + 8'(pending[1]));
     end
   end
 

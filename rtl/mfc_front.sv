@@ -69,6 +69,7 @@ module mfc_front (
   logic [5:0]   enqueue_slot;
   logic [127:0] enqueue_data;
   logic [31:0]  busy_groups;
+  logic [6:0]   free_queue_slots;
 
   mfc_intake intake (
     .clk            (clk),
@@ -82,6 +83,7 @@ module mfc_front (
     .allocate_ready (allocate_ready),
     .allocate_slot  (allocate_slot),
     .allocate_take  (allocate_take),
+    .free_count     (free_queue_slots),
     .enqueue_valid  (enqueue_valid),
     .enqueue_slot   (enqueue_slot),
     .enqueue_data   (enqueue_data),
@@ -89,7 +91,6 @@ module mfc_front (
   );
 
   // QUEUE
-  logic [6:0]  free_queue_slots;
   logic [63:0] incomplete;
   logic [63:0] fence;
   logic [63:0] barrier;

@@ -17,6 +17,7 @@ module mfc_intake (
   input  logic         allocate_ready,
   input  logic [5:0]   allocate_slot,
   output logic         allocate_take,
+  input  logic [6:0]   free_count,
 
   // enqueue register
   output logic         enqueue_valid,
@@ -59,16 +60,25 @@ module mfc_intake (
 
   // ARBITRATION
   // Round robin between the two sources when both wait, the earlier enqueue being the older command.
-  logic proxy_turn;
-  logic command_take;
-  logic take;
+  // Every command that the port has taken owns a free queue slot, so the proxy command may only take a
+  // slot beyond those. A taken command therefore waits at most one cycle for the proxy, and the buffer
+  // is empty again before a later proxy command can be written, so no proxy command passes a command
+  // that the port took before the end of its write.
+  logic       proxy_turn;
+  logic       command_take;
+  logic       take;
+  logic [2:0] port_held;
+  logic       proxy_room;
+
+  assign port_held = {1'b0, buffer_count} + {2'd0, accepted} + {2'd0, cmd_ready};
+  assign proxy_room = free_count > {4'd0, port_held};
 
   always_comb begin
-    if (command_valid && proxy_valid) begin
+    if (command_valid && proxy_valid && proxy_room) begin
       proxy_take = allocate_ready && proxy_turn;
       command_take = allocate_ready && !proxy_turn;
     end else begin
-      proxy_take = allocate_ready && proxy_valid;
+      proxy_take = allocate_ready && proxy_valid && proxy_room;
       command_take = allocate_ready && command_valid;
     end
   end
@@ -104,13 +114,21 @@ module mfc_intake (
     end
   end
 
+  // cmd_ready rises only when a slot is left for the next command after those held here, the one that
+  // may be taken at this edge and a waiting proxy command.
+  logic [2:0] claims_next;
+  logic [6:0] free_next;
+
+  assign claims_next = {1'b0, buffer_count_next} + {2'd0, cmd_ready} + {2'd0, proxy_valid && !proxy_take};
+  assign free_next = free_count - {6'd0, take};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= '0;
       cmd_ready <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
-      cmd_ready <= ({1'b0, buffer_count_next} + {2'd0, cmd_ready}) < 3'd2;
+      cmd_ready <= ({1'b0, buffer_count_next} + {2'd0, cmd_ready}) < 3'd2 && free_next > {4'd0, claims_next};
     end
   end
 

@@ -156,9 +156,10 @@ module mfc_tracker
     end
   end
 
+  // The done bits are reset as well, because the drain reads every slot that holds a done beat.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (alloc && alloc_slot == 6'(s)) begin
+      if (rst || (alloc && alloc_slot == 6'(s))) begin
         slot_done[s] <= '0;
         slot_err[s] <= 1'b0;
       end else if (beat_valid && beat_slot == 6'(s)) begin
