@@ -274,7 +274,9 @@ module mfc_tb;
     end
 
     // ports closed while the functional logic is surely in reset
-    if (checks_on && (rst_low_run >= 4 || bist_hold)) begin
+    // The logic enters reset at the fourth edge that samples rst_n low at the latest, so the outputs are
+    // checked from the fifth.
+    if (checks_on && (rst_low_run >= 5 || bist_hold)) begin
       if (cmd_ready) fail("cmd_ready high while the functional logic is in reset");
       if (ls_rd_req_valid) fail("ls_rd_req_valid high in reset");
       if (ls_wr_valid) fail("ls_wr_valid high in reset");
@@ -690,15 +692,27 @@ module mfc_tb;
 
   // elements of the given sizes in segments 0 to 5, which share EA bits 63:32
 
-  task automatic send_proxy(int c, int allow = 6);
+  // With confirm set, PROXY_STATUS is polled until the command has left for the queue, because a full
+  // queue keeps it waiting for an unknown time.
+  task automatic send_proxy(int c, int allow = 6, bit confirm = 0);
     logic [127:0] w = scoreboard::encode(c);
+    logic [31:0] status;
     reg_write(PROXY_CMD0, w[31:0]);
     reg_write(PROXY_CMD0 + 4, w[63:32]);
     reg_write(PROXY_CMD0 + 8, w[95:64]);
     reg_write(PROXY_CMD0 + 12, w[127:96]);
     commands[c].proxy = 1;
     commands[c].enq_lo = ahb_data_edge;
-    commands[c].enq_hi = ahb_data_edge + allow;
+    if (!confirm) begin
+      commands[c].enq_hi = ahb_data_edge + allow;
+      return;
+    end
+    forever begin
+      reg_read(PROXY_STATUS, status);
+      if (!status[0]) break;
+      repeat (range(0, 20)) @(posedge clk);
+    end
+    commands[c].enq_hi = ahb_addr_edge < commands[c].enq_lo + allow ? ahb_addr_edge : commands[c].enq_lo + allow;
   endtask
 
   // COMPLETION

@@ -737,7 +737,11 @@ package mfc_tb_pkg;
         longint unsigned ea;
         if (k == bad_at && bad_kind == 1) seg = 12;
         ea = alloc_ea(seg == 12 ? {32'h0001_2345, 4'hC} : slb_esid[seg], sizes[k] + 256, align * range(0, 255 / align));
-        if (k == bad_at && bad_kind == 2) set_page(ea, 2'b11, 1);
+        // a faulting element gets a page of its own, since the TLB may still hold a page used before
+        if (k == bad_at && bad_kind == 2) begin
+          ea = page_base(seg, 1) + longint'(align * range(0, 255 / align));
+          set_page(ea, 2'b11, 1);
+        end
         elements.push_back({17'(rand32()), 15'(sizes[k]), 32'(ea)});
         region += ((sizes[k] + 15) & ~15) + 16;
       end

@@ -235,7 +235,8 @@ module mfc_tb_ring_stop (
       return;
     end
     m = rpn_map[rpn];
-    if (m.epoch != epoch && epoch_end.exists(m.epoch) && t > epoch_end[m.epoch] + 1)
+    // up to four edges after the invalidate's data phase a request may still use the old translation
+    if (m.epoch != epoch && epoch_end.exists(m.epoch) && t > epoch_end[m.epoch] + 4)
       fail($sformatf("request to %h at %0d uses a translation from before the invalidate or reset at %0d",
                      ra, t, epoch_end[m.epoch]));
     if (!vsid_esid.exists(m.vsid)) begin
@@ -448,9 +449,12 @@ module mfc_tb_ring_stop (
       if (fab_req_credit) req_credits++;
       if (fab_wd_credit) wd_credits++;
 
+      // The line and edge are assigned, not initialised, because an initialiser in a static process runs once
       while (due_edge.size() > 0 && due_edge[0] < t) begin
-        int l = due_line.pop_front();
-        longint d = due_edge.pop_front();
+        int l;
+        longint d;
+        l = due_line.pop_front();
+        d = due_edge.pop_front();
         if (latency_check && ls_due[l] == d)
           fail($sformatf("get beat for local-store line %0d not written by edge %0d", l, d));
       end

@@ -68,12 +68,15 @@
     if (status[10:1] !== '0) fail($sformatf("MBIST fail flags %b", status[10:1]));
   endtask
 
+  // The logic may leave reset a few clk cycles after Update-DR, well before the next tck edge.
   task automatic release_bist();
     logic [63:0] v;
     tap_ir(IR_MBIST_CTRL);
-    tap_dr(1, 64'd0, v);
+    tap_dr_shift(1, 64'd0, v);
+    tap_dr_update();
     bist_hold = 0;
     logic_held = 0;
+    @(posedge tck);
     wait_link();
     program_slb();
   endtask
@@ -221,12 +224,18 @@
     wait_done(32'h7E);
 
     // put list alone, at the workload's round trip
+    // The elements fill whole 128-byte blocks, so each is one transfer of eight beats. An element that
+    // straddles two blocks needs two transfers of four beats on average, and the N + 4 tracker slots then
+    // cover only half the round trip. A first pass over the same pages leaves the TLB warm.
+    elements = {};
+    for (int k = 0; k < 128; k++) elements.push_back({17'd0, 15'd128, 32'(scoreboard::alloc_ea(slb_esid[1], 128, 0))});
+    send(scoreboard::new_list(1, 7, scoreboard::alloc_ls(1024), 1024, scoreboard::alloc_ls(128 * 144), 64'h0001_2345, elements));
+    wait_sent();
+    wait_done(32'h80);
     lat_mode = 1;
-    sizes = {};
-    repeat (128) sizes.push_back(128);
     put_beat_edge.delete();
     count_beats = 1;
-    send(scoreboard::make_list(1, 7, sizes));
+    send(scoreboard::new_list(1, 7, scoreboard::alloc_ls(1024), 1024, scoreboard::alloc_ls(128 * 144), 64'h0001_2345, elements));
     wait_sent();
     wait_done(32'h80);
     count_beats = 0;
@@ -238,7 +247,7 @@
     get_beat_edge.delete();
     put_beat_edge.delete();
     count_beats = 1;
-    send(scoreboard::make_list(0, 8, sizes));
+    send(scoreboard::new_list(0, 8, scoreboard::alloc_ls(1024), 1024, scoreboard::alloc_ls(128 * 144), 64'h0001_2345, elements));
     send(scoreboard::plain(1, 9, 16384));
     wait_sent();
     wait_done(32'h300);
@@ -366,11 +375,14 @@
     // invalidate around the refill response, with the walker at a fixed latency
     walker_lat_min = 10;
     walker_lat_max = 10;
+    // each command starts on a fresh page, because the TLB may still hold the page of the one before
     for (int k = -3; k < 5; k++) begin
       int requests_seen = refill_requests;
-      c = scoreboard::plain(k % 2 != 0, 18, 1024, 4);
+      longint wait_start_edge = cycle;
+      c = scoreboard::plain_at(k % 2 != 0, 18, 1024, scoreboard::page_base(4, 1) + 64'h200);
       send(c);
-      while (refill_requests == requests_seen) @(posedge clk);
+      while (refill_requests == requests_seen && cycle - wait_start_edge < 2000) @(posedge clk);
+      if (refill_requests == requests_seen) fail($sformatf("command %0d on a fresh page sent no refill request", c));
       invalidate_at(u_walker.last_request + 10 + k);
       wait_done(32'h0004_0000);
     end
@@ -388,6 +400,17 @@
     wait_done(32'h0018_0000);
     lat_min = 12;
     lat_max = 50;
+
+    // the same with scarce request credits, so that requests wait in the block as the invalidate acts
+    credit_delay = 40;
+    for (int k = 0; k < 8; k++) begin
+      send(scoreboard::plain(0, 19, 4096, 1));
+      send(scoreboard::plain(1, 20, 4096, 2));
+      repeat (range(60, 160)) @(posedge clk);
+      invalidate_at(cycle + 2);
+      wait_done(32'h0018_0000);
+    end
+    credit_delay = 2;
 
     // responses with a wrong VSID or page ahead of every real one
     walker_stale_pct = 100;
@@ -589,10 +612,17 @@
     end
 
     // a second beat of one index
+    // A copy needs a free edge among the beats of its transfer, so rounds are sent until one was placed.
     dup_pct = 100;
-    for (int i = 0; i < 4; i++) send(scoreboard::plain(0, 26, 512));
-    wait_sent();
-    wait_done(32'h0400_0000);
+    begin
+      int placed = u_ring_stop.injected;
+      for (int round = 0; round < 8 && u_ring_stop.injected == placed; round++) begin
+        for (int i = 0; i < 4; i++) send(scoreboard::plain(0, 26, 512));
+        wait_sent();
+        wait_done(32'h0400_0000);
+      end
+      if (u_ring_stop.injected == placed) fail("bench: no second copy of a beat could be placed");
+    end
     dup_pct = 0;
     reg_expect(FABRIC_STATUS, 32'h3, 32'h3);
     reg_write(FABRIC_STATUS, 32'h2);
@@ -938,6 +968,8 @@
     #(80.0 - period_ns * 8.0);
     trst_n = 1;
     tms = 0;
+    // trst_n rises at any tck phase, so one idle step leaves Test-Logic-Reset before the scan
+    tap_idle();
     tap_idcode_check();
     wait_link();
     check_idle();
@@ -1012,7 +1044,7 @@
         else c = scoreboard::plain(chance(50), g, chance(40) ? 16 * range(1, 4) : scoreboard::random_size() > 8192 ? 2048 : scoreboard::random_size(),
                        -1, -1, chance(8), chance(3));
       end
-      if (chance(10)) send_proxy(c);
+      if (chance(10)) send_proxy(c, 6, 1);
       else send(c);
       sent++;
       if (polls && chance(30)) begin
