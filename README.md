@@ -15,20 +15,22 @@ been placed, and the open items stand in `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.072 ns | placed, ideal clocks: see `runs/runs.csv` | placement |
-| setup / hold uncertainty | 32 / 8 ps | in every mode's SDC | constraints |
-| cells | about 50,000 planned | 74,519 synthesized at `OUTSTANDING` = 24 | first synthesis |
-| utilization | 54% final | placement in the 44 to 54% band, final not yet measured | placement |
-| outline | height 1.3 x width | trial core 184 x 239 um | floorplan |
-| signal layers | M1 to M7 | M2 to M7 in the router settings | not routed yet |
-| scan | 16 chains within 2% | 16 chains within one element | placement |
-| BIST | within 50,000 cycles | not yet run on the netlist | |
-| throughput | 99 beats per 100 cycles each way | not yet measured by the bench | |
-| static IR drop | 2.4% at workload power | not yet run | |
-| SLVT share | at most 32% | 0% (synthesis maps RVT and LVT) | first synthesis |
+| clock at SS, 0.63 V, 100 C | 1.072 ns | setup +80 ps, hold +12.5 ps over all modes, in the router's own timing | `runs/first_route.rst` |
+| placed timing | within 54 ps of the period | -53 ps worst setup slack, ideal clocks | `runs/first_placement.rst` and later |
+| cells | about 50,000 planned | 74,519 synthesized at `OUTSTANDING` = 24, the nearest in range | `doc/plan.rst`, Cell count |
+| utilization | 54% final | 52% routed | `runs/first_route.rst` |
+| outline | height 1.3 x width | core 184 x 239 um (trial, not yet frozen) | floorplan |
+| signal layers | M1 to M7 | M2 to M7 | `runs/first_route.rst` |
+| scan | 16 chains within 2% | 16 chains within one flop | placement |
+| BIST | within 50,000 cycles | 2,892 cycles in the RTL bench; not yet run on the final netlist | `runs/bench_bringup.rst` |
+| throughput | 99 beats per 100 cycles each way | get 100, put 100 | `runs/bench_bringup.rst` |
+| coverage | 90% of lines and branches | 98.6% lines, 96.4% branches | sign-off coverage check |
+| static IR drop | 2.4% at workload power | see the sign-off record | `runs/first_route.rst` |
+| SLVT share | at most 32% | 0% (RVT and LVT only) | synthesis settings |
 
 Figures through the SRAMs rest on typical-only macro models and are
-estimates.
+estimates. The figures of the sign-off run itself, and every item that it
+failed, are in `runs/first_route.rst` and `signoff/pending`.
 
 ## Layout of the repository
 
@@ -62,7 +64,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/mfc.toml --only lock,design,bench`, the
+It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants`, the
 project's Python tests, the flow through placement, the equivalence check,
 the early sign-off run and the floorplan check, and fails when any of them
 fails.
