@@ -246,13 +246,23 @@ module mfc_refill (
   assign tag_way = {14'd0, page[15:6], vsid};
   assign xlat_way = {10'd0, response_perm, response_rpn};
 
+  // The victim way is merged through a compare per way. Yosys reads a part-select at 64*victim_way as a
+  // select from a negative offset, which Verilator evaluates as offset 0, so ways 1 to 3 were installed as zero.
   always_ff @(posedge clk) begin
     if (state == MERGE_TAGS) begin
       hold <= tag_rdata;
-      hold[64*victim_way +: 64] <= tag_way;
+      for (int w = 0; w < 4; w++) begin
+        if (victim_way == 2'(w)) begin
+          hold[64*w +: 64] <= tag_way;
+        end
+      end
     end else if (state == MERGE_XLAT) begin
       hold <= xlat_rdata;
-      hold[64*victim_way +: 64] <= xlat_way;
+      for (int w = 0; w < 4; w++) begin
+        if (victim_way == 2'(w)) begin
+          hold[64*w +: 64] <= xlat_way;
+        end
+      end
     end
   end
 
