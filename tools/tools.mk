@@ -14,3 +14,7 @@ REFERENCE_CMD = gatesyn ref --top $(TOP) --threads $(THREADS) \
     $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port))
 EQUIVALENCE_CMD = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck.yaml
+
+# The router's own tree options: a skew bound (without one the tree spends skew on timing) and
+# the sink slew.
+CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SLEW)
