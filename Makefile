@@ -26,9 +26,13 @@ STAGES := $(abspath $(BUILD))/$(TOP)
 SYNTH_DIR := $(STAGES)/synth
 FLOORPLAN_DIR := $(STAGES)/floorplan
 PLACE_DIR := $(STAGES)/place
+CTS_DIR := $(STAGES)/cts
+ROUTE_DIR := $(STAGES)/route
+ECO_DIR := $(STAGES)/eco
+FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,6 +98,88 @@ $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DIR)/$(TOP).def
 
+# CLOCK TREE
+# Each mode's constraints source the shared file and the sign-off Tcl library, so both count as inputs.
+SDC_INPUTS = $(foreach mode,$(MODES),constraints/mfc_$(mode).sdc) constraints/mfc.sdc $(SDC_DIR)/sdc.tcl
+CTS_SCRIPTS = flow/session.tcl flow/cts.tcl
+CTS_SETTINGS = $(PLACE_SETTINGS) MODES='$(MODES)' FAST_LIBS='$(FAST_LIBS)' CLOCK_LAYER=$(CLOCK_LAYER) \
+    CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' CTS_OPTIONS='$(CTS_OPTIONS)' \
+    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)'
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(PLACE_DIR)/$(TOP).odb $(SDC_INPUTS) $(CTS_SCRIPTS),$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	ODB=$(PLACE_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) CTS_OPTIONS='$(CTS_OPTIONS)' \
+	$(LAYOUT_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -40 $(CTS_DIR)/cts.log; exit 1; }
+	grep -E '^ *(tree|cts|macro clock pins|check)' $(CTS_DIR)/cts.log
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+# ROUTING
+ROUTE_SCRIPTS = flow/session.tcl flow/route.tcl
+ROUTE_SETTINGS = $(CTS_SETTINGS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) ROUTE_LAYER_ADJUST='$(ROUTE_LAYER_ADJUST)' \
+    ROUTE_THREADS=$(ROUTE_THREADS) FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
+	ODB=$(CTS_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR) \
+	$(LAYOUT_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -40 $(ROUTE_DIR)/route.log; exit 1; }
+	grep -E '^ *(global_route|repaired_global_route|global route|repaired global route|detailed route|route|check)' $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+# ECO
+# Repairs what the extracted wires still miss, and passes the routed design on unchanged when
+# nothing misses.
+ECO_SCRIPTS = flow/session.tcl flow/eco.tcl
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(ECO_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	ODB=$(ROUTE_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR) \
+	$(LAYOUT_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E '^ *(routed|eco|check)' $(ECO_DIR)/eco.log
+
+eco: $(ECO_DIR)/$(TOP).odb
+
+# FINAL LAYOUT
+# KLayout streams the DEF with the cells' GDS. The SRAMs have no layout and stay as abstracts.
+FINAL_SETTINGS = $(ROUTE_SETTINGS) CELL_GDS='$(CELL_GDS)' KLAYOUT_TECH=$(KLAYOUT_TECH) \
+    GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
+
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
+	ODB=$(ECO_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
+	$(LAYOUT_CMD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	    || { tail -40 $(FINAL_DIR)/final.log; exit 1; }
+	grep -E '^ *(final|check)' $(FINAL_DIR)/final.log
+	python3 scripts/merge_gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $@ > $(FINAL_DIR)/merge.log 2>&1 || { tail -20 $(FINAL_DIR)/merge.log; exit 1; }
+	cat $(FINAL_DIR)/merge.log
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+# SIGN-OFF
+# The configuration reads the layout from build/, so this runs on the default build folder.
+signoff: $(FINAL_DIR)/$(TOP).gds
+	@test "$(realpath $(BUILD))" = "$(realpath build)" \
+	    || { echo "sign-off reads build/$(TOP)/final, not $(BUILD)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
 ci-flow: place
 
 # EQUIVALENCE
@@ -124,7 +210,7 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 	python3 -m pytest -q tests
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
@@ -144,7 +230,12 @@ runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
 
-picture: runs/placed.png
+runs/routed.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.tcl
+	DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/routed.png -resize 600x -colors 32 $@
+
+picture: runs/placed.png runs/routed.png
 
 # MODEL
 model:

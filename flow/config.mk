@@ -50,9 +50,44 @@ export PLACE_DENSITY = 0.62
 export PLACE_UTIL_BAND = 44 54
 export LAYER_ADJUST = 0.3
 
+# CLOCK TREE
+# From the tree on, every mode of sign-off is timed, and hold is repaired at the fast corner
+# too. The macros have a typical view only, which serves both corners.
+export MODES = func shift capture bist
+export FAST_LIBS = $(foreach vt,RVT LVT,\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
+export CLOCK_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Sign-off holds registers on port paths within 30 ps of the mean arrival, and clock pins to a
+# 60 ps slew at the typical corner. The tree is built to both at the slow corner.
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 15
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ROUTING
 export SIGNAL_LAYERS = M2-M7
 export SUPPLY_LAYERS = M1-M9
+# A flat 0.3 left 12 tracks of overflow next to the SRAM pin faces, at a total use of 23%. The
+# layers above M3 carry straps that already block their share of tracks, and M5 and M7 are the
+# least used (13%), so they are cut least. M2 keeps the most back, for pin access beside the
+# rails. With 0.2 on M4 and M6 one track still overflowed on some netlists.
+export ROUTE_LAYER_ADJUST = M2 0.4 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+export ROUTE_THREADS = 8
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# No macro of the kit has a layout, so all four stay as their LEF abstracts.
+export GDS_ALLOW_EMPTY = fake.*
 
 # SCAN
 export SCAN_CHAINS = 16

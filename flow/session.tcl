@@ -1,0 +1,101 @@
+# LIBRARIES
+# The slow libraries are read first, so that pins and functions come from them.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+    read_lef $lef
+}
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+foreach lib [concat $slow_libs $::env(FAST_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+
+# MODES AND CORNERS
+# Every mode of sign-off is timed at the slow corner and the fast one, each in a scene of its
+# own. Hold in shift mode, where the crossings between clk and tck have no exceptions, would go
+# unrepaired in the functional mode alone.
+proc read_constraints {} {
+    set failures {}
+    foreach mode $::env(MODES) {
+        set file [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]
+        with_output_to_variable messages {read_sdc -mode $mode $file}
+        puts $messages
+        foreach line [split $messages \n] {
+            if {[regexp {not found|does nothing|matches nothing} $line]} {
+                lappend failures "constraint ($mode): $line"
+            }
+        }
+    }
+    return $failures
+}
+set failures [read_constraints]
+foreach mode $::env(MODES) {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+set main_mode [lindex $::env(MODES) 0]
+set slow_scenes [lmap mode $::env(MODES) {string cat $mode _slow}]
+set fast_scenes [lmap mode $::env(MODES) {string cat $mode _fast}]
+
+# WIRES
+# The database does not keep layer values, so M8 and M9 get their resistance again.
+source $::env(RC_FILE)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# REPORTS
+proc stop_on {failures stage} {
+    if {[llength $failures]} {
+        foreach failure $failures {
+            puts "check failed: $failure"
+        }
+        error "$stage: [llength $failures] checks failed"
+    }
+}
+
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# Pins over their slew, capacitance or fanout limit
+proc limit_violations {} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all {VIOLATED} $report]
+}
+
+# Worst slack over some scenes
+proc worst {side scenes} {
+    tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -$side -scene $scene}]
+}
+
+# One line for the run record, one for each mode, and the worst paths of the stage in its own
+# folder
+proc report_stage {stage} {
+    global main_mode slow_scenes fast_scenes
+    set reports $::env(REPORTS_DIR)
+    report_checks -path_delay max -scenes $slow_scenes -group_path_count 20 -sort_by_slack \
+        -format full_clock_expanded > $reports/${stage}_setup.txt
+    report_checks -path_delay min -scenes [concat $slow_scenes $fast_scenes] -group_path_count 20 \
+        -sort_by_slack -format full_clock_expanded > $reports/${stage}_hold.txt
+    report_clock_skew > $reports/${stage}_skew.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+    with_output_to_variable area_report report_design_area
+    regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area_report -> area utilization
+    set line [format "%s: setup %.1f ps %s, %.1f ps all modes, tns %.1f ps, hold %.1f ps slow, %.1f ps fast, %d limit violations, area %.0f um2, utilization %s%%" \
+        $stage [worst_slack -max -scene ${main_mode}_slow] $main_mode [worst max $slow_scenes] \
+        [total_negative_slack -max -scene ${main_mode}_slow] [worst min $slow_scenes] [worst min $fast_scenes] \
+        [limit_violations] $area $utilization]
+    puts $line
+    foreach mode $::env(MODES) {
+        puts [format "  %s %s: setup %.1f ps, hold %.1f ps slow, %.1f ps fast" $stage $mode \
+            [worst_slack -max -scene ${mode}_slow] [worst_slack -min -scene ${mode}_slow] \
+            [worst_slack -min -scene ${mode}_fast]]
+    }
+    return $line
+}
