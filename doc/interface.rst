@@ -381,17 +381,26 @@ Resets
 Each reset acts on its own domain and leaves the others running. No port takes
 a transfer while the logic behind it is in reset.
 
-================  ======================  ==========================================  =========================================
-reset             minimum length          resets                                      seen at the ports
-================  ======================  ==========================================  =========================================
-``rst_n``         8 ``clk`` cycles        queue, tag groups, SLB, TLB, contexts,     ``cmd_ready``, ``ls_*`` valids, ``fab_req_valid``,
-                                          tracker, staging control, proxy and         ``fab_wd_valid``, ``rfl_req_valid`` low; ``fab_link_up`` and
-                                          status registers                            ``rfl_link_up`` low; AHB-Lite answers ERROR
-``ahb_hresetn``   1 ``clk`` cycle         the AHB-Lite bus interface                  ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
-``trst_n``        2 ``tck`` and 8 ``clk``  TAP, instruction register (IDCODE), test   test mode off, MBIST stopped and its status
-                  cycles                  mode, MBIST control, MBIST engine and       cleared
-                                          status
-================  ======================  ==========================================  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - reset
+     - minimum length
+     - resets
+     - seen at the ports
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - queue, tag groups, SLB, TLB, contexts, tracker, staging control, proxy and status registers
+     - ``cmd_ready``, ``ls_*`` valids, ``fab_req_valid``, ``fab_wd_valid``, ``rfl_req_valid`` low; ``fab_link_up`` and ``rfl_link_up`` low; AHB-Lite answers ERROR
+   * - ``ahb_hresetn``
+     - 1 ``clk`` cycle
+     - the AHB-Lite bus interface
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
+   * - ``trst_n``
+     - 2 ``tck`` and 8 ``clk`` cycles
+     - TAP, instruction register (IDCODE), test mode, MBIST control, MBIST engine and status
+     - test mode off, MBIST stopped and its status cleared
 
 ``rst_n`` is synchronized on both edges by two ``clk`` flip-flops, so the
 functional logic enters reset three or four cycles after ``rst_n`` falls and

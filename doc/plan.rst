@@ -23,7 +23,7 @@ unit                   function                                                 
 command intake         command port and proxy into the queue, one a cycle           flops
 command queue          64 slots, free set, one age list a direction, age matrix     two ``fakeregfile_64x64``
 list engine            fetches 8-byte elements, two a local-store read              two ``fakeregfile_128x64``
-dispatch and splitter  a get context and a put context, one transfer a cycle each  flops
+dispatch and splitter  a get context and a put context                              flops
 translation            8-entry SLB, 256-entry 4-way TLB, one refill                 two ``fakeram7_64x256``
 tracker                ``N + 4`` slots a direction, slot number is the fabric tag   flops
 staging                64 slots of eight beats a direction, two banks each          four ``fakeram_256x128``

@@ -49,15 +49,15 @@ proves equal to the RTL in one job, lockup latches included.
 Results
 -------
 
-======================================  ====================  ====================
-figure                                  before                after
-======================================  ====================  ====================
-scan chains                             16, 1,064 to 1,065    16, 1,065 to 1,066
-lockup latches                          1 (chain 15)          2 (chain 10)
-last flop of the chain with ``tck``     ``u_tap.ir_shift[0]`` a ``clk`` flop
-worst setup slack, func, SS             -647 ps               -488 ps
-equivalence, placed netlist vs RTL      no answer, 16 min     equal, 18 s
-======================================  ====================  ====================
+======================================  =======================  ====================
+figure                                  before                   after
+======================================  =======================  ====================
+scan chains                             16, 1,064 to 1,065       16, 1,065 to 1,066
+lockup latches                          1 (chain 15)             2 (chain 10)
+last flop of the chain with ``tck``     ``u_tap.ir_shift[0]``    a ``clk`` flop
+worst setup slack, func, SS             -647 ps                  -488 ps
+equivalence, placed netlist vs RTL      no answer, 16 min        equal, 18 s
+======================================  =======================  ====================
 
 The RTL changed between the two columns (AHB-Lite slave and list engine), and
 the worst paths now lie in the context logic of the dispatcher (``block_end``
