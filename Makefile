@@ -32,7 +32,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-vt ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -178,7 +178,14 @@ final: $(FINAL_DIR)/$(TOP).gds
 signoff: $(FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
 	    || { echo "sign-off reads build/$(TOP)/final, not $(BUILD)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check-vt || status=1; \
+	exit $$status
+
+# The specification's SLVT limit, counted on the final netlist.
+check-vt: $(FINAL_DIR)/$(TOP).gds
+	python3 scripts/check_vt_share.py $(FINAL_DIR)/$(TOP).v --limit-pct 32
 
 ci-flow: place
 
