@@ -539,6 +539,18 @@
     if (passed < 130) fail($sformatf("only %0d small gets passed the long put, so the sequence numbers did not wrap", passed));
     group_lat[5] = -1;
 
+    // fenced gets in queue slots 7 and 45, which a deep queue from idle reaches in enqueue order
+    group_lat[10] = 400;
+    long_put = scoreboard::plain(1, 10, 4096);
+    send(long_put);
+    for (int i = 1; i < 48; i++) begin
+      if (i == 7 || i == 45) send(scoreboard::plain(0, 10, 256, -1, -1, 1, 0));
+      else send(scoreboard::plain(1, 11, 16));
+    end
+    wait_sent();
+    wait_done(32'h0C00);
+    group_lat[10] = -1;
+
     // random fences and barriers in a few groups
     for (int i = 0; i < 60; i++) begin
       int c = scoreboard::plain(chance(50), range(0, 3), 16 * range(1, 64), -1, -1, chance(25), chance(10));
@@ -571,8 +583,27 @@
     // SLB misses: an unmapped segment, then an entry with its valid bit clear
     send(scoreboard::new_plain(0, 19, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h1000));
     send(scoreboard::new_plain(1, 19, 64, scoreboard::alloc_ls(80), ({32'h0001_2345, 4'hC} << 28) + 64'h2000));
+
+    // segments one ESID bit away from a valid entry, in both directions
+    for (int b = 0; b < 36; b++) begin
+      longint unsigned esid = slb_esid[b % 6] ^ (64'd1 << b);
+      send(scoreboard::new_plain(b % 2, 19, 16, scoreboard::alloc_ls(32), (esid << 28) + 64'h40 * b));
+      send(scoreboard::new_plain(1 - b % 2, 19, 16, scoreboard::alloc_ls(32), (esid << 28) + 64'h40 * b + 64'h20));
+    end
     wait_sent();
     wait_done(32'h0008_0000);
+
+    // entry 3 moved to an ESID with bit 3 set, so its old segment must miss
+    slb_esid[3] ^= 64'h8;
+    reg_write(SLB + 16 * 3, 32'(slb_esid[3]));
+    scoreboard::slb_winners();
+    for (int d = 0; d < 2; d++) begin
+      send(scoreboard::new_plain(d, 19, 16, scoreboard::alloc_ls(32), ((slb_esid[3] ^ 64'h8) << 28) + 64'h40 * d));
+      send(scoreboard::plain(d, 19, 64, 3));
+    end
+    wait_sent();
+    wait_done(32'h0008_0000);
+    program_slb();
     reg_write(SLB + 16 * 5 + 4, {1'b0, 27'd0, slb_esid[5][35:32]});
     slb_valid[5] = 0;
     scoreboard::slb_winners();
@@ -591,6 +622,7 @@
     wait_done(32'h03C0_0000);
     rsp_err_pct = 0;
     ack_err_pct = 0;
+    check_errors(32'hFFFF_FFFF);
 
     // protocol errors
     reg_expect(FABRIC_STATUS, 32'h1, 32'h3);
@@ -769,6 +801,25 @@
     reg_expect(TAG_COMPLETE, 32'hFEFF_FFFF);
     reg_write(CONFIG, 1);
     wait_done(32'h0100_0000);
+
+    // gets fill the queue while dispatch is disabled, the proxy command taking the last slot but one
+    reg_write(CONFIG, 0);
+    for (int i = 0; i < 62; i++) send(scoreboard::plain(0, 23, 16));
+    wait_sent();
+    repeat (10) @(posedge clk);
+    reg_expect(QUEUE_STATUS, 2, 32'h7F);
+    p1 = scoreboard::plain(0, 22, 16);
+    send_proxy(p1);
+    repeat (4) @(posedge clk);
+    reg_expect(PROXY_STATUS, 0, 32'h1);
+    reg_expect(QUEUE_STATUS, 1, 32'h7F);
+    send(scoreboard::plain(0, 23, 16));
+    wait_sent();
+    repeat (10) @(posedge clk);
+    reg_expect(QUEUE_STATUS, 0, 32'h7F);
+    reg_expect(TAG_COUNT + 4 * 23, 63, 32'h7F);
+    reg_write(CONFIG, 1);
+    wait_done(32'h00C0_0000, 20000);
 
     // a started command runs to completion after dispatch is disabled
     c = scoreboard::plain(0, 25, 16384);
