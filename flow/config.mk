@@ -61,6 +61,7 @@ export FAST_LIBS = $(foreach vt,RVT LVT,\
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 export CLOCK_LAYER = M5
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Sign-off holds registers on port paths within 30 ps of the mean arrival, and clock pins to a

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports -inputs -outputs
+buffer_bare_inputs
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -98,6 +99,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+buffer_bare_inputs
 
 # DETAILED PLACEMENT
 detailed_placement

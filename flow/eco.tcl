@@ -55,6 +55,7 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     set_dont_use $::env(HOLD_DELAY_CELLS)
+    buffer_bare_inputs
 
     # Cells that kept their size and place are locked, so that only new and resized cells move.
     set locked {}

@@ -38,6 +38,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+buffer_bare_inputs
 detailed_placement
 with_output_to_variable messages {
     global_route -allow_congestion -congestion_report_file $reports/congestion_repair.rpt -verbose

@@ -47,6 +47,33 @@ set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input and the logic. The port buffering
+# leaves out inputs that reach only asynchronous set and reset pins (trst_n), and setup repair
+# can take a port buffer out again, so every stage that repairs ends with this.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            set name [regsub -all {\W} [$bterm getName] _]
+            insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+                -buffer_name port_buffer_$name -net_name port_buffer_${name}_net
+            puts "port buffer: [$bterm getName]"
+        }
+    }
+}
+
 # REPORTS
 proc stop_on {failures stage} {
     if {[llength $failures]} {
