@@ -7,25 +7,27 @@ engine, an 8-entry SLB and a 256-entry TLB with refill, 28 transfers in
 flight in each direction, and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
 memory BIST and an IEEE 1149.1 TAP. The design is **not signed off**: it has
-been placed, and the open items stand in `signoff/pending`.
+been placed and routed to a merged GDS, and the open items stand in
+`signoff/pending`.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.072 ns | setup +80 ps, hold +12.5 ps over all modes, in the router's own timing | `runs/first_route.rst` |
+| clock at SS, 0.63 V, 100 C | 1.072 ns | sign-off slack passes in all 84 items (four modes, SS, TT, FF) on the first routed layout; flow: setup +80 ps, hold +12.5 ps | `runs/first_route.rst` |
 | placed timing | within 54 ps of the period | -53 ps worst setup slack, ideal clocks | `runs/first_placement.rst` and later |
 | cells | about 50,000 planned | 74,519 synthesized at `OUTSTANDING` = 24, the nearest in range | `doc/plan.rst`, Cell count |
 | utilization | 54% final | 52% routed | `runs/first_route.rst` |
 | outline | height 1.3 x width | core 184 x 239 um (trial, not yet frozen) | floorplan |
-| signal layers | M1 to M7 | M2 to M7 | `runs/first_route.rst` |
+| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/first_route.rst` |
+| DRC and LVS | no class beyond a stock block's | LVS passes; DRC unfinished, four unexplained rules in its first windows | `runs/first_route.rst` |
 | scan | 16 chains within 2% | 16 chains within one flop | placement |
 | BIST | within 50,000 cycles | 2,892 cycles in the RTL bench; not yet run on the final netlist | `runs/bench_bringup.rst` |
 | throughput | 99 beats per 100 cycles each way | get 100, put 100 | `runs/bench_bringup.rst` |
 | coverage | 90% of lines and branches | 98.6% lines, 96.4% branches | sign-off coverage check |
-| static IR drop | 2.4% at workload power | see the sign-off record | `runs/first_route.rst` |
+| static IR drop | 2.4% at workload power | not yet measured (the workload gave no verdict on that layout) | `runs/first_route.rst` |
 | SLVT share | at most 32% | 0% (RVT and LVT only) | synthesis settings |
 
 Figures through the SRAMs rest on typical-only macro models and are
