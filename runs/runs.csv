@@ -1,5 +1,5 @@
 run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,utilization %
-first_placement trial outline 163 x 213 um,placement,-101.2,-1139,,,,21480,65
+first_placement trial outline 163 x 213 um,placement,-101.2,-1139,,,,,65
 placement after reset and AHB-Lite fixes,placement,-487.9,-13499,,,,22311,36
 placement after page increment fix,placement,-117.5,-3257,,,,22318,51
 placement after staging and tracker fixes,placement,-53.1,-241,,,,22427,51
