@@ -32,7 +32,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff check-vt ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,18 +174,30 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
 final: $(FINAL_DIR)/$(TOP).gds
 
 # SIGN-OFF
-# The configuration reads the layout from build/, so this runs on the default build folder.
+# The configuration reads the layout from build/, so this runs on the default build folder. The
+# project's own checks run after the sign-off command, and each runs even where another failed.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-vt check-final
+
 signoff: $(FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
 	    || { echo "sign-off reads build/$(TOP)/final, not $(BUILD)"; exit 1; }
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) check-vt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # The specification's SLVT limit, counted on the final netlist.
 check-vt: $(FINAL_DIR)/$(TOP).gds
 	python3 scripts/check_vt_share.py $(FINAL_DIR)/$(TOP).v --limit-pct 32
+
+# The floorplan and scan targets, held on the final layout.
+check-final: $(FINAL_DIR)/$(TOP).gds
+	python3 scripts/check_floorplan.py --final --def $(FINAL_DIR)/$(TOP).def --config flow/config.mk \
+	    --chains $(PLACE_DIR)/scan_chains.txt --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 ci-flow: place
 

@@ -191,12 +191,20 @@ Floorplan
 
 The outline is a rectangle with height 1.3 times width at 54% utilization.
 The macros' area is 9,760 um2 (four 16.72 x 84.0, two 33.25 x 46.8, two
-8.36 x 28.0 and two 8.36 x 33.6). The first synthesis gave 10,300 um2 of standard cells and the first placement
-12,300 um2 after the scan swap and buffering. We project 14,000 um2 in the
-final layout (hold buffers, clock tree and repair added). The core is then
-(9,760 + 14,000) / 0.54 = 44,000 um2, which gives a trial core of 184 x 239
-um (see Cell count). The outline is frozen with the RTL from the first full
-pass's routed cell area.
+8.36 x 28.0 and two 8.36 x 33.6). The trial core of 184 x 239 um came from a
+projection of 14,000 um2 of standard cells. The first full pass on it routed
+13,248 um2 of standard cells (23,008 um2 with the macros, 52% of that core),
+and the outline was frozen from that figure with the RTL:
+
+==============  ==================  ==========
+outline         width x height      area
+==============  ==================  ==========
+core            181.116 x 235.980   42,740 um2
+die             183.276 x 238.140   43,645 um2
+==============  ==================  ==========
+
+The core is (9,760 + 13,248) / 0.54 = 42,607 um2 before the die is rounded to
+the site and row grid, with a 1.08 um margin between die and core.
 
 ::
 

@@ -22,11 +22,10 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export THREADS = 4
 
 # FLOORPLAN
-# Synthesis gave 10,300 um2 of standard cells at OUTSTANDING = 24 (20,060
-# with the macros), and placement 12,300 after the scan swap and buffering.
-# Hold cells, the clock tree and repair are taken as another seventh, until
-# the first routed pass gives the measured area.
-export PROJECTED_CELL_AREA = 14000
+# The outline is frozen from the first full pass on the trial outline (core 184.03 x 239.76 um),
+# whose routed layout held 23,008 um2 of cells and macros, 13,248 um2 of them standard cells.
+export PROJECTED_CELL_AREA = 13248
+export FROZEN_DIE = 183.276 238.140
 export ASPECT = 1.3
 export CORE_MARGIN = 1.08
 export TARGET_UTIL = 54
@@ -48,6 +47,8 @@ export PLACE_DENSITY = 0.62
 # Placed utilization leaves room for the clock tree, hold cells and repair, which bring it
 # to the final target.
 export PLACE_UTIL_BAND = 44 54
+# The routed layout, fill aside, is held to the target within a point.
+export FINAL_UTIL_BAND = 53 55
 export LAYER_ADJUST = 0.3
 
 # CLOCK TREE

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or final layout and the flow's settings to the floorplan and scan targets."""
 import argparse
 import re
 import sys
@@ -105,6 +105,10 @@ def check(args):
     target_aspect = float(settings["ASPECT"])
     if abs(aspect - target_aspect) > 0.01 * target_aspect:
         failures.append(f"outline aspect {aspect:.3f}, target {target_aspect}")
+    frozen = [float(value) for value in settings["FROZEN_DIE"].split()]
+    die = [(x1 - x0) / units, (y1 - y0) / units]
+    if any(abs(a - b) > 0.001 for a, b in zip(die, frozen)):
+        failures.append(f"die {die[0]:.3f} x {die[1]:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     # Utilization
     site = sizes[settings["SITE"]]
@@ -114,14 +118,18 @@ def check(args):
     core_y1 = max(row[1] for row in layout.rows) + site[1] * units
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units ** 2
     cell_area = 0.0
+    fill = set(settings.get("FILL_CELLS", "").split())
     for component in layout.components.values():
+        if component.master in fill:
+            continue
         if component.master not in sizes:
             failures.append(f"{component.name}: master {component.master} is in no LEF given")
             continue
         width, height = sizes[component.master]
         cell_area += width * height
     utilization = 100 * cell_area / core_area
-    low, high = (float(value) for value in settings["PLACE_UTIL_BAND"].split())
+    band = "FINAL_UTIL_BAND" if args.final else "PLACE_UTIL_BAND"
+    low, high = (float(value) for value in settings[band].split())
     if not low <= utilization <= high:
         failures.append(f"utilization {utilization:.1f}% outside {low:g} to {high:g}%")
 
@@ -218,6 +226,8 @@ def main():
     parser.add_argument("--swap-report", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macros", default=10)
+    parser.add_argument("--final", action="store_true",
+                        help="a routed layout, held to the final utilization and not counting fill")
     parser.add_argument("--no-supply", dest="supply", action="store_false",
                         help="the DEF carries no supply wires")
     args = parser.parse_args()
