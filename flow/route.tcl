@@ -60,12 +60,36 @@ if {[check_antennas] > 0} {
 }
 
 # DETAILED ROUTE
+# Violations that the router leaves are mostly at a macro pin next to a supply pin. Their signal
+# nets lose their wires and are routed again on their old guides, at most twice.
+proc route_violations {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match net} [regexp -all -inline {net:(\S+)} $text] {
+        if {$net ni {VDD VSS} && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return [list [regexp -all {violation type} $text] $nets]
+}
+
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+lassign [route_violations $reports/route_drc.rpt] violations nets
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+    puts "detailed route: $violations violations, round $round reroutes [llength $nets] nets: $nets"
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    lassign [route_violations $reports/route_drc.rpt] violations nets
+}
 set_thread_count $::env(THREADS)
-set drc_report [open $reports/route_drc.rpt]
-set violations [regexp -all {violation type} [read $drc_report]]
-close $drc_report
 puts "detailed route: $violations violations"
 if {$violations > 0} {
     lappend failures "detailed route: $violations violations (see route_drc.rpt)"
