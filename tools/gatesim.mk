@@ -1,0 +1,53 @@
+# GATE-LEVEL SIMULATION
+NETLIST ?= build/mfc/final/mfc.v
+CHAINS ?= build/mfc/place/scan_chains.txt
+GATE_BUILD ?= build/gate
+GATE_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS ?= $(sort $(wildcard models/*.sv))
+GATE_THREADS ?= 4
+GATE_TIMEOUT ?= 900
+
+# Four states from an all-X start, with the cells' zero path delays and timing checks left out
+GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) \
+    -nospecify --timescale 1ns/1ps +incdir+tb/gate
+
+.PHONY: gate-scan gate-bist gate-reset
+
+# The kit's models cover RVT only, so every LVT cell of the netlist gets a wrapper of its RVT
+# model. The same step fails on any cell that has no model at all.
+define gate_inputs
+	@test -n "$(GATE_CELLS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@test -f "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_BUILD)/$(1)
+	python3 scripts/cell_aliases.py --netlist $(NETLIST) --kit $(GATE_CELLS) --models $(MACRO_MODELS) \
+	    --out $(GATE_BUILD)/$(1)/aliases.v
+	@printf '%s\n' $(abspath $(GATE_CELLS) $(GATE_BUILD)/$(1)/aliases.v $(MACRO_MODELS) $(NETLIST)) \
+	    > $(GATE_BUILD)/$(1)/netlist.f
+endef
+
+# Only an exit code of 0 together with the bench's own PASS line counts, so a crash, a timeout
+# or a run that stops early fails.
+define gate_run
+	@start=$$(date +%s); \
+	$(GATE_SIM) -f $(GATE_BUILD)/$(1)/netlist.f $(2) tb/gate/mfc_gate_$(1)_tb.sv --top mfc_gate_$(1)_tb \
+	    > $(GATE_BUILD)/$(1)/sim.log 2>&1; \
+	status=$$?; \
+	tail -n 30 $(GATE_BUILD)/$(1)/sim.log; \
+	echo "gate $(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(GATE_BUILD)/$(1)/sim.log"; \
+	test $$status -eq 0 && grep -q '^gate $(1): PASS' $(GATE_BUILD)/$(1)/sim.log
+endef
+
+gate-scan:
+	$(call gate_inputs,scan)
+	@rm -f $(GATE_BUILD)/scan/scan_chains.svh
+	python3 scripts/scan_chains.py --chains $(CHAINS) --netlist $(NETLIST) \
+	    --out $(GATE_BUILD)/scan/scan_chains.svh
+	$(call gate_run,scan,+incdir+$(GATE_BUILD)/scan)
+
+gate-bist:
+	$(call gate_inputs,bist)
+	$(call gate_run,bist,)
+
+gate-reset:
+	$(call gate_inputs,reset)
+	$(call gate_run,reset,)
