@@ -4,6 +4,7 @@ FLOW_DIR := $(abspath flow)
 
 include flow/config.mk
 include tools/tools.mk
+include tools/gatesim.mk
 
 RTL_FILES ?= rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/mfc_func.sdc
@@ -176,8 +177,10 @@ final: $(FINAL_DIR)/$(TOP).gds
 # SIGN-OFF
 # The configuration reads the layout from build/, so this runs on the default build folder. The
 # project's own checks run after the sign-off command, and each runs even where another failed.
+# The gate-level simulations (scan shift through every chain, MBIST through the TAP and the
+# four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-vt check-final
+OWN_CHECKS = check-vt check-final gate-scan gate-bist gate-reset
 
 signoff: $(FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \

@@ -1,0 +1,99 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "scan_chains.py"
+
+# Chain 0 has an inverter between its two flops, chain 1 a lockup latch
+NETLIST = r"""
+module top (clk, tck, scan_en, scan_in, scan_out);
+ input clk;
+ input tck;
+ input scan_en;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ SDFHx1_ASAP7_75t_R \a[0]$_DFF_P_  (.CLK(clk),
+    .QN(n1),
+    .D(d0),
+    .SE(scan_en),
+    .SI(scan_in[0]));
+ INVx1_ASAP7_75t_L link (.A(n1),
+    .Y(n2));
+ SDFHx1_ASAP7_75t_R b (.CLK(clk), .QN(n3), .D(d1), .SE(scan_en), .SI(n2));
+ BUFx2_ASAP7_75t_R out0 (.A(n3), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R c (.CLK(clk), .QN(n4), .D(d2), .SE(scan_en), .SI(scan_in[1]));
+ DLLx1_ASAP7_75t_R scan_lockup_1_0 (.CLK(clk), .D(n4), .Q(n5));
+ SDFHx1_ASAP7_75t_R e (.CLK(tck), .QN(scan_out[1]), .D(d3), .SE(scan_en), .SI(n5));
+endmodule
+"""
+
+CHAINS = r"""chain 0 length 2 scan_in[0] scan_out[0]
+  a\[0\]$_DFF_P_ clk
+  b clk
+chain 1 length 2 scan_in[1] scan_out[1]
+  c clk
+  scan_lockup_1_0 (lockup clk to tck)
+  e tck
+"""
+
+
+def run(tmp_path, netlist=NETLIST, chains=CHAINS):
+    (tmp_path / "net.v").write_text(netlist)
+    (tmp_path / "chains.txt").write_text(chains)
+    out = tmp_path / "chains.svh"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--chains", str(tmp_path / "chains.txt"),
+                             "--netlist", str(tmp_path / "net.v"), "--out", str(out)],
+                            capture_output=True, text=True)
+    return result, out
+
+
+def test_lengths_and_inversion(tmp_path):
+    result, out = run(tmp_path)
+    assert result.returncode == 0, result.stdout
+    text = out.read_text()
+    assert "CHAINS = 2;" in text
+    assert "'{2, 2}" in text
+    assert "'{1'b1, 1'b0}" in text
+
+
+def test_cut_scan_input_fails(tmp_path):
+    result, out = run(tmp_path, NETLIST.replace(".SI(scan_in[1])", ".SI(1'b0)"))
+    assert result.returncode == 1
+    assert "chain 1: scan_in[1] should feed element 0 (c) and reaches no scan input" in result.stdout
+    assert not out.exists()
+
+
+def test_wrong_order_fails(tmp_path):
+    result, _ = run(tmp_path, chains=CHAINS.replace("  a\\[0\\]$_DFF_P_ clk\n  b clk",
+                                                    "  b clk\n  a\\[0\\]$_DFF_P_ clk"))
+    assert result.returncode == 1
+    assert "chain 0: scan_in[0] should feed element 0 (b)" in result.stdout
+
+
+def test_header_length_fails(tmp_path):
+    result, _ = run(tmp_path, chains=CHAINS.replace("chain 1 length 2", "chain 1 length 3"))
+    assert result.returncode == 1
+    assert "header gives length 3, list holds 2 flops" in result.stdout
+
+
+def test_unlisted_flop_fails(tmp_path):
+    extra = " SDFHx1_ASAP7_75t_R spare (.CLK(clk), .QN(n9), .D(d9), .SE(scan_en), .SI(n8));\nendmodule"
+    result, _ = run(tmp_path, NETLIST.replace("endmodule", extra))
+    assert result.returncode == 1
+    assert "1 scan flops are on no chain" in result.stdout
+
+
+def test_open_scan_output_fails(tmp_path):
+    result, _ = run(tmp_path, NETLIST.replace(".Y(scan_out[0])", ".Y(n7)"))
+    assert result.returncode == 1
+    assert "last element (b) should feed scan_out[0] and reaches nothing" in result.stdout
+
+
+def test_assign_to_port_is_followed(tmp_path):
+    netlist = NETLIST.replace(".Y(scan_out[0])", ".Y(n6)").replace(
+        "endmodule", " assign scan_out[0] = n6;\nendmodule")
+    result, out = run(tmp_path, netlist)
+    assert result.returncode == 0, result.stdout
+    assert "'{1'b1, 1'b0}" in out.read_text()
