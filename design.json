@@ -80,7 +80,8 @@
       "+test=reset",
       "+test=resets_other",
       "+test=random +seed=1",
-      "+test=small"
+      "+test=small",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,7 +45,7 @@ by their plusargs in the testbench configuration.
      - high
      - ``rst_n`` alone loses credits and meets a reused tag
      - link handshake, no timed quiet window
-     - ``test=reset``, message model
+     - ``test=reset``, ``test=counterexamples`` (M2), message model
    * - R7
      - high
      - a refill response held across ``rst_n`` answers a later miss
@@ -55,7 +55,7 @@ by their plusargs in the testbench configuration.
      - high
      - an invalidate while a put runs keeps the old real page
      - invalidate clears held translations and lookups, marks the refill stale, is atomic against the read-modify-write
-     - ``test=translation``, pipeline model
+     - ``test=translation``, ``test=counterexamples`` (P1 to P3), pipeline model
    * - R9
      - high
      - MBIST with traffic in flight, and ``rst_n`` clearing a failing status

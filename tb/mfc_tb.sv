@@ -858,6 +858,7 @@ module mfc_tb;
       "resets_other": test_resets_other();
       "random": test_random();
       "small": test_small();
+      "counterexamples": test_counterexamples();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

@@ -73,6 +73,19 @@ package mfc_tb_pkg;
     bit error;
   } xfer_t;
 
+  typedef struct {
+    int command;
+    longint unsigned ea;
+    longint at;
+    int epoch;                                     // epoch of the translation used
+  } request_t;
+
+  typedef struct {
+    longint unsigned key;
+    longint at;
+    bit response;                                  // 0 request taken, 1 response taken
+  } refill_t;
+
   // RUN STATE
   longint cycle;
   int errors;
@@ -136,6 +149,7 @@ package mfc_tb_pkg;
   int walker_ready_pct;
   int walker_stale_pct;
   bit walker_keep;
+  bit credit_keep;                                 // the ring stop returns owed credits while the link is low
 
   // COUNTERS
   bit count_beats;
@@ -143,6 +157,12 @@ package mfc_tb_pkg;
   longint put_beat_edge[$];
   int refill_requests;
   int ls_reads;
+  int fab_requests;
+  int fab_beats;
+
+  // LOGS
+  request_t request_log[$];
+  refill_t refill_log[$];
 
   // RANDOM NUMBERS
   function automatic int unsigned rand32();
@@ -239,9 +259,12 @@ package mfc_tb_pkg;
       walker_ready_pct = 100;
       walker_stale_pct = 0;
       walker_keep = 0;
+      credit_keep = 0;
       count_beats = 0;
       refill_requests = 0;
       ls_reads = 0;
+      fab_requests = 0;
+      fab_beats = 0;
     endfunction
 
 

@@ -50,6 +50,21 @@ module mfc_tb_ring_stop (
   bit junk_while_down;                              // set by the test while rst_n is held low
   int injected;
 
+  // CREDIT OUTPUTS
+  logic req_credit_out;
+  logic wd_credit_out;
+  logic late_credit;
+  int   req_owed_at_fall;                           // credits owed as the link last fell
+  int   wd_owed_at_fall;
+
+  assign fab_req_credit = req_credit_out | late_credit;
+  assign fab_wd_credit = wd_credit_out | late_credit;
+
+  // With credit_keep set, both credit inputs pulse at every edge that samples the link low after rst_n
+  // has risen, for returns owed from before the reset that arrive late. The pulse is decided at the
+  // falling edge, where fab_link_up already holds the value that the block samples at the next rising edge.
+  always @(negedge clk) late_credit <= credit_keep && !fab_link_up && !junk_while_down;
+
   initial begin
     for (int i = 0; i < RING; i++) begin
       rsp_edge[i] = -1;
@@ -60,8 +75,11 @@ module mfc_tb_ring_stop (
     link_was_up = 0;
     junk_while_down = 0;
     injected = 0;
-    fab_req_credit = 0;
-    fab_wd_credit = 0;
+    req_credit_out = 0;
+    wd_credit_out = 0;
+    late_credit = 0;
+    req_owed_at_fall = 0;
+    wd_owed_at_fall = 0;
     fab_rsp_valid = 0;
     fab_rsp_tag = '0;
     fab_rsp_beat = '0;
@@ -88,6 +106,8 @@ module mfc_tb_ring_stop (
   endfunction
 
   function automatic void flush();
+    req_owed_at_fall = req_credit_due.size();
+    wd_owed_at_fall = wd_credit_due.size();
     for (int i = 0; i < RING; i++) begin
       rsp_edge[i] = -1;
       ack_edge[i] = -1;
@@ -219,6 +239,7 @@ module mfc_tb_ring_stop (
     int c;
     int want_len;
 
+    fab_requests++;
     if (req_credits <= 0) fail("fab_req_valid without a request credit");
     else req_credits--;
     req_credit_due.push_back(t + credit_delay);
@@ -251,6 +272,7 @@ module mfc_tb_ring_stop (
       return;
     end
     c = pieces[p].command;
+    request_log.push_back('{c, ea, t, m.epoch});
     if (scoreboard::page_status(ea, dir) != 0) fail($sformatf("request for EA %h on a page that faults or forbids it", ea));
     if (ea != pieces[p].next_ea)
       fail($sformatf("command %0d: transfer at EA %h, expected %h next", c, ea, pieces[p].next_ea));
@@ -300,6 +322,7 @@ module mfc_tb_ring_stop (
     logic [127:0] merged;
     bit [15:0] want;
 
+    fab_beats++;
     if (wd_credits <= 0) fail("fab_wd_valid without a data credit");
     else wd_credits--;
     wd_credit_due.push_back(t + credit_delay);
@@ -403,15 +426,15 @@ module mfc_tb_ring_stop (
       end
     end
 
-    fab_req_credit <= 0;
+    req_credit_out <= 0;
     if (req_credit_due.size() > 0 && req_credit_due[0] <= t) begin
       void'(req_credit_due.pop_front());
-      fab_req_credit <= 1;
+      req_credit_out <= 1;
     end
-    fab_wd_credit <= 0;
+    wd_credit_out <= 0;
     if (wd_credit_due.size() > 0 && wd_credit_due[0] <= t) begin
       void'(wd_credit_due.pop_front());
-      fab_wd_credit <= 1;
+      wd_credit_out <= 1;
     end
   endfunction
 
@@ -436,14 +459,22 @@ module mfc_tb_ring_stop (
       fab_ack_valid <= junk_while_down && chance(50);
       fab_ack_tag <= 7'(rand32());
       fab_ack_err <= 0;
-      fab_req_credit <= junk_while_down && chance(50);
-      fab_wd_credit <= junk_while_down && chance(50);
+      req_credit_out <= junk_while_down && chance(50);
+      wd_credit_out <= junk_while_down && chance(50);
     end else begin
       if (!link_was_up) begin
         link_was_up = 1;
         for (int i = 0; i < FULL_REQ_CREDITS; i++) req_credit_due.push_back(t + 1);
         for (int i = 0; i < FULL_WD_CREDITS; i++) wd_credit_due.push_back(t + 1);
       end
+      // credits held by the block, on the wire and owed must make up the total
+      if (checks_on && req_credits + int'(fab_req_credit) + req_credit_due.size() != FULL_REQ_CREDITS)
+        fail($sformatf("block holds %0d request credits with %0d owed, against a total of %0d",
+                       req_credits + int'(fab_req_credit), req_credit_due.size(), FULL_REQ_CREDITS));
+      if (checks_on && wd_credits + int'(fab_wd_credit) + wd_credit_due.size() != FULL_WD_CREDITS)
+        fail($sformatf("block holds %0d data credits with %0d owed, against a total of %0d",
+                       wd_credits + int'(fab_wd_credit), wd_credit_due.size(), FULL_WD_CREDITS));
+
       if (checks_on && fab_req_valid) take_request(t);
       if (checks_on && fab_wd_valid) take_data(t);
       if (fab_req_credit) req_credits++;

@@ -302,8 +302,9 @@
     end
   endtask
 
+  // the address phase and the wait state take an edge each before the data phase ends
   task automatic invalidate_at(longint data_edge);
-    wait_cycle(data_edge - 2);
+    wait_cycle(data_edge - 3);
     reg_write(TLB_INVALIDATE, 32'h1);
     scoreboard::new_epoch(ahb_data_edge);
   endtask
@@ -368,7 +369,7 @@
       send(c);
       send(c2);
       wait_enqueued(c);
-      invalidate_at(commands[c].enq_hi + 2 + k);
+      invalidate_at(commands[c].enq_hi + 3 + k);
       wait_done(32'h0003_0000);
     end
 
@@ -383,7 +384,7 @@
       send(c);
       while (refill_requests == requests_seen && cycle - wait_start_edge < 2000) @(posedge clk);
       if (refill_requests == requests_seen) fail($sformatf("command %0d on a fresh page sent no refill request", c));
-      invalidate_at(u_walker.last_request + 10 + k);
+      invalidate_at(u_walker.last_request + 11 + k);
       wait_done(32'h0004_0000);
     end
 
@@ -1181,5 +1182,348 @@
       wait_sent();
       wait_done(32'h1000);
     end
+    check_idle();
+  endtask
+
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  function automatic void requests_of(int c, ref request_t found[$]);
+    found.delete();
+    foreach (request_log[i]) if (request_log[i].command == c) found.push_back(request_log[i]);
+  endfunction
+
+  function automatic longint unsigned key_of(longint unsigned ea);
+    longint unsigned vsid;
+    void'(scoreboard::slb_lookup(ea, vsid));
+    return page_key(vsid, int'((ea >> 12) & 16'hFFFF));
+  endfunction
+
+  // first refill request or response taken for the page after the given edge, or -1
+  function automatic longint refill_after(longint unsigned key, bit response, longint after);
+    foreach (refill_log[i])
+      if (refill_log[i].key == key && refill_log[i].response == response && refill_log[i].at > after)
+        return refill_log[i].at;
+    return -1;
+  endfunction
+
+  function automatic string verdict(int errors_before);
+    return errors == errors_before ? "pass" : "FAIL";
+  endfunction
+
+  task automatic wait_refill_request(int seen, int c);
+    longint start = cycle;
+    while (refill_requests == seen && cycle - start < 2000) @(posedge clk);
+    if (refill_requests == seen) fail($sformatf("command %0d on a fresh page sent no refill request", c));
+  endtask
+
+  task automatic counterexample_m1();
+    longint unsigned ea;
+    longint unsigned fault_key;
+    longint fault_edge;
+    longint held_until;
+    request_t found[$];
+    int faulting;
+    int follower;
+    int companion;
+    int guard = 0;
+    int errors_before = errors;
+
+    // two transfers on a good page, then a page that faults, with the fabric returns held back
+    ea = scoreboard::page_base(2, 2) + 64'h1000 - 64'h100;
+    scoreboard::set_page(ea + 64'h100, 2'b11, 1);
+    fault_key = key_of(ea + 64'h100);
+    request_log.delete();
+    refill_log.delete();
+    group_lat[1] = 300;
+    faulting = scoreboard::plain_at(0, 1, 512, ea);
+    follower = scoreboard::plain(0, 2, 256);
+    send(faulting);
+    send(follower);
+    while (refill_after(fault_key, 1, -1) < 0 && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    fault_edge = refill_after(fault_key, 1, -1);
+    if (fault_edge < 0) begin
+      fail("bench: the faulting page was never refilled");
+      return;
+    end
+    requests_of(faulting, found);
+    if (found.size() == 0) begin
+      fail($sformatf("get %0d sent no request before its refill fault", faulting));
+      return;
+    end
+    held_until = found[0].at + 300 - 8;
+
+    // a put of the same group outlives the get, so that a second completion would show in the count
+    group_lat[1] = 900;
+    companion = scoreboard::plain(1, 1, 128);
+    send(companion);
+    wait_start(companion);
+    group_lat[1] = -1;
+    wait_start(follower);
+    wait_cycle(fault_edge + 12);
+    if (cycle + 6 >= held_until) fail("bench: the get's returns arrived before its count could be read");
+    reg_expect(TAG_COUNT + 4 * 1, 2, 32'h7F);
+    reg_expect(TAG_COMPLETE, 0, 32'h2);
+
+    // the get completes once its two transfers have landed
+    guard = 0;
+    while (commands[faulting].open_xfers > 0 && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (MARGIN + 2) @(posedge clk);
+    if (commands[companion].open_xfers == 0) fail("bench: the companion put completed too early");
+    reg_expect(TAG_COUNT + 4 * 1, 1, 32'h7F);
+    reg_expect(TAG_ERROR, 32'h2, 32'h2);
+    wait_sent();
+    wait_done(32'h6);
+    requests_of(faulting, found);
+    if (found.size() != 2 || found[0].ea != ea || found[1].ea != ea + 64'h80)
+      fail($sformatf("get %0d sent %0d requests for its 2 transfers before the faulting page", faulting, found.size()));
+    $display("M1 %s: get into a faulting page, returns held: %0d requests for 2 transfers, group count 2 then 1, one completion with TAG_ERROR set (next get started %0d cycles before the returns)",
+             verdict(errors_before), found.size(), held_until - commands[follower].start);
+  endtask
+
+  task automatic counterexample_m2();
+    int guard = 0;
+    int requests_before;
+    int beats_before;
+    int used_requests;
+    int used_beats;
+    longint first_edge;
+    int errors_before = errors;
+
+    // returns delayed, so that the reset finds request and data credits owed
+    credit_delay = 300;
+    for (int i = 0; i < 4; i++) begin
+      send(scoreboard::plain(0, 3 + i, 1024));
+      send(scoreboard::plain(1, 7 + i, 1024));
+    end
+    while ((u_ring_stop.req_credit_due.size() < 4 || u_ring_stop.wd_credit_due.size() < 8) && guard < 4000) begin
+      @(posedge clk);
+      guard++;
+    end
+
+    // the ring stop returns what it owed while the link is still low
+    credit_keep = 1;
+    pulse_rst(8, 0);
+    wait_link();
+    credit_keep = 0;
+    if (u_ring_stop.req_owed_at_fall == 0 || u_ring_stop.wd_owed_at_fall == 0)
+      fail("bench: no request or data credit was owed as the link fell");
+    program_slb();
+
+    // puts of whole blocks, starved of returns, may use no more than the full counts
+    requests_before = fab_requests;
+    beats_before = fab_beats;
+    send(scoreboard::plain(1, 7, 1024, -1, 0));
+    send(scoreboard::plain(1, 8, 1024, -1, 0));
+    guard = 0;
+    while (fab_requests == requests_before && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    first_edge = cycle;
+    wait_cycle(first_edge + credit_delay - 4);
+    used_requests = fab_requests - requests_before;
+    used_beats = fab_beats - beats_before;
+    if (used_requests > FULL_REQ_CREDITS)
+      fail($sformatf("%0d requests after the reset before any credit came back, over %0d", used_requests, FULL_REQ_CREDITS));
+    if (used_beats > FULL_WD_CREDITS)
+      fail($sformatf("%0d put beats after the reset before any credit came back, over %0d", used_beats, FULL_WD_CREDITS));
+    if (used_beats < FULL_WD_CREDITS || used_requests < FULL_REQ_CREDITS - 2)
+      fail($sformatf("bench: the block used only %0d requests and %0d beats, so its credits were not exhausted", used_requests, used_beats));
+    credit_delay = 2;
+    wait_sent();
+    wait_done(32'h0000_0180);
+    $display("M2 %s: reset with %0d request and %0d data credits owed, returned while the link was low: held credits within the totals, %0d of %0d request and %0d of %0d data credits used before the first return",
+             verdict(errors_before), u_ring_stop.req_owed_at_fall, u_ring_stop.wd_owed_at_fall,
+             used_requests, FULL_REQ_CREDITS, used_beats, FULL_WD_CREDITS);
+  endtask
+
+  task automatic warm_pages(longint unsigned ea, int group);
+    send(scoreboard::plain_at(0, group, 384, ea));
+    wait_sent();
+    wait_done(32'(1) << group);
+  endtask
+
+  task automatic counterexample_p1(bit put, int group);
+    longint unsigned ea;
+    longint relative[3];
+    bit stage_hit[6];
+    int late = 0;
+    int latest_old = -1;
+    int sweeps = 0;
+    request_t found[$];
+    int c;
+    int errors_before = errors;
+
+    // two transfers on one page, the second under the held translation, and one on the next page
+    ea = scoreboard::page_base(1, 2) + 64'h1000 - 64'h100;
+    foreach (stage_hit[s]) stage_hit[s] = 0;
+
+    // request edges without an invalidate, from the command's acceptance
+    warm_pages(ea, group);
+    request_log.delete();
+    c = scoreboard::plain_at(put, group, 384, ea);
+    send(c);
+    wait_sent();
+    wait_done(32'(1) << group);
+    requests_of(c, found);
+    if (found.size() != 3) begin
+      fail($sformatf("command %0d: %0d requests for its 3 transfers", c, found.size()));
+      return;
+    end
+    foreach (found[i]) relative[i] = found[i].at - commands[c].enq_hi;
+
+    for (longint offset = relative[0] - 6; offset <= relative[2] + 1; offset++) begin
+      longint data_edge;
+      warm_pages(ea, group);
+      request_log.delete();
+      c = scoreboard::plain_at(put, group, 384, ea);
+      send(c);
+      wait_enqueued(c);
+      invalidate_at(commands[c].enq_hi + offset);
+      data_edge = epoch_end[epoch - 1];
+      wait_done(32'(1) << group);
+      sweeps++;
+
+      // requests already on the pins at the data phase must keep their undisturbed edges
+      requests_of(c, found);
+      if (found.size() != 3) fail($sformatf("command %0d: %0d requests for its 3 transfers, invalidate at %0d", c, found.size(), data_edge));
+      foreach (found[i]) begin
+        if (i < 3 && commands[c].enq_hi + relative[i] <= data_edge && found[i].at != commands[c].enq_hi + relative[i])
+          fail($sformatf("bench: request %0d of command %0d at %0d, not at %0d as without the invalidate",
+                         i, c, found[i].at, commands[c].enq_hi + relative[i]));
+        if (found[i].at < data_edge + 5) begin
+          if (found[i].epoch != epoch && found[i].at - data_edge > latest_old) latest_old = int'(found[i].at - data_edge);
+        end else begin
+          late++;
+          if (found[i].epoch != epoch)
+            fail($sformatf("command %0d: request at %0d, edge D + %0d, uses the translation from before the invalidate",
+                           c, found[i].at, found[i].at - data_edge));
+        end
+      end
+      foreach (relative[i]) begin
+        longint distance = commands[c].enq_hi + relative[i] - data_edge;
+        if (distance >= 0 && distance <= 5) stage_hit[5 - distance] = 1;
+      end
+    end
+    foreach (stage_hit[s]) if (!stage_hit[s]) fail($sformatf("bench: no invalidate met a %s transfer in D%0d", put ? "put" : "get", s));
+    $display("P1 %s: %s invalidate swept over %0d cycles through D0 to D5: each transfer requested once, %0d requests from D + 5 on under new translations, old ones up to D + %0d",
+             verdict(errors_before), put ? "put" : "get", sweeps, late, latest_old);
+  endtask
+
+  task automatic counterexample_p2();
+    bit rmw_hit[7];
+    int refills = 0;
+    int errors_before = errors;
+
+    walker_lat_min = 10;
+    walker_lat_max = 10;
+    foreach (rmw_hit[k]) rmw_hit[k] = 0;
+    for (int k = 0; k < 7; k++) begin
+      longint unsigned pages[4];
+      longint first;
+      longint data_edge;
+      longint taken;
+      int c;
+      int seen;
+
+      // three ways of one set valid, a fresh set each round
+      for (int w = 0; w < 4; w++) pages[w] = scoreboard::segment_ea(4) + 64'h0300_0000 + 64'h1000 * (k + 1) + 64'h4_0000 * w;
+      for (int w = 0; w < 3; w++) send(scoreboard::plain_at(0, 12, 64, pages[w] + 64'h100));
+      wait_sent();
+      wait_done(32'h1000);
+
+      // the fourth page misses, and the invalidate's data phase falls k cycles after its response is taken
+      seen = refill_requests;
+      c = scoreboard::plain_at(0, 12, 64, pages[3] + 64'h100);
+      send(c);
+      wait_refill_request(seen, c);
+      first = u_walker.last_request;
+      invalidate_at(first + 10 + k);
+      data_edge = epoch_end[epoch - 1];
+      wait_done(32'h1000);
+      taken = refill_after(key_of(pages[3]), 1, first);
+      if (taken >= 0 && data_edge - taken >= 0 && data_edge - taken < 7) rmw_hit[data_edge - taken] = 1;
+
+      // every page of the set must miss and refill again
+      for (int w = 0; w < 4; w++) send(scoreboard::plain_at(0, 12, 64, pages[w] + 64'h200));
+      wait_sent();
+      wait_done(32'h1000);
+      for (int w = 0; w < 4; w++)
+        if (refill_after(key_of(pages[w]), 0, data_edge) < 0)
+          fail($sformatf("page %h hit after the invalidate at %0d, %0d cycles after the refill response: a cleared way came back",
+                         pages[w], data_edge, data_edge - taken));
+        else refills++;
+    end
+    foreach (rmw_hit[k]) if (!rmw_hit[k]) fail($sformatf("bench: no invalidate fell %0d cycles after a refill response", k));
+    walker_lat_min = 2;
+    walker_lat_max = 12;
+    $display("P2 %s: invalidate in each cycle from the refill response to the end of the read-modify-write: %0d of 28 pages of the invalidated sets refilled again",
+             verdict(errors_before), refills);
+  endtask
+
+  task automatic counterexample_p3();
+    int dropped = 0;
+    int errors_before = errors;
+
+    for (int lag = 1; lag <= 8; lag++) begin
+      longint unsigned ea;
+      longint unsigned key;
+      longint first;
+      longint data_edge;
+      longint stale;
+      longint again;
+      request_t found[$];
+      int c;
+      int seen;
+
+      // the walker answers lag cycles after the invalidate's data phase
+      walker_lat_min = 4 + lag;
+      walker_lat_max = 4 + lag;
+      ea = scoreboard::page_base(5, 1) + 64'h200;
+      key = key_of(ea);
+      request_log.delete();
+      seen = refill_requests;
+      c = scoreboard::plain_at(0, 13, 64, ea);
+      send(c);
+      wait_refill_request(seen, c);
+      first = u_walker.last_request;
+      invalidate_at(first + 4);
+      data_edge = epoch_end[epoch - 1];
+      wait_done(32'h2000);
+
+      // the stale response is dropped and the miss asked again after it
+      stale = refill_after(key, 1, first);
+      again = refill_after(key, 0, first);
+      if (stale != data_edge + lag) fail($sformatf("bench: the refill response was taken at D + %0d, not D + %0d", stale - data_edge, lag));
+      if (again < 0) fail($sformatf("command %0d: no second refill request after the invalidate at %0d made the first stale", c, data_edge));
+      else if (again <= stale) fail($sformatf("command %0d: second refill request at %0d before the stale response was taken at %0d", c, again, stale));
+      else dropped++;
+      requests_of(c, found);
+      foreach (found[i])
+        if (found[i].epoch != epoch)
+          fail($sformatf("command %0d: request at %0d uses the stale refill from before the invalidate at %0d", c, found[i].at, data_edge));
+    end
+    walker_lat_min = 2;
+    walker_lat_max = 12;
+    $display("P3 %s: invalidate with a refill outstanding, walker answering 1 to 8 cycles later: %0d of 8 stale responses dropped and the miss asked again, no stale translation used",
+             verdict(errors_before), dropped);
+  endtask
+
+  task automatic test_counterexamples();
+    // M1, M2, P1, P2, P3: the sequences that the protocol models found, against the RTL
+    limit_cycles = cycle + 50000;
+    lat_min = 12;
+    lat_max = 40;
+    counterexample_m1();
+    counterexample_m2();
+    counterexample_p1(0, 14);
+    counterexample_p1(1, 15);
+    counterexample_p2();
+    counterexample_p3();
     check_idle();
   endtask

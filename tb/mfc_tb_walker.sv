@@ -67,6 +67,7 @@ module mfc_tb_walker (
     longint unsigned key = page_key(rfl_req_vsid, int'(rfl_req_page));
     refill_requests++;
     last_request = t;
+    refill_log.push_back('{key, t, 0});
     if (owed_answers != 0) fail("a second refill request while one is outstanding");
     foreach (owed[i]) if (owed[i].kept) owed[i].due = t + 1;
     if (!vsid_esid.exists(longint'(rfl_req_vsid)))
@@ -125,6 +126,7 @@ module mfc_tb_walker (
       rfl_req_ready <= chance(walker_ready_pct);
     end else begin
       if (checks_on && showing && rfl_rsp_ready) begin
+        refill_log.push_back('{page_key(owed[0].vsid, int'(owed[0].page)), t, 1});
         if (owed[0].answer) begin
           owed_answers--;
           last_answer = t;
