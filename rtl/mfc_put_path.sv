@@ -298,8 +298,10 @@ module mfc_put_path
     end
   end
 
+  // A pointer past the last slot must write nothing, as the language defines. The bound is
+  // spelled out because without it the netlist wrote a slot from such a state.
   always_ff @(posedge clk) begin
-    if (fill) begin
+    if (fill && order_tail < 6'(SLOTS)) begin
       order_slot[order_tail] <= fill_slot;
       order_first[order_tail] <= new_first;
       order_last[order_tail] <= new_last;
