@@ -80,6 +80,14 @@ capture    ``scan_en`` 0, test mode on
 bist       ``scan_en`` 0, test mode off, collars on the MBIST engine
 =========  ========================================================
 
+Both trees are rooted at the north edge. The tree builder is bounded to 30 ps
+of skew and 60 ps of sink slew at SS, its own estimate. Routing and the late
+derate add to that, and sign-off holds the clock pins to 60 ps of slew at TT. The SRAMs are left off the tree while it is built and are
+then hung on the register tree. Each gets its own buffer, driven from the net
+that feeds the leaf buffer nearest to its clock pins, because an SRAM clock pin
+loads 25 fF and slows a shared leaf net. The constraints set no slew limit on
+clock paths.
+
 Resets
 ------
 
@@ -223,6 +231,8 @@ the site and row grid, with a 1.08 um margin between die and core.
   face west (drained to the local store) and put banks are mirrored to face
   east (drained to the fabric). The 128-bit streams cross the column on M5 to
   M7, over the macros' M1 to M4 obstructions.
+  Only M6 runs east to west over a bank, so the two banks of each column stand
+  6 um apart inside their halos, and wires below M5 cross the column there.
 * The TLB macros sit in the south-east near the refill pins and the request
   logic. The queue and list macros sit in the west near the command and
   local-store pins.
@@ -236,7 +246,15 @@ Power
   pins are on M4), and M8 and M9 meshes fed from the bumps.
 * The bumps form one array at a 50 um pitch, with VDD and VSS alternating in a
   checkerboard, so each rail has half the sites and its nearest bumps stand
-  71 um apart. The sign-off feed points are taken from that same array.
+  71 um apart. The array is centred on the die and holds as many rows and
+  columns as keep each 16 um landing pad inside it, 4 x 5 on the frozen
+  outline.
+* The sign-off feed points are taken from that same array. A pad contacts the
+  two M9 straps of its net that run under it over its whole height, so each
+  of them is fed every 2 um along the pad. On the frozen outline a 3 x 4
+  array, fed at one point a strap, dropped 7.5% on VDD, with about 25 mV lost
+  even under the bumps and 50 mV at the west SRAM column, 40 um from the
+  nearest bump.
 * The limit is 3% static drop per rail at 1.25 times the power of full-rate
   gets and puts together. Drop scales with current, so the limit is 2.4% at
   the workload's own power. The macros carry the estimates of 3.0 mW for each
@@ -278,3 +296,4 @@ registers of both streams, and the per-slot tables of the trackers. With
 ``N + 4 = 28`` slots a direction against a round trip of 192 cycles the rate
 is still one beat a cycle (see Sizing). The trial core follows from the
 measured area (see Floorplan).
+

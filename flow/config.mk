@@ -30,6 +30,9 @@ export ASPECT = 1.3
 export CORE_MARGIN = 1.08
 export TARGET_UTIL = 54
 export MACRO_HALO = 1.5
+# Between the two stacked banks of each staging column, inside their halos. With none, the
+# 3 um gap overflowed by one track at global route.
+export BANK_CHANNEL = 6.0
 export HOLD_CELLS_PER_PIN = 5
 export HOLD_CELL = BUFx2_ASAP7_75t_R
 export PIN_FACE_FILL = 50
@@ -65,6 +68,8 @@ export CLOCK_LAYER = M5
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Drives one SRAM's clock pins (25 fF each, two on the two-clock macros)
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 # Sign-off holds registers on port paths within 30 ps of the mean arrival, and clock pins to a
 # 60 ps slew at the typical corner. The tree is built to both at the slow corner.
 export CTS_MAX_SKEW = 30
@@ -79,8 +84,10 @@ export SUPPLY_LAYERS = M1-M9
 # A flat 0.3 left 12 tracks of overflow next to the SRAM pin faces, at a total use of 23%. The
 # layers above M3 carry straps that already block their share of tracks, and M5 and M7 are the
 # least used (13%), so they are cut least. M2 keeps the most back, for pin access beside the
-# rails. With 0.2 on M4 and M6 one track still overflowed on some netlists.
-export ROUTE_LAYER_ADJUST = M2 0.4 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+# rails. With 0.2 on M4 and M6 one track still overflowed on some netlists. On the frozen
+# outline 0.4 on M2 left one track over in the 3 um channel between the stacked put banks,
+# where M2 is 18% used over the die, so M2 keeps back 0.35.
+export ROUTE_LAYER_ADJUST = M2 0.35 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 export ROUTE_THREADS = 8
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

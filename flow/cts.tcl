@@ -10,8 +10,8 @@ detailed_placement
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the
-# registers. Their clock pins are taken off the clock here and joined to the register tree
-# after it is built.
+# registers. Their clock pins are taken off the clock here and hung on the register tree after
+# it is built.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -64,11 +64,27 @@ proc leaf_nets {port} {
     return $leaves
 }
 
-# Each SRAM clock pin joins the leaf net whose buffer stands nearest to it, so that it is
-# clocked with the registers around it.
+# Each SRAM gets a buffer of its own beside the leaf buffer that stands nearest to its clock
+# pins, driven from the same net, so that it is clocked with the registers around it. An SRAM
+# clock pin loads 25 fF, and on a leaf net of its own it slowed the registers' clock edges there
+# past the sign-off slew limit.
+set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_pins [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm port
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+dict for {name entries} $macro_pins {
+    set port [lindex $entries 0 1]
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+        lassign [[lindex $entry 0] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
     set best ""
     set best_distance 0
     foreach net [leaf_nets $port] {
@@ -79,14 +95,28 @@ foreach entry $macro_clocks {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "macro clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer [$best getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer_name "macro_clock_buffer_[regsub -all {\W} $name _]"
+    set buffer [odb::dbInst_create $block $macro_buffer $buffer_name]
+    set clock_net [odb::dbNet_create $block ${buffer_name}_net]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    foreach entry $entries {
+        [lindex $entry 0] connect $clock_net
+    }
+    lassign [$leaf_buffer getLocation] bx by
+    $buffer setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock: %s, %d pins, buffered from %s, %.1f um from its leaf buffer" $name \
+        [llength $entries] [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.

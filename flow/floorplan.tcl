@@ -138,16 +138,19 @@ set east_edge $x
 
 # Staging: two columns back to back, midway between the west column and the TLB. Get banks
 # face west towards the local store, put banks are mirrored to face east towards the fabric.
+# Over the banks only M6 runs east to west, so the two banks of a column stand a channel
+# apart for the wires that cross the column below M5.
 set bank_width [expr {[[[lindex $get_banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $get_banks 0] getMaster] getHeight] / double($dbu)}]
 set middle [expr {($west_edge + $east_edge) / 2}]
-set stack_height [expr {2 * $bank_height + 2 * $halo}]
+set bank_gap [expr {2 * $halo + $::env(BANK_CHANNEL)}]
+set stack_height [expr {2 * $bank_height + $bank_gap}]
 foreach banks [list $get_banks $put_banks] orient {R0 MY} side {-1 1} {
     set x [expr {$side < 0 ? $middle - $halo - $bank_width : $middle + $halo}]
     set y [expr {$core_y0 + ($core_height + $stack_height) / 2 - $bank_height}]
     foreach inst $banks {
         place_one $inst $x $y $orient
-        set y [expr {$y - $bank_height - 2 * $halo}]
+        set y [expr {$y - $bank_height - $bank_gap}]
     }
 }
 

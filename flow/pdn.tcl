@@ -5,15 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP ARRAY
-# One array at BUMP_PITCH, centred on the die, with VDD and VSS alternating like a
-# checkerboard. The M8 and M9 straps repeat every 10 um, a fifth of the bump pitch, and are
-# set off so that every landing pad has two straps of each net under it, 2.5 um and 7.5 um
-# from its centre.
+# One array at BUMP_PITCH, centred on the die, with as many rows and columns as keep every
+# landing pad inside it, and VDD and VSS alternating like a checkerboard. The M8 and M9 straps
+# repeat every 10 um, a fifth of the bump pitch, and are set off so that every landing pad has
+# two straps of each net under it, 2.5 um and 7.5 um from its centre.
 set pitch $::env(BUMP_PITCH)
+set pad $::env(BUMP_PAD)
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
-set bump_x0 [expr {$die_x0 + fmod($die_x1 - $die_x0, $pitch) / 2 + $pitch / 2}]
-set bump_y0 [expr {$die_y0 + fmod($die_y1 - $die_y0, $pitch) / 2 + $pitch / 2}]
+set columns [expr {int(floor(($die_x1 - $die_x0 - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_y1 - $die_y0 - $pad) / $pitch)) + 1}]
+set bump_x0 [expr {$die_x0 + ($die_x1 - $die_x0 - ($columns - 1) * $pitch) / 2}]
+set bump_y0 [expr {$die_y0 + ($die_y1 - $die_y0 - ($rows - 1) * $pitch) / 2}]
+puts "bumps: $columns x $rows at $pitch um from ([format %.3f $bump_x0], [format %.3f $bump_y0])"
 set mesh_pitch [expr {$pitch / 5.0}]
 set mesh_width 1.6
 set m9_offset [expr {fmod($bump_x0 - 2.5 - $core_x0 + 2 * $pitch, $mesh_pitch)}]

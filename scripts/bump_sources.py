@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write sign-off's supply sources from the bump array over the die.
 
-The bumps stand on one square grid at BUMP_PITCH, centred on the die, with VDD
-and VSS alternating like a checkerboard. Each bump feeds the M9 straps of its
-net that run under its landing pad, at the bump's height.
+The bumps stand on one square grid at BUMP_PITCH, centred on the die, with as
+many rows and columns as keep each landing pad inside it, and VDD and VSS
+alternate like a checkerboard. A pad contacts the M9 straps of its net over
+its whole height, so each strap under it gets a feed point every
+FEED_STEP um along the pad.
 """
 import argparse
 import sys
@@ -14,10 +16,13 @@ from def_reader import read_def  # noqa: E402
 from flow_config import read_config  # noqa: E402
 
 
-def bumps(die, pitch):
+FEED_STEP = 2.0
+
+
+def bumps(die, pitch, pad):
     x0, y0, x1, y1 = die
-    columns = int((x1 - x0) // pitch)
-    rows = int((y1 - y0) // pitch)
+    columns = int((x1 - x0 - pad) // pitch) + 1
+    rows = int((y1 - y0 - pad) // pitch) + 1
     left = x0 + ((x1 - x0) - (columns - 1) * pitch) / 2
     bottom = y0 + ((y1 - y0) - (rows - 1) * pitch) / 2
     for row in range(rows):
@@ -31,13 +36,15 @@ def sources(layout, pitch, pad):
     die = tuple(value / units for value in layout.die)
     straps = [wire for wire in layout.special_wires if wire[1] == "M9" and wire[3] == wire[5]]
     found = {"VDD": [], "VSS": []}
-    for net, x, y in bumps(die, pitch):
+    steps = int(pad // FEED_STEP)
+    for net, x, y in bumps(die, pitch, pad):
         under = [wire[3] / units for wire in straps
                  if wire[0] == net and abs(wire[3] / units - x) <= pad / 2
                  and min(wire[4], wire[6]) / units <= y <= max(wire[4], wire[6]) / units]
         if not under:
             sys.exit(f"no M9 strap of {net} under the bump at ({x:.2f}, {y:.2f})")
-        found[net].extend(("M9", strap, round(y, 3)) for strap in under)
+        heights = [y - pad / 2 + FEED_STEP * (index + 0.5) for index in range(steps)]
+        found[net].extend(("M9", strap, round(height, 3)) for strap in under for height in heights)
     return found
 
 
