@@ -33,7 +33,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -180,7 +180,7 @@ final: $(FINAL_DIR)/$(TOP).gds
 # The gate-level simulations (scan shift through every chain, MBIST through the TAP and the
 # four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-vt check-final gate-scan gate-bist gate-reset
+OWN_CHECKS = check-vt check-final clock-report gate-scan gate-bist gate-reset
 
 signoff: $(FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
@@ -201,6 +201,32 @@ check-final: $(FINAL_DIR)/$(TOP).gds
 	python3 scripts/check_floorplan.py --final --def $(FINAL_DIR)/$(TOP).def --config flow/config.mk \
 	    --chains $(PLACE_DIR)/scan_chains.txt --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+# CLOCK REPORT
+# Insertion delay, skew and slew of both trees in every mode at every corner, from the ECO
+# stage's database, which is the final one. It stays phony so that its table outlives a failure.
+clock-report: $(FINAL_DIR)/$(TOP).gds
+	ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
+	$(LAYOUT_CMD) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
+	    || { grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log; tail -5 $(FINAL_DIR)/clock_report.log; exit 1; }
+	grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, and the slow one also writes the
+# LEF, netlist, SPEF and each mode's SDC.
+HANDOFF_DIR := $(STAGES)/handoff
+HANDOFF_CORNERS = slow fast typical
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/reports
+	CORNER=$* ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
+	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports \
+	$(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
+	    || { tail -40 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
+	grep -E '^handoff' $(HANDOFF_DIR)/handoff_$*.log
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 ci-flow: place
 

@@ -82,7 +82,9 @@ bist       ``scan_en`` 0, test mode off, collars on the MBIST engine
 
 Both trees are rooted at the north edge. The tree builder is bounded to 30 ps
 of skew and 60 ps of sink slew at SS, its own estimate. Routing and the late
-derate add to that, and sign-off holds the clock pins to 60 ps of slew at TT. The SRAMs are left off the tree while it is built and are
+derate add to that, so the routed tree is held to 60 ps of skew between
+register clock pins at SS in func mode, and sign-off holds the clock pins to
+60 ps of slew at TT. The SRAMs are left off the tree while it is built and are
 then hung on the register tree. Each gets its own buffer, driven from the net
 that feeds the leaf buffer nearest to its clock pins, because an SRAM clock pin
 loads 25 fF and slows a shared leaf net. The constraints set no slew limit on

@@ -74,6 +74,10 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 # 60 ps slew at the typical corner. The tree is built to both at the slow corner.
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
+# The routed tree is held to twice the builder's bound at the slow corner, since routing and the
+# late derate add to its estimate (see the plan, Clocks and modes).
+export CLOCK_SKEW_LIMIT_PS = 60
+export TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 15
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -1,0 +1,324 @@
+set corner_libs {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS}
+set work [file join $::env(REPORTS_DIR) clock_report]
+
+# Edges of a sink's clock pin that its setup checks start from
+proc active_edges {pin} {
+    set name [get_property $pin lib_pin_name]
+    set edges {}
+    foreach arcs [sta::LibertyCell_timing_arc_sets [get_property [get_property $pin instance] liberty_cell]] {
+        if {[sta::TimingArcSet_role $arcs] eq "setup" && [sta::LibertyPort_name [sta::TimingArcSet_from $arcs]] eq $name} {
+            foreach arc [sta::TimingArcSet_timing_arcs $arcs] {
+                lappend edges [sta::TimingArc_from_edge_name $arc]
+            }
+        }
+    }
+    return [lsort -unique $edges]
+}
+
+# Earliest early and latest late arrival of the active edges at a sink, in ps from the clock
+# edge at the source
+proc sink_arrival {pin edges sources} {
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set arrival {}
+    foreach min_max {min max} {
+        set times {}
+        foreach edge $edges {
+            set paths [sta::Vertex_path_iterator $vertex $edge $min_max]
+            while {[sta::VertexPathIterator_has_next $paths]} {
+                set path [sta::VertexPathIterator_next $paths]
+                set start [sta::Path_start_path $path]
+                if {[get_full_name [sta::Path_pin $start]] in $sources} {
+                    lappend times [expr {([sta::Path_arrival $path] - [sta::Path_arrival $start]) * 1e12}]
+                }
+            }
+            sta::VertexPathIterator_finish $paths
+        }
+        if {![llength $times]} {
+            return {}
+        }
+        lappend arrival [tcl::mathfunc::$min_max {*}$times]
+    }
+    return $arrival
+}
+
+# Slew limits of the SDC that reach clock paths, as {limit kind names}, kind being design,
+# clocks or pins. The file is the timer's own write_sdc, so its lines have one form.
+proc slew_limits {sdc} {
+    set file [open $sdc]
+    set lines [split [read $file] \n]
+    close $file
+    set limits {}
+    foreach line $lines {
+        if {![regexp {^set_max_transition\s+(.*)$} $line -> rest]} {
+            continue
+        }
+        if {![regexp {^((?:-\S+\s+)*)([-0-9.eE+]+)\s+\[(\w+)\s*(.*)\]\s*$} $rest -> options limit command objects]} {
+            error "clock report: cannot read the slew limit '$line'"
+        }
+        if {"-data_path" in $options} {
+            continue
+        }
+        set names [string map {\{ "" \} ""} $objects]
+        switch $command {
+            current_design { lappend limits [list $limit design {}] }
+            get_clocks { lappend limits [list $limit clocks $names] }
+            get_ports - get_pins { lappend limits [list $limit pins $names] }
+            default { error "clock report: cannot tell what the slew limit '$line' covers" }
+        }
+    }
+    return $limits
+}
+
+# Earliest early arrival, latest late arrival, their spread and the pins at both ends. The spread
+# is taken over the late arrivals alone, so that every sink carries the same derate.
+proc figures {sinks} {
+    if {![llength $sinks]} {
+        return [list - - - "" ""]
+    }
+    set early [lsort -real -index 1 $sinks]
+    set late [lsort -real -index 2 $sinks]
+    set latest [lindex $late end 2]
+    set spread [expr {$latest - [lindex $late 0 2]}]
+    list [lindex $early 0 1] $latest $spread [lindex $late 0 0] [lindex $late end 0]
+}
+
+# One mode at one corner, with only that corner's libraries loaded. Every clock's sinks are the
+# endpoints of its fanout, and its tree is the whole fanout, port included.
+proc measure_scene {mode corner result} {
+    global corner_libs
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+        read_lef $lef
+    }
+    set libs [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIBS)]
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_db $::env(ODB)
+
+    set ::clock_tree_built 1
+    with_output_to_variable messages {read_sdc -mode $mode [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]}
+    puts $messages
+    if {[regexp {not found|does nothing|matches nothing} $messages]} {
+        error "clock report: the constraints of $mode do not apply to this design"
+    }
+
+    # The kit's extraction rules hold one process corner, so the routed SPEF serves every corner.
+    read_spef -name routed $::env(SPEF)
+    define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
+
+    set sdc [file join [file dirname $result] ${mode}_$corner.sdc]
+    write_sdc -mode $mode $sdc
+    set limits [slew_limits $sdc]
+
+    set file [open $result w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set sources [lmap pin [get_property $clock sources] {get_full_name $pin}]
+        set row [dict create clock $name mode $mode corner $corner limited [llength $limits] \
+            registers {} macros {} untimed 0 other 0 slew 0 slew_pin "" over {}]
+
+        # SLEW
+        foreach pin [get_fanout -from [get_property $clock sources]] {
+            set slew [get_property $pin slew_max]
+            set pin_name [get_full_name $pin]
+            if {$slew > [dict get $row slew]} {
+                dict set row slew $slew
+                dict set row slew_pin $pin_name
+            }
+            foreach entry $limits {
+                lassign $entry limit kind names
+                if {$kind eq "design" || ($kind eq "clocks" && $name in $names)
+                        || ($kind eq "pins" && $pin_name in $names)} {
+                    if {$slew > $limit} {
+                        dict lappend row over [list $pin_name $slew $limit]
+                    }
+                }
+            }
+        }
+
+        # SINKS
+        foreach pin [get_fanout -from [get_property $clock sources] -endpoints_only] {
+            if {![get_property $pin is_clock] && ![get_property $pin is_register_clock]} {
+                dict incr row other
+                continue
+            }
+            set edges [active_edges $pin]
+            set arrival [sink_arrival $pin $edges $sources]
+            if {![llength $edges] || ![llength $arrival]} {
+                dict incr row untimed
+                continue
+            }
+            set master [[sta::sta_to_db_inst [get_property $pin instance]] getMaster]
+            set kind [expr {[$master isBlock] ? "macros" : "registers"}]
+            dict lappend row $kind [list [get_full_name $pin] {*}$arrival]
+        }
+
+        # SKEW AS THE TIMER REPORTS IT
+        with_output_to_variable text {report_clock_skew -clocks $name}
+        if {![regexp {(-?[0-9.]+) setup skew} $text -> timer_skew]} {
+            set timer_skew -
+        }
+        dict set row timer_skew $timer_skew
+        puts $file $row
+    }
+    close $file
+}
+
+if {[info exists ::env(CLOCK_SCENE)]} {
+    measure_scene {*}$::env(CLOCK_SCENE)
+    exit
+}
+
+# SCENES
+# Each scene is timed in a session of its own, as one session holding all twelve would need some
+# 16 GB. The sessions run this script again with the scene in CLOCK_SCENE.
+if {![info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {
+    error "clock report: CLOCK_SKEW_LIMIT_PS is not set"
+}
+file mkdir $work
+set results [dict create]
+foreach corner [dict keys $corner_libs] {
+    foreach mode $::env(MODES) {
+        set result [file join $work ${mode}_$corner.txt]
+        set log [file join $work ${mode}_$corner.log]
+        file delete -force $result
+        set start [clock seconds]
+        set ::env(CLOCK_SCENE) [list $mode $corner $result]
+        if {[catch {exec [info nameofexecutable] -threads $::env(THREADS) -exit [info script] >& $log}]} {
+            error "clock report: the session of $mode at the $corner corner failed (see $log)"
+        }
+        set file [open $result]
+        foreach row [split [string trim [read $file]] \n] {
+            dict set results [dict get $row clock] $mode $corner $row
+        }
+        close $file
+        puts "clock report: $mode $corner timed in [expr {[clock seconds] - $start}] s"
+    }
+}
+unset ::env(CLOCK_SCENE)
+
+# TABLE
+set failures {}
+set clocks [lsort [dict keys $results]]
+if {![llength $clocks]} {
+    error "clock report: no clock was found in any mode"
+}
+set table {}
+lappend table [format "%-5s %-8s %-8s %6s %8s %8s %8s %6s %8s %8s %8s %8s %8s  %s" clock mode corner \
+    regs "reg min" "reg max" "reg skew" macros "mac min" "mac max" "all skew" "timer" slew "slew pin"]
+set measured [dict create]
+set over_limit {}
+set limited 0
+foreach corner [dict keys $corner_libs] {
+    foreach mode $::env(MODES) {
+        foreach name $clocks {
+            if {![dict exists $results $name $mode $corner]} {
+                lappend failures "$name has no section for $mode at the $corner corner"
+                continue
+            }
+            set row [dict get $results $name $mode $corner]
+            set registers [dict get $row registers]
+            set macros [dict get $row macros]
+            if {![llength $registers]} {
+                lappend failures "$name has no register sinks in $mode at the $corner corner"
+            }
+            if {[dict get $row untimed] || [dict get $row other]} {
+                puts "clock report: $name $mode $corner has [dict get $row untimed] sinks without arrival and [dict get $row other] other endpoints"
+            }
+            lassign [figures $registers] reg_min reg_max reg_skew earliest latest
+            lassign [figures $macros] macro_min macro_max
+            set all_skew [lindex [figures [concat $registers $macros]] 2]
+            incr limited [dict get $row limited]
+            set over [lsort -real -decreasing -index 1 [dict get $row over]]
+            if {[llength $over]} {
+                lassign [lindex $over 0] pin slew limit
+                lappend failures [format "%s %s %s: %d pins over the slew limit, worst %.1f ps at %s (limit %.1f ps)" \
+                    $name $mode $corner [llength $over] $slew $pin $limit]
+                foreach entry $over {
+                    lappend over_limit [format "  %s %s %s: %s %.1f ps, limit %.1f ps" $name $mode $corner {*}$entry]
+                }
+            }
+            set values [lmap value [list $reg_min $reg_max $reg_skew $macro_min $macro_max $all_skew \
+                [dict get $row timer_skew] [dict get $row slew]] {expr {$value eq "-" ? "-" : [format %.1f $value]}}]
+            lappend table [format "%-5s %-8s %-8s %6d %8s %8s %8s %6d %8s %8s %8s %8s %8s  %s" $name $mode $corner \
+                [llength $registers] {*}[lrange $values 0 2] [llength $macros] {*}[lrange $values 3 end] \
+                [dict get $row slew_pin]]
+            dict set measured $name $corner $mode [dict create reg_min $reg_min reg_max $reg_max reg_skew $reg_skew \
+                macro_min $macro_min macro_max $macro_max all_skew $all_skew timer [dict get $row timer_skew] \
+                slew [dict get $row slew] slew_pin [dict get $row slew_pin] earliest $earliest latest $latest]
+        }
+    }
+}
+
+set report [open [file join $::env(REPORTS_DIR) clock_report.txt] w]
+puts $report "Clock trees on the routed parasitics, in ps. Insertion runs from the clock edge at the port to the"
+puts $report "active edge of each sink, early (min) to late (max). Skew is the spread of the late arrivals,"
+puts $report "over the registers and over all sinks with the SRAM macros. The timer's column is report_clock_skew"
+puts $report "(setup, with uncertainty and CRPR), for comparison only. Slew is the worst at any pin of the tree."
+puts $report ""
+puts $report [join $table \n]
+puts $report ""
+puts $report "Earliest and latest register of each tree:"
+dict for {name by_corner} $measured {
+    dict for {corner by_mode} $by_corner {
+        dict for {mode figures} $by_mode {
+            puts $report "  $name $mode $corner: [dict get $figures earliest], [dict get $figures latest]"
+        }
+    }
+}
+if {[llength $over_limit]} {
+    puts $report ""
+    puts $report "Pins over the slew limit:"
+    puts $report [join $over_limit \n]
+}
+close $report
+
+# SUMMARY
+dict for {name by_corner} $measured {
+    dict for {corner by_mode} $by_corner {
+        set modes [dict values $by_mode]
+        set worst [lindex [lsort -real -decreasing -index 1 [lmap figures $modes {list $figures [dict get $figures slew]}]] 0 0]
+        set numbers [lmap key {reg_min reg_max reg_skew macro_min macro_max all_skew timer} {
+            set values [lsearch -all -inline -not -exact [lmap figures $modes {dict get $figures $key}] -]
+            if {![llength $values]} {
+                string cat -
+            } elseif {$key in {reg_min macro_min}} {
+                format %.1f [tcl::mathfunc::min {*}$values]
+            } else {
+                format %.1f [tcl::mathfunc::max {*}$values]
+            }
+        }]
+        lassign $numbers reg_min reg_max reg_skew macro_min macro_max all_skew timer
+        puts [format "clock %s %s: registers %s to %s ps, skew %s ps; macros %s to %s ps; all sinks skew %s ps (report_clock_skew %s ps); worst slew %.1f ps at %s" \
+            $name $corner $reg_min $reg_max $reg_skew $macro_min $macro_max $all_skew $timer \
+            [dict get $worst slew] [dict get $worst slew_pin]]
+    }
+}
+
+# CHECKS
+if {!$limited} {
+    puts "clock report: the constraints set no slew limit on the clock trees, so none is checked"
+}
+set main_mode [lindex $::env(MODES) 0]
+foreach name $clocks {
+    if {![dict exists $measured $name slow $main_mode]} {
+        continue
+    }
+    set skew [dict get $measured $name slow $main_mode reg_skew]
+    if {$skew eq "-"} {
+        continue
+    }
+    puts [format "clock report: %s register skew %.1f ps in %s at the slow corner, limit %s ps" \
+        $name $skew $main_mode $::env(CLOCK_SKEW_LIMIT_PS)]
+    if {$skew > $::env(CLOCK_SKEW_LIMIT_PS)} {
+        lappend failures [format "%s register skew %.1f ps over %s ps" $name $skew $::env(CLOCK_SKEW_LIMIT_PS)]
+    }
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "check failed: $failure"
+    }
+    error "clock report: [llength $failures] checks failed"
+}
+puts "clock report: checks passed"
