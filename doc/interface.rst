@@ -453,6 +453,10 @@ In test mode the reset synchronizer is bypassed (``rst_n`` acts directly),
 clock gates are enabled by ``scan_en``, and each SRAM is bypassed by its
 collar, which returns its registered write data combined with its address and
 control inputs, so the logic on both sides of every macro is observed by scan.
-The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, are shifted with
-``scan_en`` high and ``clk`` and ``tck`` at 100 MHz from one source, and invert
-along their length.
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted
+with ``scan_en`` high and ``clk`` and ``tck`` at 100 MHz from one source. The
+scan flop has only an inverted output, so a chain inverts where it holds an
+odd count of inverting stages. The stitcher writes each chain's order and
+length with the layout (``scan_chains.txt``), and ``scripts/scan_chains.py``
+traces each chain's polarity in the final netlist. On the frozen outline the
+chains hold 1,092 or 1,093 flops, and six of them invert.
