@@ -150,3 +150,14 @@ reason = "DLLx1 lockup latches that the chain stitching puts where a scan chain 
 # POWER
 [power]
 mode = "func"
+
+# OUTLINE
+# Frozen with the RTL (see the plan, Floorplan): 183.276 x 238.140 um at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 43646
+
+[[goal]]
+figure = "utilisation_pct"
+min = 53
+max = 55
