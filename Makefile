@@ -258,7 +258,7 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	python3 -m pytest -q tests
 	$(MAKE) ci-flow
 	$(MAKE) equivalence

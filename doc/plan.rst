@@ -297,5 +297,15 @@ larger than planned mainly because of the exact age matrix of the queue
 registers of both streams, and the per-slot tables of the trackers. With
 ``N + 4 = 28`` slots a direction against a round trip of 192 cycles the rate
 is still one beat a cycle (see Sizing). The trial core follows from the
-measured area (see Floorplan).
+measured area (see Floorplan). The frozen RTL synthesizes to 76,881 cells and
+17,489 registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4be0740`` (Bound the put send order's writes to
+its slots), together with the outline given under Floorplan. At the
+freeze all twelve bench runs pass, coverage stands at 98.6% of lines and
+96.5% of branches (sign-off coverage check on the frozen outline), and the
+gate-level scan, MBIST and reset runs pass on the final netlist. From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.

@@ -10,6 +10,10 @@ memory BIST and an IEEE 1149.1 TAP. The design is **not signed off**: it has
 been placed and routed to a merged GDS, and the open items stand in
 `signoff/pending`.
 
+The RTL is frozen at commit `4be0740`, with the outline, since 24 December
+(`doc/plan.rst`, RTL freeze). An RTL change from then on names its reason
+from a report, a review or a failing test in its commit message.
+
 ![routed layout](runs/routed.png)
 
 ## Targets and results
@@ -66,7 +70,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants,coverage`, the
 project's Python tests, the flow through placement, the equivalence check,
 the early sign-off run and the floorplan check, and fails when any of them
 fails.
