@@ -19,7 +19,10 @@ set bump_x0 [expr {$die_x0 + ($die_x1 - $die_x0 - ($columns - 1) * $pitch) / 2}]
 set bump_y0 [expr {$die_y0 + ($die_y1 - $die_y0 - ($rows - 1) * $pitch) / 2}]
 puts "bumps: $columns x $rows at $pitch um from ([format %.3f $bump_x0], [format %.3f $bump_y0])"
 set mesh_pitch [expr {$pitch / 5.0}]
-set mesh_width 1.6
+
+# The mesh straps are as wide as the deck allows (2 um). At 1.6 um the VDD drop at the west SRAM
+# column was 2.47%, most of it spread over the column's region.
+set mesh_width 1.96
 set m9_offset [expr {fmod($bump_x0 - 2.5 - $core_x0 + 2 * $pitch, $mesh_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - 2.5 - $core_y0 + 2 * $pitch, $mesh_pitch)}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
