@@ -246,6 +246,11 @@ Power
 
 * M1 and M2 rails, straps on M5 to M7 over the logic and the macros (whose
   pins are on M4), and M8 and M9 meshes fed from the bumps.
+* Over each SRAM the M5 straps repeat every 1.12 um for each net, five times
+  as dense as over the logic, because an SRAM draws its current at its
+  supply pins through the V4 cuts where its M4 stripes cross the straps.
+* The M8 and M9 straps are 1.96 um wide, just inside the deck's 2 um limit,
+  at a 10 um pitch for each net.
 * The bumps form one array at a 50 um pitch, with VDD and VSS alternating in a
   checkerboard, so each rail has half the sites and its nearest bumps stand
   71 um apart. The array is centred on the die and holds as many rows and

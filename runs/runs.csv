@@ -6,3 +6,8 @@ placement after staging and tracker fixes,placement,-53.1,-241,,,,22427,51
 first_route functional mode only,final,50.6,0.0,5.0,0,0,22914,52
 first_route all modes,final,80.3,0.0,12.5,0,0,22934,52
 first_route port buffers,final,47.5,0.0,12.4,0,0,23008,52
+frozen outline A,final,88.5,0.0,10.2,0,0,23016,54
+frozen outline B bump array and SRAM clock buffers,final,103.9,0.0,4.7,0,0,23021,54
+frozen outline C1 macro straps at 1.68 um,final,84.6,0.0,4.0,0,0,23015,54
+frozen outline C macro straps at 1.12 um,final,90.4,0.0,3.6,0,0,23037,54
+frozen outline D mesh straps at 1.96 um,final,85.6,0.0,5.4,0,0,23001,54
