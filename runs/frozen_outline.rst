@@ -121,3 +121,30 @@ gate-reset clock-report check-vt check-final``); they were not run on layout
 C. On layout A the clock report failed (register skew 62.2 ps at SS against
 60 ps), and the gate-level runs and the floorplan check passed. On layout D the register skew of clk is
 19.2 ps at SS and MBIST reads done 3,395 cycles after the run bit.
+
+Whole sign-off on layout D
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on layout D passed every check, and
+then every check of the project's own:
+
+::
+
+   PASS  slack        84 of 84 items passed, 1276 s
+   PASS  ir           2 of 2 items passed, 1291 s
+   PASS  rtl          7 of 7 items passed, 1116 s
+   PASS  drc          3 of 3 items passed, 2673 s
+   PASS  clocks       32 of 32 items passed, 3130 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SLVT share: PASS
+   floorplan check: PASS
+   clock report: checks passed
+   gate scan: PASS
+   gate bist: PASS
+   gate reset: PASS
+
+Setup slack is +94.0 ps at SS and hold +8.1 ps at FF, the worst clock slew
+at TT is 24.4 ps, the drop 2.12%, and utilization 53.8% of the frozen core.
+DRC ran on sampled windows, as the sign-off draws them. ``runs/signoff.csv``
+holds this run's figures for the record check of later runs.

@@ -1,0 +1,21 @@
+name,figure,value
+mfc,bench_bist_cycles,2892
+mfc,bench_cycles,4309
+mfc,bench_get_beat_pct,100
+mfc,bench_list_get_beat_pct,100
+mfc,bench_list_put_beat_pct,94.12
+mfc,bench_list_stream_put_beat_pct,94.46
+mfc,bench_put_beat_pct,100
+mfc,cell_area_um2,13048.4
+mfc,core_area_um2,42739.8
+mfc,die_area_um2,43645.3
+mfc,excepted_endpoints,186
+mfc,exceptions,22
+mfc,hold_slack_ns,0.008135
+mfc,max_delays_ns,1.072
+mfc,period_ns,1.072
+mfc,power_mw,94.4565
+mfc,setup_slack_ns,0.094008
+mfc,synth_cells,76871
+mfc,timed_endpoints,147566
+mfc,wire_length_um,695868

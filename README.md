@@ -6,9 +6,10 @@ fabric for queued get and put commands, with a 64-entry command queue, a list
 engine, an 8-entry SLB and a 256-entry TLB with refill, 28 transfers in
 flight in each direction, and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
-memory BIST and an IEEE 1149.1 TAP. The design is **not signed off**: it has
-been placed and routed to a merged GDS, and the open items stand in
-`signoff/pending`.
+memory BIST and an IEEE 1149.1 TAP. `make signoff` on the frozen RTL and
+outline (layout D of `runs/frozen_outline.rst`) gave SIGNOFF PASS, 28 checks
+passed, and the project's own checks passed. `signoff/pending` keeps one
+note: the locked cell limit is looser than the planned size.
 
 The RTL is frozen at commit `4be0740`, with the outline, since 24 December
 (`doc/plan.rst`, RTL freeze). An RTL change from then on names its reason
@@ -20,23 +21,26 @@ from a report, a review or a failing test in its commit message.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.072 ns | sign-off slack passes in all 84 items (four modes, SS, TT, FF) on the first routed layout; flow: setup +80 ps, hold +12.5 ps | `runs/first_route.rst` |
-| placed timing | within 54 ps of the period | -53 ps worst setup slack, ideal clocks | `runs/first_placement.rst` and later |
-| cells | about 50,000 planned | 74,519 synthesized at `OUTSTANDING` = 24, the nearest in range | `doc/plan.rst`, Cell count |
-| utilization | 54% final | 52% routed | `runs/first_route.rst` |
-| outline | height 1.3 x width | core 184 x 239 um (trial, not yet frozen) | floorplan |
-| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/first_route.rst` |
-| DRC and LVS | no class beyond a stock block's | LVS passes; DRC unfinished, four unexplained rules in its first windows | `runs/first_route.rst` |
-| scan | 16 chains within 2% | 16 chains within one flop | placement |
-| BIST | within 50,000 cycles | 2,892 cycles in the RTL bench; not yet run on the final netlist | `runs/bench_bringup.rst` |
-| throughput | 99 beats per 100 cycles each way | get 100, put 100 | `runs/bench_bringup.rst` |
-| coverage | 90% of lines and branches | 98.6% lines, 96.4% branches | sign-off coverage check |
-| static IR drop | 2.4% at workload power | not yet measured (the workload gave no verdict on that layout) | `runs/first_route.rst` |
-| SLVT share | at most 32% | 0% (RVT and LVT only) | synthesis settings |
+| clock at SS, 0.63 V, 100 C | 1.072 ns, hold at FF | sign-off slack passes in all 84 items (four modes at SS, TT and FF): setup +94.0 ps at SS, hold +8.1 ps at FF | `runs/frozen_outline.rst`, layout D |
+| placed timing | within 54 ps of the period | -44.8 ps worst setup slack, ideal clocks | `runs/frozen_outline.rst`, layouts B to D |
+| cells | about 50,000 planned | 76,881 synthesized at `OUTSTANDING` = 24, the nearest in range (see `signoff/pending`) | `doc/plan.rst`, Cell count |
+| outline | height 1.3 x width, 54% | die 183.276 x 238.140 um, 53.8% utilization | `runs/frozen_outline.rst`, layout D |
+| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/frozen_outline.rst` |
+| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) | `runs/frozen_outline.rst`, layout D |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | `runs/frozen_outline.rst`, layout D |
+| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; every chain shifts at its length in the gate-level run | `runs/frozen_outline.rst` |
+| BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag | `runs/frozen_outline.rst` |
+| reset | no control output unknown after reset | passes in four states on the final netlist | `runs/frozen_outline.rst` |
+| throughput | 99 beats per 100 cycles each way | get 100, put 100 | sign-off bench, layout D |
+| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off coverage check, layout D |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants check, layout D |
+| static IR drop | 2.4% at workload power | 2.12% on VDD, 1.79% on VSS at 94.5 mW | `runs/frozen_outline.rst`, layout D |
+| SLVT share | at most 32% | 0% (RVT and LVT only) | `make check-vt`, layout D |
+| clock skew | 60 ps between register clock pins at SS | 19.2 ps (clk), 22.3 ps (tck) | `make clock-report`, layout D |
 
 Figures through the SRAMs rest on typical-only macro models and are
-estimates. The figures of the sign-off run itself, and every item that it
-failed, are in `runs/first_route.rst` and `signoff/pending`.
+estimates. Each run and its report lines are in `runs/`, and every item that
+is still open is in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -61,10 +65,29 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
 `build/` is made by the Makefile when it is missing.
 
     make synth floorplan place   # through detailed placement
+    make final                   # clock tree, routing, ECO and the merged GDS
     make equivalence             # placed netlist against the RTL
     make early                   # sign-off's constraint and tap checks on the placed layout
     make check-floorplan         # the floorplan and scan targets
+    make handoff                 # LEF, Liberty of each corner, netlist, SPEF and SDC
     make model                   # the Murphi models (outside CI)
+
+`make signoff` rebuilds the layout from the checkout, runs `signoff run
+signoff/mfc.toml` on it and then the project's own checks, and fails when
+any of them fails:
+
+| check | target | what it holds |
+|---|---|---|
+| SLVT share | `check-vt` | at most 32% of the final netlist's cells |
+| floorplan and scan | `check-final` | frozen outline, utilization, pin sides, macro orientation and keep-outs, routing layers, scan flops, 16 chains within 2% |
+| clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS |
+| scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
+| MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states |
+
+The constraints set no slew limit on clock paths, so no clock slew check of
+the project's own applies. The block is one level, so flat timing across a
+hierarchy does not apply either.
 
 The test command, which `.ci/run` calls, is
 
