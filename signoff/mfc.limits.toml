@@ -98,3 +98,9 @@ min = 99
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline frozen with the RTL: a rectangle of height 1.3 times width at 54%
+# utilization, die 183.276 x 238.140 um
+[[goal]]
+figure = "die_area_um2"
+max = 43646
