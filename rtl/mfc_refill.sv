@@ -246,8 +246,8 @@ module mfc_refill (
   assign tag_way = {14'd0, page[15:6], vsid};
   assign xlat_way = {10'd0, response_perm, response_rpn};
 
-  // The victim way is merged through a compare per way. Yosys reads a part-select at 64*victim_way as a
-  // select from a negative offset, which Verilator evaluates as offset 0, so ways 1 to 3 were installed as zero.
+  // The victim way is merged through a compare per way. An indexed part-select at 64*victim_way was
+  // read differently by synthesis and by simulation, and ways 1 to 3 were installed as zero.
   always_ff @(posedge clk) begin
     if (state == MERGE_TAGS) begin
       hold <= tag_rdata;
