@@ -6,12 +6,13 @@ GATE_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.
 MACRO_MODELS ?= $(sort $(wildcard models/*.sv))
 GATE_THREADS ?= 4
 GATE_TIMEOUT ?= 900
+RESET_PLUSARGS ?=
 
 # Four states from an all-X start, with the cells' zero path delays and timing checks left out
 GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) \
     -nospecify --timescale 1ns/1ps +incdir+tb/gate
 
-.PHONY: gate-scan gate-bist gate-reset
+.PHONY: gate-scan gate-bist gate-reset gate-capture
 
 # The kit's models cover RVT only, so every LVT cell of the netlist gets a wrapper of its RVT
 # model. The same step fails on any cell that has no model at all.
@@ -48,6 +49,22 @@ gate-bist:
 	$(call gate_inputs,bist)
 	$(call gate_run,bist,)
 
+# RESET_PLUSARGS takes the reset bench's fault options, such as +rst_cycles=2
 gate-reset:
 	$(call gate_inputs,reset)
-	$(call gate_run,reset,)
+	$(call gate_run,reset,$(RESET_PLUSARGS))
+
+# The collar table names the nets that feed each bypass register, found from the cells'
+# Liberty functions. COLLAR_NETLIST lets a changed copy of the netlist be simulated against
+# the nets of the released one.
+COLLAR_NETLIST ?= $(NETLIST)
+
+gate-capture:
+	$(call gate_inputs,capture)
+	@rm -f $(GATE_BUILD)/capture/scan_chains.svh $(GATE_BUILD)/capture/scan_flops.svh \
+	    $(GATE_BUILD)/capture/collar_nets.svh
+	python3 scripts/scan_chains.py --chains $(CHAINS) --netlist $(NETLIST) \
+	    --out $(GATE_BUILD)/capture/scan_chains.svh --flops $(GATE_BUILD)/capture/scan_flops.svh
+	python3 scripts/collar_nets.py --chains $(CHAINS) --netlist $(COLLAR_NETLIST) --liberty $(SLOW_LIBS) \
+	    --out $(GATE_BUILD)/capture/collar_nets.svh
+	$(call gate_run,capture,+incdir+$(GATE_BUILD)/capture)
