@@ -116,7 +116,7 @@ def follow(net, cells, sinks, lockups, port=None):
     return reached
 
 
-def trace(chain, cells, sinks, lockups):
+def trace(chain, cells, sinks, lockups, entries=None):
     index = chain["index"]
     net = chain["in"]
     inverted = False
@@ -139,6 +139,8 @@ def trace(chain, cells, sinks, lockups):
             raise ChainError(f"chain {index}: {previous} reaches {name} in both polarities")
         inverted ^= reached[0][1]
         pin, inverts = output_pin(master, pins)
+        if entries is not None and not element["lockup"]:
+            entries.append((name, inverted, pin))
         inverted ^= inverts
         net = pins[pin]
         previous = name
@@ -153,7 +155,7 @@ def trace(chain, cells, sinks, lockups):
     return inverted ^ reached[0][1]
 
 
-def expectations(chains_path, netlist_path):
+def expectations(chains_path, netlist_path, flops=None):
     chains = read_chains(chains_path)
     cells, sinks = read_netlist(netlist_path)
     elements = [element for chain in chains for element in chain["elements"]]
@@ -165,8 +167,11 @@ def expectations(chains_path, netlist_path):
         raise ChainError(f"{len(unlisted)} scan flops are on no chain, the first {unlisted[0]}")
     result = []
     for chain in chains:
-        inverts = trace(chain, cells, sinks, lockups)
+        entries = [] if flops is not None else None
+        inverts = trace(chain, cells, sinks, lockups, entries)
         result.append((chain["length"], inverts))
+        if flops is not None:
+            flops.append(entries)
     return result
 
 
@@ -180,15 +185,50 @@ def write_include(path, result, chains_path, netlist_path):
         out.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inversions}}};\n")
 
 
+def escaped(name):
+    return "\\" + name + " "
+
+
+# The flop table gives, for each chain position counted from scan_in, the inversion between
+# scan_in and the flop's scan input, and the tasks that read every flop's D pin and state.
+def write_flops(path, flops):
+    longest = max(len(entries) for entries in flops)
+    with open(path, "w") as out:
+        out.write(f"localparam int LONGEST = {longest};\n")
+        masks = []
+        for entries in flops:
+            value = sum(1 << position for position, (_, inverted, _) in enumerate(entries) if inverted)
+            masks.append(f"{longest}'h{value:x}")
+        out.write(f"localparam bit [LONGEST-1:0] ENTRY_INVERTS [CHAINS] = '{{{', '.join(masks)}}};\n")
+        rows = []
+        for entries in flops:
+            names = [f'"{name}"' for name, _, _ in entries] + ['""'] * (longest - len(entries))
+            rows.append("'{" + ", ".join(names) + "}")
+        out.write("localparam string FLOP_NAME [CHAINS][LONGEST] = '{\n  " + ",\n  ".join(rows) + "};\n")
+        out.write("\ntask automatic read_flop_inputs(output logic [LONGEST-1:0] value [CHAINS]);\n")
+        for chain, entries in enumerate(flops):
+            for position, (name, _, _) in enumerate(entries):
+                out.write(f"  value[{chain}][{position}] = dut.{escaped(name)}.D;\n")
+        out.write("endtask\n")
+        out.write("\ntask automatic read_flop_states(output logic [LONGEST-1:0] value [CHAINS]);\n")
+        for chain, entries in enumerate(flops):
+            for position, (name, _, pin) in enumerate(entries):
+                invert = "~" if pin == "QN" else ""
+                out.write(f"  value[{chain}][{position}] = {invert}dut.{escaped(name)}.{pin};\n")
+        out.write("endtask\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--flops", help="also write the table of every scan flop")
     args = parser.parse_args()
 
+    flops = [] if args.flops else None
     try:
-        result = expectations(args.chains, args.netlist)
+        result = expectations(args.chains, args.netlist, flops)
     except (ChainError, OSError) as error:
         print(f"scan chains: {error}")
         return 1
@@ -196,6 +236,8 @@ def main():
     for index, (length, inverts) in enumerate(result):
         print(f"chain {index}: length {length}, {'inverting' if inverts else 'non-inverting'}")
     write_include(args.out, result, args.chains, args.netlist)
+    if args.flops:
+        write_flops(args.flops, flops)
     return 0
 
 

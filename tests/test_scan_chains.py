@@ -97,3 +97,19 @@ def test_assign_to_port_is_followed(tmp_path):
     result, out = run(tmp_path, netlist)
     assert result.returncode == 0, result.stdout
     assert "'{1'b1, 1'b0}" in out.read_text()
+
+
+def test_flop_table(tmp_path):
+    (tmp_path / "net.v").write_text(NETLIST)
+    (tmp_path / "chains.txt").write_text(CHAINS)
+    flops = tmp_path / "flops.svh"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--chains", str(tmp_path / "chains.txt"),
+                             "--netlist", str(tmp_path / "net.v"), "--out", str(tmp_path / "c.svh"),
+                             "--flops", str(flops)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    text = flops.read_text()
+    assert "localparam int LONGEST = 2;" in text
+    assert "ENTRY_INVERTS [CHAINS] = '{2'h0, 2'h2};" in text
+    assert "value[0][0] = dut.\\a[0]$_DFF_P_ .D;" in text
+    assert "value[1][1] = ~dut.\\e .QN;" in text
+    assert '"scan_lockup_1_0"' not in text

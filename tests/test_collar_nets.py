@@ -1,0 +1,106 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "collar_nets.py"
+
+FUNCTIONS = {
+    "BUFx2_T": "A",
+    "INVx1_T": "!A",
+    "AND2x2_T": "(A * B)",
+    "OR2x2_T": "(A + B)",
+    "XOR2x2_T": "(A ^ B)",
+    "AO22x1_T": "(A1 * A2) + (B1 * B2)",
+    "SDFHx1_T": "IQN",
+}
+
+
+def liberty():
+    lines = ["library (toy) {"]
+    for cell, function in FUNCTIONS.items():
+        pin = "QN" if cell.startswith("SDF") else "Y"
+        lines += [f"  cell ({cell}) {{", f"    pin ({pin}) {{", "      direction : output;",
+                  f'      function : "{function}";', "    }", "  }"]
+    return "\n".join(lines + ["}"]) + "\n"
+
+
+# A RAM collar of two address bits and four data bits, so that the control word {ce, we, addr}
+# is folded once across the bypass
+def netlist(fold_source="a0"):
+    lines = [
+        "module top (clk, se, tmi, c0, a0, a1, we, ce, w0, w1, w2, w3);",
+        " input clk, se, tmi, c0, a0, a1, we, ce, w0, w1, w2, w3;",
+        " BUFx2_T \\u_tap.u_test_mode_buffer  (.A(tmi), .Y(tm));",
+        " INVx1_T tm_inverter (.A(tm), .Y(ntm));",
+        " SDFHx1_T \\top.u_collar.command[0]$_DFF_P_  (.CLK(clk), .QN(cmd_qn), .D(c0), .SE(se), .SI(c0));",
+        " INVx1_T cmd_inverter (.A(cmd_qn), .Y(cmd));",
+        " BUFx2_T \\top.u_collar.u_engine_buffer  (.A(cmd), .Y(eng));",
+        " INVx1_T eng_inverter (.A(eng), .Y(neng));",
+        " AND2x2_T ce_gate (.A(ce), .B(ntm), .Y(ce_masked));",
+        " AO22x1_T ce_mux (.A1(eng), .A2(c0), .B1(neng), .B2(ce_masked), .Y(m_ce));",
+        " AO22x1_T we_mux (.A1(eng), .A2(c0), .B1(neng), .B2(we), .Y(m_we));",
+        " AO22x1_T a0_mux (.A1(eng), .A2(c0), .B1(neng), .B2(a0), .Y(m_a0));",
+        " AO22x1_T a1_mux (.A1(eng), .A2(c0), .B1(neng), .B2(a1), .Y(m_a1));",
+        " OR2x2_T access (.A(ce), .B(we), .Y(access_any));",
+        " AND2x2_T enable_gate (.A(tm), .B(access_any), .Y(enable));",
+        " INVx1_T enable_inverter (.A(enable), .Y(nenable));",
+    ]
+    control = [fold_source, "a1", "we", "ce"]
+    for bit in range(4):
+        lines += [
+            f" AO22x1_T w{bit}_mux (.A1(eng), .A2(c0), .B1(neng), .B2(w{bit}), .Y(m_w{bit}));",
+            f" XOR2x2_T fold{bit} (.A(w{bit}), .B({control[bit]}), .Y(x{bit}));",
+            f" INVx1_T hold{bit} (.A(qn{bit}), .Y(q{bit}));",
+            f" AO22x1_T next{bit} (.A1(enable), .A2(x{bit}), .B1(nenable), .B2(q{bit}), .Y(d{bit}));",
+            f" SDFHx1_T \\top.u_collar.bypass[{bit}]$_DFFE_PP_  (.CLK(clk), .QN(qn{bit}), .D(d{bit}), "
+            f".SE(se), .SI(c0));",
+        ]
+    lines += [
+        " fakeram_t \\top.u_macro  (.clk(clk), .ce_in(m_ce), .we_in(m_we), .addr_in({m_a1, m_a0}),",
+        "    .wd_in({m_w3, m_w2, m_w1, m_w0}), .rd_out({r3, r2, r1, r0}));",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+CHAINS = r"""chain 0 length 5 c0 so
+  top.u_collar.command\[0\]$_DFF_P_ clk
+  top.u_collar.bypass\[0\]$_DFFE_PP_ clk
+  top.u_collar.bypass\[1\]$_DFFE_PP_ clk
+  top.u_collar.bypass\[2\]$_DFFE_PP_ clk
+  top.u_collar.bypass\[3\]$_DFFE_PP_ clk
+"""
+
+
+def run(tmp_path, text):
+    (tmp_path / "net.v").write_text(text)
+    (tmp_path / "chains.txt").write_text(CHAINS)
+    (tmp_path / "toy.lib").write_text(liberty())
+    out = tmp_path / "collar.svh"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(tmp_path / "net.v"),
+                             "--chains", str(tmp_path / "chains.txt"), "--liberty",
+                             str(tmp_path / "toy.lib"), "--out", str(out)],
+                            capture_output=True, text=True)
+    return result, out
+
+
+def test_inputs_and_faults(tmp_path):
+    result, out = run(tmp_path, netlist())
+    assert result.returncode == 0, result.stdout
+    text = out.read_text()
+    assert "control[0][0] = dut.a0;" in text
+    assert "control[0][2] = dut.we;" in text
+    assert "control[0][3] = dut.ce;" in text
+    assert "wdata[3] = dut.w3;" in text
+    assert "fault top addr[0]: net a0, shared with the macro" in result.stdout
+    assert "fault top ce: net ce, shared with the macro" in result.stdout
+    assert "PINNED_STATE [PINNED] = '{0};" in text
+    assert "BYPASS_POSITION [BYPASS_BITS] = '{1, 2, 3, 4};" in text
+
+
+def test_address_left_out_of_the_fold_fails(tmp_path):
+    result, out = run(tmp_path, netlist(fold_source="c0"))
+    assert result.returncode == 1
+    assert "top: no net carries addr[0] to the bypass" in result.stdout
+    assert not out.exists()
