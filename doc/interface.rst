@@ -304,9 +304,11 @@ index. A 4 KB page crossing starts a new lookup.
 
 ``fab_link_up`` is low from the functional reset until the block is clean,
 and rises within eight cycles of the end of the reset. It stays low for at
-least the minimum reset length plus four cycles, and the ring stop must
-finish discarding within that time. The same holds for ``rfl_link_up`` and the
-table walker. While it is low the
+least the minimum reset length plus three cycles (11 cycles), and the ring
+stop must finish discarding within that time. ``rfl_link_up`` also rises
+within eight cycles of the end of the reset and stays low for at least the
+minimum reset length plus one cycle (9 cycles), and the table walker must
+finish discarding within that time. While ``fab_link_up`` is low the
 block ignores ``fab_rsp_*``, ``fab_ack_*`` and both credit inputs, and the
 ring stop discards the block's partial transfers and every return that it
 owes. After it rises the ring stop returns its full credit counts.
@@ -418,6 +420,34 @@ cycle after the reset ends. The TAP is also reset by five ``tck`` cycles with
 it low, so a one-cycle bus reset is seen at the outputs, and its state is
 reset at the next edge.
 
+Power-up
+~~~~~~~~
+
+The TAP has no power-on reset. Its controller state, its instruction register
+and the MBIST run bit start with arbitrary values, and test mode is decoded
+from the instruction register. Until the TAP is reset, the block may be in
+test mode, in which ``rst_n`` bypasses its synchronizer and every SRAM is
+replaced by its collar's bypass register, or MBIST may be running and holding
+the functional logic in reset. No output is defined in either case, and
+``rst_n`` alone cannot define them.
+
+The chip must therefore reset the TAP at power-up and keep ``rst_n`` asserted
+for its minimum length after the TAP reset has ended. Either of these resets
+the TAP:
+
+* ``trst_n`` asserted for 2 ``tck`` and 8 ``clk`` cycles, whichever is
+  longer, with both clocks running. The controller and the instruction
+  register are reset asynchronously, the MBIST run bit is cleared at a falling
+  edge of ``tck`` during the reset, and the reset reaches the MBIST engine
+  through a two-flop synchronizer on ``clk``.
+* ``tms`` held high for five rising edges of ``tck`` with ``trst_n`` high. The
+  instruction register takes IDCODE and the run bit clears at the falling
+  edge that follows, and ``clk`` must then run for 8 cycles.
+
+A chip that ties ``trst_n`` high must use ``tms``. Note that a four-state
+simulation from X reaches a known TAP state only through ``trst_n``, because
+the controller's next state stays unknown under ``tms`` alone.
+
 Test access
 -----------
 
@@ -449,9 +479,8 @@ MBIST runs March C- on all ten macros at once. To run it:
 MBIST ends within 50,000 ``clk`` cycles of the Update-DR. Its status holds
 until the TAP is reset or the run bit is set again. ``rst_n`` does not clear it.
 
-In test mode the reset synchronizer is bypassed (``rst_n`` acts directly),
-clock gates are enabled by ``scan_en``, and each SRAM is bypassed by its
-collar, which returns its registered write data combined with its address and
+In test mode the reset synchronizer is bypassed (``rst_n`` acts directly)
+and each SRAM is bypassed by its collar, which returns its registered write data combined with its address and
 control inputs, so the logic on both sides of every macro is observed by scan.
 The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted
 with ``scan_en`` high and ``clk`` and ``tck`` at 100 MHz from one source. The

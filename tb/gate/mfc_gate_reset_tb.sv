@@ -3,14 +3,24 @@
 module mfc_gate_reset_tb;
 
   `include "mfc_gate_bench.svh"
+  `include "mfc_gate_tap.svh"
 
   localparam realtime CLK_PERIOD = 1.072;
-  localparam realtime TCK_PERIOD = 40.0;
   localparam int RST_CYCLES = 8;             // minimum lengths
   localparam int BUS_RESET_CYCLES = 1;
   localparam int TAP_RESET_TCK_CYCLES = 2;
   localparam int CHECK_CYCLES = 1024;        // clk cycles checked after the last release
   localparam int REPORTED_UNKNOWNS = 3;
+  localparam int REPORTED_FAILURES = 3;
+  localparam int LINK_DELAY = 8;             // end of the functional reset to the links' rise
+  localparam int LINK_LOW_EXTRA [2] = '{3, 1};  // fab_link_up, rfl_link_up: low beyond the minimum reset
+  localparam int RESET_EXIT_CYCLES = 4;      // rise of rst_n to the end of the functional reset
+  localparam int RESET_ENTRY_CYCLES = 4;     // fall of rst_n to the functional reset
+  localparam int PROGRESS_SKIP = 16;         // clk cycles left out at the start of a progress window
+  localparam int RESET_OFFSET = 400;         // clk cycles from the start of a TAP scan to the reset
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4D46_4301;
+  localparam logic [31:0] SLB_VSID_LOW_7 = 32'h178;
 
   // CONTROL OUTPUTS
   // Bit i of controls is CONTROL_NAMES[i]. Each is checked from the release of the reset
@@ -31,16 +41,286 @@ module mfc_gate_reset_tb;
                                   rfl_link_up, fab_wd_valid, fab_req_valid, fab_link_up,
                                   ls_wr_valid, ls_rd_req_valid, cmd_ready};
 
+  `include "mfc_gate_traffic.svh"
+
+  // CHECKS OF THE RESETS ALONE
+  typedef enum int {
+    TRAFFIC_BEFORE,
+    TAP_RESET_IDCODE,
+    TAP_RESET_OUTPUTS,
+    TAP_RESET_PROGRESS,
+    TAP_RESET_BUS,
+    BUS_RESET_OUTPUTS,
+    BUS_RESET_FIRST_ACCESS,
+    BUS_RESET_FUNCTIONAL,
+    BUS_RESET_PROGRESS,
+    BUS_RESET_TAP,
+    FUNCTIONAL_RESET_PORTS,
+    FUNCTIONAL_RESET_BUS_ERROR,
+    FUNCTIONAL_RESET_FIRST_COMMAND,
+    FUNCTIONAL_RESET_FIRST_ACCESS,
+    FUNCTIONAL_RESET_LINK_LOW,
+    FUNCTIONAL_RESET_LINK_UP,
+    FUNCTIONAL_RESET_TAP,
+    FUNCTIONAL_RESET_TRAFFIC,
+    CHECK_COUNT
+  } check_t;
+
+  localparam string CHECK_NAMES [CHECK_COUNT] = '{
+    "traffic in both directions before the resets",
+    "trst_n: IDCODE in the first scan after the release",
+    "trst_n: every clk output as on the reference copy",
+    "trst_n: beats in both directions while it is low",
+    "trst_n: AHB-Lite reads answered while it is low",
+    "ahb_hresetn: ready and OKAY from the edge that samples it",
+    "ahb_hresetn: write and read in the first cycle after it",
+    "ahb_hresetn: functional outputs as on the reference copy",
+    "ahb_hresetn: beats in both directions after it",
+    "ahb_hresetn: IDCODE shifted across it",
+    "rst_n: no port takes a transfer in the reset",
+    "rst_n: AHB-Lite answers ERROR in the reset",
+    "rst_n: command taken in the first cycle after it",
+    "rst_n: AHB-Lite write in the first cycle after it",
+    "rst_n: links low for the minimum length plus three (fab) and one (rfl)",
+    "rst_n: links up within eight cycles of its end",
+    "rst_n: IDCODE and tdo as on the reference copy across it",
+    "rst_n: beats in both directions after it"};
+
+  int check_runs [CHECK_COUNT];
+  int check_failures [CHECK_COUNT];
+  string skipped_check;
+
+  function automatic void check(input check_t which, input bit condition, input string message);
+    if (which.name() == skipped_check) begin
+      return;
+    end
+    check_runs[which]++;
+    if (!condition) begin
+      if (check_failures[which] < REPORTED_FAILURES) begin
+        $display("%0.3f ns: %s", $realtime, message);
+      end
+      check_failures[which]++;
+    end
+  endfunction
+
+  // FAULTS
+  // For showing that the checks fail: the length of each reset applied alone, a second reset
+  // applied with each of the others, an output forced unknown after each release, a ring stop
+  // that returns no request credits, and a check left out.
+  int    rst_cycles = RST_CYCLES;
+  int    bus_reset_cycles = BUS_RESET_CYCLES;
+  int    trst_tck_cycles = TAP_RESET_TCK_CYCLES;
+  string also_reset_name;
+  bit    unknown_output;
+
+  initial begin
+    void'($value$plusargs("rst_cycles=%d", rst_cycles));
+    void'($value$plusargs("bus_reset_cycles=%d", bus_reset_cycles));
+    void'($value$plusargs("trst_tck_cycles=%d", trst_tck_cycles));
+    void'($value$plusargs("also_reset=%s", also_reset_name));
+    void'($value$plusargs("skip_check=%s", skipped_check));
+    void'($value$plusargs("request_credits=%d", full_request_credits));
+    unknown_output = $test$plusargs("unknown_output");
+    if (also_reset_name != "" && also_reset_name != "rst_n" && also_reset_name != "ahb_hresetn"
+        && also_reset_name != "trst_n") begin
+      fail($sformatf("no reset named %s", also_reset_name));
+    end
+  end
+
+  task automatic also_reset(input int under_test);
+    fork
+      begin
+        if (also_reset_name == "rst_n" && under_test != FUNCTIONAL) begin
+          rst_n = 1'b0;
+          #(RST_CYCLES * CLK_PERIOD);
+          rst_n = 1'b1;
+        end else if (also_reset_name == "ahb_hresetn" && under_test != BUS) begin
+          ahb_hresetn = 1'b0;
+          #(BUS_RESET_CYCLES * CLK_PERIOD);
+          ahb_hresetn = 1'b1;
+        end else if (also_reset_name == "trst_n" && under_test != TAP) begin
+          trst_n = 1'b0;
+          #(TAP_RESET_TCK_CYCLES * TCK_PERIOD);
+          trst_n = 1'b1;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic force_unknown();
+    if (unknown_output) begin
+      fork
+        begin
+          repeat (20) @(posedge clk);
+          force ahb_hresp = 1'bx;
+          repeat (2) @(posedge clk);
+          release ahb_hresp;
+        end
+      join_none
+    end
+  endtask
+
+  // REFERENCE COPY
+  // A second copy of the block takes the same inputs and the same power-up, but none of the
+  // resets applied alone later. The outputs of each domain that a reset must leave alone are
+  // compared with it at every clk cycle, and tdo at every tck edge.
+  bit resets_apart;
+
+  wire           reference_rst_n = rst_n | resets_apart;
+  wire           reference_ahb_hresetn = ahb_hresetn | resets_apart;
+  wire           reference_trst_n = trst_n | resets_apart;
+  wire           reference_tdo;
+  wire           reference_cmd_ready;
+  wire           reference_ls_rd_req_valid;
+  wire  [13:0]   reference_ls_rd_req_addr;
+  wire           reference_ls_wr_valid;
+  wire  [13:0]   reference_ls_wr_addr;
+  wire  [127:0]  reference_ls_wr_data;
+  wire  [15:0]   reference_ls_wr_mask;
+  wire           reference_fab_link_up;
+  wire           reference_fab_req_valid;
+  wire           reference_fab_req_write;
+  wire  [63:0]   reference_fab_req_addr;
+  wire  [7:0]    reference_fab_req_len;
+  wire  [6:0]    reference_fab_req_tag;
+  wire           reference_fab_wd_valid;
+  wire  [6:0]    reference_fab_wd_tag;
+  wire  [2:0]    reference_fab_wd_beat;
+  wire  [127:0]  reference_fab_wd_data;
+  wire  [15:0]   reference_fab_wd_strb;
+  wire           reference_fab_wd_last;
+  wire           reference_rfl_link_up;
+  wire           reference_rfl_req_valid;
+  wire  [39:0]   reference_rfl_req_vsid;
+  wire  [15:0]   reference_rfl_req_page;
+  wire           reference_rfl_rsp_ready;
+  wire           reference_ahb_hreadyout;
+  wire  [31:0]   reference_ahb_hrdata;
+  wire           reference_ahb_hresp;
+
+  mfc reference (
+    .*,
+    .rst_n          (reference_rst_n),
+    .ahb_hresetn    (reference_ahb_hresetn),
+    .trst_n         (reference_trst_n),
+    .tdo            (reference_tdo),
+    .scan_out       (),
+    .cmd_ready      (reference_cmd_ready),
+    .ls_rd_req_valid(reference_ls_rd_req_valid),
+    .ls_rd_req_addr (reference_ls_rd_req_addr),
+    .ls_wr_valid    (reference_ls_wr_valid),
+    .ls_wr_addr     (reference_ls_wr_addr),
+    .ls_wr_data     (reference_ls_wr_data),
+    .ls_wr_mask     (reference_ls_wr_mask),
+    .fab_link_up    (reference_fab_link_up),
+    .fab_req_valid  (reference_fab_req_valid),
+    .fab_req_write  (reference_fab_req_write),
+    .fab_req_addr   (reference_fab_req_addr),
+    .fab_req_len    (reference_fab_req_len),
+    .fab_req_tag    (reference_fab_req_tag),
+    .fab_wd_valid   (reference_fab_wd_valid),
+    .fab_wd_tag     (reference_fab_wd_tag),
+    .fab_wd_beat    (reference_fab_wd_beat),
+    .fab_wd_data    (reference_fab_wd_data),
+    .fab_wd_strb    (reference_fab_wd_strb),
+    .fab_wd_last    (reference_fab_wd_last),
+    .rfl_link_up    (reference_rfl_link_up),
+    .rfl_req_valid  (reference_rfl_req_valid),
+    .rfl_req_vsid   (reference_rfl_req_vsid),
+    .rfl_req_page   (reference_rfl_req_page),
+    .rfl_rsp_ready  (reference_rfl_rsp_ready),
+    .ahb_hreadyout  (reference_ahb_hreadyout),
+    .ahb_hrdata     (reference_ahb_hrdata),
+    .ahb_hresp      (reference_ahb_hresp)
+  );
+
+  `define MFC_COMPARED(port) if (port !== reference_``port) differing = {differing, " ", `"port`"};
+
+  function automatic string functional_differences();
+    string differing = "";
+    `MFC_COMPARED(cmd_ready)
+    `MFC_COMPARED(ls_rd_req_valid)
+    `MFC_COMPARED(ls_rd_req_addr)
+    `MFC_COMPARED(ls_wr_valid)
+    `MFC_COMPARED(ls_wr_addr)
+    `MFC_COMPARED(ls_wr_data)
+    `MFC_COMPARED(ls_wr_mask)
+    `MFC_COMPARED(fab_link_up)
+    `MFC_COMPARED(fab_req_valid)
+    `MFC_COMPARED(fab_req_write)
+    `MFC_COMPARED(fab_req_addr)
+    `MFC_COMPARED(fab_req_len)
+    `MFC_COMPARED(fab_req_tag)
+    `MFC_COMPARED(fab_wd_valid)
+    `MFC_COMPARED(fab_wd_tag)
+    `MFC_COMPARED(fab_wd_beat)
+    `MFC_COMPARED(fab_wd_data)
+    `MFC_COMPARED(fab_wd_strb)
+    `MFC_COMPARED(fab_wd_last)
+    `MFC_COMPARED(rfl_link_up)
+    `MFC_COMPARED(rfl_req_valid)
+    `MFC_COMPARED(rfl_req_vsid)
+    `MFC_COMPARED(rfl_req_page)
+    `MFC_COMPARED(rfl_rsp_ready)
+    return differing;
+  endfunction
+
+  function automatic string bus_differences();
+    string differing = "";
+    `MFC_COMPARED(ahb_hreadyout)
+    `MFC_COMPARED(ahb_hrdata)
+    `MFC_COMPARED(ahb_hresp)
+    return differing;
+  endfunction
+
+  `undef MFC_COMPARED
+
+  bit     compare_functional;
+  bit     compare_bus;
+  bit     compare_tap;
+  check_t compare_check;
+
+  always @(negedge clk) begin
+    #(CLK_PERIOD / 4);
+    if (compare_functional) begin
+      string differing;
+      differing = functional_differences();
+      if (compare_bus) begin
+        differing = {differing, bus_differences()};
+      end
+      check(compare_check, differing == "",
+            $sformatf("edge %0d: differs from the reference copy:%s", cycle, differing));
+    end
+  end
+
+  always @(posedge tck) begin
+    if (compare_tap) begin
+      check(FUNCTIONAL_RESET_TAP, tdo === reference_tdo,
+            $sformatf("tdo is %b, %b on the reference copy", tdo, reference_tdo));
+    end
+  end
+
   // CLOCKS
   initial begin
     clk = 1'b0;
     forever #(CLK_PERIOD / 2) clk = ~clk;
   end
 
+  // tck runs free through the power-up and stops low, and the TAP tasks drive it from then on
+  bit tck_running = 1'b1;
+  bit tck_stopped;
+
   initial begin
     tck = 1'b0;
     #(TCK_PERIOD / 8);
-    forever #(TCK_PERIOD / 2) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2);
+      if (!tck_running && !tck) begin
+        break;
+      end
+      tck = ~tck;
+    end
+    tck_stopped = 1'b1;
   end
 
   // CHECKS
@@ -81,9 +361,8 @@ module mfc_gate_reset_tb;
     end
   end
 
-  // Payload is checked only while its valid is high, which an idle block never raises.
-  // ahb_hrdata counts only in the data phase of a read and scan_out only in shift, and
-  // neither occurs here.
+  // Payload is checked only while its valid is high. ahb_hrdata is checked by the bus master
+  // at the end of each read, and scan_out counts only in shift, which does not occur here.
   task automatic check_payload(input string name, input logic valid, input logic unknown);
     if (valid === 1'b1 && unknown) begin
       fail($sformatf("%0.3f ns: %s is unknown while its valid is high", $realtime, name));
@@ -106,9 +385,321 @@ module mfc_gate_reset_tb;
     end
   end
 
+  // FUNCTIONAL RESET WATCH
+  // Edges are counted from the first that samples rst_n low (L) and the first that samples it
+  // high again (R), both for the minimum length. The logic enters reset within four cycles of
+  // the fall and leaves it within four of the rise, so the ports must be closed at the edges L+4
+  // to R+3, and the first cycle after the reset ends at R+4 at the latest.
+  bit     functional_watch;
+  longint low_edge;
+  longint high_edge;
+  longint first_command_edge;
+  longint link_low_run [2];
+  longint link_longest_low [2];
+  longint link_rise_edge [2];
+
+  always @(negedge clk) begin
+    longint coming;
+    logic [1:0] links;
+    coming = cycle + 1;
+    links = {rfl_link_up, fab_link_up};
+    if (functional_watch) begin
+      if (coming >= low_edge + RESET_ENTRY_CYCLES && coming <= high_edge + RESET_EXIT_CYCLES - 1) begin
+        check(FUNCTIONAL_RESET_PORTS,
+              {cmd_ready, ls_rd_req_valid, ls_wr_valid, fab_req_valid, fab_wd_valid, rfl_req_valid,
+               fab_link_up, rfl_link_up} === 8'd0,
+              $sformatf({"edge L+%0d: cmd_ready %b, ls_rd_req_valid %b, ls_wr_valid %b, ",
+                         "fab_req_valid %b, fab_wd_valid %b, rfl_req_valid %b, fab_link_up %b, ",
+                         "rfl_link_up %b"},
+                        coming - low_edge, cmd_ready, ls_rd_req_valid, ls_wr_valid, fab_req_valid,
+                        fab_wd_valid, rfl_req_valid, fab_link_up, rfl_link_up));
+      end
+      if (first_command_edge < 0 && coming >= high_edge && cmd_ready === 1'b1) begin
+        first_command_edge = coming;
+      end
+      for (int link = 0; link < 2; link++) begin
+        if (links[link] !== 1'b1) begin
+          link_low_run[link]++;
+        end else if (link_low_run[link] > 0) begin
+          if (link_low_run[link] > link_longest_low[link]) begin
+            link_longest_low[link] = link_low_run[link];
+          end
+          if (link_rise_edge[link] < 0) begin
+            link_rise_edge[link] = coming;
+          end
+          link_low_run[link] = 0;
+        end
+      end
+    end
+  end
+
+  // SEQUENCE OF THE RESETS ALONE
+  task automatic start_traffic();
+    bus_result_t unused_result;
+    progress_t start;
+    logic unused;
+    bit okay;
+
+    resets_apart = 1'b1;
+    tck_running = 1'b0;
+    wait (tck_stopped);
+    @(negedge clk);
+    idle_inputs(1'b0);
+    tdi = 1'b0;
+    ahb_hready = ahb_hreadyout;
+    traffic = 1'b1;
+    tap_step(1'b0, 1'b0, unused);
+
+    program_slb(unused_result, okay);
+    if (!okay) begin
+      fail("SLB entry 0 could not be written after the power-up");
+    end
+    repeat (200) @(posedge clk);
+    start = progress;
+    repeat (200) @(posedge clk);
+    check(TRAFFIC_BEFORE, progress.ls_writes > start.ls_writes && progress.put_beats > start.put_beats,
+          $sformatf("%0d local-store writes and %0d put beats in 200 cycles",
+                    progress.ls_writes - start.ls_writes, progress.put_beats - start.put_beats));
+  endtask
+
+  // trst_n falls in the middle of a BYPASS scan and is released before the rising edge that
+  // moves the TAP on, so the next scan shows whether the instruction returned to IDCODE.
+  task automatic tap_reset_alone();
+    logic [63:0] captured;
+    logic unused;
+    progress_t start;
+    progress_t finish;
+    realtime window_end;
+    bus_result_t result;
+    longint reset_edge;
+    int reads;
+
+    compare_check = TAP_RESET_OUTPUTS;
+    compare_bus = 1'b1;
+    compare_functional = 1'b1;
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (4) tap_step(1'b0, 1'b1, unused);
+
+    window_end = $realtime + TCK_PERIOD / 4 + TAP_RESET_TCK_CYCLES * TCK_PERIOD;
+    fork
+      begin
+        #(TCK_PERIOD / 4);
+        if (trst_tck_cycles > 0) begin
+          trst_n = 1'b0;
+        end
+        reset_edge = cycle + 1;
+        also_reset(TAP);
+        #(trst_tck_cycles * TCK_PERIOD);
+        trst_n = 1'b1;
+        force_unknown();
+      end
+      begin
+        repeat (trst_tck_cycles) tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+      begin
+        #(TCK_PERIOD / 4);
+        reads = 0;
+        while ($realtime < window_end) begin
+          bus_transfer(1'b0, ID, '0, result);
+          reads++;
+          check(TAP_RESET_BUS, bus_okay(result, 1'b0) && (result.data & ID_MASK) === ID_VALUE,
+                $sformatf("read of ID while trst_n is low: %s", bus_outcome(result)));
+        end
+      end
+      begin
+        #(TCK_PERIOD / 4 + PROGRESS_SKIP * CLK_PERIOD);
+        start = progress;
+        #(window_end - $realtime);
+        finish = progress;
+      end
+    join
+    check(TAP_RESET_PROGRESS, finish.ls_writes > start.ls_writes && finish.put_beats > start.put_beats,
+          $sformatf("%0d local-store writes and %0d put beats while trst_n was low",
+                    finish.ls_writes - start.ls_writes, finish.put_beats - start.put_beats));
+    $display("trst_n low for %0d tck cycles from edge %0d: %0d reads of ID, %0d commands, %0d put beats, %0d local-store writes",
+             trst_tck_cycles, reset_edge, reads, finish.commands - start.commands,
+             finish.put_beats - start.put_beats, finish.ls_writes - start.ls_writes);
+
+    tap_data(32, '0, captured);
+    check(TAP_RESET_IDCODE, captured[31:0] === IDCODE_VALUE,
+          $sformatf("first scan after trst_n reads %h, expected IDCODE %h", captured[31:0],
+                    IDCODE_VALUE));
+    repeat (64) @(posedge clk);
+    compare_functional = 1'b0;
+
+    // Five steps with tms high bring the reference copy's TAP back into line
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // ahb_hresetn is sampled at the edge that ends the address phase of a read, which it cuts
+  // off. A write follows in the first cycle after, then a read of the same register. The SLB
+  // entry written is not valid, so the functional side does not see it.
+  task automatic bus_reset_alone();
+    logic [63:0] captured;
+    longint reset_edge;
+    bus_result_t write_result;
+    bus_result_t read_result;
+    progress_t start;
+    logic [31:0] value;
+
+    compare_check = BUS_RESET_FUNCTIONAL;
+    compare_bus = 1'b0;
+    compare_functional = 1'b1;
+    fork
+      begin
+        tap_data(32, '0, captured);
+        check(BUS_RESET_TAP, captured[31:0] === IDCODE_VALUE,
+              $sformatf("IDCODE scan across ahb_hresetn reads %h", captured[31:0]));
+      end
+      begin
+        wait_edge(cycle + RESET_OFFSET);
+        reset_edge = cycle + 1;
+        value = 32'h5A00_0000 | 32'(reset_edge[15:0]);
+        @(negedge clk);
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = ID;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        if (bus_reset_cycles > 0) begin
+          ahb_hresetn = 1'b0;
+        end
+        also_reset(BUS);
+        wait_edge(reset_edge);
+        fork
+          bus_transfer(1'b1, SLB_VSID_LOW_7, value, write_result);
+          begin
+            @(negedge clk);
+            check(BUS_RESET_OUTPUTS, ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+                  $sformatf("ahb_hreadyout %b and ahb_hresp %b after the edge that samples ahb_hresetn low",
+                            ahb_hreadyout, ahb_hresp));
+          end
+          begin
+            repeat (bus_reset_cycles) @(negedge clk);
+            ahb_hresetn = 1'b1;
+            force_unknown();
+          end
+        join
+        bus_transfer(1'b0, SLB_VSID_LOW_7, '0, read_result);
+        check(BUS_RESET_FIRST_ACCESS,
+              write_result.address_edge == reset_edge + BUS_RESET_CYCLES && bus_okay(write_result, 1'b1)
+              && bus_okay(read_result, 1'b0) && read_result.data === value,
+              $sformatf("bus reset at edge %0d: write %s; read back %s, expected %h", reset_edge,
+                        bus_outcome(write_result), bus_outcome(read_result), value));
+        $display("ahb_hresetn low at edge %0d: write %s; read back %s",
+                 reset_edge, bus_outcome(write_result), bus_outcome(read_result));
+
+        wait_edge(reset_edge + PROGRESS_SKIP);
+        start = progress;
+        wait_edge(reset_edge + 5 * PROGRESS_SKIP);
+        check(BUS_RESET_PROGRESS,
+              progress.ls_writes > start.ls_writes && progress.put_beats > start.put_beats,
+              $sformatf("%0d local-store writes and %0d put beats after ahb_hresetn",
+                        progress.ls_writes - start.ls_writes, progress.put_beats - start.put_beats));
+      end
+    join
+    compare_functional = 1'b0;
+  endtask
+
+  // rst_n falls in the middle of an IDCODE scan. A read during the reset must get ERROR, and a
+  // write in the first cycle after it starts the SLB programming again.
+  task automatic functional_reset_alone();
+    logic [63:0] captured;
+    bus_result_t error_result;
+    bus_result_t first_result;
+    bus_result_t read_result;
+    progress_t start;
+    bit okay;
+
+    compare_tap = 1'b1;
+    fork
+      begin
+        tap_data(32, '0, captured);
+        check(FUNCTIONAL_RESET_TAP, captured[31:0] === IDCODE_VALUE,
+              $sformatf("IDCODE scan across rst_n reads %h", captured[31:0]));
+      end
+      begin
+        wait_edge(cycle + RESET_OFFSET);
+        low_edge = cycle + 1;
+        high_edge = low_edge + RST_CYCLES;
+        first_command_edge = -1;
+        link_low_run = '{0, 0};
+        link_longest_low = '{0, 0};
+        link_rise_edge = '{-1, -1};
+        functional_watch = 1'b1;
+        @(negedge clk);
+        if (rst_cycles > 0) begin
+          rst_n = 1'b0;
+        end
+        also_reset(FUNCTIONAL);
+        fork
+          begin
+            repeat (rst_cycles) @(negedge clk);
+            rst_n = 1'b1;
+            force_unknown();
+          end
+          begin
+            wait_edge(low_edge + RESET_ENTRY_CYCLES - 1);
+            bus_transfer(1'b0, ID, '0, error_result);
+            $display("rst_n low at edge %0d (L): read %s", low_edge, bus_outcome(error_result));
+            check(FUNCTIONAL_RESET_BUS_ERROR,
+                  error_result.address_edge == low_edge + RESET_ENTRY_CYCLES && !error_result.aborted
+                  && error_result.error && error_result.error_first,
+                  $sformatf("read in the reset: %s, expected a two-cycle ERROR",
+                            bus_outcome(error_result)));
+            wait_edge(high_edge + RESET_EXIT_CYCLES - 1);
+            program_slb(first_result, okay);
+            bus_transfer(1'b0, SLB, '0, read_result);
+            $display("rst_n high at edge %0d (R): write %s", high_edge, bus_outcome(first_result));
+            check(FUNCTIONAL_RESET_FIRST_ACCESS,
+                  first_result.address_edge == high_edge + RESET_EXIT_CYCLES
+                  && bus_okay(first_result, 1'b1) && okay && bus_okay(read_result, 1'b0)
+                  && read_result.data === ESID[31:0],
+                  $sformatf("write at edge R+%0d: %s; read back %s", first_result.address_edge - high_edge,
+                            bus_outcome(first_result), bus_outcome(read_result)));
+          end
+        join
+        wait_edge(high_edge + RESET_EXIT_CYCLES + 2 * LINK_DELAY);
+        functional_watch = 1'b0;
+        check(FUNCTIONAL_RESET_FIRST_COMMAND,
+              first_command_edge >= high_edge && first_command_edge <= high_edge + RESET_EXIT_CYCLES,
+              $sformatf("first command after rst_n taken at edge R+%0d", first_command_edge - high_edge));
+        for (int link = 0; link < 2; link++) begin
+          string name;
+          name = link == 0 ? "fab_link_up" : "rfl_link_up";
+          check(FUNCTIONAL_RESET_LINK_LOW, link_longest_low[link] >= RST_CYCLES + LINK_LOW_EXTRA[link],
+                $sformatf("%s low for %0d cycles, expected at least %0d", name, link_longest_low[link],
+                          RST_CYCLES + LINK_LOW_EXTRA[link]));
+          check(FUNCTIONAL_RESET_LINK_UP,
+                link_rise_edge[link] >= 0
+                && link_rise_edge[link] <= high_edge + RESET_EXIT_CYCLES + LINK_DELAY,
+                $sformatf("%s up at edge R+%0d, expected R+%0d at the latest", name,
+                          link_rise_edge[link] - high_edge, RESET_EXIT_CYCLES + LINK_DELAY));
+        end
+        $display("rst_n: fab_link_up low %0d cycles and up at R+%0d, rfl_link_up low %0d and up at R+%0d, first command at R+%0d",
+                 link_longest_low[0], link_rise_edge[0] - high_edge, link_longest_low[1],
+                 link_rise_edge[1] - high_edge, first_command_edge - high_edge);
+      end
+    join
+    compare_tap = 1'b0;
+
+    repeat (100) @(posedge clk);
+    start = progress;
+    repeat (400) @(posedge clk);
+    check(FUNCTIONAL_RESET_TRAFFIC,
+          progress.ls_writes > start.ls_writes && progress.put_beats > start.put_beats,
+          $sformatf("%0d local-store writes and %0d put beats after rst_n",
+                    progress.ls_writes - start.ls_writes, progress.put_beats - start.put_beats));
+  endtask
+
   // SEQUENCE
   // The block starts from X with every reset released and its payload inputs X. The three
-  // resets are then asserted together and each is held for its minimum length.
+  // resets are then asserted together and each is held for its minimum length. With traffic
+  // running, each reset is then applied alone at its minimum length.
   initial begin
     rst_n = 1'b1;
     ahb_hresetn = 1'b1;
@@ -147,6 +738,11 @@ module mfc_gate_reset_tb;
       end
     join
     repeat (CHECK_CYCLES) @(posedge clk);
+
+    start_traffic();
+    tap_reset_alone();
+    bus_reset_alone();
+    functional_reset_alone();
     checking = 1'b0;
 
     // Summary
@@ -162,6 +758,31 @@ module mfc_gate_reset_tb;
         fail($sformatf("%s was never checked", CONTROL_NAMES[index]));
       end
     end
+    $display("   runs   failed  check");
+    if (skipped_check != "") begin
+      bit known;
+      known = 1'b0;
+      for (int index = 0; index < CHECK_COUNT; index++) begin
+        known |= check_t'(index).name() == skipped_check;
+      end
+      if (!known) begin
+        fail($sformatf("no check named %s", skipped_check));
+      end
+    end
+    for (int index = 0; index < CHECK_COUNT; index++) begin
+      $display("%7d  %7d  %s", check_runs[index], check_failures[index], CHECK_NAMES[index]);
+      if (check_runs[index] == 0) begin
+        fail($sformatf("never checked: %s", CHECK_NAMES[index]));
+      end else if (check_failures[index] > 0) begin
+        fail($sformatf("failed %0d of %0d times: %s", check_failures[index], check_runs[index],
+                       CHECK_NAMES[index]));
+      end
+    end
+    $display("%s", $sformatf({"traffic: %0d commands, %0d fabric requests, %0d put beats, ",
+                              "%0d get beats, %0d local-store reads and %0d writes, %0d refills"},
+                             progress.commands, progress.fab_requests, progress.put_beats,
+                             progress.get_beats, progress.ls_reads, progress.ls_writes,
+                             progress.refills));
     if (failures == 0) begin
       $display("gate reset: PASS");
     end else begin
