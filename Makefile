@@ -33,7 +33,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -180,9 +180,11 @@ final: $(FINAL_DIR)/$(TOP).gds
 # The gate-level simulations (scan shift through every chain, MBIST through the TAP and the
 # four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-vt check-final clock-report gate-scan gate-bist gate-reset
+OWN_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
 
-signoff: $(FINAL_DIR)/$(TOP).gds
+# The hand-off views come first, because sign-off holds the committed abstract and pin order
+# equal to the ones just built.
+signoff: $(FINAL_DIR)/$(TOP).gds handoff
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
 	    || { echo "sign-off reads build/$(TOP)/final, not $(BUILD)"; exit 1; }
 	status=0; \
@@ -213,20 +215,58 @@ clock-report: $(FINAL_DIR)/$(TOP).gds
 	grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log
 
 # HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, and the slow one also writes the
-# LEF, netlist, SPEF and each mode's SDC.
+# Each mode's Liberty at each corner is written in a session of its own, and one more session
+# writes the views that do not change with the corner. The sessions stay small, so that -j runs
+# them side by side.
 HANDOFF_DIR := $(STAGES)/handoff
-HANDOFF_CORNERS = slow fast typical
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS = 2
+# The bist model equals the func model in every port arc at every corner, because the two
+# modes differ only in the collar select, which steers internal paths into the macros. Its
+# minimum period of clk is at most func's, so the func Liberty serves bist.
+HANDOFF_MODES = func shift capture
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v $(foreach mode,$(MODES),_$(mode).sdc))
+HANDOFF_ENV = ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
+    FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports
+
+$(HANDOFF_LIBS) $(HANDOFF_COMMON): THREADS = $(HANDOFF_THREADS)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
-	CORNER=$* ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
-	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports \
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_ENV) \
 	$(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -40 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 	grep -E '^handoff' $(HANDOFF_DIR)/handoff_$*.log
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+$(HANDOFF_COMMON) &: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/reports
+	MODE=common CORNER=ss $(HANDOFF_ENV) \
+	$(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_common.log 2>&1 \
+	    || { tail -40 $(HANDOFF_DIR)/handoff_common.log; exit 1; }
+	grep -E '^handoff' $(HANDOFF_DIR)/handoff_common.log
+
+# Each model session lists the arcs of its own that a path through an SRAM sets.
+$(HANDOFF_DIR)/$(TOP)_sram_arcs.txt: $(HANDOFF_LIBS)
+	{ echo "mode corner pin arc model_ps macro_path_ps macro estimate"; \
+	  cat $(patsubst $(HANDOFF_DIR)/%.lib,$(HANDOFF_DIR)/reports/sram_arcs_%.txt,$^); } | column -t > $@
+
+# The kit's extraction rules hold one process corner, so one SPEF serves the maximum and the
+# minimum RC corner alike.
+$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$* $@
+
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(FINAL_DIR)/$(TOP).gds scripts/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py --def $(FINAL_DIR)/$(TOP).def --out $@
+
+handoff: $(HANDOFF_COMMON) $(HANDOFF_LIBS) $(addprefix $(HANDOFF_DIR)/$(TOP),_sram_arcs.txt .gds .spef _pins.csv)
+
+# The abstract and the pin order are committed, and sign-off holds them equal to the built ones.
+views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
+	@mkdir -p views
+	cp $^ views/
 
 ci-flow: place
 

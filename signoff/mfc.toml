@@ -157,3 +157,12 @@ mode = "func"
 figure = "utilisation_pct"
 min = 53
 max = 55
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/mfc.lef"
+built = "build/mfc/handoff/mfc.lef"
+
+[[rebuilt]]
+committed = "views/mfc_pins.csv"
+built = "build/mfc/handoff/mfc_pins.csv"
