@@ -1,0 +1,331 @@
+Tomar-MFC test description
+==========================
+
+Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
+macros and an IEEE 1149.1 TAP that controls both. The final netlist of
+layout D holds 17,489 registers. 17,478 of them are scan flops
+(``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two ``DLLx1_ASAP7_75t_R``
+lockup latches stand where a chain passes between ``clk`` and ``tck``. The
+other 11 registers are on ``tck`` and stay off the chains: the TAP
+controller's state and its reset flop, the instruction register, the MBIST
+run bit and the falling-edge TDO flop. They hold the TAP state and the test
+mode while the chains shift.
+
+Ports and reset lengths are given in the interface note (Tomar-MFC
+interface, Test access and Resets). Every figure below is from the
+final netlist and layout of layout D, signed off in the run record Frozen
+outline, Whole sign-off on layout D, unless another run is named.
+
+Test mode
+---------
+
+Test mode is on while SCAN_MODE is the current TAP instruction. It does two
+things:
+
+* The functional reset bypasses its synchronizer. ``rst_n`` reaches every
+  functional register directly, through ``u_reset_sync.u_bypass_gate``.
+* Each SRAM collar holds the functional enables of its macro off and returns
+  the collar's bypass register in place of the macro's read data. The bypass
+  register takes the write data XOR-ed with the macro's address and enable
+  inputs, in every cycle in which a functional enable is set, so scan
+  observes the address and control logic of each macro as well as its data.
+
+The block has no clock gates. A collar's engine select is itself a scan flop,
+so a pattern that loads it with 1 hands the macro to the MBIST command
+register of that collar instead. With it at 0 the macro is neither read nor
+written during shift or capture.
+
+To enter test mode:
+
+1. Reset the TAP (see TAP reset below).
+2. Scan the instruction register with ``1000`` (SCAN_MODE). Test mode turns
+   on at the falling edge of ``tck`` in Update-IR.
+3. Take the TAP to Run-Test/Idle and keep ``tms`` low from then on.
+
+Test mode enters the ``clk`` domain without a synchronizer, so the
+instruction must change only between scan loads, with ``clk`` stopped. The
+gate-level runs keep ``clk`` low during every TAP access.
+
+To leave test mode, reset the TAP and then apply ``rst_n`` for its minimum
+length. The TAP reset also clears the MBIST engine, whose state, done flag and
+status are scan flops and hold whatever the last load left. Loading any other
+instruction leaves test mode as well, but leaves the MBIST status as scan
+left it.
+
+Scan protocol
+-------------
+
+Shift runs ``clk`` and ``tck`` at 100 MHz from one source, rising together,
+with ``scan_en`` high. A load of the longest chain takes 1,093 shifts
+(10.93 us), and the unload of one pattern overlaps the load of the next.
+
+Launch and capture are two ``clk`` pulses 1.072 ns apart with ``scan_en``
+low. ``scan_en`` changes only in dead cycles between the last shift and the
+launch pulse, and its buffer tree must settle within one shift cycle (10 ns),
+because the constraints hold it constant in each mode rather than time it
+at speed. In the capture mode the two clocks are asynchronous and the paths
+between them are only bounded, not timed, so a pattern must not launch on one
+clock and capture on the other.
+
+=================  ========  ========  ================================================
+input              shift     capture   note
+=================  ========  ========  ================================================
+``scan_en``        1         0
+``trst_n``         1         1         a low resets the TAP and ends test mode
+``tms``            0         0         ``tck`` pulses with ``clk``; the TAP must stay in
+                                       Run-Test/Idle to keep SCAN_MODE
+``tdi``            any       any       the runs hold 0
+``rst_n``          1         pattern   acts directly in test mode; steady around each
+                                       ``clk`` pulse
+``ahb_hresetn``    1         pattern   synchronous to ``clk``, an ordinary data input
+other inputs       any       pattern   taken by port registers
+=================  ========  ========  ================================================
+
+The scan ports have 40% of the ``clk`` period on each side of the block
+(4 ns in shift). At layout D the worst shift margins are +710.5 ps of setup
+at SS and +8.1 ps of hold at FF (sign-off report of layout D).
+
+Chains
+------
+
+The chains were stitched after the first global placement (the placement
+that layouts B to D share, run record Frozen outline, Third sign-off on the
+frozen outline) by this rule:
+
+* The ``clk`` flops are sorted in a serpentine over bands 10 um high, from the
+  south edge of the core up, west to east in even bands and east to west in
+  odd ones. The list is cut in order into sixteen chains, so chain 0 lies
+  along the south edge and chain 15 along the north edge.
+* The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
+  registers and the done synchronizer) form one segment in the middle of the
+  chain that passes nearest to them, chain 6. That chain takes 51 fewer
+  ``clk`` flops, so the lengths stay within one flop of each other.
+* Every chain starts and ends on a ``clk`` flop, and none ends on the first
+  stage of a synchronizer.
+* A ``DLLx1`` lockup latch, clocked by the launching clock, stands at each
+  change of clock. It adds no shift cycle.
+
+The scan flop has only an inverted output, so a chain with an odd count of
+flops delivers the complement of what entered it. Lengths and polarities were
+traced in the final netlist and confirmed by the gate-level scan run.
+Positions count from the flop next to ``scan_in``.
+
+=====  ===============  ================  ======  =======  =====================  ============================================
+chain  input            output            flops   inverts  clocks                 lockup latches
+=====  ===============  ================  ======  =======  =====================  ============================================
+0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
+1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
+2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
+4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
+5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_6_0`` (``clk`` to ``tck``)
+                                                           ``clk``                after position 358; ``scan_lockup_6_1``
+                                                                                  (``tck`` to ``clk``) after position 409
+7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
+8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``
+9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
+10     ``scan_in[10]``  ``scan_out[10]``  1,092   no       ``clk``
+11     ``scan_in[11]``  ``scan_out[11]``  1,092   no       ``clk``
+12     ``scan_in[12]``  ``scan_out[12]``  1,092   no       ``clk``
+13     ``scan_in[13]``  ``scan_out[13]``  1,092   no       ``clk``
+14     ``scan_in[14]``  ``scan_out[14]``  1,092   no       ``clk``
+15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
+=====  ===============  ================  ======  =======  =====================  ============================================
+
+In chain 6, positions 359 to 409 are the ``tck`` flops. ``scan_lockup_6_0``
+stands at (99.252, 121.770) um and ``scan_lockup_6_1`` at
+(104.166, 156.330) um. The stitcher writes every chain in order into
+``scan_chains.txt`` with the layout.
+
+TAP
+---
+
+The instruction register is 4 bits long and captures ``0001`` in Capture-IR.
+Codes are given with the most significant bit first and are shifted in least
+significant bit first. A new instruction takes effect at the falling edge of
+``tck`` in Update-IR.
+
+==========  ==============  =========  =====================================  ====================================
+code        instruction     DR length  captured in Capture-DR                 effect
+==========  ==============  =========  =====================================  ====================================
+``0001``    IDCODE          32         ``0x4D464301``                         selected by a TAP reset
+``1000``    SCAN_MODE       1          0 (BYPASS)                             test mode on while current
+``1001``    MBIST_CTRL      1          the current run bit                    Update-DR writes the run bit
+``1010``    MBIST_STATUS    11         bit 0 done, bits 10:1 fail flags,      none
+                                       all fail flags 0 until done
+``1111``    BYPASS          1          0                                      none
+others      BYPASS          1          0                                      none
+==========  ==============  =========  =====================================  ====================================
+
+``tdo`` changes on the falling edge of ``tck`` and drives 0 outside Shift-IR
+and Shift-DR. It has no output enable.
+
+TAP reset
+~~~~~~~~~
+
+The TAP is reset by ``trst_n`` low or by five ``tck`` cycles with ``tms``
+high. A reset leaves:
+
+* the controller in Test-Logic-Reset and IDCODE as the instruction, so test
+  mode is off;
+* the MBIST run bit at 0, from the first falling edge of ``tck`` in
+  Test-Logic-Reset. The run bit has no asynchronous reset, so ``tck`` must
+  run while ``trst_n`` is low;
+* the MBIST engine idle and its done flag and status cleared within three
+  ``clk`` cycles of the TAP's reset level rising, and the hold on the
+  functional logic released four cycles after that. ``clk`` must run.
+
+The shift registers of the TAP are not reset. Each is loaded in its capture
+state. ``rst_n`` changes nothing in the TAP or the MBIST status. The TAP must
+be reset before any test, and before the functional reset ends at power-up,
+since an unknown instruction leaves the test mode and the MBIST hold unknown
+(see Tomar-MFC integration notes, Resets).
+
+MBIST
+-----
+
+One engine on ``clk`` runs March C- on all ten macros at once. Each collar
+registers the engine's command next to its macro, writes all-zero or all-one
+words, and compares every read with the expected word. A two-port macro is
+written through its write port and read through its read port. The engine
+steps through 256 addresses, and a macro with fewer words ignores the
+addresses at or above its depth.
+
+=======  ===========  ==========================
+element  order        operations at each address
+=======  ===========  ==========================
+1        ascending    write 0
+2        ascending    read 0, write 1
+3        ascending    read 1, write 0
+4        descending   read 0, write 1
+5        descending   read 1, write 0
+6        ascending    read 0
+=======  ===========  ==========================
+
+Procedure
+~~~~~~~~~
+
+The TAP must have been reset, ``scan_en`` must be 0, and ``clk`` and ``tck``
+run at 933 MHz and 25 MHz.
+
+1. Scan IR with ``1001`` (MBIST_CTRL) and DR with 1. The run bit is set at
+   Update-DR.
+2. Scan IR with ``1010`` (MBIST_STATUS).
+3. Scan the 11-bit DR until bit 0, the first bit out, reads 1 (done).
+4. Read the fail flags in bits 10:1.
+5. Scan IR with ``1001`` and DR with 0. The engine goes idle and the
+   functional logic leaves reset four ``clk`` cycles later, starting as after
+   ``rst_n``.
+
+The engine starts only on a rising run bit. To run it again, write 0 first
+and then 1. Writing 0 before done stops the run, and done stays 0. The status
+holds until the next start or a TAP reset.
+
+=====  ===============  ======================================================  ==================  =====
+bit    macro            wrapper instance                                        type                words
+=====  ===============  ======================================================  ==================  =====
+0      done
+1      queue 0          ``u_core.front.queue.words_low``                        fakeregfile_64x64   64
+2      queue 1          ``u_core.front.queue.words_high``                       fakeregfile_64x64   64
+3      list 0           ``u_core.dispatch.u_list.g_direction[0].u_elements``    fakeregfile_128x64  128
+4      list 1           ``u_core.dispatch.u_list.g_direction[1].u_elements``    fakeregfile_128x64  128
+5      TLB tags         ``u_core.dispatch.u_tlb.u_tags``                        fakeram7_64x256     64
+6      TLB              ``u_core.dispatch.u_tlb.u_translations``                fakeram7_64x256     64
+       translations
+7      get bank 0       ``u_core.back.get_path.g_bank[0].bank``                 fakeram_256x128     256
+8      get bank 1       ``u_core.back.get_path.g_bank[1].bank``                 fakeram_256x128     256
+9      put bank 0       ``u_core.back.put_path.g_bank[0].bank``                 fakeram_256x128     256
+10     put bank 1       ``u_core.back.put_path.g_bank[1].bank``                 fakeram_256x128     256
+=====  ===============  ======================================================  ==================  =====
+
+A passing part reads ``00000000001`` (bit 10 first). A fail flag at 1 means that its macro
+returned, at least once, a word that differed from the expected one in at
+least one bit. Done at 0 after 50,000 ``clk`` cycles means that the engine
+never ran or never finished, for example because ``clk`` was stopped, the
+run bit was not set, or the TAP was in reset.
+
+Duration
+~~~~~~~~
+
+The engine performs one operation a cycle. March C- takes ten operations an
+address, and the deepest macro has 256 words, so the march takes 2,560 cycles.
+With 3 cycles for the run bit's synchronizer and the start, 16 settling
+cycles, 1 cycle to clear the fail flags and 8 cycles for the last reads to
+reach them, done rises 2,588 ``clk`` cycles after Update-DR. It reaches the
+TAP through a two-flop synchronizer on ``tck`` (two ``tck`` cycles, 80 ns or
+75 ``clk`` cycles), so no status scan can see done before about 2,663
+``clk`` cycles.
+
+The gate-level MBIST run read done 3,395 ``clk`` cycles after the run bit was
+set (run record Frozen outline, Third sign-off on the frozen outline, layout
+D). That is an upper bound, since one status scan takes 16 ``tck`` cycles,
+about 600 ``clk`` cycles. Both figures are far inside the 50,000 cycles
+allowed.
+
+Functional logic during MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional logic is held in reset from the engine's start, 3 ``clk``
+cycles after Update-DR, until four cycles after the engine goes idle again.
+The collars switch to the engine after the 16 settling cycles, once the
+functional logic is in reset. The engine stays in its finished state while
+the run bit is set, so the hold lasts until MBIST_CTRL is written with 0 or
+the TAP is reset. While it holds, the ports take no transfer, both link
+outputs are low and the AHB-Lite slave answers ERROR (Tomar-MFC interface,
+Registers and Resets).
+
+What has been shown
+-------------------
+
+The gate-level runs simulate the final netlist without taps and fill, with
+the kit's cell models, the project's SRAM models and no delays, in four
+states from an all-X start. The scan, MBIST and reset runs passed on layout D
+(run record Frozen outline, Whole sign-off on layout D).
+
+=======  ======================================================  ==================================================
+run      stimulus                                                result on layout D
+=======  ======================================================  ==================================================
+scan     TAP reset, SCAN_MODE, 4,460 shifts at 10 ns on both     every chain shifts at its traced length and
+         clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
+MBIST    TAP reset, IDCODE read, the procedure above             done after 3,395 ``clk`` cycles, no fail flag
+capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its D pin or its collar
+         ``clk`` edge with ``scan_en`` low, unload; then one     rule gives, with no X; each of the 20 faults
+         address bit and one enable of each collar stuck         changes its own collar's bypass register
+reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown over
+         from an all-X start with payload inputs at X; then      1,024 ``clk`` cycles after the releases; each
+         ``trst_n``, ``ahb_hresetn`` and ``rst_n`` each alone    reset alone leaves the other domains running
+         at its minimum length during gets and puts              and no control output unknown
+=======  ======================================================  ==================================================
+
+The capture run gives a single capture edge after the load, which is a
+stuck-at capture. In the TLB tag collar, synthesis merged the address with the
+macro's input mux, so a stuck bit on the macro side of that address is not
+observed by the bypass register.
+
+Sign-off also runs the twelve testbench tests on the final netlist from four
+starting states, the MBIST test among them, and all pass (sign-off report of
+layout D). There the MBIST test reads done after 2,892 cycles.
+
+What has not been shown
+-----------------------
+
+* No ATPG patterns and no fault coverage figure exist, because no ATPG tool
+  is part of the flow. The sign-off's fault check did not apply. The runs
+  above show that the chains shift and that capture observes the collars,
+  not how many faults a pattern set would detect.
+* Every mode is timed by static timing only, at SS, TT and FF on the routed
+  parasitics, and no run simulates scan or MBIST with delays. The worst
+  figures per mode are below (sign-off report of layout D, in ps).
+* MBIST ran on simulation models of the macros. It shows the engine, the
+  collars and the TAP path, not the memories. The macros have typical timing
+  views only, so every path through them is an estimate.
+
+=======  ================  ===========  ==========
+mode     ``clk``, ``tck``  setup at SS  hold at FF
+=======  ================  ===========  ==========
+func     1.072 ns, 40 ns   +94.0        +8.1
+shift    10 ns, 10 ns      +710.5       +8.1
+capture  1.072 ns, 40 ns   +94.0        +8.1
+bist     1.072 ns, 40 ns   +94.0        +8.1
+=======  ================  ===========  ==========
