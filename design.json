@@ -13,6 +13,7 @@
     "rtl/mfc_find_first.sv",
     "rtl/mfc_front.sv",
     "rtl/mfc_get_path.sv",
+    "rtl/mfc_index_check.sv",
     "rtl/mfc_intake.sv",
     "rtl/mfc_list_engine.sv",
     "rtl/mfc_mbist.sv",

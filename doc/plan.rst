@@ -83,8 +83,10 @@ bist       ``scan_en`` 0, test mode off, collars on the MBIST engine
 Both trees are rooted at the north edge. The tree builder is bounded to 30 ps
 of skew and 60 ps of sink slew at SS, its own estimate. Routing and the late
 derate add to that, so the routed tree is held to 60 ps of skew between
-register clock pins at SS in func mode, and sign-off holds the clock pins to
-60 ps of slew at TT. The SRAMs are left off the tree while it is built and are
+register clock pins at SS in func mode, and sign-off holds the register and
+latch clock pins to 60 ps of slew at TT. The SRAM clock pins are not under that
+check and reach 72.5 ps at TT (clock report, layout D), within the macros' own
+limit of 227 ps. The SRAMs are left off the tree while it is built and are
 then hung on the register tree. Each gets its own buffer, driven from the net
 that feeds the leaf buffer nearest to its clock pins, because an SRAM clock pin
 loads 25 fF and slows a shared leaf net. The constraints set no slew limit on
@@ -177,10 +179,11 @@ drop every response that it owes before the block sends a new request.
 Test
 ----
 
-* Every flop is a scan flop except the TAP controller's state, its instruction
-  register and the falling-edge TDO flop. Those hold the test mode and the TAP
-  state while the chains shift, and they take the asynchronous ``trst_n``,
-  which ASAP7's scan flop lacks.
+* Every flop is a scan flop except eleven in the TAP: the controller's state
+  and its reset flag, the instruction register, and the MBIST run bit and the
+  TDO flop, both on the falling edge of ``tck``. They hold the test mode and
+  the TAP state while the chains shift. The first nine take the asynchronous
+  ``trst_n``, which ASAP7's scan flop lacks. The block has no clock gates.
 * Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
   by location after the first global placement, the longest within 2% of the
   shortest, with a DLLx1 lockup latch where a chain passes between ``clk`` and
@@ -195,6 +198,60 @@ Test
   A macro with fewer than 256 words ignores the addresses above its depth.
   Ten macros of up to 256 words take 10 x 256 operations plus pipeline, about
   2,600 ``clk`` cycles, well within the 50,000 allowed.
+
+Slot indexes
+------------
+
+The tracker tables and the path tables beside them hold one entry for each of
+the ``N + 4`` = 28 slots of a direction, but a slot number is 6 bits wide,
+because it is the low part of the fabric tag. Every read by slot number can
+therefore name slots 28 to 63 as far as its width goes, and synthesis warns of
+each such read. We keep the tables at 28 entries and do not bound the reads
+in the RTL. Instead a check at the first read of each index asserts that the
+index stays below 28 wherever the value read is used. Each check is an
+instance of ``mfc_index_check``, which holds only an immediate assertion and
+is marked to be kept, so that it stands in the design that the mutant runs
+simulate. It has no outputs, and synthesis gives the same netlist as before.
+
+=========  =================  ================================================  =======  ==========  ===================
+unit       index              tables read                                       entries  index bits  check
+=========  =================  ================================================  =======  ==========  ===================
+get path   ``rsp_slot``       ``slot_first``, ``slot_last``, ``busy``,          28       6           ``u_check_rsp_slot``
+                              ``slot_done``, ``slot_base``, ``slot_start``,
+                              ``slot_end``
+get path   ``drain_slot``     ``slot_done``, ``launched``, ``slot_first``,      28       6           ``u_check_drain_slot``
+                              ``slot_last``, ``bad``
+get path   ``write_slot``     ``launched``, ``slot_first``, ``slot_last``       28       6           ``u_check_write_slot``
+get path   ``read_slot``      ``slot_base``, ``slot_first``, ``slot_last``,     28       6           ``u_check_read_slot``
+                              ``slot_start``, ``slot_end``
+put path   ``order_head``     ``order_slot``, ``order_first``, ``order_last``,  28       6           ``u_check_order_head``
+                              ``order_start``, ``order_end``
+put path   ``ack_slot``       ``busy``, ``sent``                                28       6           ``u_check_ack_slot``
+put path   ``current_slot``   ``requested``, ``slot_done``                      28       6           ``u_check_current_slot``
+tracker    ``complete_slot``  ``qslot``, ``slot_err``                           28       6           ``u_check_complete_slot``
+=========  =================  ================================================  =======  ==========  ===================
+
+In normal operation six of the indexes are below 28 in every cycle after
+reset. ``rsp_slot`` and ``ack_slot`` are forced to 0 for a tag of 28 or more,
+``drain_slot`` is reset and then loaded from a find-first over the 28 slots,
+``write_slot`` and ``read_slot`` follow ``rsp_slot`` and ``drain_slot`` in
+every cycle, and ``order_head`` is reset and wraps after slot 27.
+
+``current_slot`` and the head slot of the get path's output queue, which the
+tracker reads as ``complete_slot``, are registers without reset. After a
+reset from a power-up state other than zeros they can name slots past 27 until
+the first transfer of their direction loads them. The values read are unused
+then, because ``current_valid`` and ``complete`` are low, and both assertions
+are qualified by those terms. The bench starts from zeros and never reaches
+such a state. From an all-ones start the unqualified forms of both assertions
+fail just after reset, and the qualified ones pass.
+
+Reads inside the units' own checks, and writes by slot number, use the same
+indexes and are not listed. The checks run in every bench run. The mutant runs
+simulate the design as synthesis reads it, without assertions, so the check
+module is kept out of the mutation and simulated as written, and its
+assertion also runs under every mutant. The equivalence reference still
+carries x at each read in the table, since none is bounded in the text.
 
 Floorplan
 ---------

@@ -111,6 +111,8 @@ module mfc_get_path
                       && !(fill && fill_slot == rsp_slot)
                       && rsp_expected[rsp_beat] && !slot_done[rsp_slot][rsp_beat];
 
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_rsp_slot (.clk, .rst, .enable(1'b1), .index(rsp_slot));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       return_error <= 1'b0;
@@ -174,6 +176,8 @@ module mfc_get_path
 
   assign drain_pending = slot_done[drain_slot] & ~launched[drain_slot];
 
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_drain_slot (.clk, .rst, .enable(1'b1), .index(drain_slot));
+
   // A read chosen now uses its bank in the next cycle, when the beat of the return register is
   // written. Its bank is masked on rsp_valid rather than rsp_accept to keep the return check off
   // this path.
@@ -202,6 +206,8 @@ module mfc_get_path
                      == beat_range(slot_first[drain_slot], slot_last[drain_slot]);
   assign forward_last = (launched[write_slot] | (8'd1 << write_beat))
                         == beat_range(slot_first[write_slot], slot_last[write_slot]);
+
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_write_slot (.clk, .rst, .enable(1'b1), .index(write_slot));
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -371,6 +377,8 @@ module mfc_get_path
       drain_entry.last <= read_is_last;
     end
   end
+
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_read_slot (.clk, .rst, .enable(1'b1), .index(read_slot));
 
   // OUTPUT QUEUE
   // Only ls_wr_ready selects between holding and shifting here, so the pin sees little logic.

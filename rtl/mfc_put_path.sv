@@ -343,6 +343,11 @@ module mfc_put_path
   assign read_go = send_ok && !forward_go
                    && (slot_done[current_slot][current_beat] || forward_hit)
                    && !(write_next && tag_beat[2][0] == current_beat[0]);
+
+  // current_slot is not reset, so before the first transfer it can lie past the last slot. Both reads
+  // are then masked by current_valid.
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_current_slot (.clk, .rst, .enable(current_valid), .index(current_slot));
+
   assign launch = forward_go || read_go;
   assign launch_strb = byte_mask(current_beat, current_first, current_last, current_start, current_end);
   assign launch_last = current_beat == current_last;
@@ -379,6 +384,8 @@ module mfc_put_path
       current_beat <= current_beat + 3'd1;
     end
   end
+
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_order_head (.clk, .rst, .enable(1'b1), .index(order_head));
 
   // Every beat is written to its bank, forwarded or not.
   assign beat_valid = write_valid;
@@ -558,6 +565,8 @@ module mfc_put_path
   assign ack_known = ack_tag[6] && ack_tag[5:0] < 6'(SLOTS);
   assign ack_slot = ack_known ? ack_tag[5:0] : 6'd0;
   assign ack_accept = ack_valid && link_seen && ack_known && busy[ack_slot] && sent[ack_slot];
+
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_ack_slot (.clk, .rst, .enable(1'b1), .index(ack_slot));
 
   assign complete = ack_accept;
   assign complete_slot = ack_slot;

@@ -196,6 +196,10 @@ module mfc_tracker
     xfer_done_err <= slot_err[complete_slot] | complete_err;
   end
 
+  // The get path's output queue is not reset, so its head slot can lie past the last slot until the
+  // first transfer drains. Both reads are then dropped, because xfer_done stays low.
+  mfc_index_check #(.ENTRIES(SLOTS)) u_check_complete_slot (.clk, .rst, .enable(complete), .index(complete_slot));
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin

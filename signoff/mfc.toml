@@ -158,6 +158,11 @@ figure = "utilisation_pct"
 min = 53
 max = 55
 
+# MUTANTS
+[[mutants.keep]]
+module = "mfc_index_check"
+reason = "a simulation check of table indexes with no logic of its own; kept as written so that its assertion also runs under every mutant"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mfc.lef"
