@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, and budgets. Each row
 gives the failing case, its severity, the fix now in the plan or the reason
 for none, and the bench run or flow run that covers it. Bench runs are named
-by their plusargs in the testbench configuration.
+by their plusargs in the testbench configuration. Rows C1 to C7 come from a
+later review of what was signed off on layout D, and their runs are part of
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +107,52 @@ by their plusargs in the testbench configuration.
      - medium
      - neither scan nor MBIST sees a stuck functional address bit at a macro
      - the collar's bypass register captures write data combined with address and control
-     - scan shift run on the final netlist (not yet built)
+     - gate-level capture run on the final netlist (``make gate-capture``, see C1)
    * - S5
      - high
      - two offset 50 um bump grids give twice the bumps that a 50 um pitch allows
      - one 50 um array with VDD and VSS in a checkerboard; sign-off feed points from that array
-     - IR drop in the full sign-off run (not yet run)
+     - IR drop in the whole sign-off run: 2.12% on VDD and 1.79% on VSS at 94.5 mW (run record Frozen outline, layout D; repeated in the closure run)
    * - S6
      - medium
      - the plan placed put requests both at D5 and after the data, and one misses the six-cycle limit
      - put requests leave at D5 and data follows; an acknowledgement comes only after the last data beat; lifetime budget corrected
      - ``test=workload``
+   * - C1
+     - medium
+     - no run showed that a stuck address or control bit between the logic and a macro is observed, because the scan run covered shift only
+     - a gate-level capture run loads every chain, captures once with ``scan_en`` low and unloads; one address bit and one enable of each collar are forced stuck in turn. Synthesis merged the TLB tag macro's address mux with the collar's, so a stuck bit on the macro side of that address is still not observed
+     - ``make gate-capture``
+   * - C2
+     - medium
+     - the reset run asserted ``trst_n`` with ``rst_n``, so no reset was shown alone, and the TAP reset that power-up needs was not stated
+     - ``trst_n``, ``ahb_hresetn`` and ``rst_n`` each applied alone at its minimum length during traffic, against a copy of the netlist that sees no reset; the interface states the power-up TAP reset (Tomar-MFC interface, Power-up)
+     - ``make gate-reset``
+   * - C3
+     - medium
+     - after a minimum ``rst_n`` the links stay low 11 (``fab_link_up``) and 9 (``rfl_link_up``) cycles, while the interface promised the minimum reset length plus four (12)
+     - the interface now gives the frozen RTL's figures, so the ring stop and the table walker must finish discarding within 11 and 9 cycles. The RTL fix (one more count for the fabric link, three more stages for the refill link) passed the bench, but its trial layout lost 8 ps of setup slack at SS (+86.0 against +94.0 ps) and 0.005 points of drop, so the RTL stays frozen
+     - ``make gate-reset``
+   * - C4
+     - medium
+     - slot tables of 28 entries are read with 6-bit slot numbers, and the tool notes still spoke of 36-entry arrays
+     - an assertion at each such read shows the index below 28 (the plan, Slot indexes); the tool notes corrected
+     - every bench run and every mutant run (``mfc_index_check`` kept out of the mutation)
+   * - C5
+     - low
+     - the README counted 28 transfers in flight a direction, the plan 24 on the fabric in 28 tracker slots
+     - the README uses the plan's terms
+     - none needed
+   * - C6
+     - low
+     - an RTL comment named a synthesis tool and its behaviour
+     - the comment says synthesis and simulation; the behaviour is in the tool notes
+     - none needed
+   * - C7
+     - low
+     - the pending list kept the corrected cell estimate as if it were a missed target
+     - the README's target table states the plan's corrected estimate and the locked ceiling; the row is gone
+     - sign-off size check (76,871 standard cells against 100,000)
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

@@ -3,8 +3,9 @@
 Tomar-MFC is the memory flow controller of one tile of a 16-tile local-store
 processor. It moves data between the tile's 256 KB local store and the chip
 fabric for queued get and put commands, with a 64-entry command queue, a list
-engine, an 8-entry SLB and a 256-entry TLB with refill, 28 transfers in
-flight in each direction, and 32 tag groups read back over AHB-Lite. It is
+engine, an 8-entry SLB and a 256-entry TLB with refill, up to 24 transfers
+on the fabric in each direction (`OUTSTANDING` = 24) held in 28 tracker slots,
+and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
 memory BIST and an IEEE 1149.1 TAP. `make signoff` on the frozen RTL and
 outline (layout D of `runs/frozen_outline.rst`) gave SIGNOFF PASS, 28 checks
@@ -23,14 +24,14 @@ from a report, a review or a failing test in its commit message.
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 1.072 ns, hold at FF | sign-off slack passes in all 84 items (four modes at SS, TT and FF): setup +94.0 ps at SS, hold +8.1 ps at FF | `runs/frozen_outline.rst`, layout D |
 | placed timing | within 54 ps of the period | -44.8 ps worst setup slack, ideal clocks | `runs/frozen_outline.rst`, layouts B to D |
-| cells | about 50,000 planned | 76,881 synthesized at `OUTSTANDING` = 24, the nearest in range (see `signoff/pending`) | `doc/plan.rst`, Cell count |
+| cells | at most 100,000 (locked); about 50,000 planned, an estimate that the plan corrects to about 75,000 at `OUTSTANDING` = 24, the nearest value in range | 76,881 synthesized | `doc/plan.rst`, Cell count |
 | outline | height 1.3 x width, 54% | die 183.276 x 238.140 um, 53.8% utilization | `runs/frozen_outline.rst`, layout D |
 | signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/frozen_outline.rst` |
 | DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) | `runs/frozen_outline.rst`, layout D |
 | equivalence | netlist equal to the RTL | equiv and rtl pass | `runs/frozen_outline.rst`, layout D |
-| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; every chain shifts at its length in the gate-level run | `runs/frozen_outline.rst` |
+| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; every chain shifts at its length in the gate-level run, and a capture observes a stuck address and enable at each of the ten collars | `runs/frozen_outline.rst`, `runs/scan_capture.rst` |
 | BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag | `runs/frozen_outline.rst` |
-| reset | no control output unknown after reset | passes in four states on the final netlist | `runs/frozen_outline.rst` |
+| reset | no control output unknown after reset | passes in four states on the final netlist, at power-up and for each reset alone during traffic | `runs/frozen_outline.rst`, `make gate-reset` |
 | throughput | 99 beats per 100 cycles each way | get 100, put 100 | sign-off bench, layout D |
 | coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off coverage check, layout D |
 | mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants check, layout D |
@@ -55,7 +56,8 @@ is still open is in `signoff/pending`.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the plan, the interface, the constraints and the design review |
+| `doc/` | the plan, the interface, the constraints, the design review, the test description and the integration notes |
+| `views/` | the abstract LEF and the pin order, written by `make views` from the final layout and held equal to the rebuilt ones by sign-off |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Building and testing
@@ -69,12 +71,13 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
     make equivalence             # placed netlist against the RTL
     make early                   # sign-off's constraint and tap checks on the placed layout
     make check-floorplan         # the floorplan and scan targets
-    make handoff                 # LEF, Liberty of each corner, netlist, SPEF and SDC
+    make handoff                 # every hand-off view (see doc/integration.rst)
     make model                   # the Murphi models (outside CI)
 
-`make signoff` rebuilds the layout from the checkout, runs `signoff run
-signoff/mfc.toml` on it and then the project's own checks, and fails when
-any of them fails:
+`make signoff` rebuilds the layout and the hand-off views from the checkout,
+runs `signoff run signoff/mfc.toml` on them and then the project's own
+checks, and fails when any of them fails (`SIGNOFF_FLAGS=--release` gives the
+release run):
 
 | check | target | what it holds |
 |---|---|---|
@@ -82,8 +85,9 @@ any of them fails:
 | floorplan and scan | `check-final` | frozen outline, utilization, pin sides, macro orientation and keep-outs, routing layers, scan flops, 16 chains within 2% |
 | clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS |
 | scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
+| scan capture | `gate-capture` | one capture through every chain; a stuck address bit and enable at each collar change that collar's bypass register |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
-| reset | `gate-reset` | no control output is unknown after the resets, in four states |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running |
 
 The constraints set no slew limit on clock paths, so no clock slew check of
 the project's own applies. The block is one level, so flat timing across a
