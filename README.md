@@ -7,10 +7,10 @@ engine, an 8-entry SLB and a 256-entry TLB with refill, up to 24 transfers
 on the fabric in each direction (`OUTSTANDING` = 24) held in 28 tracker slots,
 and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
-memory BIST and an IEEE 1149.1 TAP. `make signoff` on the frozen RTL and
-outline (layout D of `runs/frozen_outline.rst`) gave SIGNOFF PASS, 28 checks
-passed, and the project's own checks passed. `signoff/pending` keeps one
-note: the locked cell limit is looser than the planned size.
+memory BIST and an IEEE 1149.1 TAP. `make signoff` from a clean checkout of
+commit `f24e105` rebuilt layout D byte for byte and gave SIGNOFF PASS, 30
+checks passed, with every own check passing (`runs/closure.rst`).
+`signoff/pending` is empty.
 
 The RTL is frozen at commit `4be0740`, with the outline, since 24 December
 (`doc/plan.rst`, RTL freeze). An RTL change from then on names its reason
@@ -22,26 +22,38 @@ from a report, a review or a failing test in its commit message.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.072 ns, hold at FF | sign-off slack passes in all 84 items (four modes at SS, TT and FF): setup +94.0 ps at SS, hold +8.1 ps at FF | `runs/frozen_outline.rst`, layout D |
+| clock at SS, 0.63 V, 100 C | 1.072 ns, hold at FF | sign-off slack passes in all 84 items (four modes at SS, TT and FF): setup +94.0 ps at SS, hold +8.1 ps at FF | `runs/closure.rst` |
 | placed timing | within 54 ps of the period | -44.8 ps worst setup slack, ideal clocks | `runs/frozen_outline.rst`, layouts B to D |
 | cells | at most 100,000 (locked); about 50,000 planned, an estimate that the plan corrects to about 75,000 at `OUTSTANDING` = 24, the nearest value in range | 76,881 synthesized | `doc/plan.rst`, Cell count |
-| outline | height 1.3 x width, 54% | die 183.276 x 238.140 um, 53.8% utilization | `runs/frozen_outline.rst`, layout D |
+| outline | height 1.3 x width, 54% | die 183.276 x 238.140 um, 53.8% utilization | `runs/closure.rst` |
 | signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/frozen_outline.rst` |
-| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) | `runs/frozen_outline.rst`, layout D |
-| equivalence | netlist equal to the RTL | equiv and rtl pass | `runs/frozen_outline.rst`, layout D |
+| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) | `runs/closure.rst` |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | `runs/closure.rst` |
 | scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; every chain shifts at its length in the gate-level run, and a capture observes a stuck address and enable at each of the ten collars | `runs/frozen_outline.rst`, `runs/scan_capture.rst` |
 | BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag | `runs/frozen_outline.rst` |
 | reset | no control output unknown after reset | passes in four states on the final netlist, at power-up and for each reset alone during traffic | `runs/frozen_outline.rst`, `make gate-reset` |
-| throughput | 99 beats per 100 cycles each way | get 100, put 100 | sign-off bench, layout D |
-| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off coverage check, layout D |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants check, layout D |
-| static IR drop | 2.4% at workload power | 2.12% on VDD, 1.79% on VSS at 94.5 mW | `runs/frozen_outline.rst`, layout D |
-| SLVT share | at most 32% | 0% (RVT and LVT only) | `make check-vt`, layout D |
-| clock skew | 60 ps between register clock pins at SS | 19.2 ps (clk), 22.3 ps (tck) | `make clock-report`, layout D |
+| throughput | 99 beats per 100 cycles each way | get 100, put 100 | sign-off bench, `runs/closure.rst` |
+| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off coverage check, `runs/closure.rst` |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants check, `runs/closure.rst` |
+| static IR drop | 2.4% at workload power | 2.12% on VDD, 1.79% on VSS at 94.5 mW | `runs/closure.rst` |
+| SLVT share | at most 32% | 0% (RVT and LVT only) | `make check-vt`, `runs/closure.rst` |
+| clock skew | 60 ps between register clock pins at SS | 19.2 ps (clk), 22.3 ps (tck) | `make clock-report`, `runs/closure.rst` |
 
 Figures through the SRAMs rest on typical-only macro models and are
 estimates. Each run and its report lines are in `runs/`, and every item that
 is still open is in `signoff/pending`.
+
+## Release
+
+Signed off: the frozen RTL and layout D, rebuilt from commit `f24e105` by
+`make signoff` with SIGNOFF PASS and every own check passing
+(`runs/closure.rst`). `make handoff` builds the GDS, the netlist with and
+without physical-only cells, the abstract LEF, the SPEF, each mode's SDC,
+Liberty of func, shift and capture at SS, TT and FF, and the pin order into
+`build/mfc/handoff/`; `doc/integration.rst` lists what each holds and leaves
+out, and `doc/test.rst` is the test description. Open items: none in
+`signoff/pending`. The release run (`SIGNOFF_FLAGS=--release`) is recorded
+in `runs/closure.rst` when it has ended.
 
 ## Layout of the repository
 
