@@ -7,6 +7,7 @@ SYNTH_ENV = TOP=$(TOP) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(
 # LAYOUT
 # The router takes OpenROAD's Tcl, so the stage scripts under flow/ run on it unchanged.
 LAYOUT_CMD = laypnr -threads $(THREADS) -exit
+HANDOFF_CMD = laypnr -threads $(HANDOFF_THREADS) -exit
 
 # EQUIVALENCE
 REFERENCE_CMD = gatesyn ref --top $(TOP) --threads $(THREADS) \
