@@ -230,19 +230,20 @@ HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v $(foreach
 HANDOFF_ENV = ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
     FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports
 
-$(HANDOFF_LIBS) $(HANDOFF_COMMON): THREADS = $(HANDOFF_THREADS)
+# The sessions take their thread count from their own command. A target-specific THREADS would
+# reach the flow's stages through the prerequisites and change their content stamps.
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_ENV) \
-	$(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
+	$(HANDOFF_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -40 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 	grep -E '^handoff' $(HANDOFF_DIR)/handoff_$*.log
 
 $(HANDOFF_COMMON) &: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
 	MODE=common CORNER=ss $(HANDOFF_ENV) \
-	$(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_common.log 2>&1 \
+	$(HANDOFF_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_common.log 2>&1 \
 	    || { tail -40 $(HANDOFF_DIR)/handoff_common.log; exit 1; }
 	grep -E '^handoff' $(HANDOFF_DIR)/handoff_common.log
 
