@@ -67,9 +67,35 @@ at FF and 2.128% drop on VDD (sign-off slack and ir checks only). Setup and
 drop are worse than layout D's, so the RTL stays frozen and the interface
 states the frozen RTL's link windows.
 
+Release run
+-----------
+
+A second fresh clone of ``f24e105`` built the flow and the hand-off views
+(677 s) and then ran ``make signoff SIGNOFF_FLAGS=--release`` (3,734 s, exit
+0). The report is marked as a release, and its figures equal the whole run's:
+
+::
+
+   SIGNOFF PASS mfc: 30 passed; not applicable: frozen, antenna, levels, faults
+   clock report: clk register skew 19.2 ps in func at the slow corner, limit 60 ps
+   gate scan: PASS
+   gate capture: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate bist: PASS
+   gate reset: PASS
+
+The ``make handoff`` that followed showed a fault in the Makefile: the
+hand-off sessions set THREADS as a target-specific variable, which reached
+the flow's stages through the prerequisites, changed the synthesis stamp and
+started a rebuild on two threads. We stopped it, gave the sessions their own
+command (commit ``07c572e``), and ran ``make handoff`` again in the same
+clone. It synthesized and floorplanned again to byte-identical results,
+stopped at the unchanged placement stamp, and left the views as built, with
+the LEF equal to the committed one.
+
 Not run here
 ------------
 
-* The release run (``SIGNOFF_FLAGS=--release``) was started after this run
-  in a second fresh clone and is recorded below once it ends.
 * DRC ran on sampled windows, as in every sign-off run of this size.
+* The release run was made at ``f24e105``; the Makefile fix after it changes
+  no input of the layout or of sign-off.

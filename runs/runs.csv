@@ -13,3 +13,4 @@ frozen outline C macro straps at 1.12 um,final,90.4,0.0,3.6,0,0,23037,54
 frozen outline D mesh straps at 1.96 um,final,85.6,0.0,5.4,0,0,23001,54
 closure run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,23001,54
 link window RTL fix trial (not adopted),final,76.6,0.0,13.8,0,0,22933,54
+release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,23001,54

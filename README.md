@@ -51,9 +51,12 @@ Signed off: the frozen RTL and layout D, rebuilt from commit `f24e105` by
 without physical-only cells, the abstract LEF, the SPEF, each mode's SDC,
 Liberty of func, shift and capture at SS, TT and FF, and the pin order into
 `build/mfc/handoff/`; `doc/integration.rst` lists what each holds and leaves
-out, and `doc/test.rst` is the test description. Open items: none in
-`signoff/pending`. The release run (`SIGNOFF_FLAGS=--release`) is recorded
-in `runs/closure.rst` when it has ended.
+out, and `doc/test.rst` is the test description. The release run
+(`make signoff SIGNOFF_FLAGS=--release` in a fresh clone, then `make
+handoff`) gave SIGNOFF PASS with every own check passing (`runs/closure.rst`,
+Release run). Open items: none in `signoff/pending`; the link windows after
+`rst_n` were corrected in the interface to the frozen RTL's (design review,
+C3).
 
 ## Layout of the repository
 
