@@ -133,7 +133,7 @@ module mfc (
   // replaces these ties.
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
   assign scan_out = '0;
 
   // CORE
@@ -141,6 +141,7 @@ module mfc (
     .clk            (clk),
     .rst            (rst),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),

@@ -5,6 +5,7 @@ module mfc_back
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  bist_cmd_t   bist,
   output logic [3:0]  bist_fail,
 

@@ -3,6 +3,7 @@ module mfc_dispatch (
   input  logic               clk,
   input  logic               rst,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic [3:0]         bist_fail,           // 0,1 list; 2 TLB tags; 3 TLB translations
 

@@ -3,6 +3,7 @@ module mfc_front (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic [1:0]   bist_fail,
 

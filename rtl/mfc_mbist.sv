@@ -188,8 +188,16 @@ module mfc_mbist (
   end
 
   // CHECKS
+  // The engine's flops have no power-up value, so the check starts with the
+  // first TAP reset that reaches the engine. The flag has an initial value
+  // only because it serves the assertion alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (bist.en) begin
+    if (reset_sync) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && bist.en) begin
       assert (hold);
     end
   end

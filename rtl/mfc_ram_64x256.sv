@@ -7,6 +7,7 @@ module mfc_ram_64x256 (
   input  logic [255:0]       wdata,
   output logic [255:0]       rdata,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic               bist_fail
 );
@@ -28,6 +29,7 @@ module mfc_ram_64x256 (
     .wdata      (wdata),
     .rdata      (rdata),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist       (bist),
     .bist_fail  (bist_fail),
     .macro_ce   (macro_ce),

@@ -10,6 +10,7 @@ module mfc_ram_collar #(
   input  logic [WIDTH-1:0]     wdata,
   output logic [WIDTH-1:0]     rdata,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  mfc_pkg::bist_cmd_t   bist,
   output logic                 bist_fail,
   output logic                 macro_ce,
@@ -29,6 +30,7 @@ module mfc_ram_collar #(
   logic [CONTROL_BITS-1:0] control;
   logic [WIDTH-1:0]        fold;
   logic [WIDTH-1:0]        bypass;
+  logic                    bypass_clk;
 
   // ENGINE COMMAND
   always_ff @(posedge clk) begin
@@ -71,9 +73,11 @@ module mfc_ram_collar #(
   end
 
   // TEST-MODE BYPASS
-  // Scan sees the write data folded with the address and enables, so a
-  // fault on any functional input of the macro reaches a scan flop.
-  assign control = {ce, we, addr};
+  // Scan sees the write data folded with the enables and the address. The
+  // write enable and address are taken from the macro's own pin nets, after
+  // the engine mux, because synthesis otherwise merges the fold into the
+  // mux ahead of it and leaves a fault on the macro side unobserved.
+  assign control = {ce, macro_we, macro_addr};
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
@@ -81,10 +85,15 @@ module mfc_ram_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (test_mode && (ce || we)) begin
-      bypass <= wdata ^ fold;
-    end
+  mfc_clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (test_mode && (ce || we)),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass <= wdata ^ fold;
   end
 
   assign rdata = test_mode ? bypass : macro_rdata;

@@ -11,6 +11,7 @@ module mfc_regfile_collar #(
   input  logic [ADDR_BITS-1:0] raddr,
   output logic [WIDTH-1:0]     rdata,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  mfc_pkg::bist_cmd_t   bist,
   output logic                 bist_fail,
   output logic                 macro_wen,
@@ -31,6 +32,7 @@ module mfc_regfile_collar #(
   logic [CONTROL_BITS-1:0] control;
   logic [WIDTH-1:0]        fold;
   logic [WIDTH-1:0]        bypass;
+  logic                    bypass_clk;
 
   // ENGINE COMMAND
   always_ff @(posedge clk) begin
@@ -85,10 +87,15 @@ module mfc_regfile_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (test_mode && (wen || ren)) begin
-      bypass <= wdata ^ fold;
-    end
+  mfc_clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (test_mode && (wen || ren)),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass <= wdata ^ fold;
   end
 
   assign rdata = test_mode ? bypass : macro_rdata;

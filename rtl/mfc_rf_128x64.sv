@@ -8,6 +8,7 @@ module mfc_rf_128x64 (
   input  logic [6:0]         raddr,
   output logic [63:0]        rdata,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic               bist_fail
 );
@@ -31,6 +32,7 @@ module mfc_rf_128x64 (
     .raddr      (raddr),
     .rdata      (rdata),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist       (bist),
     .bist_fail  (bist_fail),
     .macro_wen  (macro_wen),
