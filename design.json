@@ -6,6 +6,7 @@
     "rtl/mfc_age_list.sv",
     "rtl/mfc_ahb_slave.sv",
     "rtl/mfc_back.sv",
+    "rtl/mfc_clock_gate.sv",
     "rtl/mfc_context.sv",
     "rtl/mfc_core.sv",
     "rtl/mfc_dispatch.sv",

@@ -2,6 +2,7 @@
 module mfc_age_list (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       push,
   input  logic [5:0] push_slot,
   input  logic       pop,

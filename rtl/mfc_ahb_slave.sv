@@ -2,6 +2,7 @@
 module mfc_ahb_slave (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // bus
   input  logic         ahb_hresetn,

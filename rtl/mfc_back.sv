@@ -116,6 +116,7 @@ module mfc_back
     mfc_tracker tracker (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .alloc_ready     (slot_ready[d]),
       .alloc_slot      (slot_pick[d]),
       .alloc           (xfer_take[d]),
@@ -161,6 +162,7 @@ module mfc_back
   mfc_fabric_request fabric_request (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .fab_link_up    (fab_link_up),
     .link_up        (link_up),
     .link_seen      (link_seen),
@@ -187,6 +189,7 @@ module mfc_back
     .clk           (clk),
     .rst           (rst),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .bist          (bist),
     .bist_fail     (bist_fail[1:0]),
     .fab_rsp_valid (fab_rsp_valid),
@@ -227,6 +230,7 @@ module mfc_back
     .clk             (clk),
     .rst             (rst),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist            (bist),
     .bist_fail       (bist_fail[3:2]),
     .ls_rd_req_valid (ls_rd_req_valid),

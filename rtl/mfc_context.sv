@@ -4,6 +4,7 @@ module mfc_context #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // queue head
   input  logic         head_valid,

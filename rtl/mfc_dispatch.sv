@@ -112,6 +112,7 @@ module mfc_dispatch (
     ) u_context (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .head_valid     (head_valid[d]),
       .take_request   (take_request[d]),
       .take           (head_take[d]),
@@ -218,6 +219,7 @@ module mfc_dispatch (
   mfc_slb u_slb (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .wr_valid     (slb_wr_valid),
     .wr_index     (slb_wr_index),
     .wr_word      (slb_wr_word),
@@ -238,6 +240,7 @@ module mfc_dispatch (
     .clk           (clk),
     .rst           (rst),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .bist          (bist),
     .bist_fail     (bist_fail[3:2]),
     .inval         (tlb_inval),
@@ -266,6 +269,7 @@ module mfc_dispatch (
   mfc_refill u_refill (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .rfl_link_up   (rfl_link_up),
     .rfl_req_valid (rfl_req_valid),
     .rfl_req_ready (rfl_req_ready),
@@ -306,6 +310,7 @@ module mfc_dispatch (
     .clk           (clk),
     .rst           (rst),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .bist          (bist),
     .bist_fail     (bist_fail[1:0]),
     .start         (list_start),

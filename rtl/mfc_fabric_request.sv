@@ -2,6 +2,7 @@
 module mfc_fabric_request (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // LINK
   output logic        fab_link_up,

@@ -75,6 +75,7 @@ module mfc_front (
   mfc_intake intake (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),
@@ -106,6 +107,7 @@ module mfc_front (
     .clk             (clk),
     .rst             (rst),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist            (bist),
     .bist_fail       (bist_fail),
     .allocate_ready  (allocate_ready),
@@ -148,6 +150,7 @@ module mfc_front (
   mfc_order order (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .enqueue_valid   (enqueue_valid),
     .enqueue_slot    (enqueue_slot),
     .enqueue_group   (enqueue_data[8:4]),
@@ -172,6 +175,7 @@ module mfc_front (
   mfc_tag_groups tag_groups (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .enqueue_valid (enqueue_valid),
     .enqueue_group (enqueue_data[8:4]),
     .retire_valid  (retire_valid),
@@ -186,6 +190,7 @@ module mfc_front (
   mfc_ahb_slave registers (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .ahb_hresetn        (ahb_hresetn),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

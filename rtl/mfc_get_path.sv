@@ -5,6 +5,7 @@ module mfc_get_path
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  bist_cmd_t   bist,
   output logic [1:0]  bist_fail,
 
@@ -315,6 +316,7 @@ module mfc_get_path
       .wdata     (write_entry.data),
       .rdata     (bank_rdata[k]),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .bist      (bist),
       .bist_fail (bist_fail[k])
     );

@@ -2,6 +2,7 @@
 module mfc_intake (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // command port
   input  logic         cmd_valid,

@@ -3,6 +3,7 @@ module mfc_list_engine (
   input  logic               clk,
   input  logic               rst,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic [1:0]         bist_fail,
 
@@ -214,6 +215,7 @@ module mfc_list_engine (
       .raddr     (read_address),
       .rdata     (element_data[d]),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .bist      (bist),
       .bist_fail (bist_fail[d])
     );

@@ -2,6 +2,7 @@
 module mfc_order (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // enqueue of a new slot
   input  logic        enqueue_valid,

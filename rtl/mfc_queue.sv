@@ -3,6 +3,7 @@ module mfc_queue (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic [1:0]   bist_fail,
 
@@ -264,6 +265,7 @@ module mfc_queue (
     mfc_age_list list (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .push         (push_valid && push_direction == 1'(d)),
       .push_slot    (push_slot),
       .pop          (head_take[d]),
@@ -288,6 +290,7 @@ module mfc_queue (
     .raddr     (read_slot),
     .rdata     (qrd_data[63:0]),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist      (bist),
     .bist_fail (bist_fail[0])
   );
@@ -301,6 +304,7 @@ module mfc_queue (
     .raddr     (read_slot),
     .rdata     (qrd_data[127:64]),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist      (bist),
     .bist_fail (bist_fail[1])
   );

@@ -2,6 +2,7 @@
 module mfc_refill (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // refill port
   output logic         rfl_link_up,

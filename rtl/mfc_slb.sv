@@ -2,6 +2,7 @@
 module mfc_slb (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        wr_valid,
   input  logic [2:0]  wr_index,

@@ -2,6 +2,7 @@
 module mfc_tag_groups (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        enqueue_valid,
   input  logic [4:0]  enqueue_group,
   input  logic [3:0]  retire_valid,

@@ -3,6 +3,7 @@ module mfc_tlb (
   input  logic               clk,
   input  logic               rst,
   input  logic               test_mode,
+  input  logic               scan_en,
   input  mfc_pkg::bist_cmd_t bist,
   output logic [1:0]         bist_fail,           // 0 tags, 1 translations
 
@@ -58,6 +59,7 @@ module mfc_tlb (
     .wdata     (install_wdata),
     .rdata     (tag_rdata),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist      (bist),
     .bist_fail (bist_fail[0])
   );
@@ -133,6 +135,7 @@ module mfc_tlb (
     .wdata     (install_wdata),
     .rdata     (xlat_rdata),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist      (bist),
     .bist_fail (bist_fail[1])
   );

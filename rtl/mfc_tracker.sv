@@ -4,6 +4,7 @@ module mfc_tracker
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // ALLOCATION
   output logic        alloc_ready,                   // alloc_slot holds a free slot
