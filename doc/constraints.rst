@@ -131,6 +131,27 @@ that test mode alone does not block. The crossings check then sees ``rst_n``
 on some 2,700 registers in func and bist, and all those paths are timed
 against the 1072 ps bound.
 
+Clock gates
+-----------
+
+Each clock gate is timed from its own Liberty arcs, setup of ``ENA`` at the
+slow corner and hold at the fast one against its ``CLK``, in every mode and
+with the uncertainty and derates of every register. No exception names a
+gate. A gate stands near the root of its branch, so its clock arrives earlier
+than its registers' clock by the insertion delay below it, and the enable has
+that much less of the period.
+
+* In func, capture and bist the gates follow their functional enables.
+  The collars' bypass gates carry test mode in their enable, so in func and
+  bist they are held closed and their registers take no clock. The timer
+  lists those registers, and the scan inputs that follow them, as
+  unconstrained endpoints.
+* In shift ``scan_en`` holds every gate's ``SE`` at 1. The timer then passes
+  no clock edge through a gate and leaves every gated register untimed. The
+  layout's own sessions and the hand-off models therefore hold the gates'
+  ``SE`` pins at 0 in shift (``GATE_OPEN_MODES`` in the flow settings), which
+  times the same clock paths. Sign-off times the shift SDC as it is written.
+
 Exceptions
 ----------
 
@@ -197,7 +218,9 @@ Flow notes
   sign-off configuration's latch allowance name.
 * The flow's own timing reports list ``u_reset_sync.u_sync.meta/D`` as an
   unconstrained endpoint, because only the bound on ``rst_n`` reaches it.
-  Sign-off's constrained check counts that bound.
+  Sign-off's constrained check counts that bound. The placement stage accepts
+  that endpoint and those behind a closed gate by name of their cause, and
+  fails on any other.
 
 What was checked
 ----------------

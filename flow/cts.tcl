@@ -64,8 +64,30 @@ proc leaf_nets {port} {
     return $leaves
 }
 
+# Clock gates between a net and its port. An SRAM hung below a gate would be clocked only
+# while the gate's own registers load.
+proc gates_above {net} {
+    set gates {}
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $gates
+}
+
 # Each SRAM gets a buffer of its own beside the leaf buffer that stands nearest to its clock
-# pins, driven from the same net, so that it is clocked with the registers around it. An SRAM
+# pins, driven from the same net, so that it is clocked with the registers around it. Only leaf
+# buffers with no clock gate above them are candidates. An SRAM
 # clock pin loads 25 fF, and on a leaf net of its own it slowed the registers' clock edges there
 # past the sign-off slew limit.
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
@@ -92,12 +114,18 @@ dict for {name entries} $macro_pins {
         if {$driver eq "NULL"} {
             continue
         }
+        if {[llength [gates_above [[[$driver getInst] findITerm A] getNet]]]} {
+            continue
+        }
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "macro clock: no leaf buffer free of clock gates for $name"
     }
     set leaf_buffer [$best getInst]
     set parent [[$leaf_buffer findITerm A] getNet]

@@ -112,10 +112,58 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # TIMING CHECKS
+# A register behind a clock gate held closed in this mode has no clock here, and neither has
+# the scan input or output that follows it (the collars' bypass registers load in test mode
+# alone). The other modes time those paths from the tree on. The reset synchronizer's first
+# stage takes rst_n under a maximum delay, which the timer does not count as a constraint. Any
+# other unconstrained endpoint fails.
+proc closed_gate_register {pin} {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    if {![llength $clock_pin] || [llength [get_property $clock_pin clocks]]} {
+        return 0
+    }
+    set driver [[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
 with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints}
 puts $setup_messages
-if {[regexp {unconstrained endpoints} $setup_messages]} {
-    lappend failures "constraints: unconstrained endpoints (see check_setup above)"
+set gated_endpoints 0
+set reset_inputs 0
+set unconstrained {}
+foreach line [split $setup_messages \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    if {[regexp {^scan_out\[} $name]} {
+        set endpoint [get_ports $name]
+    } else {
+        set endpoint [get_pins $name]
+        if {[closed_gate_register $endpoint]} {
+            incr gated_endpoints
+            continue
+        }
+        if {![regexp {/(SI|D)$} $name]} {
+            lappend unconstrained $name
+            continue
+        }
+    }
+    set starts [get_fanin -to $endpoint -startpoints_only -flat]
+    if {[llength $starts] && [lsort -unique [lmap start $starts {get_full_name $start}]] eq "rst_n"} {
+        incr reset_inputs
+        continue
+    }
+    set gated_starts [lmap start $starts {expr {[get_property $start direction] eq "output" && [closed_gate_register $start]}}]
+    if {![llength $starts] || 0 in $gated_starts} {
+        lappend unconstrained $name
+    } else {
+        incr gated_endpoints
+    }
+}
+puts "constraints: $gated_endpoints endpoints at or after registers whose clock gate is closed in this mode"
+puts "constraints: $reset_inputs endpoints take rst_n alone, under its maximum delay"
+if {[llength $unconstrained] || ([regexp {unconstrained endpoint} $setup_messages] && !($gated_endpoints + $reset_inputs))} {
+    lappend failures "constraints: [llength $unconstrained] unconstrained endpoints (see check_setup above)"
 }
 
 # REPORTS

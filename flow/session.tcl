@@ -27,6 +27,19 @@ proc read_constraints {} {
             }
         }
     }
+
+    # The timer passes no clock edge through a clock gate whose test enable is held at 1, which
+    # would leave every gated register untimed in shift, and its shift hold unrepaired. In the
+    # layout's own sessions the gates' test pins are held at 0 in that mode instead, which
+    # times the same clock paths. Sign-off times the mode as written.
+    set gates [get_cells * -filter "ref_name =~ ICG*"]
+    if {[llength $gates]} {
+        foreach mode $::env(GATE_OPEN_MODES) {
+            set_mode $mode
+            set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+        }
+        set_mode [lindex $::env(MODES) 0]
+    }
     return $failures
 }
 set failures [read_constraints]

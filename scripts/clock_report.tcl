@@ -116,7 +116,7 @@ proc measure_scene {mode corner result} {
         set name [get_name $clock]
         set sources [lmap pin [get_property $clock sources] {get_full_name $pin}]
         set row [dict create clock $name mode $mode corner $corner limited [llength $limits] \
-            registers {} macros {} untimed 0 other 0 slew 0 slew_pin "" over {}]
+            registers {} macros {} gates {} untimed 0 other 0 slew 0 slew_pin "" over {}]
 
         # SLEW
         foreach pin [get_fanout -from [get_property $clock sources]] {
@@ -150,7 +150,13 @@ proc measure_scene {mode corner result} {
                 continue
             }
             set master [[sta::sta_to_db_inst [get_property $pin instance]] getMaster]
-            set kind [expr {[$master isBlock] ? "macros" : "registers"}]
+            if {[$master isBlock]} {
+                set kind macros
+            } elseif {[string match ICG* [$master getName]]} {
+                set kind gates
+            } else {
+                set kind registers
+            }
             dict lappend row $kind [list [get_full_name $pin] {*}$arrival]
         }
 
@@ -205,8 +211,8 @@ if {![llength $clocks]} {
     error "clock report: no clock was found in any mode"
 }
 set table {}
-lappend table [format "%-5s %-8s %-8s %6s %8s %8s %8s %6s %8s %8s %8s %8s %8s  %s" clock mode corner \
-    regs "reg min" "reg max" "reg skew" macros "mac min" "mac max" "all skew" "timer" slew "slew pin"]
+lappend table [format "%-5s %-8s %-8s %6s %8s %8s %8s %6s %8s %8s %8s %5s %8s %8s %8s  %s" clock mode corner \
+    regs "reg min" "reg max" "reg skew" macros "mac min" "mac max" "all skew" gates "gate min" "timer" slew "slew pin"]
 set measured [dict create]
 set over_limit {}
 set limited 0
@@ -228,6 +234,8 @@ foreach corner [dict keys $corner_libs] {
             }
             lassign [figures $registers] reg_min reg_max reg_skew earliest latest
             lassign [figures $macros] macro_min macro_max
+            set gates [dict get $row gates]
+            lassign [figures $gates] gate_min
             set all_skew [lindex [figures [concat $registers $macros]] 2]
             incr limited [dict get $row limited]
             set over [lsort -real -decreasing -index 1 [dict get $row over]]
@@ -240,10 +248,10 @@ foreach corner [dict keys $corner_libs] {
                 }
             }
             set values [lmap value [list $reg_min $reg_max $reg_skew $macro_min $macro_max $all_skew \
-                [dict get $row timer_skew] [dict get $row slew]] {expr {$value eq "-" ? "-" : [format %.1f $value]}}]
-            lappend table [format "%-5s %-8s %-8s %6d %8s %8s %8s %6d %8s %8s %8s %8s %8s  %s" $name $mode $corner \
-                [llength $registers] {*}[lrange $values 0 2] [llength $macros] {*}[lrange $values 3 end] \
-                [dict get $row slew_pin]]
+                $gate_min [dict get $row timer_skew] [dict get $row slew]] {expr {$value eq "-" ? "-" : [format %.1f $value]}}]
+            lappend table [format "%-5s %-8s %-8s %6d %8s %8s %8s %6d %8s %8s %8s %5d %8s %8s %8s  %s" $name $mode $corner \
+                [llength $registers] {*}[lrange $values 0 2] [llength $macros] {*}[lrange $values 3 5] \
+                [llength $gates] {*}[lrange $values 6 end] [dict get $row slew_pin]]
             dict set measured $name $corner $mode [dict create reg_min $reg_min reg_max $reg_max reg_skew $reg_skew \
                 macro_min $macro_min macro_max $macro_max all_skew $all_skew timer [dict get $row timer_skew] \
                 slew [dict get $row slew] slew_pin [dict get $row slew_pin] earliest $earliest latest $latest]
@@ -256,6 +264,7 @@ puts $report "Clock trees on the routed parasitics, in ps. Insertion runs from t
 puts $report "active edge of each sink, early (min) to late (max). Skew is the spread of the late arrivals,"
 puts $report "over the registers and over all sinks with the SRAM macros. The timer's column is report_clock_skew"
 puts $report "(setup, with uncertainty and CRPR), for comparison only. Slew is the worst at any pin of the tree."
+puts $report "Gates are the clock gates' own clock pins, which the skew leaves out, with their earliest arrival."
 puts $report ""
 puts $report [join $table \n]
 puts $report ""
@@ -295,6 +304,61 @@ dict for {name by_corner} $measured {
             [dict get $worst slew] [dict get $worst slew_pin]]
     }
 }
+
+# SRAM CLOCK PATHS
+# Every SRAM clock pin must be reached from its port through buffers and inverters alone. A clock
+# gate on that path would stop the macro whenever the gate's own registers hold.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
+    read_lef $lef
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set macro_clock_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set gates {}
+        set net [$iterm getNet]
+        set port ""
+        while {$net ne "NULL" && $port eq ""} {
+            foreach bterm [$net getBTerms] {
+                set port [$bterm getName]
+            }
+            set driver [$net getFirstOutput]
+            if {$port ne "" || $driver eq "NULL"} {
+                break
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend gates [[$driver getInst] getName]
+                set net [[[$driver getInst] findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$port ni $clocks} {
+            continue
+        }
+        incr clocked
+        incr macro_clock_pins
+        if {[llength $gates]} {
+            lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is clocked from $port through the clock gate [join $gates {, }]"
+        }
+    }
+    if {!$clocked} {
+        lappend failures "[$inst getName] has no clock pin reached from a clock port"
+    }
+}
+puts "clock report: $macro_clock_pins SRAM clock pins traced to their port"
 
 # CHECKS
 if {!$limited} {
