@@ -171,3 +171,10 @@ built = "build/mfc/handoff/mfc.lef"
 [[rebuilt]]
 committed = "views/mfc_pins.csv"
 built = "build/mfc/handoff/mfc_pins.csv"
+
+# WORKLOAD POWER
+# The clock gates of release 1.1 must take the workload power at least 13% below release 1.0's
+# 94.5 mW (plan, Release 1.1: clock gating).
+[[goal]]
+figure = "power_mw"
+max = 82.0
