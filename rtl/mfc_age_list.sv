@@ -21,10 +21,17 @@ module mfc_age_list (
   assign remaining = count - {6'd0, pop};
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_slot;
-    end
+  logic entries_clk;
+
+  mfc_clock_gate u_entries_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
+    entries[write_pointer] <= push_slot;
   end
 
   // POINTERS

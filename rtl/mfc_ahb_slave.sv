@@ -75,15 +75,20 @@ module mfc_ahb_slave (
   logic       write_now;      // a write takes effect at this edge
 
   // FUNCTIONAL REGISTERS
+  // Each word of these tables is clocked by its own gate, which lint reports as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] proxy_command [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic        proxy_pending;
   logic        protocol_error;
   logic [2:0]  invalidate_guard;
   logic [31:0] tag_complete;
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] esid_low [8];
   logic [4:0]  esid_high [8];  // valid, ESID bits 35:32
   logic [31:0] vsid_low [8];
   logic [7:0]  vsid_high [8];
+  /* verilator lint_on MULTIDRIVEN */
 
   assign live = !bus_reset;
   assign write_now = live && write_phase && !rst;
@@ -175,9 +180,20 @@ module mfc_ahb_slave (
     error_first <= next_error_first;
     hold <= next_hold;
     write_phase <= next_write_phase;
-    if (live && request) begin
-      write_index <= request_index;
-    end
+  end
+
+  // DATA-PHASE ADDRESS
+  logic write_index_clk;
+
+  mfc_clock_gate u_write_index_gate (
+    .clk        (clk),
+    .enable     (live && request),
+    .test_enable(scan_en),
+    .gated_clk  (write_index_clk)
+  );
+
+  always_ff @(posedge write_index_clk) begin
+    write_index <= request_index;
   end
 
   // READ DATA
@@ -217,28 +233,46 @@ module mfc_ahb_slave (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (load_read) begin
-      ahb_hrdata <= read_value;
-    end
+  logic read_data_clk;
+
+  mfc_clock_gate u_read_data_gate (
+    .clk        (clk),
+    .enable     (load_read),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    ahb_hrdata <= read_value;
   end
 
   // PROXY COMMAND
+  for (genvar w = 0; w < 4; w++) begin : proxy_word
+    logic proxy_word_clk;
+
+    mfc_clock_gate u_proxy_word_gate (
+      .clk        (clk),
+      .enable     (rst || (write_now && write_index == 10'(w))),
+      .test_enable(scan_en),
+      .gated_clk  (proxy_word_clk)
+    );
+
+    always_ff @(posedge proxy_word_clk) begin
+      if (rst) begin
+        proxy_command[w] <= '0;
+      end else begin
+        proxy_command[w] <= ahb_hwdata;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int w = 0; w < 4; w++) begin
-        proxy_command[w] <= '0;
-      end
       proxy_pending <= 1'b0;
-    end else begin
-      if (write_now && write_index[9:2] == 8'd0) begin
-        proxy_command[write_index[1:0]] <= ahb_hwdata;
-      end
-      if (proxy_take) begin
-        proxy_pending <= 1'b0;
-      end else if (proxy_write_now) begin
-        proxy_pending <= 1'b1;
-      end
+    end else if (proxy_take) begin
+      proxy_pending <= 1'b0;
+    end else if (proxy_write_now) begin
+      proxy_pending <= 1'b1;
     end
   end
 
@@ -289,6 +323,9 @@ module mfc_ahb_slave (
   // SEGMENT LOOKASIDE BUFFER
   // Dispatch holds the entries. This copy serves the register reads.
   logic [31:0] slb_value;
+  logic        slb_write_now;
+
+  assign slb_write_now = write_now && write_index[9:5] == 5'b00010;
 
   always_comb begin
     unique case (write_index[1:0])
@@ -298,24 +335,68 @@ module mfc_ahb_slave (
     endcase
   end
 
+  // The esid_high words stay on clk because five flops are too few for a gate.
+  for (genvar i = 0; i < 8; i++) begin : slb_entry
+    logic esid_low_clk;
+    logic vsid_low_clk;
+    logic vsid_high_clk;
+
+    mfc_clock_gate u_esid_low_gate (
+      .clk        (clk),
+      .enable     (rst || (slb_write_now && write_index[4:0] == {3'(i), 2'd0})),
+      .test_enable(scan_en),
+      .gated_clk  (esid_low_clk)
+    );
+
+    mfc_clock_gate u_vsid_low_gate (
+      .clk        (clk),
+      .enable     (rst || (slb_write_now && write_index[4:0] == {3'(i), 2'd2})),
+      .test_enable(scan_en),
+      .gated_clk  (vsid_low_clk)
+    );
+
+    mfc_clock_gate u_vsid_high_gate (
+      .clk        (clk),
+      .enable     (rst || (slb_write_now && write_index[4:0] == {3'(i), 2'd3})),
+      .test_enable(scan_en),
+      .gated_clk  (vsid_high_clk)
+    );
+
+    always_ff @(posedge esid_low_clk) begin
+      if (rst) begin
+        esid_low[i] <= '0;
+      end else begin
+        esid_low[i] <= ahb_hwdata;
+      end
+    end
+
+    always_ff @(posedge vsid_low_clk) begin
+      if (rst) begin
+        vsid_low[i] <= '0;
+      end else begin
+        vsid_low[i] <= ahb_hwdata;
+      end
+    end
+
+    always_ff @(posedge vsid_high_clk) begin
+      if (rst) begin
+        vsid_high[i] <= '0;
+      end else begin
+        vsid_high[i] <= ahb_hwdata[7:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 8; i++) begin
-        esid_low[i] <= '0;
         esid_high[i] <= '0;
-        vsid_low[i] <= '0;
-        vsid_high[i] <= '0;
       end
       slb_wr_valid <= 1'b0;
     end else begin
-      slb_wr_valid <= write_now && write_index[9:5] == 5'b00010;
-      if (write_now && write_index[9:5] == 5'b00010) begin
-        unique case (write_index[1:0])
-          2'd0: esid_low[write_index[4:2]] <= ahb_hwdata;
-          2'd1: esid_high[write_index[4:2]] <= {ahb_hwdata[31], ahb_hwdata[3:0]};
-          2'd2: vsid_low[write_index[4:2]] <= ahb_hwdata;
-          default: vsid_high[write_index[4:2]] <= ahb_hwdata[7:0];
-        endcase
+      slb_wr_valid <= slb_write_now;
+      if (slb_write_now && write_index[1:0] == 2'd1) begin
+        esid_high[write_index[4:2]] <= {ahb_hwdata[31], ahb_hwdata[3:0]};
       end
     end
     slb_wr_index <= write_index[4:2];

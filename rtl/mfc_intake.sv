@@ -51,7 +51,9 @@ module mfc_intake (
   // COMMAND BUFFER
   // Two entries behind the edge register. cmd_ready is a register, so it is lowered while the buffer and the
   // command that may arrive at the next edge could not both be kept.
-  logic [127:0] buffer [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [127:0] buffer [2];     // a gated clock per entry
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   buffer_count;
   logic         command_valid;
   logic [127:0] command_data;
@@ -100,19 +102,37 @@ module mfc_intake (
   logic       push;
   logic [1:0] kept;
   logic [1:0] buffer_count_next;
+  logic [1:0] buffer_load;
+  logic [1:0] buffer_clk;
 
   assign pop = command_take && buffer_count != 2'd0;
   assign push = accepted && !(command_take && buffer_count == 2'd0);
   assign kept = buffer_count - {1'b0, pop};
   assign buffer_count_next = kept + {1'b0, push};
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
+  assign buffer_load[0] = pop || (push && !kept[0]);
+  assign buffer_load[1] = push && kept[0];
+
+  for (genvar e = 0; e < 2; e++) begin : buffer_entry
+    mfc_clock_gate u_buffer_gate (
+      .clk        (clk),
+      .enable     (buffer_load[e]),
+      .test_enable(scan_en),
+      .gated_clk  (buffer_clk[e])
+    );
+  end
+
+  // A push into entry 0 wins over the shift from entry 1
+  always_ff @(posedge buffer_clk[0]) begin
+    if (push && !kept[0]) begin
+      buffer[0] <= port_data;
+    end else begin
       buffer[0] <= buffer[1];
     end
-    if (push) begin
-      buffer[kept[0]] <= port_data;
-    end
+  end
+
+  always_ff @(posedge buffer_clk[1]) begin
+    buffer[1] <= port_data;
   end
 
   // cmd_ready rises only when a slot is left for the next command after those held here, the one that
@@ -134,16 +154,26 @@ module mfc_intake (
   end
 
   // ENQUEUE REGISTER
+  logic enqueue_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enqueue_valid <= 1'b0;
     end else begin
       enqueue_valid <= take;
     end
-    if (take) begin
-      enqueue_slot <= allocate_slot;
-      enqueue_data <= proxy_take ? proxy_data : command_data;
-    end
+  end
+
+  mfc_clock_gate u_enqueue_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (enqueue_clk)
+  );
+
+  always_ff @(posedge enqueue_clk) begin
+    enqueue_slot <= allocate_slot;
+    enqueue_data <= proxy_take ? proxy_data : command_data;
   end
 
   // BUSY GROUPS

@@ -29,7 +29,10 @@ module mfc_order (
   // Row i bit j is set while slot j is older than slot i, of the same group and incomplete. Commands of
   // different groups never wait on each other, so the group match is folded into the row when it is written.
   // Rows of free slots are not cleared; a row is written whole when its slot is enqueued.
+  // Every row is written from its own block under its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] older [64];
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] same_group;
 
   always_comb begin
@@ -38,9 +41,26 @@ module mfc_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (enqueue_valid && enqueue_slot == 6'(i)) begin
+  // A retire clears a column in every row, so each row gate opens on any retire as well as on its enqueue.
+  logic retire_any;
+
+  assign retire_any = |retiring;
+
+  for (genvar i = 0; i < 64; i++) begin : g_row
+    logic enqueue_row;
+    logic older_clk;
+
+    assign enqueue_row = enqueue_valid && enqueue_slot == 6'(i);
+
+    mfc_clock_gate u_older_gate (
+      .clk        (clk),
+      .enable     (enqueue_row || retire_any),
+      .test_enable(scan_en),
+      .gated_clk  (older_clk)
+    );
+
+    always_ff @(posedge older_clk) begin
+      if (enqueue_row) begin
         older[i] <= same_group;
       end else begin
         older[i] <= older[i] & ~retiring;
@@ -49,6 +69,8 @@ module mfc_order (
   end
 
   // WAIT CONDITIONS PER SLOT
+  // These stay on the ungated clock and follow the rows at every edge, because the queue's one-cycle
+  // push delay relies on them being current when a new slot can first become a head.
   logic [63:0] older_any;      // an older incomplete command of the group exists
   logic [63:0] older_barrier;  // one of them is a barrier
 

@@ -2,7 +2,9 @@
 module mfc_tag_groups (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,  // no gated groups, each counter has only seven flops
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        enqueue_valid,
   input  logic [4:0]  enqueue_group,
   input  logic [3:0]  retire_valid,
