@@ -38,9 +38,11 @@ module mfc_fabric_request (
   logic        can_send;
 
   logic [1:0]  pending;
-  logic [63:0] pending_addr [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] pending_addr [2];                        // a gated clock per direction
   logic [7:0]  pending_len [2];
   logic [5:0]  pending_slot [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic        turn;                                   // direction served first when both wait
 
   logic [1:0]  leave;
@@ -133,13 +135,20 @@ module mfc_fabric_request (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
-      if (xfer_take[d] && !direct[d]) begin
-        pending_addr[d] <= xfer_addr[d];
-        pending_len[d] <= xfer_len[d];
-        pending_slot[d] <= slot_pick[d];
-      end
+  for (genvar d = 0; d < 2; d++) begin : pending_request
+    logic pending_request_clk;
+
+    mfc_clock_gate u_pending_request_gate (
+      .clk        (clk),
+      .enable     (xfer_take[d] && !direct[d]),
+      .test_enable(scan_en),
+      .gated_clk  (pending_request_clk)
+    );
+
+    always_ff @(posedge pending_request_clk) begin
+      pending_addr[d] <= xfer_addr[d];
+      pending_len[d] <= xfer_len[d];
+      pending_slot[d] <= slot_pick[d];
     end
   end
 

@@ -154,9 +154,12 @@ module mfc_get_path
   end
 
   // BEAT STATE
-  // beats sent toward the local store, and beats returned with an error
+  // beats sent toward the local store, and beats returned with an error, each slot on its own
+  // gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0] launched [SLOTS];
   logic [7:0] bad [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // DRAIN CHOICE
   logic        drain_valid;
@@ -210,21 +213,51 @@ module mfc_get_path
 
   mfc_index_check #(.ENTRIES(SLOTS)) u_check_write_slot (.clk, .rst, .enable(1'b1), .index(write_slot));
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (alloc && alloc_slot == 6'(s)) begin
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_alloc;
+    logic read_hit;
+    logic forward_hit;
+    logic launched_clk;
+    logic error_hit;
+    logic bad_clk;
+
+    assign slot_alloc = alloc && alloc_slot == 6'(s);
+    assign read_hit = read_go && drain_slot == 6'(s);
+    assign forward_hit = forward_go && write_slot == 6'(s);
+    assign error_hit = rsp_accept && rsp_err && rsp_slot == 6'(s);
+
+    mfc_clock_gate u_launched_gate (
+      .clk        (clk),
+      .enable     (slot_alloc || read_hit || forward_hit),
+      .test_enable(scan_en),
+      .gated_clk  (launched_clk)
+    );
+
+    always_ff @(posedge launched_clk) begin
+      if (slot_alloc) begin
         launched[s] <= '0;
-        bad[s] <= '0;
       end else begin
-        if (read_go && drain_slot == 6'(s)) begin
+        if (read_hit) begin
           launched[s][read_beat] <= 1'b1;
         end
-        if (forward_go && write_slot == 6'(s)) begin
+        if (forward_hit) begin
           launched[s][write_beat] <= 1'b1;
         end
-        if (rsp_accept && rsp_err && rsp_slot == 6'(s)) begin
-          bad[s][rsp_beat] <= 1'b1;
-        end
+      end
+    end
+
+    mfc_clock_gate u_bad_gate (
+      .clk        (clk),
+      .enable     (slot_alloc || error_hit),
+      .test_enable(scan_en),
+      .gated_clk  (bad_clk)
+    );
+
+    always_ff @(posedge bad_clk) begin
+      if (slot_alloc) begin
+        bad[s] <= '0;
+      end else begin
+        bad[s][rsp_beat] <= 1'b1;
       end
     end
   end
@@ -385,15 +418,17 @@ module mfc_get_path
   // OUTPUT QUEUE
   // Only ls_wr_ready selects between holding and shifting here, so the pin sees little logic.
   logic [DEPTH-1:0] queue_valid;
-  drain_t           queue [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  drain_t           queue [DEPTH];                     // each entry on its own gated clock
+  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0] queue_valid_next;
-  drain_t           queue_next [DEPTH];
+  logic [DEPTH-1:0] queue_load;
+  drain_t           queue_next [DEPTH];                // value of an entry that loads
   logic             accept;
   logic [DEPTH-1:0] valid_above;
   logic [DEPTH-1:0] valid_below;
   logic [DEPTH-1:0] load_hold;                         // free entry for the drain register, no shift
   logic [DEPTH-1:0] load_shift;                        // the same after a shift
-  drain_t           queue_above [DEPTH];
 
   assign accept = queue_valid[0] && (queue[0].bad || ls_wr_ready);
 
@@ -411,20 +446,22 @@ module mfc_get_path
   assign load_hold = {DEPTH{drain_load}} & ~queue_valid & valid_below;
   assign load_shift = {DEPTH{drain_load}} & queue_valid & ~valid_above;
 
+  // Every entry below the tail loads on a shift, valid or not. The tail shifts in only itself, so
+  // it loads just when it takes the drain register.
   always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      queue_above[i] = queue[i+1];
-    end
-    queue_above[DEPTH-1] = queue[DEPTH-1];
     for (int i = 0; i < DEPTH; i++) begin
       if (accept) begin
         queue_valid_next[i] = valid_above[i] || load_shift[i];
-        queue_next[i] = load_shift[i] ? drain_entry : queue_above[i];
       end else begin
         queue_valid_next[i] = queue_valid[i] || load_hold[i];
-        queue_next[i] = load_hold[i] ? drain_entry : queue[i];
       end
     end
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      queue_load[i] = accept || load_hold[i];
+      queue_next[i] = (accept && !load_shift[i]) ? queue[i+1] : drain_entry;
+    end
+    queue_load[DEPTH-1] = accept ? load_shift[DEPTH-1] : load_hold[DEPTH-1];
+    queue_next[DEPTH-1] = drain_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -433,12 +470,23 @@ module mfc_get_path
       ls_wr_valid <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
-      ls_wr_valid <= queue_valid_next[0] && !queue_next[0].bad;
+      ls_wr_valid <= queue_valid_next[0] && !(queue_load[0] ? queue_next[0].bad : queue[0].bad);
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue <= queue_next;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic queue_clk;
+
+    mfc_clock_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (queue_load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[i] <= queue_next[i];
+    end
   end
 
   assign ls_wr_addr = queue[0].line;

@@ -78,10 +78,14 @@ module mfc_put_path
   endfunction
 
   // READ QUEUE
+  // Each entry is written from its own block under its own gated clock, which the linter would
+  // report as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]  queue_slot [READS];
   logic [13:0] queue_base [READS];
   logic [2:0]  queue_first [READS];
   logic [2:0]  queue_last [READS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -120,13 +124,25 @@ module mfc_put_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      queue_slot[queue_tail] <= fill_slot;
-      queue_base[queue_tail] <= new_base;
-      queue_first[queue_tail] <= new_first;
-      queue_last[queue_tail] <= new_last;
+  for (genvar i = 0; i < READS; i++) begin : g_queue_entry
+    logic queue_entry_clk;
+
+    mfc_clock_gate u_queue_entry_gate (
+      .clk        (clk),
+      .enable     (fill && queue_tail == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (queue_entry_clk)
+    );
+
+    always_ff @(posedge queue_entry_clk) begin
+      queue_slot[i] <= fill_slot;
+      queue_base[i] <= new_base;
+      queue_first[i] <= new_first;
+      queue_last[i] <= new_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (issue_put) begin
       read_next <= issue_beat + 3'd1;
     end
@@ -146,6 +162,7 @@ module mfc_put_path
   logic        skid_list;
   logic [5:0]  skid_slot;
   logic [2:0]  skid_beat;
+  logic        skid_clk;
   logic        read_handshake;
 
   assign push_ok = !skid_valid;
@@ -181,12 +198,23 @@ module mfc_put_path
         request_slot <= queue_slot[queue_head];
         request_beat <= issue_beat;
       end
-    end else if (push) begin
-      skid_addr <= push_addr;
-      skid_list <= lrd_take;
-      skid_slot <= queue_slot[queue_head];
-      skid_beat <= issue_beat;
     end
+  end
+
+  // The skid enable takes ls_rd_req_ready straight from its port, because the skid must load in
+  // the cycle of the stall.
+  mfc_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (ls_rd_req_valid && !ls_rd_req_ready && push),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_addr <= push_addr;
+    skid_list <= lrd_take;
+    skid_slot <= queue_slot[queue_head];
+    skid_beat <= issue_beat;
   end
 
   // RESPONSE TAGS
@@ -257,11 +285,14 @@ module mfc_put_path
   end
 
   // SEND ORDER
+  // Written per entry like the read queue
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]  order_slot [SLOTS];
   logic [2:0]  order_first [SLOTS];
   logic [2:0]  order_last [SLOTS];
   logic [3:0]  order_start [SLOTS];
   logic [3:0]  order_end [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [5:0]  order_head;
   logic [5:0]  order_tail;
   logic [5:0]  order_count;
@@ -275,6 +306,7 @@ module mfc_put_path
   logic [3:0]  current_end;
   logic        current_load;
   logic        current_finish;
+  logic        current_clk;
 
   logic [SLOTS-1:0] requested;
   logic [SLOTS-1:0] sent;
@@ -299,15 +331,23 @@ module mfc_put_path
     end
   end
 
-  // A pointer past the last slot must write nothing, as the language defines. The bound is
-  // spelled out because without it the netlist wrote a slot from such a state.
-  always_ff @(posedge clk) begin
-    if (fill && order_tail < 6'(SLOTS)) begin
-      order_slot[order_tail] <= fill_slot;
-      order_first[order_tail] <= new_first;
-      order_last[order_tail] <= new_last;
-      order_start[order_tail] <= new_start;
-      order_end[order_tail] <= new_end;
+  // A tail past the last slot matches no entry and writes nothing.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_order_entry
+    logic order_entry_clk;
+
+    mfc_clock_gate u_order_entry_gate (
+      .clk        (clk),
+      .enable     (fill && order_tail == 6'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (order_entry_clk)
+    );
+
+    always_ff @(posedge order_entry_clk) begin
+      order_slot[i] <= fill_slot;
+      order_first[i] <= new_first;
+      order_last[i] <= new_last;
+      order_start[i] <= new_start;
+      order_end[i] <= new_end;
     end
   end
 
@@ -375,15 +415,27 @@ module mfc_put_path
 
   always_ff @(posedge clk) begin
     if (current_load) begin
-      current_slot <= order_slot[order_head];
       current_beat <= order_first[order_head];
-      current_first <= order_first[order_head];
-      current_last <= order_last[order_head];
-      current_start <= order_start[order_head];
-      current_end <= order_end[order_head];
     end else if (launch) begin
       current_beat <= current_beat + 3'd1;
     end
+  end
+
+  // The gate takes current_load as it is, although it ends in the launch decision. A copy from a
+  // cycle earlier would have to predict the launch, which depends on this cycle's inputs.
+  mfc_clock_gate u_current_gate (
+    .clk        (clk),
+    .enable     (current_load),
+    .test_enable(scan_en),
+    .gated_clk  (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_slot <= order_slot[order_head];
+    current_first <= order_first[order_head];
+    current_last <= order_last[order_head];
+    current_start <= order_start[order_head];
+    current_end <= order_end[order_head];
   end
 
   mfc_index_check #(.ENTRIES(SLOTS)) u_check_order_head (.clk, .rst, .enable(1'b1), .index(order_head));

@@ -24,12 +24,15 @@ module mfc_tracker
 
   // SLOT STATE
   output logic [TRACKER_SLOTS-1:0] busy,
+  // each slot on its own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   output logic [13:0] slot_base [TRACKER_SLOTS],
   output logic [2:0]  slot_first [TRACKER_SLOTS],
   output logic [2:0]  slot_last [TRACKER_SLOTS],
   output logic [3:0]  slot_start [TRACKER_SLOTS],
   output logic [3:0]  slot_end [TRACKER_SLOTS],
   output logic [7:0]  slot_done [TRACKER_SLOTS],
+  /* verilator lint_on MULTIDRIVEN */
 
   // BEATS
   input  logic        beat_valid,
@@ -54,9 +57,12 @@ module mfc_tracker
 
   localparam int SLOTS = TRACKER_SLOTS;
 
+  // each slot on its own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]       qslot [SLOTS];
-  logic [5:0]       fill_qslot;
   logic [SLOTS-1:0] slot_err;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [5:0]       fill_qslot;
   logic [SLOTS-1:0] old;
   logic [6:0]       end_offset;
 
@@ -143,27 +149,50 @@ module mfc_tracker
     end
   end
 
-  // Done and error bits clear with the allocation, the fields follow one cycle later.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (fill && fill_slot == 6'(s)) begin
-        qslot[s] <= fill_qslot;
-        slot_base[s] <= new_base;
-        slot_first[s] <= new_first;
-        slot_last[s] <= new_last;
-        slot_start[s] <= new_start;
-        slot_end[s] <= new_end;
-      end
-    end
-  end
+  // SLOT TABLES
+  // Done and error bits clear with the allocation, the fields follow one cycle later. The fields
+  // and the done bits have separate gates, because a beat must not reload a slot's fields.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic fields_load;
+    logic fields_clk;
+    logic done_clear;
+    logic done_load;
+    logic done_clk;
 
-  // The done bits are reset as well, because the drain reads every slot that holds a done beat.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (rst || (alloc && alloc_slot == 6'(s))) begin
+    assign fields_load = fill && fill_slot == 6'(s);
+
+    mfc_clock_gate u_fields_gate (
+      .clk        (clk),
+      .enable     (fields_load),
+      .test_enable(scan_en),
+      .gated_clk  (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      qslot[s] <= fill_qslot;
+      slot_base[s] <= new_base;
+      slot_first[s] <= new_first;
+      slot_last[s] <= new_last;
+      slot_start[s] <= new_start;
+      slot_end[s] <= new_end;
+    end
+
+    // The done bits are reset as well, because the drain reads every slot that holds a done beat.
+    assign done_clear = rst || (alloc && alloc_slot == 6'(s));
+    assign done_load = done_clear || (beat_valid && beat_slot == 6'(s));
+
+    mfc_clock_gate u_done_gate (
+      .clk        (clk),
+      .enable     (done_load),
+      .test_enable(scan_en),
+      .gated_clk  (done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
+      if (done_clear) begin
         slot_done[s] <= '0;
         slot_err[s] <= 1'b0;
-      end else if (beat_valid && beat_slot == 6'(s)) begin
+      end else begin
         slot_done[s][beat_index] <= 1'b1;
         slot_err[s] <= slot_err[s] | beat_err;
       end
