@@ -236,12 +236,6 @@ module mfc_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetching) begin
-      list_address <= command_list_address;
-    end
-  end
-
   assign list_count = elements_left;
   assign element_take = state == ELEMENT && element_valid;
 
@@ -295,14 +289,36 @@ module mfc_context #(
     end
   end
 
+  // COMMAND FIELDS
+  logic command_clk;
+
+  mfc_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (fetching),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    slot <= qrd_slot;
+    list_mode <= command_list;
+    ea_high <= command_ea[63:32];
+    list_address <= command_list_address;
+  end
+
   // POSITION UPDATE
-  always_ff @(posedge clk) begin
+  logic position_clk;
+
+  mfc_clock_gate u_position_gate (
+    .clk        (clk),
+    .enable     (fetching || element_take || xfer_take),
+    .test_enable(scan_en),
+    .gated_clk  (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (fetching) begin
-      slot <= qrd_slot;
-      list_mode <= command_list;
-      ea_high <= command_ea[63:32];
       ea <= command_ea;
-      elements_left <= command_size[14:3];
       if (command_list) begin
         lsa <= {command_lsa[17:4], 4'd0};
         remaining <= '0;
@@ -314,11 +330,27 @@ module mfc_context #(
       ea <= {ea_high, element_data[31:0]};
       lsa <= {element_line, element_data[3:0]};
       remaining <= element_size;
-      elements_left <= elements_left - 12'd1;
-    end else if (xfer_take) begin
+    end else begin
       ea <= {block_upper_next[5] ? page_next : ea[63:12], block_upper_next[4:0], block_next};
       lsa <= lsa + {10'd0, xfer_len};
       remaining <= remaining - {7'd0, xfer_len};
+    end
+  end
+
+  logic elements_clk;
+
+  mfc_clock_gate u_elements_gate (
+    .clk        (clk),
+    .enable     (fetching || element_take),
+    .test_enable(scan_en),
+    .gated_clk  (elements_clk)
+  );
+
+  always_ff @(posedge elements_clk) begin
+    if (fetching) begin
+      elements_left <= command_size[14:3];
+    end else begin
+      elements_left <= elements_left - 12'd1;
     end
   end
 
@@ -331,11 +363,18 @@ module mfc_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (third_hit) begin
-      held_page <= ea[31:12];
-      held_rpn <= tlb_rpn;
-    end
+  logic held_clk;
+
+  mfc_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (third_hit),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_page <= ea[31:12];
+    held_rpn <= tlb_rpn;
   end
 
   // An invalidate drops the lookups in flight, and the context asks again from its own position.
@@ -349,11 +388,18 @@ module mfc_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_grant) begin
-      slb_found <= slb_hit;
-      slb_select <= slb_entry;
-    end
+  logic lookup_clk;
+
+  mfc_clock_gate u_lookup_gate (
+    .clk        (clk),
+    .enable     (lookup_grant),
+    .test_enable(scan_en),
+    .gated_clk  (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    slb_found <= slb_hit;
+    slb_select <= slb_entry;
   end
 
   // TRANSFER REGISTER
@@ -368,13 +414,20 @@ module mfc_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_fresh || load_held) begin
-      xfer_addr <= {load_fresh ? tlb_rpn : held_rpn, ea[11:0]};
-      xfer_lsa <= lsa;
-      xfer_len <= length;
-      block_end <= remaining >= {7'd0, room};
-    end
+  logic transfer_clk;
+
+  mfc_clock_gate u_transfer_gate (
+    .clk        (clk),
+    .enable     (load_fresh || load_held),
+    .test_enable(scan_en),
+    .gated_clk  (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    xfer_addr <= {load_fresh ? tlb_rpn : held_rpn, ea[11:0]};
+    xfer_lsa <= lsa;
+    xfer_len <= length;
+    block_end <= remaining >= {7'd0, room};
   end
 
   assign xfer_qslot = slot;

@@ -75,8 +75,11 @@ module mfc_list_engine (
 
   // PER DIRECTION
   logic [1:0]  eligible;
+  // Each direction loads its fetch position on a separate gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [17:0] fetch_address [2];
   logic [11:0] fetch_left [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  epoch;
   logic [7:0]  available [2];
 
@@ -125,11 +128,20 @@ module mfc_list_engine (
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic fetch_clk;
+
+    mfc_clock_gate u_fetch_gate (
+      .clk        (clk),
+      .enable     (start[d] || request_load[d]),
+      .test_enable(scan_en),
+      .gated_clk  (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
       if (start[d]) begin
         fetch_address[d] <= start_address[d];
         fetch_left[d] <= start_count[d];
-      end else if (request_load[d]) begin
+      end else begin
         fetch_address[d] <= fetch_address[d] + {13'd0, step, 3'd0};
         fetch_left[d] <= fetch_left[d] - {10'd0, step};
       end
@@ -160,10 +172,17 @@ module mfc_list_engine (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_low && write_high) begin
-        hold_data <= lrd_rsp_data[127:64];
-      end
+    logic hold_clk;
+
+    mfc_clock_gate u_hold_gate (
+      .clk        (clk),
+      .enable     (write_low && write_high),
+      .test_enable(scan_en),
+      .gated_clk  (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_data <= lrd_rsp_data[127:64];
     end
 
     always_ff @(posedge clk) begin
@@ -246,14 +265,21 @@ module mfc_list_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load != 2'b00) begin
-      request_direction <= pick;
-      request_epoch <= epoch[pick];
-      request_low <= !fetch_address[pick][3];
-      request_high <= fetch_address[pick][3] || fetch_left[pick] != 12'd1;
-      lrd_addr <= fetch_address[pick][17:4];
-    end
+  logic request_clk;
+
+  mfc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_load != 2'b00),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_direction <= pick;
+    request_epoch <= epoch[pick];
+    request_low <= !fetch_address[pick][3];
+    request_high <= fetch_address[pick][3] || fetch_left[pick] != 12'd1;
+    lrd_addr <= fetch_address[pick][17:4];
   end
 
   // The urgency follows the buffer of the direction that the pending request serves.

@@ -125,11 +125,18 @@ module mfc_refill (
   assign miss_grant[0] = accept && miss_request[0];
   assign miss_grant[1] = accept && !miss_request[0];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      vsid <= miss_grant[1] ? miss_vsid[1] : miss_vsid[0];
-      page <= miss_grant[1] ? miss_page[1] : miss_page[0];
-    end
+  logic request_clk;
+
+  mfc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    vsid <= miss_grant[1] ? miss_vsid[1] : miss_vsid[0];
+    page <= miss_grant[1] ? miss_page[1] : miss_page[0];
   end
 
   assign rfl_req_vsid = vsid;
@@ -247,9 +254,18 @@ module mfc_refill (
   assign tag_way = {14'd0, page[15:6], vsid};
   assign xlat_way = {10'd0, response_perm, response_rpn};
 
+  logic hold_clk;
+
+  mfc_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (state == MERGE_TAGS || state == MERGE_XLAT),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
   // The victim way is merged through a compare per way. An indexed part-select at 64*victim_way was
   // read differently by synthesis and by simulation, and ways 1 to 3 were installed as zero.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (state == MERGE_TAGS) begin
       hold <= tag_rdata;
       for (int w = 0; w < 4; w++) begin
@@ -257,7 +273,7 @@ module mfc_refill (
           hold[64*w +: 64] <= tag_way;
         end
       end
-    end else if (state == MERGE_XLAT) begin
+    end else begin
       hold <= xlat_rdata;
       for (int w = 0; w < 4; w++) begin
         if (victim_way == 2'(w)) begin

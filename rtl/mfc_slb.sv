@@ -20,8 +20,11 @@ module mfc_slb (
   localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0] valid;
+  // The entry words load on gated clocks of their own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [35:0]        esid [ENTRIES];
   logic [39:0]        vsid [ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
 
   // ENTRY WRITES
   always_ff @(posedge clk) begin
@@ -32,14 +35,49 @@ module mfc_slb (
     end
   end
 
+  // The four high ESID bits are too few to pay for a gate, so they keep the hold mux.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      case (wr_word)
-        2'd0: esid[wr_index][31:0] <= wr_data;
-        2'd1: esid[wr_index][35:32] <= wr_data[3:0];
-        2'd2: vsid[wr_index][31:0] <= wr_data;
-        default: vsid[wr_index][39:32] <= wr_data[7:0];
-      endcase
+    if (wr_valid && wr_word == 2'd1) begin
+      esid[wr_index][35:32] <= wr_data[3:0];
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic esid_clk;
+    logic vsid_low_clk;
+    logic vsid_high_clk;
+
+    mfc_clock_gate u_esid_gate (
+      .clk        (clk),
+      .enable     (wr_valid && wr_index == 3'(i) && wr_word == 2'd0),
+      .test_enable(scan_en),
+      .gated_clk  (esid_clk)
+    );
+
+    mfc_clock_gate u_vsid_low_gate (
+      .clk        (clk),
+      .enable     (wr_valid && wr_index == 3'(i) && wr_word == 2'd2),
+      .test_enable(scan_en),
+      .gated_clk  (vsid_low_clk)
+    );
+
+    mfc_clock_gate u_vsid_high_gate (
+      .clk        (clk),
+      .enable     (wr_valid && wr_index == 3'(i) && wr_word == 2'd3),
+      .test_enable(scan_en),
+      .gated_clk  (vsid_high_clk)
+    );
+
+    always_ff @(posedge esid_clk) begin
+      esid[i][31:0] <= wr_data;
+    end
+
+    always_ff @(posedge vsid_low_clk) begin
+      vsid[i][31:0] <= wr_data;
+    end
+
+    always_ff @(posedge vsid_high_clk) begin
+      vsid[i][39:32] <= wr_data[7:0];
     end
   end
 

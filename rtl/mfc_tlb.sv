@@ -77,11 +77,18 @@ module mfc_tlb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      second_set <= lookup_set;
-      second_tag <= lookup_tag;
-    end
+  logic second_clk;
+
+  mfc_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (lookup_valid),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_set <= lookup_set;
+    second_tag <= lookup_tag;
   end
 
   // TAG COMPARE
@@ -154,23 +161,40 @@ module mfc_tlb (
   assign set_valid = valid[install_set];
   assign set_pointer = pointer[install_set];
 
+  logic valid_clk;
+  logic pointer_clk;
+
+  mfc_clock_gate u_valid_gate (
+    .clk        (clk),
+    .enable     (rst || inval || way_install),
+    .test_enable(scan_en),
+    .gated_clk  (valid_clk)
+  );
+
+  mfc_clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (rst || way_install),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clk)
+  );
+
   // The invalidate wins over an install in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (rst || inval) begin
       for (int s = 0; s < SETS; s++) begin
         valid[s] <= '0;
       end
-    end else if (way_install) begin
+    end else begin
       valid[install_set][install_way] <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       for (int s = 0; s < SETS; s++) begin
         pointer[s] <= '0;
       end
-    end else if (way_install) begin
+    end else begin
       pointer[install_set] <= install_way + 2'd1;
     end
   end
