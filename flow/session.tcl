@@ -15,11 +15,33 @@ read_db $::env(ODB)
 # Every mode of sign-off is timed at the slow corner and the fast one, each in a scene of its
 # own. Hold in shift mode, where the crossings between clk and tck have no exceptions, would go
 # unrepaired in the functional mode alone.
+# The port budgets' reference register is taken nearest the mean clock arrival over every scene
+# of the session. A register behind a gate that one mode holds closed (the collars' bypass
+# registers in func and bist, every gated register in shift) has no arrival in that mode's
+# scenes, and taken as that mode's reference it would put every port budget at zero latency.
+# Each mode's constraints are therefore read with only that mode's own scenes in view.
+proc read_mode_sdc {mode file} {
+    rename ::sta::scenes ::sta::session_scenes
+    proc ::sta::scenes {} [format {
+        set own [lmap scene [::sta::session_scenes] {
+            expr {[string match %s_* [$scene name]] ? $scene : [continue]}
+        }]
+        expr {[llength $own] ? $own : [::sta::session_scenes]}
+    } $mode]
+    set status [catch {with_output_to_variable messages {read_sdc -mode $mode $file}} result]
+    rename ::sta::scenes {}
+    rename ::sta::session_scenes ::sta::scenes
+    if {$status} {
+        error $result
+    }
+    return $messages
+}
+
 proc read_constraints {} {
     set failures {}
     foreach mode $::env(MODES) {
         set file [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]
-        with_output_to_variable messages {read_sdc -mode $mode $file}
+        set messages [read_mode_sdc $mode $file]
         puts $messages
         foreach line [split $messages \n] {
             if {[regexp {not found|does nothing|matches nothing} $line]} {
