@@ -113,7 +113,9 @@ module mfc_back
 
   // TRACKERS
   for (genvar d = 0; d < 2; d++) begin : g_tracker
-    mfc_tracker tracker (
+    mfc_tracker #(
+      .GATED_FIELDS(d == DIR_GET)
+    ) tracker (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),

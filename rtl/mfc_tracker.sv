@@ -1,7 +1,10 @@
 // Transfer slots of one direction, from the request until the transfer completes.
 module mfc_tracker
   import mfc_pkg::*;
-(
+#(
+  parameter bit GATED_FIELDS = 1'b1  // the put side reads only qslot, too few flops for a gate
+) (
+
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -161,20 +164,26 @@ module mfc_tracker
 
     assign fields_load = fill && fill_slot == 6'(s);
 
-    mfc_clock_gate u_fields_gate (
-      .clk        (clk),
-      .enable     (fields_load),
-      .test_enable(scan_en),
-      .gated_clk  (fields_clk)
-    );
+    if (GATED_FIELDS) begin : g_gated
+      mfc_clock_gate u_fields_gate (
+        .clk        (clk),
+        .enable     (fields_load),
+        .test_enable(scan_en),
+        .gated_clk  (fields_clk)
+      );
+    end else begin : g_free
+      assign fields_clk = clk;
+    end
 
     always_ff @(posedge fields_clk) begin
-      qslot[s] <= fill_qslot;
-      slot_base[s] <= new_base;
-      slot_first[s] <= new_first;
-      slot_last[s] <= new_last;
-      slot_start[s] <= new_start;
-      slot_end[s] <= new_end;
+      if (GATED_FIELDS || fields_load) begin
+        qslot[s] <= fill_qslot;
+        slot_base[s] <= new_base;
+        slot_first[s] <= new_first;
+        slot_last[s] <= new_last;
+        slot_start[s] <= new_start;
+        slot_end[s] <= new_end;
+      end
     end
 
     // The done bits are reset as well, because the drain reads every slot that holds a done beat.
