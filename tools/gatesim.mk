@@ -56,8 +56,10 @@ gate-reset:
 
 # The collar table names the nets that feed each bypass register, found from the cells'
 # Liberty functions. COLLAR_NETLIST lets a changed copy of the netlist be simulated against
-# the nets of the released one.
+# the nets of the released one. CAPTURE_PLUSARGS takes the capture bench's fault option
+# +ungated_prediction.
 COLLAR_NETLIST ?= $(NETLIST)
+CAPTURE_PLUSARGS ?=
 
 gate-capture:
 	$(call gate_inputs,capture)
@@ -67,4 +69,4 @@ gate-capture:
 	    --out $(GATE_BUILD)/capture/scan_chains.svh --flops $(GATE_BUILD)/capture/scan_flops.svh
 	python3 scripts/collar_nets.py --chains $(CHAINS) --netlist $(COLLAR_NETLIST) --liberty $(SLOW_LIBS) \
 	    --out $(GATE_BUILD)/capture/collar_nets.svh
-	$(call gate_run,capture,+incdir+$(GATE_BUILD)/capture)
+	$(call gate_run,capture,+incdir+$(GATE_BUILD)/capture $(CAPTURE_PLUSARGS))
