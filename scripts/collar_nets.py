@@ -102,7 +102,7 @@ class Netlist:
             outputs = set(logic[master]) if master in logic else set()
             for pin, net in pins.items():
                 base = pin.split("[")[0]
-                if base in outputs or (master not in logic and base in ("Q", "QN", "H", "L")
+                if base in outputs or (master not in logic and base in ("Q", "QN", "H", "L", "GCLK")
                                        ) or base in MACRO_OUTPUTS:
                     self.driver[net] = (name, pin)
                 elif net:
@@ -222,20 +222,27 @@ def macro_pin(ports, port, bit):
 
 # The collar input is the net that carries the port's value, as the macro pin gives it with
 # the engine off (and test mode off for an enable), and that reaches both the macro pin and
-# the bypass flops that fold it in. Of those, the one nearest the collar is taken. Where
+# the bypass flops that fold it in. Of those, the one that reaches the most of these flops is
+# taken, and then the one nearest the collar. Synthesis may build the macro's input mux twice
+# and feed the fold from both copies, so no single net need reach every folding flop. An
+# enable must still reach every bypass flop, through its D pin or its clock gate. Where
 # synthesis has merged the port into the macro's input mux, only the bypass side keeps a net
 # of its own, and that one is returned as not shared.
-def find_input(netlist, pin_net, bypass_cones, fixed_test, fixed_function):
+def find_input(netlist, pin_net, bypass_cones, fixed_test, fixed_function, every=False):
     reference = netlist.value(pin_net, fixed_test)
     macro_cone = netlist.cone(pin_net)
     candidates = []
-    for net in set(bypass_cones[0]).intersection(*bypass_cones[1:]):
-        reach = max(cone[net] for cone in bypass_cones)
+    if every:
+        nets = set(bypass_cones[0]).intersection(*bypass_cones[1:])
+    else:
+        nets = set().union(*bypass_cones)
+    for net in nets:
+        depths = [cone[net] for cone in bypass_cones if net in cone]
         if net in macro_cone:
-            candidates.append((0, macro_cone[net] + reach, net))
+            candidates.append((0, -len(depths), macro_cone[net] + max(depths), net))
         else:
-            candidates.append((1, reach, net))
-    for unshared, _, net in sorted(candidates):
+            candidates.append((1, -len(depths), max(depths), net))
+    for unshared, _, _, net in sorted(candidates):
         candidate = netlist.value(net, fixed_function)
         if candidate == reference:
             return net, False, not unshared
@@ -253,6 +260,56 @@ def collars(netlist):
     if not found:
         raise CollarError("no collar bypass flops in the netlist")
     return found
+
+
+# A bypass flop loads through its D pin and, where its clock is gated, through the ENA pin of
+# every clock gate between it and the clock port. Both cones are searched for the enables.
+def clock_gates(netlist, flop):
+    gates = []
+    net = netlist.cells[flop][1]["CLK"]
+    while True:
+        name, pin = netlist.driver.get(net, (None, None))
+        if name is None:
+            return gates
+        if name == "assign":
+            net = pin
+            continue
+        master, pins = netlist.cells[name]
+        if master.startswith("ICG"):
+            gates.append(name)
+            net = pins["CLK"]
+        elif master.startswith(("BUF", "HB", "CKBUF", "INV", "CKINV")):
+            net = pins["A"]
+        else:
+            raise CollarError(f"the clock of {flop} comes from {master} {name}")
+
+
+def load_cone(netlist, flop, cut):
+    cone = dict(netlist.cone(netlist.cells[flop][1]["D"], cut=cut))
+    for gate in clock_gates(netlist, flop):
+        for net, depth in netlist.cone(netlist.cells[gate][1]["ENA"], cut=cut).items():
+            cone[net] = min(depth, cone.get(net, depth))
+    return cone
+
+
+# The router may buffer a macro pin on its own, below the net that the fold reads. Such a
+# buffer is driven in BIST as well, and the net above it is the one that scan can observe.
+def pin_source(netlist, pin_net, members):
+    net = pin_net
+    buffers = 0
+    while not any(net in cone for cone in members):
+        name, pin = netlist.driver.get(net, (None, None))
+        if name is None:
+            return pin_net, 0
+        if name == "assign":
+            net = pin
+            continue
+        master, pins = netlist.cells[name]
+        if not master.startswith(("BUF", "HB", "INV")):
+            return pin_net, 0
+        net = pins["A"]
+        buffers += 1
+    return net, buffers
 
 
 def engine_flop(netlist, path):
@@ -294,13 +351,15 @@ def analyse(netlist):
         test_off = ((engine_net, 0), (test_net, 0))
         cones = {index: netlist.cone(netlist.cells[flop][1]["D"], cut={test_net})
                  for index, flop in bypass.items()}
+        loads = {index: load_cone(netlist, flop, {test_net}) for index, flop in bypass.items()}
 
         controls = []
         for position, (port, bit) in enumerate(order):
             members = [cones[index] for index in cones if index % len(order) == position]
             pin_net = pins[macro_pin(ports, port, bit)]
             if port in ENABLES:
-                found = find_input(netlist, pin_net, list(cones.values()), test_off, test_off)
+                found = find_input(netlist, pin_net, list(loads.values()), test_off, test_off,
+                                   every=True)
             elif members:
                 found = find_input(netlist, pin_net, members, test_on, test_on)
             else:
@@ -308,7 +367,8 @@ def analyse(netlist):
             if found is None and members:
                 raise CollarError(f"{path}: no net carries {label(port, bit)} to the bypass")
             control = {"port": label(port, bit), "folded": len(members), "site": None,
-                       "shared": False, "net": None, "inverted": False}
+                       "shared": False, "net": None, "inverted": False, "pin": pin_net}
+            control["pin_site"], control["pin_buffers"] = pin_source(netlist, pin_net, members)
             if found:
                 control["site"] = found[0]
                 control["shared"] = found[2]
@@ -330,13 +390,19 @@ def analyse(netlist):
         # The compare flop is held off as well, so the unread macro's X stays out of bist_fail
         pinned = [engine_flop(netlist, path)]
         pinned += [(name, 0) for name in netlist.cells if name.startswith(f"{path}.u_collar.check$")]
+        common = set.intersection(*(set(cone) for cone in loads.values()))
         result.append({"path": path, "kind": kind, "controls": controls, "data": data,
-                       "bypass": bypass, "pinned": pinned, "macro_pins": macro_pins})
+                       "bypass": bypass, "pinned": pinned, "macro_pins": macro_pins,
+                       "common": common})
     return result, test_net
 
 
 # One address bit and one enable per collar, each folded into a surviving bypass flop,
-# taking a net shared with the macro over one that reaches the bypass alone
+# taking a net shared with the macro over one that reaches the bypass alone. A single-port
+# collar folds the macro's own write enable and address pins, so each of those is faulted on
+# the pin net as well, or above the buffers that feed the pin alone. A fault must run alone in
+# its collar where it can close the collar's clock gate, which holds for an enable that
+# reaches every bypass flop.
 def faults(result):
     chosen = []
     for collar_index, collar in enumerate(result):
@@ -349,8 +415,26 @@ def faults(result):
                                           controls[bit]["port"] not in ENABLES))
         if not address or not enables:
             raise CollarError(f"{collar['path']}: no address bit or enable to fault")
-        chosen.append((collar_index, address[0]))
-        chosen.append((collar_index, enables[0]))
+        picks = [(bit, controls[bit]["site"]) for bit in (address[0], enables[0])]
+        if collar["kind"] == "ram":
+            pins = [address[0]] + [bit for bit, control in enumerate(controls)
+                                   if control["port"] == "we" and control["folded"]]
+            picks += [(bit, controls[bit]["pin_site"]) for bit in pins]
+        taken = set()
+        for bit, site in picks:
+            if (bit, site) in taken:
+                continue
+            taken.add((bit, site))
+            control = controls[bit]
+            alone = control["port"] in ENABLES + ("we",) and site in collar["common"]
+            if site == control["pin"]:
+                where = "macro pin"
+            elif site == control["pin_site"] and collar["kind"] == "ram":
+                where = "above the pin's buffers"
+            else:
+                where = "shared with the macro" if control["shared"] else "bypass side only"
+            chosen.append({"collar": collar_index, "bit": bit, "site": site, "alone": alone,
+                           "where": where})
     return chosen
 
 
@@ -417,26 +501,29 @@ def write_include(path, result, test_net, chosen, flop_position):
         out.write("endtask\n")
 
         out.write(f"\nlocalparam int FAULTS = {len(chosen)};\n")
-        out.write(f"localparam int FAULT_COLLAR [FAULTS] = '{{{', '.join(str(c) for c, _ in chosen)}}};\n")
-        out.write(f"localparam int FAULT_BIT [FAULTS] = '{{{', '.join(str(b) for _, b in chosen)}}};\n")
-        nets = ", ".join(f'"{result[c]["controls"][b]["site"]}"' for c, b in chosen)
+        for title, key in (("FAULT_COLLAR", "collar"), ("FAULT_BIT", "bit")):
+            values = ", ".join(str(fault[key]) for fault in chosen)
+            out.write(f"localparam int {title} [FAULTS] = '{{{values}}};\n")
+        nets = ", ".join(f'"{fault["site"]}"' for fault in chosen)
         out.write(f"localparam string FAULT_NET [FAULTS] = '{{{nets}}};\n")
-        shared = ", ".join("1'b1" if result[c]["controls"][b]["shared"] else "1'b0" for c, b in chosen)
-        out.write(f"localparam bit FAULT_SHARED [FAULTS] = '{{{shared}}};\n")
+        places = ", ".join(f'"{fault["where"]}"' for fault in chosen)
+        out.write(f"localparam string FAULT_WHERE [FAULTS] = '{{{places}}};\n")
+        alone = ", ".join("1'b1" if fault["alone"] else "1'b0" for fault in chosen)
+        out.write(f"localparam bit FAULT_ALONE [FAULTS] = '{{{alone}}};\n")
 
         # The net is read as driven, so a stuck value opposite to it is always a change
         out.write("\nfunction automatic logic fault_site(int fault);\n  case (fault)\n")
-        for number, (collar_index, bit) in enumerate(chosen):
-            out.write(f"    {number}: return {reference(result[collar_index]['controls'][bit]['site'])};\n")
+        for number, fault in enumerate(chosen):
+            out.write(f"    {number}: return {reference(fault['site'])};\n")
         out.write("    default: return 1'bx;\n  endcase\nendfunction\n")
         out.write("\ntask automatic force_fault(int fault, logic stuck);\n  case (fault)\n")
-        for number, (collar_index, bit) in enumerate(chosen):
-            site = reference(result[collar_index]['controls'][bit]['site'])
+        for number, fault in enumerate(chosen):
+            site = reference(fault["site"])
             out.write(f"    {number}: if (stuck) force {site} = 1'b1; else force {site} = 1'b0;\n")
         out.write("  endcase\nendtask\n")
         out.write("\ntask automatic release_fault(int fault);\n  case (fault)\n")
-        for number, (collar_index, bit) in enumerate(chosen):
-            out.write(f"    {number}: release {reference(result[collar_index]['controls'][bit]['site'])};\n")
+        for number, fault in enumerate(chosen):
+            out.write(f"    {number}: release {reference(fault['site'])};\n")
         out.write("  endcase\nendtask\n")
 
 
@@ -493,10 +580,15 @@ def main():
         split = [control["port"] for control in controls if control["site"] and not control["shared"]]
         if split:
             print(f"  bypass side only: {' '.join(split)}")
-    for collar_index, bit in chosen:
-        control = result[collar_index]["controls"][bit]
-        where = "shared with the macro" if control["shared"] else "bypass side only"
-        print(f"fault {result[collar_index]['path']} {control['port']}: net {control['site']}, {where}")
+    for fault in chosen:
+        collar = result[fault["collar"]]
+        control = collar["controls"][fault["bit"]]
+        alone = ", alone in its collar" if fault["alone"] else ""
+        where = fault["where"]
+        if where == "above the pin's buffers":
+            cells = control["pin_buffers"]
+            where += f" ({cells} cell{'s' if cells > 1 else ''} to pin net {control['pin']})"
+        print(f"fault {collar['path']} {control['port']}: net {fault['site']}, {where}{alone}")
     write_include(args.out, result, test_net, chosen, positions)
     return 0
 

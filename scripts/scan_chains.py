@@ -8,13 +8,16 @@ HEADER = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+(\S+)\s+(\S+)\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]+);", re.M)
 
 # Kit cells that a scan path passes through, by name prefix
 BUFFERS = ("BUF", "HB", "CKBUF")
 INVERTERS = ("INV", "CKINV")
 PASSING = BUFFERS + INVERTERS + ("assign",)
 SCAN_FLOP = re.compile(r"^SDF")
+FALLING_FLOP = re.compile(r"^SDFL")
 LATCH = re.compile(r"^DLL|^DHL")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class ChainError(Exception):
@@ -77,7 +80,8 @@ def read_netlist(path):
         name = f"assign {number}"
         cells[name] = ("assign", {"A": plain(source), "Y": plain(target)})
         sinks[plain(source)].append((name, "A"))
-    return cells, sinks
+    inputs = {plain(port) for names in INPUT.findall(text) for port in names.split(",")}
+    return cells, sinks, inputs
 
 
 def scan_pin(master, lockup):
@@ -155,9 +159,88 @@ def trace(chain, cells, sinks, lockups, entries=None):
     return inverted ^ reached[0][1]
 
 
-def expectations(chains_path, netlist_path, flops=None):
+# CLOCK GATES
+# A flop's clock pin is traced back through buffers and inverters to a clock gate's GCLK or to
+# an input port, and a gate's CLK pin the same way, so gates behind gates are found as well.
+# The capture bench assumes that every flop and gate sees the rising edge of its port.
+def clock_drivers(cells):
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        if master.startswith(PASSING) and "Y" in pins:
+            drivers[pins["Y"]] = name
+        elif CLOCK_GATE.match(master) and "GCLK" in pins:
+            drivers[pins["GCLK"]] = name
+    return drivers
+
+
+def clock_source(name, cells, drivers, inputs):
+    master, pins = cells[name]
+    if "CLK" not in pins:
+        raise ChainError(f"{name} ({master}) has no CLK pin")
+    net = pins["CLK"]
+    inverted = False
+    passed = set()
+    while net not in inputs:
+        if net in passed:
+            raise ChainError(f"the clock of {name} runs in a loop through net {net}")
+        passed.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            raise ChainError(f"the clock of {name} comes from net {net}, which is neither a port, "
+                             f"a buffer, an inverter nor a clock gate")
+        driver_master, driver_pins = cells[driver]
+        if CLOCK_GATE.match(driver_master):
+            return driver, inverted
+        inverted ^= driver_master.startswith(INVERTERS)
+        net = driver_pins["A"]
+    return None, inverted
+
+
+def clock_gates(names, cells, inputs):
+    drivers = clock_drivers(cells)
+    parents = {}
+    gate_of = {}
+    pending = []
+    for name in names:
+        gate, inverted = clock_source(name, cells, drivers, inputs)
+        if inverted != bool(FALLING_FLOP.match(cells[name][0])):
+            raise ChainError(f"{name} captures on the falling edge of its clock port")
+        gate_of[name] = gate
+        if gate is not None:
+            pending.append(gate)
+    while pending:
+        gate = pending.pop()
+        if gate in parents:
+            continue
+        parent, inverted = clock_source(gate, cells, drivers, inputs)
+        if inverted:
+            raise ChainError(f"clock gate {gate} takes an inverted clock")
+        parents[gate] = parent
+        if parent is not None:
+            pending.append(parent)
+
+    # Parents ahead of their children, so that the bench can resolve them in one pass
+    order = []
+    placed = set()
+
+    def place(gate, path=()):
+        if gate in placed:
+            return
+        if gate in path:
+            raise ChainError(f"clock gate {gate} lies in a loop of clock gates")
+        if parents[gate] is not None:
+            place(parents[gate], path + (gate,))
+        placed.add(gate)
+        order.append(gate)
+
+    for gate in sorted(parents):
+        place(gate)
+    return order, parents, gate_of
+
+
+def expectations(chains_path, netlist_path, flops=None, gates=None):
     chains = read_chains(chains_path)
-    cells, sinks = read_netlist(netlist_path)
+    cells, sinks, inputs = read_netlist(netlist_path)
     elements = [element for chain in chains for element in chain["elements"]]
     lockups = {element["name"] for element in elements if element["lockup"]}
     listed = {element["name"] for element in elements}
@@ -172,6 +255,9 @@ def expectations(chains_path, netlist_path, flops=None):
         result.append((chain["length"], inverts))
         if flops is not None:
             flops.append(entries)
+    if gates is not None:
+        names = [name for entries in flops for name, _, _ in entries]
+        gates.extend(clock_gates(names, cells, inputs))
     return result
 
 
@@ -191,7 +277,7 @@ def escaped(name):
 
 # The flop table gives, for each chain position counted from scan_in, the inversion between
 # scan_in and the flop's scan input, and the tasks that read every flop's D pin and state.
-def write_flops(path, flops):
+def write_flops(path, flops, gates):
     longest = max(len(entries) for entries in flops)
     with open(path, "w") as out:
         out.write(f"localparam int LONGEST = {longest};\n")
@@ -216,6 +302,30 @@ def write_flops(path, flops):
                 invert = "~" if pin == "QN" else ""
                 out.write(f"  value[{chain}][{position}] = {invert}dut.{escaped(name)}.{pin};\n")
         out.write("endtask\n")
+        write_gates(out, flops, longest, *gates)
+
+
+# Gates are numbered in the order given, parents first. A flop or gate on a port gets -1.
+def write_gates(out, flops, longest, order, parents, gate_of):
+    number = {gate: index for index, gate in enumerate(order)}
+    out.write(f"\nlocalparam int GATES = {len(order)};\n")
+    out.write("// One entry is kept without gates, because an unpacked array cannot be empty\n")
+    out.write(f"localparam int GATE_ENTRIES = {max(len(order), 1)};\n")
+    names = ", ".join(f'"{gate}"' for gate in order) or '""'
+    out.write(f"localparam string GATE_NAME [GATE_ENTRIES] = '{{{names}}};\n")
+    parent = ", ".join(str(number.get(parents[gate], -1)) for gate in order) or "-1"
+    out.write(f"localparam int GATE_PARENT [GATE_ENTRIES] = '{{{parent}}};\n")
+    rows = []
+    for entries in flops:
+        row = [str(number.get(gate_of[name], -1)) for name, _, _ in entries]
+        rows.append("'{" + ", ".join(row + ["-1"] * (longest - len(entries))) + "}")
+    out.write("localparam int FLOP_GATE [CHAINS][LONGEST] = '{\n  " + ",\n  ".join(rows) + "};\n")
+    out.write("\ntask automatic read_gate_enables(output logic value [GATE_ENTRIES]);\n")
+    for index, gate in enumerate(order):
+        out.write(f"  value[{index}] = dut.{escaped(gate)}.ENA | dut.{escaped(gate)}.SE;\n")
+    if not order:
+        out.write("  value[0] = 1'b1;\n")
+    out.write("endtask\n")
 
 
 def main():
@@ -227,8 +337,9 @@ def main():
     args = parser.parse_args()
 
     flops = [] if args.flops else None
+    gates = [] if args.flops else None
     try:
-        result = expectations(args.chains, args.netlist, flops)
+        result = expectations(args.chains, args.netlist, flops, gates)
     except (ChainError, OSError) as error:
         print(f"scan chains: {error}")
         return 1
@@ -237,7 +348,12 @@ def main():
         print(f"chain {index}: length {length}, {'inverting' if inverts else 'non-inverting'}")
     write_include(args.out, result, args.chains, args.netlist)
     if args.flops:
-        write_flops(args.flops, flops)
+        order, parents, gate_of = gates
+        gated = sum(gate is not None for gate in gate_of.values())
+        nested = sum(parent is not None for parent in parents.values())
+        print(f"clock gates: {len(order)} ({nested} behind another gate), {gated} scan flops "
+              f"behind them, {len(gate_of) - gated} on a clock port")
+        write_flops(args.flops, flops, gates)
     return 0
 
 

@@ -113,3 +113,89 @@ def test_flop_table(tmp_path):
     assert "value[0][0] = dut.\\a[0]$_DFF_P_ .D;" in text
     assert "value[1][1] = ~dut.\\e .QN;" in text
     assert '"scan_lockup_1_0"' not in text
+
+
+# Flop g0 hangs on gate u_a through a buffer, g1 on gate u_b behind u_a through two
+# inverters, and f on the clock port
+GATED = r"""
+module top (clk, scan_en, scan_in, scan_out, load_a, load_b);
+ input clk;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ input load_a;
+ input load_b;
+
+ ICGx1_ASAP7_75t_R \u_a.u_cell  (.ENA(load_a), .GCLK(gclk_a), .SE(scan_en), .CLK(clk));
+ BUFx2_ASAP7_75t_R clock_buffer (.A(gclk_a), .Y(clk_a));
+ ICGx1_ASAP7_75t_R \u_b.u_cell  (.ENA(load_b), .GCLK(gclk_b), .SE(scan_en), .CLK(gclk_a));
+ INVx1_ASAP7_75t_R clock_inverter_1 (.A(gclk_b), .Y(clk_b_n));
+ INVx1_ASAP7_75t_R clock_inverter_2 (.A(clk_b_n), .Y(clk_b));
+ SDFHx1_ASAP7_75t_R g0 (.CLK(clk_a), .QN(n1), .D(d0), .SE(scan_en), .SI(scan_in[0]));
+ SDFHx1_ASAP7_75t_R g1 (.CLK(clk_b), .QN(n2), .D(d1), .SE(scan_en), .SI(n1));
+ SDFHx1_ASAP7_75t_R f (.CLK(clk), .QN(scan_out[0]), .D(d2), .SE(scan_en), .SI(n2));
+endmodule
+"""
+
+GATED_CHAINS = """chain 0 length 3 scan_in[0] scan_out[0]
+  g0 clk
+  g1 clk
+  f clk
+"""
+
+
+def run_flops(tmp_path, netlist, chains=GATED_CHAINS):
+    (tmp_path / "net.v").write_text(netlist)
+    (tmp_path / "chains.txt").write_text(chains)
+    flops = tmp_path / "flops.svh"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--chains", str(tmp_path / "chains.txt"),
+                             "--netlist", str(tmp_path / "net.v"), "--out", str(tmp_path / "c.svh"),
+                             "--flops", str(flops)], capture_output=True, text=True, timeout=60)
+    return result, flops
+
+
+def test_clock_gates(tmp_path):
+    result, flops = run_flops(tmp_path, GATED)
+    assert result.returncode == 0, result.stdout
+    assert "clock gates: 2 (1 behind another gate), 2 scan flops behind them, 1 on a clock port" \
+        in result.stdout
+    text = flops.read_text()
+    assert "localparam int GATES = 2;" in text
+    assert "GATE_NAME [GATE_ENTRIES] = '{\"u_a.u_cell\", \"u_b.u_cell\"};" in text
+    assert "GATE_PARENT [GATE_ENTRIES] = '{-1, 0};" in text
+    assert "FLOP_GATE [CHAINS][LONGEST] = '{\n  '{0, 1, -1}};" in text
+    assert "value[1] = dut.\\u_b.u_cell .ENA | dut.\\u_b.u_cell .SE;" in text
+
+
+def test_no_clock_gates(tmp_path):
+    result, flops = run_flops(tmp_path, NETLIST, CHAINS)
+    assert result.returncode == 0, result.stdout
+    text = flops.read_text()
+    assert "localparam int GATES = 0;" in text
+    assert "FLOP_GATE [CHAINS][LONGEST] = '{\n  '{-1, -1},\n  '{-1, -1}};" in text
+    assert "  value[0] = 1'b1;\n" in text
+
+
+def test_falling_edge_flop_fails(tmp_path):
+    result, flops = run_flops(tmp_path, GATED.replace(".Y(clk_b));", ".Y(clk_b_unused));").replace(
+        "SDFHx1_ASAP7_75t_R g1 (.CLK(clk_b)", "SDFHx1_ASAP7_75t_R g1 (.CLK(clk_b_n)"))
+    assert result.returncode == 1
+    assert "g1 captures on the falling edge of its clock port" in result.stdout
+    assert not flops.exists()
+
+
+def test_clock_through_logic_fails(tmp_path):
+    netlist = GATED.replace("BUFx2_ASAP7_75t_R clock_buffer (.A(gclk_a),",
+                            "AND2x2_ASAP7_75t_R clock_buffer (.B(load_b), .A(gclk_a),")
+    result, _ = run_flops(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "the clock of g0 comes from net clk_a, which is neither a port" in result.stdout
+
+
+def test_clock_loop_fails(tmp_path):
+    netlist = GATED.replace("BUFx2_ASAP7_75t_R clock_buffer (.A(gclk_a),",
+                            "BUFx2_ASAP7_75t_R clock_loop (.A(clk_a), .Y(clk_a_loop));\n"
+                            " BUFx2_ASAP7_75t_R clock_buffer (.A(clk_a_loop),")
+    result, _ = run_flops(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "the clock of g0 runs in a loop through net clk_a" in result.stdout

@@ -14,6 +14,9 @@ module mfc_gate_capture_tb;
   localparam int SEED_TRIES = 200;
   localparam int REPORTED_MISMATCHES = 8;
 
+  // +ungated_prediction predicts D for every flop whatever its gate, to see the check fail
+  bit ungated_prediction = $test$plusargs("ungated_prediction");
+
   // PATTERN
   // Random flop states from a fixed seed, with every MBIST engine and compare held off
   logic [LONGEST-1:0] pattern [CHAINS];
@@ -76,6 +79,7 @@ module mfc_gate_capture_tb;
     logic                    wdata [BYPASS_BITS];
     logic                    test_mode;
     logic                    sites [FAULTS];
+    logic                    gates [GATE_ENTRIES];
   } run_t;
 
   function automatic void record_unload(ref run_t run, input int steps);
@@ -105,6 +109,7 @@ module mfc_gate_capture_tb;
     read_flop_states(run.loaded);
     read_flop_inputs(run.inputs);
     read_collar_inputs(run.control, run.wdata);
+    read_gate_enables(run.gates);
     run.test_mode = read_test_mode();
     for (int site = 0; site < FAULTS; site++) begin
       run.sites[site] = fault_site(site);
@@ -132,6 +137,29 @@ module mfc_gate_capture_tb;
   endtask
 
   // PREDICTION
+  // A flop takes its D pin only if every gate on its clock path had ENA or SE high at the
+  // capture edge, and otherwise keeps the loaded value.
+  function automatic logic flop_clocked(const ref run_t run, input int chain, input int position);
+    logic clocked;
+    clocked = 1'b1;
+    for (int gate = FLOP_GATE[chain][position]; gate >= 0; gate = GATE_PARENT[gate]) begin
+      clocked &= run.gates[gate];
+    end
+    return clocked;
+  endfunction
+
+  function automatic logic predicted_flop(const ref run_t run, input int chain, input int position);
+    logic clocked;
+    clocked = ungated_prediction ? 1'b1 : flop_clocked(run, chain, position);
+    if (clocked === 1'b1) begin
+      return run.inputs[chain][position];
+    end
+    if (clocked === 1'b0) begin
+      return run.loaded[chain][position];
+    end
+    return 1'bx;
+  endfunction
+
   function automatic logic collar_enabled(const ref run_t run, input int collar);
     return run.test_mode && |(run.control[collar] & CONTROL_ENABLE[collar]);
   endfunction
@@ -153,36 +181,52 @@ module mfc_gate_capture_tb;
   endfunction
 
   // CHECKS OF ONE RUN
-  // Every flop must load as the pattern says. A bypass flop must unload as its collar's rule
-  // gives from the sampled inputs, and every other flop as its own D pin was before the edge.
-  // Under a fault the rule is not checked, because synthesis may rely on relations between
-  // the collar inputs (a write only with the enable, say) that the fault breaks.
-  bit is_bypass [CHAINS][LONGEST];
+  // Every flop must load as the pattern says and unload as its gate predicts. A bypass flop
+  // must also unload as its collar's rule gives from the sampled inputs. Under a fault that
+  // rule is not checked, because synthesis may rely on relations between the collar inputs (a
+  // write only with the enable, say) that the fault breaks.
+  typedef struct {
+    int errors;
+    int open;
+    int closed;
+    int ungated;
+  } outcome_t;
 
-  function automatic int check_run(const ref run_t run, input string title, input bit rule);
+  function automatic outcome_t check_run(const ref run_t run, input string title, input bit rule);
+    outcome_t outcome;
     int errors;
     errors = 0;
+    outcome = '{default: 0};
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         logic loaded;
         logic unloaded;
         logic expected;
+        logic clocked;
         loaded = run.loaded[chain][position];
         unloaded = run.unloaded[chain][position];
-        expected = run.inputs[chain][position];
+        expected = predicted_flop(run, chain, position);
+        clocked = flop_clocked(run, chain, position);
+        if (FLOP_GATE[chain][position] < 0) begin
+          outcome.ungated++;
+        end else if (clocked === 1'b1) begin
+          outcome.open++;
+        end else if (clocked === 1'b0) begin
+          outcome.closed++;
+        end
         if (loaded !== pattern[chain][position]) begin
           if (errors++ < REPORTED_MISMATCHES) begin
             $display("%s: %s loaded %b, pattern %b", title, FLOP_NAME[chain][position], loaded,
                      pattern[chain][position]);
           end
         end
-        if (is_bypass[chain][position]) begin
-          continue;
-        end
-        if ($isunknown(unloaded) || unloaded !== expected) begin
+        if ($isunknown(expected) || $isunknown(unloaded) || unloaded !== expected) begin
           if (errors++ < REPORTED_MISMATCHES) begin
-            $display("%s: %s unloads %b, D was %b", title, FLOP_NAME[chain][position], unloaded,
-                     expected);
+            $display("%s: %s unloads %b, D was %b, %s", title, FLOP_NAME[chain][position],
+                     unloaded, run.inputs[chain][position], FLOP_GATE[chain][position] < 0
+                     ? "no clock gate"
+                     : $sformatf("clock gate %s %b", GATE_NAME[FLOP_GATE[chain][position]],
+                                 clocked));
           end
         end
       end
@@ -193,10 +237,6 @@ module mfc_gate_capture_tb;
       expected = predicted_bypass(run, number);
       unloaded = run.unloaded[BYPASS_CHAIN[number]][BYPASS_POSITION[number]];
       if (!rule) begin
-        if ($isunknown(unloaded) && errors++ < REPORTED_MISMATCHES) begin
-          $display("%s: %s bypass[%0d] unloads %b", title, COLLAR_NAME[BYPASS_COLLAR[number]],
-                   BYPASS_INDEX[number], unloaded);
-        end
         continue;
       end
       if ($isunknown(expected) || $isunknown(unloaded) || unloaded !== expected) begin
@@ -206,7 +246,8 @@ module mfc_gate_capture_tb;
         end
       end
     end
-    return errors;
+    outcome.errors = errors;
+    return outcome;
   endfunction
 
   function automatic int bypass_differences(const ref run_t run, const ref run_t reference,
@@ -232,8 +273,8 @@ module mfc_gate_capture_tb;
 
   // PATTERN SEARCH
   // The shared pattern must enable every collar. A fault's own pattern must enable its collar
-  // and, for an enable, leave the other enable of that collar off, so that the stuck value
-  // turns the capture off.
+  // and, for an enable that reaches the collar's clock gate, leave the other enable of that
+  // collar off, so that the stuck value turns the capture off.
   function automatic bit activates(input int fault, input logic [CONTROL_BITS-1:0] control [COLLARS],
                                    input logic wdata [BYPASS_BITS], input logic test_mode);
     int collar;
@@ -264,7 +305,7 @@ module mfc_gate_capture_tb;
         return 1'b0;
       end
     end
-    if (CONTROL_ENABLE[collar][bit_number]) begin
+    if (FAULT_ALONE[fault]) begin
       return (control[collar] & CONTROL_ENABLE[collar]) == (1 << bit_number);
     end
     return 1'b1;
@@ -288,14 +329,21 @@ module mfc_gate_capture_tb;
     end
   endtask
 
+  int closed_total = 0;
+  int open_total = 0;
+
   task automatic fault_free_run(input int seed, ref run_t run);
-    int errors;
+    outcome_t outcome;
     make_pattern(seed);
     load_pattern();
     capture_and_unload(run, -1, 1'bx);
-    errors = check_run(run, $sformatf("seed %0d", seed), 1'b1);
-    $display("fault-free run with seed %0d: %0d mismatches", seed, errors);
-    if (errors != 0) begin
+    outcome = check_run(run, $sformatf("seed %0d", seed), 1'b1);
+    $display("fault-free run with seed %0d: %0d mismatches", seed, outcome.errors);
+    $display("  gated flops %0d open and %0d closed, %0d ungated", outcome.open, outcome.closed,
+             outcome.ungated);
+    closed_total += outcome.closed;
+    open_total += outcome.open;
+    if (outcome.errors != 0) begin
       fail($sformatf("the fault-free response of seed %0d does not match its prediction", seed));
     end
   endtask
@@ -330,15 +378,6 @@ module mfc_gate_capture_tb;
     idle_inputs(1'b0);
     started = $realtime;
 
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int position = 0; position < LONGEST; position++) begin
-        is_bypass[chain][position] = 1'b0;
-      end
-    end
-    for (int number = 0; number < BYPASS_BITS; number++) begin
-      is_bypass[BYPASS_CHAIN[number]][BYPASS_POSITION[number]] = 1'b1;
-    end
-
     // Test mode through the TAP, which then rests in Run-Test/Idle
     tap_reset();
     tap_instruction(IR_SCAN_MODE);
@@ -354,13 +393,13 @@ module mfc_gate_capture_tb;
     end
 
     // Faults
-    $display("%s  %s  %s  stuck  seed  differing  elsewhere  result", padded("collar", 48),
+    $display("%s  %s  %s  stuck  seed  differing  elsewhere  closed  result", padded("collar", 48),
              padded("input", 8), padded("net", 9));
     for (int fault = 0; fault < FAULTS; fault++) begin
       int collar;
       int bit_number;
       int seed;
-      int errors;
+      outcome_t outcome;
       int differing;
       int elsewhere;
       logic driven;
@@ -388,13 +427,14 @@ module mfc_gate_capture_tb;
       make_pattern(seed);
       load_pattern();
       capture_and_unload(faulty, fault, stuck);
-      errors = check_run(faulty, $sformatf("fault %0d", fault), 1'b0);
+      outcome = check_run(faulty, $sformatf("fault %0d", fault), 1'b0);
       differing = bypass_differences(faulty, own, collar, elsewhere);
-      seen = !$isunknown(driven) && errors == 0 && differing > 0 && faulty.sites[fault] === stuck;
-      $display("%s  %s  %s  %5s  %4d  %9d  %9d  %s", padded(COLLAR_NAME[collar], 48),
+      seen = !$isunknown(driven) && outcome.errors == 0 && differing > 0
+          && faulty.sites[fault] === stuck;
+      $display("%s  %s  %s  %5s  %4d  %9d  %9d  %6d  %s", padded(COLLAR_NAME[collar], 48),
                padded(CONTROL_NAME[collar][bit_number], 8), padded(FAULT_NET[fault], 9),
-               $sformatf("%b", stuck), seed, differing, elsewhere,
-               seen ? (FAULT_SHARED[fault] ? "seen" : "seen, bypass side only") : "FAIL");
+               $sformatf("%b", stuck), seed, differing, elsewhere, outcome.closed,
+               seen ? {"seen, ", FAULT_WHERE[fault]} : {"FAIL, ", FAULT_WHERE[fault]});
       if (!seen) begin
         fail($sformatf("fault %0d on %s of %s is not seen at its bypass register", fault,
                        CONTROL_NAME[collar][bit_number], COLLAR_NAME[collar]));
@@ -402,6 +442,11 @@ module mfc_gate_capture_tb;
     end
 
     // Summary
+    // Without a closed gate in some fault-free capture the hold prediction was never tried
+    $display("gated flops in all fault-free runs: %0d open, %0d closed", open_total, closed_total);
+    if (GATES > 0 && (closed_total == 0 || open_total == 0)) begin
+      fail("no fault-free capture had both an open and a closed clock gate");
+    end
     $display("%0.1f us simulated", ($realtime - started) / 1000.0);
     if (failures != 0) begin
       fail("gate capture: FAIL");
