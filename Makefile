@@ -5,6 +5,7 @@ FLOW_DIR := $(abspath flow)
 include flow/config.mk
 include tools/tools.mk
 include tools/gatesim.mk
+include tools/release_equivalence.mk
 
 RTL_FILES ?= rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/mfc_func.sdc
@@ -33,7 +34,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -180,7 +181,7 @@ final: $(FINAL_DIR)/$(TOP).gds
 # The gate-level simulations (scan shift through every chain, MBIST through the TAP and the
 # four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
+OWN_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset release-equivalence
 
 # The hand-off views come first, because sign-off holds the committed abstract and pin order
 # equal to the ones just built.
@@ -288,6 +289,52 @@ $(EQUIVALENCE_DIR)/result: $(STAGES)/equivalence.sha
 	    status=$$?; tail -5 check.log; echo "exit $$status" > result; exit $$status
 
 equivalence: $(EQUIVALENCE_DIR)/result
+
+# RELEASE EQUIVALENCE
+# The RTL against release 1.0, register by register, with each clock gate read as the enable of
+# its registers. Release 1.0 comes from the history with the one intended fix applied (the collar
+# fold on the macro's own pins). Each release is synthesized with every register kept and proved
+# against its own RTL, and the two netlists are then compared pair by pair.
+RELEASE_BASE = f24e10521af214eb573f1204ceb8266819fafea3
+RELEASE_FIXES = reference/collar_fold.patch
+RELEASE_DIR := $(STAGES)/release_equivalence
+RELEASE_SETTINGS = RELEASE_BASE=$(RELEASE_BASE) TOP=$(TOP) SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
+
+$(RELEASE_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(RELEASE_FIXES) $(RELEASE_TOOL_FILES),$(RELEASE_SETTINGS))
+
+# A checkout without the history has no release 1.0, and fails here. The checker refuses paths
+# through a link, so each job runs from the real folder.
+$(RELEASE_DIR)/result: $(RELEASE_DIR)/inputs.sha
+	@git rev-parse -q --verify '$(RELEASE_BASE)^{commit}' > /dev/null \
+	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this checkout: fetch the full history"; exit 1; }
+	cd $(RELEASE_DIR) && rm -rf source golden candidate release && mkdir -p source golden/in candidate/in release/in
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASE_DIR)/source
+	for fix in $(RELEASE_FIXES); do patch -s -p1 -N -d $(RELEASE_DIR)/source -i $(abspath $$fix) || exit 1; done
+
+	files="$$(LC_ALL=C ls $(RELEASE_DIR)/source/rtl/*.sv | sed '/\/mfc_pkg.sv$$/d')"; \
+	files="$(RELEASE_DIR)/source/rtl/mfc_pkg.sv $$files"; \
+	$(call release_synth,$(RELEASE_DIR)/golden,$$files) > $(RELEASE_DIR)/golden/synth.log 2>&1 \
+	    && $(call release_reference,$(RELEASE_DIR)/golden,$$files) > $(RELEASE_DIR)/golden/reference.log 2>&1 \
+	    || { tail -20 $(RELEASE_DIR)/golden/*.log; exit 1; }
+	$(call release_synth,$(RELEASE_DIR)/candidate,$(abspath $(RTL_FILES))) > $(RELEASE_DIR)/candidate/synth.log 2>&1 \
+	    && $(call release_reference,$(RELEASE_DIR)/candidate,$(abspath $(RTL_FILES))) > $(RELEASE_DIR)/candidate/reference.log 2>&1 \
+	    || { tail -20 $(RELEASE_DIR)/candidate/*.log; exit 1; }
+
+	for side in golden candidate; do \
+	    sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(EQUIVALENCE_JOB) > $(RELEASE_DIR)/$$side/job.yaml; \
+	    (cd -P $(RELEASE_DIR)/$$side && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1) \
+	        || { echo "$$side netlist against its RTL:"; tail -5 $(RELEASE_DIR)/$$side/check.log; exit 1; }; \
+	done
+
+	cp $(RELEASE_DIR)/golden/in/net.v $(RELEASE_DIR)/release/in/golden.v
+	cp $(RELEASE_DIR)/candidate/in/net.v $(RELEASE_DIR)/release/in/candidate.v
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(RELEASE_JOB) > $(RELEASE_DIR)/release/job.yaml
+	cd -P $(RELEASE_DIR)/release && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1; \
+	    status=$$?; tail -8 check.log; $(call release_summary,$(RELEASE_DIR)/release); \
+	    echo "exit $$status" > $@; exit $$status
+
+release-equivalence: $(RELEASE_DIR)/result
 
 # CHECKS
 early: $(PLACE_DIR)/$(TOP).def
