@@ -253,6 +253,75 @@ module is kept out of the mutation and simulated as written, and its
 assertion also runs under every mutant. The equivalence reference still
 carries x at each read in the table, since none is bounded in the text.
 
+Clock gating
+------------
+
+Release 1.1 gates the clocks of the register groups that hold in most cycles.
+ASAP7 has no enable flop, so in 1.0 every holding register paid a feedback
+multiplexer and took every clock edge. Each gate is an instance of
+``mfc_clock_gate``, the one place that names the kit's latch-based integrated
+clock gate (``ICGx1_ASAP7_75t_R``), and its registers are clocked by its
+output with no hold branch. Synthesis infers no gates of its own, and the
+don't-use list keeps the cell out of every other use.
+
+A gate serves registers that share one load condition, and its enable is
+exactly that condition in the 1.0 RTL, with the functional reset added for
+registers that take a reset. Registers without a reset get no reset term, so
+that they load in exactly the cycles they loaded in 1.0. A register that is
+recomputed every cycle is never gated, and no group has fewer than eight
+flops. The synthesized netlist has 336 gates serving 12,964 of the 17,489
+registers:
+
+================================  =====  =====  ==============================================
+unit                              gates  flops  groups and their enables
+================================  =====  =====  ==============================================
+age matrix                        64     4,096  each row on its enqueue or any retire
+get path                          63     1,534  return queue entries, launched and bad bits
+                                                per slot, collar bypasses
+tracker                           84     1,456  get side: fields on the fill of the slot;
+                                                both sides: done and error bits on reset,
+                                                allocation or a beat of the slot
+put path                          36     964    order and queue table entries, skid, current
+                                                transfer, collar bypasses
+TLB                               5      912    valid bits, replacement pointers, second
+                                                lookup, collar bypasses
+queue                             4      866    age-list entries on a push, collar bypasses
+AHB-Lite registers                30     746    each register on its write decode, read data
+                                                on the read decode
+contexts                          12     662    command, position, elements, translation,
+                                                lookup and transfer registers
+dispatch SLB copy                 24     576    each entry and word on the registered write
+intake                            3      390    buffer entries, enqueue word
+refill                            2      312    holding register in the merge states, request
+list engine                       7      294    held element data, fetch state, request,
+                                                collar bypasses
+fabric request                    2      156    pending request of each direction
+================================  =====  =====  ==============================================
+
+Ungated are the TAP and everything on ``tck``, every synchronizer, the MBIST
+engine, the asynchronous-reset flops behind ``cmd_ready``, ``rfl_rsp_ready``
+and ``fab_link_up``, the per-slot wait terms and heads of the age matrix, the
+stream registers that load every cycle, and every SRAM clock.
+
+* Test. The gates' test enable is ``scan_en``, so every gate is open in
+  shift and the chains shift as in 1.0. In capture each gate follows its
+  functional enable, computed from the loaded state, and a register behind a
+  closed gate keeps its loaded value. The collars' bypass gates open only in
+  test mode. MBIST holds the functional logic in reset, which opens every gate
+  with a reset term.
+* Timing. A gate's enable is checked against its clock by the cell's own
+  setup and hold arcs, with the uncertainty and derates of every register and
+  no exception. The gate stands near the root of its branch, so its enable has
+  the period less the insertion delay below the gate.
+* Tree. The tree is built through the gates, each placed among its registers,
+  and is balanced over gated and free branches together. Each SRAM's clock
+  buffer hangs from a leaf net with no gate above it, and the clock report
+  fails if a gate lies between ``clk`` and an SRAM clock pin.
+* Equivalence. Sign-off proves the netlist equal to the RTL with the gates in
+  it. The 1.1 RTL is also proved equal to the 1.0 RTL with each gate read as a
+  register enable, register for register, so a missing or extra enable term
+  fails (``make release-equivalence``).
+
 Floorplan
 ---------
 
