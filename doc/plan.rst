@@ -327,19 +327,23 @@ Floorplan
 
 The outline is a rectangle with height 1.3 times width at 54% utilization.
 The macros' area is 9,760 um2 (four 16.72 x 84.0, two 33.25 x 46.8, two
-8.36 x 28.0 and two 8.36 x 33.6). The trial core of 184 x 239 um came from a
-projection of 14,000 um2 of standard cells. The first full pass on it routed
-13,248 um2 of standard cells (23,008 um2 with the macros, 52% of that core),
-and the outline was frozen from that figure with the RTL:
+8.36 x 28.0 and two 8.36 x 33.6). Release 1.0 froze its outline (die
+183.276 x 238.140 um) from a first full pass that routed 13,248 um2 of
+standard cells. The clock gates of release 1.1 remove most of the hold
+multiplexers, and the first routed 1.1 layout on the 1.0 outline held
+12,820 um2 of standard cells (22,580 um2 with the macros, 52.8% of that
+core), below the band of 53 to 55%. The 1.1 outline is derived from that
+figure by the same scripts, with the same pin sides, macro arrangement,
+halos, bump pitch and straps, and is frozen with the 1.1 RTL:
 
 ==============  ==================  ==========
 outline         width x height      area
 ==============  ==================  ==========
-core            181.116 x 235.980   42,740 um2
-die             183.276 x 238.140   43,645 um2
+core            179.388 x 233.820   41,945 um2
+die             181.548 x 235.980   42,842 um2
 ==============  ==================  ==========
 
-The core is (9,760 + 13,248) / 0.54 = 42,607 um2 before the die is rounded to
+The core is (9,760 + 12,820) / 0.54 = 41,815 um2 before the die is rounded to
 the site and row grid, with a 1.08 um margin between die and core.
 
 ::

@@ -22,10 +22,11 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export THREADS = 4
 
 # FLOORPLAN
-# The outline is frozen from the first full pass on the trial outline (core 184.03 x 239.76 um),
-# whose routed layout held 23,008 um2 of cells and macros, 13,248 um2 of them standard cells.
-export PROJECTED_CELL_AREA = 13248
-export FROZEN_DIE = 183.276 238.140
+# The outline is frozen from the first routed layout of the clock-gated RTL on the outline of
+# release 1.0 (die 183.276 x 238.140 um), which held 22,580 um2 of cells and macros, 12,820 um2
+# of them standard cells.
+export PROJECTED_CELL_AREA = 12820
+export FROZEN_DIE = 181.548 235.980
 export ASPECT = 1.3
 export CORE_MARGIN = 1.08
 export TARGET_UTIL = 54
