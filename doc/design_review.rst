@@ -7,7 +7,9 @@ gives the failing case, its severity, the fix now in the plan or the reason
 for none, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs in the testbench configuration. Rows C1 to C7 come from a
 later review of what was signed off on layout D, and their runs are part of
-``make signoff``.
+``make signoff``. Rows G1 to G5 come from the review of the clock gating of
+release 1.1, and rows C8 and C9 close two findings of the 1.0 closure in
+that release.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,41 @@ later review of what was signed off on layout D, and their runs are part of
      - the pending list kept the corrected cell estimate as if it were a missed target
      - the README's target table states the plan's corrected estimate and the locked ceiling; the row is gone
      - sign-off size check (76,871 standard cells against 100,000)
+   * - G1
+     - high
+     - the age-matrix group counted the per-slot wait terms and heads with the rows. A fenced put entering slot 7 while a get of its group is in slot 3 would take the old empty row into its wait term, and with the gate closed it would start while the get is in flight, then wait forever once it retires
+     - only the rows are gated, each on its enqueue or any retire. The wait terms and heads are recomputed at every edge
+     - ``make release-equivalence``; ``test=ordering``
+   * - G2
+     - high
+     - each SRAM's clock buffer hung from the nearest leaf net by distance alone. Next to a gated branch a TLB macro would be clocked only while that branch loads, so lookups would read stale rows and a miss would never install. Neither MBIST nor shift shows it, since every gate is open in both
+     - SRAM clock buffers hang only from leaf nets with no gate above them, found by walking the tree to the port; the clock report fails on a gate between ``clk`` and any SRAM clock pin
+     - ``make clock-report``, seen to fail with one SRAM moved behind a collar gate (``tests/cases/sram_behind_gate.tcl``); ``test=translation`` on the final netlist
+   * - G3
+     - medium
+     - "one gate per register on its write decode" is wrong for AHB-Lite state loaded another way: the tag completion register is recomputed every cycle, the read data loads on a read decode, and the SLB copy loads one edge after the decode
+     - each gate's enable is its register's own load condition in the RTL. The tag completion register stays ungated, the read data is gated on the read decode and the SLB copy on the registered write
+     - ``make release-equivalence``; ``test=ahb``, ``test=translation``
+   * - G4
+     - medium
+     - one gate per tracker slot puts the fields (loaded on a fill) behind the done bits' gate (opened by every beat), so a beat would reload a slot's fields from the current fill registers
+     - two gates a slot: the fields on the fill, the done and error bits on reset, allocation or a beat. ``busy`` and ``old`` stay free, and the put side, which reads only six field flops a slot, keeps them on the free clock
+     - ``make release-equivalence``; ``test=workload``, ``test=ordering``, ``test=random``
+   * - G5
+     - medium
+     - the netlist is proved against the RTL that contains the gates, so a missing enable term passes that proof
+     - the 1.1 RTL is proved against the 1.0 RTL register by register with each gate read as an enable
+     - ``make release-equivalence``, seen to fail with the retire term removed from one age-matrix row gate
+   * - C8
+     - medium
+     - synthesis merged the TLB tag collar's fold of its address with the lookup and install mux, so a stuck bit on the macro side of that address (and the translation collar's write enable) was not observed by scan (finding of C1)
+     - the single-port collars fold the macro's own write-enable and address pin nets, after the engine mux
+     - ``make gate-capture``, which forces those pin nets: seen on the 1.1 netlist, not seen on the 1.0 netlist
+   * - C9
+     - low
+     - the MBIST hold assertion fired from a random start, since the engine's flops have no power-up value
+     - the check starts with the first TAP reset that reaches the engine
+     - a two-state random-start run of ``test=bist``: seed 2 fired it twice on the 1.0 RTL and not on the 1.1 RTL
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get
