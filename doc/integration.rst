@@ -259,3 +259,16 @@ ps at SS), because test mode bypasses the reset synchronizer. The exceptions
 given with ``-through`` or ``-to`` (the MBIST synchronizer bounds and their
 hold false paths) end inside the block, and each model session checks that no
 port path reaches them, so no port arc is missing for them.
+
+The ``tck`` minimum period of the models (1265.2 ps at SS) comes from a
+half-cycle path. The TAP's instruction register loads on the falling edge of
+``tck`` and feeds the status shift register, which loads on the rising edge.
+That path needs 628.3 ps of the half period in the timer at SS, after a
+clock reconvergence credit of 4.0 ps, and the model writer doubles the path
+without the credit, 2 x (628.3 + 4.0) = 1264.7 ps, so with a 50% duty cycle
+``tck`` may not run faster. The timer checks the same path against half of
+the real period (20 ns in func, 5 ns in shift), where it has more than 4 ns of
+slack. The model and the timer then agree within 0.5 ps. The 1.0 figures
+(1121.9 ps in the model against 1104.9 ps) were not derived again on the 1.0
+layout. A difference of twice a reconvergence credit of 8.5 ps would account
+for them, which is not confirmed.

@@ -52,6 +52,18 @@ status are scan flops and hold whatever the last load left. Loading any other
 instruction leaves test mode as well, but leaves the MBIST status as scan
 left it.
 
+Clock gates
+-----------
+
+Release 1.1 gates 12,964 of the 17,489 registers behind 336 clock gates (the
+plan, Clock gating). Every gate's test enable is ``scan_en``. In shift every
+gate is therefore open and the chains shift exactly as without gates; a
+chain passes between gated and free branches of ``clk`` with no lockup
+latch. In capture each gate follows its functional enable, computed from the
+loaded state, so a register behind a gate whose enable is low keeps its
+loaded value, and the capture also tests the enable logic. A pattern must
+predict that. The gated registers stay scan flops on the sixteen chains.
+
 Scan protocol
 -------------
 
@@ -88,17 +100,16 @@ at SS and +8.1 ps of hold at FF (sign-off report of layout D).
 Chains
 ------
 
-The chains were stitched after the first global placement (the placement
-that layouts B to D share, run record Frozen outline, Third sign-off on the
-frozen outline) by this rule:
+The chains are stitched after the first global placement by this rule. The
+table below is the stitching of release 1.1 on its own outline.
 
 * The ``clk`` flops are sorted in a serpentine over bands 10 um high, from the
   south edge of the core up, west to east in even bands and east to west in
   odd ones. The list is cut in order into sixteen chains, so chain 0 lies
   along the south edge and chain 15 along the north edge.
 * The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
-  registers and the done synchronizer) form one segment in the middle of the
-  chain that passes nearest to them, chain 6. That chain takes 51 fewer
+  registers and the done synchronizer) form one segment in the chain that
+  passes nearest to them, chain 3. That chain takes 51 fewer
   ``clk`` flops, so the lengths stay within one flop of each other.
 * Every chain starts and ends on a ``clk`` flop, and none ends on the first
   stage of a synchronizer.
@@ -116,12 +127,12 @@ chain  input            output            flops   inverts  clocks               
 0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``, ``tck``,      ``scan_lockup_3_0`` (``clk`` to ``tck``)
+                                                           ``clk``                after position 1,035; ``scan_lockup_3_1``
+                                                                                  (``tck`` to ``clk``) after position 1,086
 4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_6_0`` (``clk`` to ``tck``)
-                                                           ``clk``                after position 358; ``scan_lockup_6_1``
-                                                                                  (``tck`` to ``clk``) after position 409
+6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``
 7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
 8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``
 9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
@@ -133,9 +144,9 @@ chain  input            output            flops   inverts  clocks               
 15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
 =====  ===============  ================  ======  =======  =====================  ============================================
 
-In chain 6, positions 359 to 409 are the ``tck`` flops. ``scan_lockup_6_0``
-stands at (99.252, 121.770) um and ``scan_lockup_6_1`` at
-(104.166, 156.330) um. The stitcher writes every chain in order into
+In chain 3, positions 1,036 to 1,086 are the ``tck`` flops.
+``scan_lockup_3_0`` stands at (116.208, 98.280) um and ``scan_lockup_3_1`` at
+(114.264, 148.230) um. The stitcher writes every chain in order into
 ``scan_chains.txt`` with the layout.
 
 TAP
