@@ -77,17 +77,17 @@ module mfc_ahb_slave (
   // FUNCTIONAL REGISTERS
   // Each word of these tables is clocked by its own gate, which lint reports as several drivers.
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] proxy_command [4];
+  logic [0:3][31:0] proxy_command;
   /* verilator lint_on MULTIDRIVEN */
   logic        proxy_pending;
   logic        protocol_error;
   logic [2:0]  invalidate_guard;
   logic [31:0] tag_complete;
   /* verilator lint_off MULTIDRIVEN */
-  logic [31:0] esid_low [8];
+  logic [0:7][31:0] esid_low;
   logic [4:0]  esid_high [8];  // valid, ESID bits 35:32
-  logic [31:0] vsid_low [8];
-  logic [7:0]  vsid_high [8];
+  logic [0:7][31:0] vsid_low;
+  logic [0:7][7:0]  vsid_high;
   /* verilator lint_on MULTIDRIVEN */
 
   assign live = !bus_reset;

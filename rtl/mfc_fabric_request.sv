@@ -39,9 +39,9 @@ module mfc_fabric_request (
 
   logic [1:0]  pending;
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] pending_addr [2];                        // a gated clock per direction
-  logic [7:0]  pending_len [2];
-  logic [5:0]  pending_slot [2];
+  logic [0:1][63:0] pending_addr;                        // a gated clock per direction
+  logic [0:1][7:0]  pending_len;
+  logic [0:1][5:0]  pending_slot;
   /* verilator lint_on MULTIDRIVEN */
   logic        turn;                                   // direction served first when both wait
 

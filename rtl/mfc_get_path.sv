@@ -157,8 +157,8 @@ module mfc_get_path
   // beats sent toward the local store, and beats returned with an error, each slot on its own
   // gated clocks
   /* verilator lint_off MULTIDRIVEN */
-  logic [7:0] launched [SLOTS];
-  logic [7:0] bad [SLOTS];
+  logic [0:SLOTS-1][7:0] launched;
+  logic [0:SLOTS-1][7:0] bad;
   /* verilator lint_on MULTIDRIVEN */
 
   // DRAIN CHOICE
@@ -419,7 +419,7 @@ module mfc_get_path
   // Only ls_wr_ready selects between holding and shifting here, so the pin sees little logic.
   logic [DEPTH-1:0] queue_valid;
   /* verilator lint_off MULTIDRIVEN */
-  drain_t           queue [DEPTH];                     // each entry on its own gated clock
+  drain_t [0:DEPTH-1] queue;                     // each entry on its own gated clock
   /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0] queue_valid_next;
   logic [DEPTH-1:0] queue_load;

@@ -52,7 +52,7 @@ module mfc_intake (
   // Two entries behind the edge register. cmd_ready is a register, so it is lowered while the buffer and the
   // command that may arrive at the next edge could not both be kept.
   /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] buffer [2];     // a gated clock per entry
+  logic [0:1][127:0] buffer;     // a gated clock per entry
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   buffer_count;
   logic         command_valid;

@@ -77,8 +77,8 @@ module mfc_list_engine (
   logic [1:0]  eligible;
   // Each direction loads its fetch position on a separate gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [17:0] fetch_address [2];
-  logic [11:0] fetch_left [2];
+  logic [0:1][17:0] fetch_address;
+  logic [0:1][11:0] fetch_left;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  epoch;
   logic [7:0]  available [2];

@@ -31,7 +31,7 @@ module mfc_order (
   // Rows of free slots are not cleared; a row is written whole when its slot is enqueued.
   // Every row is written from its own block under its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] older [64];
+  logic [0:63][63:0] older;
   /* verilator lint_on MULTIDRIVEN */
   logic [63:0] same_group;
 

@@ -81,10 +81,10 @@ module mfc_put_path
   // Each entry is written from its own block under its own gated clock, which the linter would
   // report as multiple drivers.
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]  queue_slot [READS];
-  logic [13:0] queue_base [READS];
-  logic [2:0]  queue_first [READS];
-  logic [2:0]  queue_last [READS];
+  logic [0:READS-1][5:0]  queue_slot;
+  logic [0:READS-1][13:0] queue_base;
+  logic [0:READS-1][2:0]  queue_first;
+  logic [0:READS-1][2:0]  queue_last;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
@@ -287,11 +287,11 @@ module mfc_put_path
   // SEND ORDER
   // Written per entry like the read queue
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]  order_slot [SLOTS];
-  logic [2:0]  order_first [SLOTS];
-  logic [2:0]  order_last [SLOTS];
-  logic [3:0]  order_start [SLOTS];
-  logic [3:0]  order_end [SLOTS];
+  logic [0:SLOTS-1][5:0]  order_slot;
+  logic [0:SLOTS-1][2:0]  order_first;
+  logic [0:SLOTS-1][2:0]  order_last;
+  logic [0:SLOTS-1][3:0]  order_start;
+  logic [0:SLOTS-1][3:0]  order_end;
   /* verilator lint_on MULTIDRIVEN */
   logic [5:0]  order_head;
   logic [5:0]  order_tail;

@@ -22,8 +22,8 @@ module mfc_slb (
   logic [ENTRIES-1:0] valid;
   // The entry words load on gated clocks of their own.
   /* verilator lint_off MULTIDRIVEN */
-  logic [35:0]        esid [ENTRIES];
-  logic [39:0]        vsid [ENTRIES];
+  logic [0:ENTRIES-1][35:0]        esid;
+  logic [0:ENTRIES-1][39:0]        vsid;
   /* verilator lint_on MULTIDRIVEN */
 
   // ENTRY WRITES

@@ -62,7 +62,7 @@ module mfc_tracker
 
   // each slot on its own gated clocks
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]       qslot [SLOTS];
+  logic [0:SLOTS-1][5:0]       qslot;
   logic [SLOTS-1:0] slot_err;
   /* verilator lint_on MULTIDRIVEN */
   logic [5:0]       fill_qslot;
