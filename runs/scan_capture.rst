@@ -32,9 +32,11 @@ that would capture on the falling edge of its port stops the target.
 every control and data bit it takes the net that equals the macro pin with the
 engine off (for an enable, also with test mode off), evaluated from the cells'
 Liberty functions, and that reaches both the macro pin and the bypass flops
-folding that bit. Of those nets, the one that reaches the most folding flops is
-taken. An enable must reach every bypass flop, through its D pin or through the
-ENA pin of its clock gate. The bench then checks:
+folding that bit. Of those nets, the one that toggles the pin on the most of
+1,024 random vectors is taken, then the one that reaches the most folding
+flops, then the one whose toggling toggles their D pins on the most vectors,
+and a flop output only where no other net qualifies. An enable must reach every
+bypass flop, through its D pin or through the ENA pin of its clock gate. The bench then checks:
 
 * every flop loads as the pattern says,
 * every scan flop unloads as its D pin was just before the capture edge if
@@ -243,6 +245,83 @@ Findings of release 1.1
   the bypass through its gate's ENA pin only, and through the fold for the
   enables that are folded.
 
+Results on the fully gated netlist
+----------------------------------
+
+The final netlist of the fully gated 1.1 layout has a clock gate on every
+register group as well as on the collars:
+
+.. code-block:: text
+
+   clock gates: 336 (0 behind another gate), 12964 scan flops behind them, 4514 on a clock port
+
+With the collar nets of the earlier rule the capture target failed on one
+fault, with every fault-free run at 0 mismatches:
+
+.. code-block:: text
+
+   u_core.dispatch.u_list.g_direction[1].u_elements  raddr[0]  _035685_  1  21  0  0  5871  FAIL, shared with the macro
+   ERROR: fault 17 on raddr[0] of u_core.dispatch.u_list.g_direction[1].u_elements is not seen at its bypass register
+
+Synthesis built ``raddr[0]`` of that list collar as an XNOR (``_035684_``) and
+an inverter after it (``_035685_``). The inverter output goes to the macro pin
+through two hold buffers and the engine mux (an AO21), and each of the three
+folding flops takes an AO32 that reads both nets, one for each polarity of the
+fold's XOR.
+The earlier rule took ``_035685_`` because it is nearest the collar. A stuck
+``_035685_`` changes only the half of the fold that reads it, so with seed 21
+none of the three bypass bits changed. ``_035684_`` feeds the macro pin and the
+fold whole, and toggling it toggles every folding D pin on all 1,024 vectors
+against about half for ``_035685_``.
+
+The rule now ranks the shared nets by how completely they toggle the pin and
+the folding D pins, as described under Bench. A flop output is taken last,
+because the bench forces a fault over the launch edge and a forced flop output
+fails its own load check. Seven faults moved to another net, and the toggle
+counts (vectors times folding flops) show the change:
+
+=====================  ========  =========  =========  =========  =========  ======
+collar                 input     old net    toggled    new net    toggled    of
+=====================  ========  =========  =========  =========  =========  ======
+put_path bank 0        addr[0]   _020612_   9,786      _020611_   13,312     13,312
+list direction 0       raddr[0]  _020004_   1,524      _020003_   3,072      3,072
+list direction 1       raddr[0]  _035685_   1,563      _035684_   3,072      3,072
+TLB translations       addr[0]   net2971    24,637     _020268_   32,768     32,768
+TLB translations       ce        net8221    16,384     net5190    32,768     32,768
+queue words_high       ren       net2692    505        _019877_   4,096      4,096
+queue words_low        ren       net2692    1,024      _035971_   2,048      2,048
+=====================  ========  =========  =========  =========  =========  ======
+
+With the new nets the target passed with all 30 faults seen, in 31 s of
+simulation with ``GATE_THREADS=4``:
+
+====  =========  ===========  =======  ==========
+seed  open gate  closed gate  ungated  mismatches
+====  =========  ===========  =======  ==========
+21    7,093      5,871        4,514    0
+1     6,848      6,116        4,514    0
+4     6,169      6,795        4,514    0
+3     7,349      5,615        4,514    0
+====  =========  ===========  =======  ==========
+
+Seed 1 and seed 4 ran three times each, once for each enable fault that needed
+them. The list fault now reads:
+
+.. code-block:: text
+
+   u_core.dispatch.u_list.g_direction[1].u_elements  raddr[0]  _035684_  0  21  3  0  5871  seen, shared with the macro
+
+* The ``ce`` of put_path bank 1 is held in a register whose QN
+  (``_006124_``) feeds the fold directly and through an inverter
+  (``_020882_``), which also drives the macro pin. Only the QN carries
+  ``ce`` whole, and it is the flop's output on the scan path, so the fault
+  stays on ``_020882_``. It toggles the folding D pins on about three
+  quarters of the vectors and was seen with 61 bypass bits differing. A stuck QN breaks the
+  chain and is found by the shift test, not by the capture.
+* The pin faults of the single-port collars toggle a quarter or less of the
+  folding D pins, because the fold reads the collar input as well as the
+  pin. All were seen.
+
 Capture with the bypass removed
 -------------------------------
 
@@ -289,13 +368,16 @@ Not checked
   them.
 * One pattern per fault is used. Faults on the other address and enable bits
   were not injected.
-* The fully gated netlist was not run. We ran the shift and capture targets on
-  a copy of this netlist with 288 more gates, one for each register group of
-  eight or more ``clk`` flops, each enabled by a randomly chosen flop and every
-  tenth one behind another gate (298 gates, 28 of them nested, 14,078 gated
-  flops). Both passed, and the fault-free captures had 35,453 flops behind an
-  open gate and 34,937 behind a closed one with no mismatch. Inverting clock
-  paths and clocks from logic are covered by the script tests only.
+* Before the fully gated netlist was available, we ran the shift and capture
+  targets on a copy of the ten-gate netlist with 288 more gates, one for each
+  register group of eight or more ``clk`` flops, each enabled by a randomly
+  chosen flop and every tenth one behind another gate (298 gates, 28 of them
+  nested, 14,078 gated flops). Both passed, and the fault-free captures had
+  35,453 flops behind an open gate and 34,937 behind a closed one with no
+  mismatch. The fully gated netlist has no nested gate, so nesting, inverting
+  clock paths and clocks from logic are covered by the script tests only.
+* The new net rule was run on the fully gated netlist only. The tables of
+  releases 1.0 and 1.1 above were made with the earlier rule.
 * A gate adds cells to the clock path of its flops. With zero delays, a flop
   behind a gate whose D comes from a flop with a shorter clock path could
   capture the new value, which would show as a mismatch against D. None was

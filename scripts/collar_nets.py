@@ -188,6 +188,18 @@ class Netlist:
             stack.pop()
         return self.memo[key]
 
+    def flop_output(self, net):
+        name, pin = self.driver.get(net, (None, None))
+        return (name not in (None, "assign") and self.cells[name][0] not in self.logic
+                and pin in ("Q", "QN"))
+
+    # Vectors on which the targets change when net goes from 0 to 1, summed over the targets
+    def toggled(self, net, targets, fixed):
+        low = fixed + ((net, 0),)
+        high = fixed + ((net, 1),)
+        return sum(bin(self.value(target, low) ^ self.value(target, high)).count("1")
+                   for target in targets)
+
     def output_net(self, name, pin="Y"):
         if name not in self.cells:
             raise CollarError(f"{name} is not in the netlist")
@@ -222,13 +234,19 @@ def macro_pin(ports, port, bit):
 
 # The collar input is the net that carries the port's value, as the macro pin gives it with
 # the engine off (and test mode off for an enable), and that reaches both the macro pin and
-# the bypass flops that fold it in. Of those, the one that reaches the most of these flops is
-# taken, and then the one nearest the collar. Synthesis may build the macro's input mux twice
-# and feed the fold from both copies, so no single net need reach every folding flop. An
-# enable must still reach every bypass flop, through its D pin or its clock gate. Where
-# synthesis has merged the port into the macro's input mux, only the bypass side keeps a net
-# of its own, and that one is returned as not shared.
-def find_input(netlist, pin_net, bypass_cones, fixed_test, fixed_function, every=False):
+# the bypass flops that fold it in. Of those, the one that toggles the pin on the most
+# vectors is taken, then the one that reaches the most folding flops, then the one whose
+# toggling toggles their D pins on the most vectors, and then the one nearest the collar.
+# Synthesis may build the macro's input mux twice and feed the fold from both copies, so no
+# single net need reach every folding flop. It may also fold a bit through both polarities of
+# one net (an XNOR and the inverter after it), and only the net above that inverter carries
+# the bit to the fold whole. A flop output comes last, because the bench forces the fault
+# over the launch edge and a forced flop output would not load its pattern. An enable must
+# still reach every bypass flop, through its D pin or its clock gate. Where synthesis has
+# merged the port into the macro's input mux, only the bypass side keeps a net of its own,
+# and that one is returned as not shared.
+def find_input(netlist, pin_net, bypass_cones, fixed_test, fixed_function, every=False,
+               folds=(), fold_fixed=None):
     reference = netlist.value(pin_net, fixed_test)
     macro_cone = netlist.cone(pin_net)
     candidates = []
@@ -242,13 +260,25 @@ def find_input(netlist, pin_net, bypass_cones, fixed_test, fixed_function, every
             candidates.append((0, -len(depths), macro_cone[net] + max(depths), net))
         else:
             candidates.append((1, -len(depths), max(depths), net))
-    for unshared, _, _, net in sorted(candidates):
+
+    shared = []
+    for unshared, reach, depth, net in sorted(candidates):
         candidate = netlist.value(net, fixed_function)
-        if candidate == reference:
-            return net, False, not unshared
-        if candidate == reference ^ MASK:
-            return net, True, not unshared
-    return None
+        if candidate not in (reference, reference ^ MASK):
+            continue
+        inverted = candidate != reference
+        if unshared:
+            if shared:
+                break
+            return net, inverted, False
+        pin_toggled = netlist.toggled(net, [pin_net], fixed_test)
+        toggled = netlist.toggled(net, folds, fold_fixed or fixed_function)
+        shared.append((netlist.flop_output(net), -pin_toggled, reach, -toggled, depth, net,
+                       inverted))
+    if not shared:
+        return None
+    net, inverted = min(shared)[-2:]
+    return net, inverted, True
 
 
 def collars(netlist):
@@ -355,13 +385,15 @@ def analyse(netlist):
 
         controls = []
         for position, (port, bit) in enumerate(order):
-            members = [cones[index] for index in cones if index % len(order) == position]
+            folding = [index for index in cones if index % len(order) == position]
+            members = [cones[index] for index in folding]
+            folds = [netlist.cells[bypass[index]][1]["D"] for index in folding]
             pin_net = pins[macro_pin(ports, port, bit)]
             if port in ENABLES:
                 found = find_input(netlist, pin_net, list(loads.values()), test_off, test_off,
-                                   every=True)
+                                   every=True, folds=folds, fold_fixed=test_on)
             elif members:
-                found = find_input(netlist, pin_net, members, test_on, test_on)
+                found = find_input(netlist, pin_net, members, test_on, test_on, folds=folds)
             else:
                 found = None
             if found is None and members:

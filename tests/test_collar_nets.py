@@ -28,7 +28,7 @@ def liberty():
 
 # A RAM collar of two address bits and four data bits, so that the control word {ce, we, addr}
 # is folded once across the bypass
-def netlist(fold_source="a0"):
+def netlist(fold_source="a0", both_polarities=False, address_flop=False):
     lines = [
         "module top (clk, se, tmi, c0, a0, a1, we, ce, w0, w1, w2, w3);",
         " input clk, se, tmi, c0, a0, a1, we, ce, w0, w1, w2, w3;",
@@ -51,12 +51,22 @@ def netlist(fold_source="a0"):
     for bit in range(4):
         lines += [
             f" AO22x1_T w{bit}_mux (.A1(eng), .A2(c0), .B1(neng), .B2(w{bit}), .Y(m_w{bit}));",
-            f" XOR2x2_T fold{bit} (.A(w{bit}), .B({control[bit]}), .Y(x{bit}));",
+            f" XOR2x2_T fold{bit} (.A(w{bit}), .B({control[bit]}), .Y(x{bit}));"
+            if bit or not both_polarities else
+            " AO22x1_T fold0 (.A1(w0_n), .A2(a0_p), .B1(w0), .B2(a0_n), .Y(x0));",
             f" INVx1_T hold{bit} (.A(qn{bit}), .Y(q{bit}));",
             f" AO22x1_T next{bit} (.A1(enable), .A2(x{bit}), .B1(nenable), .B2(q{bit}), .Y(d{bit}));",
             f" SDFHx1_T \\top.u_collar.bypass[{bit}]$_DFFE_PP_  (.CLK(clk), .QN(qn{bit}), .D(d{bit}), "
             f".SE(se), .SI(c0));",
         ]
+    if both_polarities:
+        lines += [
+            " SDFHx1_T address_reg (.CLK(clk), .QN(a0_n), .D(a0), .SE(se), .SI(c0));"
+            if address_flop else " INVx1_T a0_inverter (.A(a0), .Y(a0_n));",
+            " INVx1_T a0_restore (.A(a0_n), .Y(a0_p));",
+            " INVx1_T w0_inverter (.A(w0), .Y(w0_n));",
+        ]
+        lines = [line.replace(".B2(a0), .Y(m_a0)", ".B2(a0_p), .Y(m_a0)") for line in lines]
     lines += [
         " fakeram_t \\top.u_macro  (.clk(clk), .ce_in(m_ce), .we_in(m_we), .addr_in({m_a1, m_a0}),",
         "    .wd_in({m_w3, m_w2, m_w1, m_w0}), .rd_out({r3, r2, r1, r0}));",
@@ -105,6 +115,23 @@ def test_address_left_out_of_the_fold_fails(tmp_path):
     assert result.returncode == 1
     assert "top: no net carries addr[0] to the bypass" in result.stdout
     assert not out.exists()
+
+
+# The fold takes addr[0] as a0_p and as its complement a0_n, and only a0_p goes on to the
+# macro. A stuck a0_p would reach the fold through one polarity only, so a0_n is taken.
+def test_input_folded_through_both_polarities(tmp_path):
+    result, out = run(tmp_path, netlist(both_polarities=True))
+    assert result.returncode == 0, result.stdout
+    assert "control[0][0] = ~dut.a0_n;" in out.read_text()
+    assert "fault top addr[0]: net a0_n, shared with the macro" in result.stdout
+
+
+# With a0_n on a flop output, the bench could not force it without breaking the flop's load
+def test_flop_output_is_not_a_fault_site(tmp_path):
+    result, out = run(tmp_path, netlist(both_polarities=True, address_flop=True))
+    assert result.returncode == 0, result.stdout
+    assert "control[0][0] = dut.a0_p;" in out.read_text()
+    assert "fault top addr[0]: net a0_p, shared with the macro" in result.stdout
 
 
 # The same collar as released in 1.1: the bypass flops hang on a clock gate that opens on
