@@ -81,7 +81,10 @@ export CTS_MAX_SLEW = 60
 # late derate add to its estimate (see the plan, Clocks and modes).
 export CLOCK_SKEW_LIMIT_PS = 60
 export TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
-export SETUP_MARGIN = 10
+# Repair works to 60 ps of setup slack. With gates, a path launched behind a gate starts some 60
+# ps late, and the 10 ps of release 1.0 left the sign-off slack to the placement's luck (+54
+# ps expected on one gated layout against the +50 ps target).
+export SETUP_MARGIN = 60
 export HOLD_MARGIN = 15
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
