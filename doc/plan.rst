@@ -438,9 +438,13 @@ measured area (see Floorplan). The frozen RTL synthesizes to 76,881 cells and
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``4be0740`` (Bound the put send order's writes to
-its slots), together with the outline given under Floorplan. At the
-freeze all twelve bench runs pass, coverage stands at 98.6% of lines and
-96.5% of branches (sign-off coverage check on the frozen outline), and the
-gate-level scan, MBIST and reset runs pass on the final netlist. From here an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+Release 1.0 froze the RTL at commit ``4be0740`` (Bound the put send order's
+writes to its slots) with its outline. The freeze was lifted for the clock
+gating of release 1.1 alone, and each RTL commit of that work names its
+reason. The 1.1 RTL is frozen at commit ``312edc3`` (Declare the per-entry
+gated tables as packed arrays), together with the 1.1 outline given under
+Floorplan. At that freeze all twelve bench runs pass, the RTL is proved equal
+to release 1.0 with each gate read as an enable, and the gate-level scan,
+capture, MBIST and reset runs pass on the final netlist (run record Release
+1.1). From here an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.

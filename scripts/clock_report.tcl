@@ -264,7 +264,9 @@ puts $report "Clock trees on the routed parasitics, in ps. Insertion runs from t
 puts $report "active edge of each sink, early (min) to late (max). Skew is the spread of the late arrivals,"
 puts $report "over the registers and over all sinks with the SRAM macros. The timer's column is report_clock_skew"
 puts $report "(setup, with uncertainty and CRPR), for comparison only. Slew is the worst at any pin of the tree."
-puts $report "Gates are the clock gates' own clock pins, which the skew leaves out, with their earliest arrival."
+puts $report "Gates counts the clock gates whose clock pin ends the traced fanout, because the mode holds them"
+puts $report "closed (the collars' bypass gates in func and bist), with their earliest arrival. The skew leaves"
+puts $report "them out. Every other gate passes the clock on, and its registers are among the registers."
 puts $report ""
 puts $report [join $table \n]
 puts $report ""
