@@ -35,13 +35,6 @@ module mfc_slb (
     end
   end
 
-  // The four high ESID bits are too few to pay for a gate, so they keep the hold mux.
-  always_ff @(posedge clk) begin
-    if (wr_valid && wr_word == 2'd1) begin
-      esid[wr_index][35:32] <= wr_data[3:0];
-    end
-  end
-
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic esid_clk;
     logic vsid_low_clk;
@@ -70,6 +63,13 @@ module mfc_slb (
 
     always_ff @(posedge esid_clk) begin
       esid[i][31:0] <= wr_data;
+    end
+
+    // The four high ESID bits are too few to pay for a gate, so they keep the hold mux.
+    always_ff @(posedge clk) begin
+      if (wr_valid && wr_index == 3'(i) && wr_word == 2'd1) begin
+        esid[i][35:32] <= wr_data[3:0];
+      end
     end
 
     always_ff @(posedge vsid_low_clk) begin
