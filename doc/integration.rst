@@ -5,8 +5,8 @@ Tomar-MFC is hardened as one flat block, ``mfc``, on ASAP7. It takes the
 command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
-from layout D, signed off in the run record Frozen outline, Whole sign-off on
-layout D, unless another run is named. What the ports do is given in the
+from the layout of release 1.1, built and judged by its release run (run
+record Release 1.1, Release run), unless another run is named. What the ports do is given in the
 interface note (Tomar-MFC interface), and the test procedures in the test
 description (Tomar-MFC test description).
 
@@ -16,24 +16,26 @@ Outline and pins
 ==============  ====================  ========================
 outline         width x height, um    lower left corner, um
 ==============  ====================  ========================
-die             183.276 x 238.140     (0, 0)
-core            181.116 x 235.980     (1.080, 1.080)
+die             181.548 x 235.980     (0, 0)
+core            179.388 x 233.820     (1.080, 1.080)
 ==============  ====================  ========================
 
-The outline was frozen with the RTL (the plan, Floorplan). Signal pins sit on
+The outline was frozen with the 1.1 RTL (the plan, Floorplan). It is 1.8%
+smaller than the outline of release 1.0 (183.276 x 238.140 um), with the same
+pin sides, macro arrangement, halos, bumps and straps. Signal pins sit on
 the die edge, on M4 on the west and east edges and on M5 on the north and
 south edges. The positions below are from the final layout. ``mfc_pins.csv`` gives every pin (see Hand-off views).
 
 =====  ====================================================  =====  ====================
 edge   ports                                                 layer  along the edge, um
 =====  ====================================================  =====  ====================
-west   ``ls_*``                                              M4     y 45.516 to 131.436
-west   ``cmd_*``                                             M4     y 149.484 to 186.828
-east   ``fab_*``                                             M4     y 3.660 to 144.396
-south  ``rfl_*``                                             M5     x 101.676 to 125.388
-north  ``ahb_*``                                             M5     x 5.004 to 40.908
-north  ``rst_n``, ``clk``                                    M5     x 89.676, 91.500
-north  ``scan_en``, ``scan_in``, ``scan_out``, ``trst_n``,   M5     x 97.644 to 176.940
+west   ``ls_*``                                              M4     y 75.276 to 132.780
+west   ``cmd_*``                                             M4     y 111.852 to 165.900
+east   ``fab_*``                                             M4     y 36.300 to 163.788
+south  ``rfl_*``                                             M5     x 100.812 to 119.628
+north  ``ahb_*``                                             M5     x 5.004 to 84.684
+north  ``clk``, ``rst_n``                                    M5     x 88.812, 92.748
+north  ``scan_en``, ``scan_in``, ``scan_out``, ``trst_n``,   M5     x 96.780 to 176.460
        ``tms``, ``tdo``, ``tdi``, ``tck``
 =====  ====================================================  =====  ====================
 
@@ -55,16 +57,16 @@ where the floorplan put them:
 instance (``.u_macro``)                                 macro               lower left, um  orientation  pin-face
                                                                                                          keep-out
 ======================================================  ==================  ==============  ===========  ========
-``u_core.front.queue.words_high``                       fakeregfile_64x64   17.064, 157.68  R0           3.70 um
+``u_core.front.queue.words_high``                       fakeregfile_64x64   17.064, 155.52  R0           3.70 um
 ``u_core.front.queue.words_low``                        fakeregfile_64x64   17.064, 125.28  R0           3.70 um
 ``u_core.dispatch.u_list.g_direction[0].u_elements``    fakeregfile_128x64  17.064, 88.56   R0           3.12 um
-``u_core.dispatch.u_list.g_direction[1].u_elements``    fakeregfile_128x64  17.064, 54.00   R0           3.12 um
-``u_core.dispatch.u_tlb.u_tags``                        fakeram7_64x256     132.948, 17.28  R0           4.11 um
-``u_core.dispatch.u_tlb.u_translations``                fakeram7_64x256     132.948, 66.96  R0           4.11 um
-``u_core.back.get_path.g_bank[0].bank``                 fakeram_256x128     60.966, 123.12  R0           1.20 um
-``u_core.back.get_path.g_bank[1].bank``                 fakeram_256x128     60.966, 30.24   R0           1.20 um
-``u_core.back.put_path.g_bank[0].bank``                 fakeram_256x128     80.676, 123.12  MY           1.20 um
-``u_core.back.put_path.g_bank[1].bank``                 fakeram_256x128     80.676, 30.24   MY           1.20 um
+``u_core.dispatch.u_list.g_direction[1].u_elements``    fakeregfile_128x64  17.064, 51.84   R0           3.12 um
+``u_core.dispatch.u_tlb.u_tags``                        fakeram7_64x256     131.220, 17.28  R0           4.11 um
+``u_core.dispatch.u_tlb.u_translations``                fakeram7_64x256     131.220, 66.96  R0           4.11 um
+``u_core.back.get_path.g_bank[0].bank``                 fakeram_256x128     60.102, 123.12  R0           1.20 um
+``u_core.back.get_path.g_bank[1].bank``                 fakeram_256x128     60.102, 30.24   R0           1.20 um
+``u_core.back.put_path.g_bank[0].bank``                 fakeram_256x128     79.812, 123.12  MY           1.20 um
+``u_core.back.put_path.g_bank[1].bank``                 fakeram_256x128     79.812, 30.24   MY           1.20 um
 ======================================================  ==================  ==============  ===========  ========
 
 Power
@@ -102,19 +104,20 @@ positions relative to the block's origin.
 rail      static drop       worst at                                  limit at this
                                                                       power
 ========  ================  ========================================  ==============
-``VDD``   2.12% (14.9 mV)   ``u_core.front.queue.words_high``,        2.4%
-                            (21.244, 171.6) um
-``VSS``   1.79% (12.5 mV)   ``u_core.front.queue.words_low``,         2.4%
+``VDD``   2.01% (14.1 mV)   ``u_core.front.queue.words_high``,        2.4%
+                            (21.244, 169.44) um
+``VSS``   1.73% (12.1 mV)   ``u_core.front.queue.words_low``,         2.4%
                             (21.244, 139.2) um
 ========  ================  ========================================  ==============
 
-The drop was measured at 94.5 mW, the power of full-rate gets and puts
+The drop was measured at 77.2 mW, the power of full-rate gets and puts
 together (the workload run, func mode, TT). The limit is 3% at 1.25 times
-that power. Static drop scales with current, so at 118.1 mW the block takes
-2.65% on ``VDD`` and 2.24% on ``VSS``, which leaves 0.35 and 0.76 points of
-the 3% for the levels above it. The SRAMs carry estimated powers (3.0 mW for
-each 256x128 and 64x256 macro, 1.5 mW for each two-clock macro), and the
-activity comes from a simulation without delays, so the drop is an estimate.
+that power. Static drop scales with current, so at 96.5 mW the block takes
+2.51% on ``VDD`` and 2.16% on ``VSS``, which leaves the rest of the 3% for
+the levels above it. The SRAMs carry estimated powers (3.0 mW for each
+256x128 and 64x256 macro, 1.5 mW for each two-clock macro), and the activity
+comes from a simulation without delays, so the drop is an estimate. Release
+1.0 took 94.5 mW at the same workload, without clock gates.
 
 Clocks
 ------
@@ -122,9 +125,10 @@ Clocks
 =========  ================  ================  ============================================
 clock      period            pin (north edge)  sinks
 =========  ================  ================  ============================================
-``clk``    1.072 ns, 10 ns   x 91.500 um       17,427 registers, 1 lockup latch, 10 SRAMs
-           in shift                            (14 clock pins)
-``tck``    40 ns, 10 ns      x 104.748 um      62 registers, 1 lockup latch
+``clk``    1.072 ns, 10 ns   x 88.812 um       17,427 registers (12,964 behind 336 clock
+           in shift                            gates), 1 lockup latch, 10 SRAMs (14 clock
+                                               pins)
+``tck``    40 ns, 10 ns      x 114.828 um      62 registers, 1 lockup latch
            in shift
 =========  ================  ================  ============================================
 
@@ -134,26 +138,29 @@ from one clock to the other and the shift mode times those paths as
 synchronous.
 
 Insertion delays are from the pin to the clock pins of the sinks on the
-routed parasitics, in ps, from the clock report of layout D (run record
-Frozen outline, Whole sign-off on layout D). They are the same in all four
-modes, since no clock is gated or muxed. The mean is the arrival at the
-registers that the port budgets count from (sign-off report of layout D).
+routed parasitics, in ps, from the clock report of the release layout, gated
+branches included. They are the same in all four modes, except that in func
+and bist the 1,216 collar bypass registers take no clock (their gates carry
+test mode), so those modes count 16,212 sinks of ``clk`` against 17,428. The gates stand
+near the root of their branches, and their own clock pins see the clock from
+282.6 ps at SS. No SRAM clock pin has a gate above it (clock report check).
+The mean is the arrival at the registers that the port budgets count from.
 
 =====  ======  ================  ========  =====  ================  ==========
 clock  corner  registers         register  mean   SRAM clock pins   worst slew
                                  skew                               in the tree
 =====  ======  ================  ========  =====  ================  ==========
-clk    SS      335.7 to 404.3    19.2      374.2  355.9 to 440.6    111.5
-clk    TT      236.7 to 285.1    15.9      265.2  250.6 to 307.2    72.5
-clk    FF      178.1 to 219.0    16.7      203.0  188.0 to 231.8    51.5
-tck    SS      138.7 to 179.5    22.3      161.1  none              55.6
-tck    TT      96.3 to 121.5     12.4      111.6  none              38.6
-tck    FF      72.1 to 91.5      9.8       83.6   none              30.3
+clk    SS      392.0 to 486.1    38.5      435.1   274.9 to 523.2    116.5
+clk    TT      277.0 to 342.2    27.0      308.6   195.8 to 364.8    75.5
+clk    FF      210.3 to 260.2    21.1      236.1   150.7 to 275.7    53.2
+tck    SS      179.5 to 228.7    25.8      215.6   none              48.2
+tck    TT      124.7 to 160.2    19.2      149.7   none              33.3
+tck    FF      93.6 to 120.8     15.1      112.2   none              25.7
 =====  ======  ================  ========  =====  ================  ==========
 
 The worst slew of ``clk`` is at the output of an SRAM's own clock buffer. At
-the register clock pins it is at most 24.4 ps at TT, against 60 ps. The
-registers on port paths lie within 8.4 ps of the mean at SS.
+the register clock pins it is at most 25.2 ps at TT, against 60 ps. The
+registers on port paths lie within 16.0 ps of the mean at SS.
 
 Resets
 ------
@@ -215,11 +222,8 @@ ports                                     input delay   output delay  load
 ========================================  ============  ============  ====================
 
 ``rst_n`` and ``trst_n`` have no budget (see Resets). The same delays apply
-in every mode. The worst margins at layout D are +94.0 ps of setup at SS
-(into ``fab_rsp_data[96]``), +164.5 ps of output setup at SS
-(``ahb_hrdata[15]``), +8.1 ps of hold at FF (from ``scan_in[7]``) and +58.8 ps
-of output hold at FF (``fab_wd_tag[1]``), from the sign-off report of
-layout D.
+in every mode. The worst margins of the release layout are +109.7 ps of setup at SS (into ``u_core.dispatch.g_context[0].u_context.page_high_next[63]``, an internal path), +213.8 ps of output setup at SS (``fab_req_len[6]``), +12.8 ps of hold at FF (a scan path inside the queue) and +56.0 ps of output hold at FF (``ahb_hresp``),
+from the sign-off report of the release run.
 
 Hand-off views
 --------------
@@ -253,9 +257,9 @@ file                         holds                                           lea
                              and position (``views/mfc_pins.csv``)
 ===========================  ==============================================  ==============================================
 
-At layout D the sign-off gives the same worst port figures in func, capture
-and bist. The capture view differs from func in the ``rst_n`` setup arc (by 177
-ps at SS), because test mode bypasses the reset synchronizer. The exceptions
+On the release layout the sign-off gives the same worst port figures in func,
+capture and bist. The capture view differs from func in the ``rst_n`` setup arc (by 246
+ps at SS, at the smallest input slew), because test mode bypasses the reset synchronizer. The exceptions
 given with ``-through`` or ``-to`` (the MBIST synchronizer bounds and their
 hold false paths) end inside the block, and each model session checks that no
 port path reaches them, so no port arc is missing for them.

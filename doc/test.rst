@@ -3,7 +3,7 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-layout D holds 17,489 registers. 17,478 of them are scan flops
+release 1.1 holds 17,489 registers. 17,478 of them are scan flops
 (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two ``DLLx1_ASAP7_75t_R``
 lockup latches stand where a chain passes between ``clk`` and ``tck``. The
 other 11 registers are on ``tck`` and stay off the chains: the TAP
@@ -13,8 +13,8 @@ mode while the chains shift.
 
 Ports and reset lengths are given in the interface note (Tomar-MFC
 interface, Test access and Resets). Every figure below is from the
-final netlist and layout of layout D, signed off in the run record Frozen
-outline, Whole sign-off on layout D, unless another run is named.
+final netlist and layout of release 1.1, judged by its release run (run
+record Release 1.1, Release run), unless another run is named.
 
 Test mode
 ---------
@@ -94,8 +94,8 @@ other inputs       any       pattern   taken by port registers
 =================  ========  ========  ================================================
 
 The scan ports have 40% of the ``clk`` period on each side of the block
-(4 ns in shift). At layout D the worst shift margins are +710.5 ps of setup
-at SS and +8.1 ps of hold at FF (sign-off report of layout D).
+(4 ns in shift). On the 1.1 layout the worst shift margins are +757.9 ps of
+setup at SS and +12.8 ps of hold at FF (sign-off report of the release run).
 
 Chains
 ------
@@ -109,7 +109,7 @@ table below is the stitching of release 1.1 on its own outline.
   along the south edge and chain 15 along the north edge.
 * The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
   registers and the done synchronizer) form one segment in the chain that
-  passes nearest to them, chain 3. That chain takes 51 fewer
+  passes nearest to them, chain 6. That chain takes 51 fewer
   ``clk`` flops, so the lengths stay within one flop of each other.
 * Every chain starts and ends on a ``clk`` flop, and none ends on the first
   stage of a synchronizer.
@@ -127,12 +127,12 @@ chain  input            output            flops   inverts  clocks               
 0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``, ``tck``,      ``scan_lockup_3_0`` (``clk`` to ``tck``)
-                                                           ``clk``                after position 1,035; ``scan_lockup_3_1``
-                                                                                  (``tck`` to ``clk``) after position 1,086
+3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
 4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_6_0`` (``clk`` to ``tck``)
+                                                           ``clk``                after position 673; ``scan_lockup_6_1``
+                                                                                  (``tck`` to ``clk``) after position 724
 7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
 8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``
 9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
@@ -144,9 +144,9 @@ chain  input            output            flops   inverts  clocks               
 15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
 =====  ===============  ================  ======  =======  =====================  ============================================
 
-In chain 3, positions 1,036 to 1,086 are the ``tck`` flops.
-``scan_lockup_3_0`` stands at (116.208, 98.280) um and ``scan_lockup_3_1`` at
-(114.264, 148.230) um. The stitcher writes every chain in order into
+In chain 6, positions 674 to 724 are the ``tck`` flops.
+``scan_lockup_6_0`` stands at (103.518, 124.470) um and ``scan_lockup_6_1`` at
+(105.084, 147.690) um. The stitcher writes every chain in order into
 ``scan_chains.txt`` with the layout.
 
 TAP
@@ -290,19 +290,21 @@ What has been shown
 -------------------
 
 The gate-level runs simulate the final netlist without taps and fill, with
-the kit's cell models, the project's SRAM models and no delays, in four
-states from an all-X start. The scan, MBIST and reset runs passed on layout D
-(run record Frozen outline, Whole sign-off on layout D).
+the kit's cell models (the clock gate among them), the project's SRAM models
+and no delays, in four states from an all-X start. They passed on the layout
+of release 1.1 (run record Release 1.1, Release run).
 
 =======  ======================================================  ==================================================
-run      stimulus                                                result on layout D
+run      stimulus                                                result on the 1.1 layout
 =======  ======================================================  ==================================================
 scan     TAP reset, SCAN_MODE, 4,460 shifts at 10 ns on both     every chain shifts at its traced length and
          clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
 MBIST    TAP reset, IDCODE read, the procedure above             done after 3,395 ``clk`` cycles, no fail flag
-capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its D pin or its collar
-         ``clk`` edge with ``scan_en`` low, unload; then one     rule gives, with no X; each of the 20 faults
-         address bit and one enable of each collar stuck         changes its own collar's bypass register
+capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its gate and D pin or its
+         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 49,393
+         forced on one address bit and one enable of each        loads behind an open gate and 41,355 behind a
+         collar and on the single-port collars' own macro        closed one; each of the 30 faults changes its
+         address and write-enable pin nets                       own collar's bypass register
 reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown over
          from an all-X start with payload inputs at X; then      1,024 ``clk`` cycles after the releases; each
          ``trst_n``, ``ahb_hresetn`` and ``rst_n`` each alone    reset alone leaves the other domains running
@@ -310,13 +312,15 @@ reset    all three resets together at their minimum lengths,     none of the 12 
 =======  ======================================================  ==================================================
 
 The capture run gives a single capture edge after the load, which is a
-stuck-at capture. In the TLB tag collar, synthesis merged the address with the
-macro's input mux, so a stuck bit on the macro side of that address is not
-observed by the bypass register.
+stuck-at capture. Predicting the D pin for every flop, gates ignored, fails
+it (run record Scan capture through the memory collars). The single-port
+collars fold the macro's own address and write-enable pin nets, so a stuck
+bit on the macro side of the TLB tag address is now observed; a buffer that
+drives only the macro pin stays outside what the fold sees.
 
 Sign-off also runs the twelve testbench tests on the final netlist from four
-starting states, the MBIST test among them, and all pass (sign-off report of
-layout D). There the MBIST test reads done after 2,892 cycles.
+starting states, the MBIST test among them, and all pass. There the MBIST test
+reads done after 2,892 cycles.
 
 What has not been shown
 -----------------------
@@ -327,7 +331,7 @@ What has not been shown
   not how many faults a pattern set would detect.
 * Every mode is timed by static timing only, at SS, TT and FF on the routed
   parasitics, and no run simulates scan or MBIST with delays. The worst
-  figures per mode are below (sign-off report of layout D, in ps).
+  figures per mode are below (sign-off report of the release run, in ps).
 * MBIST ran on simulation models of the macros. It shows the engine, the
   collars and the TAP path, not the memories. The macros have typical timing
   views only, so every path through them is an estimate.
@@ -335,8 +339,8 @@ What has not been shown
 =======  ================  ===========  ==========
 mode     ``clk``, ``tck``  setup at SS  hold at FF
 =======  ================  ===========  ==========
-func     1.072 ns, 40 ns   +94.0        +8.1
-shift    10 ns, 10 ns      +710.5       +8.1
-capture  1.072 ns, 40 ns   +94.0        +8.1
-bist     1.072 ns, 40 ns   +94.0        +8.1
+func     1.072 ns, 40 ns   +109.7        +12.8
+shift    10 ns, 10 ns      +757.9       +12.8
+capture  1.072 ns, 40 ns   +109.7        +12.8
+bist     1.072 ns, 40 ns   +109.7        +12.8
 =======  ================  ===========  ==========

@@ -1,0 +1,195 @@
+Release 1.1: clock gating
+=========================
+
+Release 1.1 gates the clocks of the register groups that hold, to cut the
+workload power of release 1.0 (94.5 mW) to at most 82.0 mW with the function,
+ports, sizing, macros and modes unchanged. The RTL has 336 gates serving
+12,964 of the 17,489 registers (the plan, Clock gating). This record covers
+the trial layouts, the first whole sign-off of the gated design and the
+release run.
+
+Trial layouts
+-------------
+
+* The collar bypass gates alone (10 gates) went through the flow on the 1.0
+  outline with +62 ps of setup in the flow's own report. The placement check
+  failed on 2,783 unconstrained endpoints: the bypass registers and the scan
+  inputs after them have no clock in func, since their gates carry test mode
+  in the enable. The check now accepts exactly those, by cause.
+* The fully gated RTL on the 1.0 outline read -494 ps of setup after the
+  tree. The port budgets' reference register had been taken from a scene of
+  another mode, in which the chosen bypass register has no clock. Each mode's
+  constraints are now read with only that mode's scenes in view; the same
+  database then read +107 ps on that port path.
+* With that fix the gated design routed on the 1.0 outline with 12,820 um2
+  of standard cells (22,580 um2 with the macros, 52.8% of the core), out of the
+  53 to 55% band. Sign-off's power check on that layout gave 76.6 mW. The 1.1
+  outline was derived from that figure (the plan, Floorplan): die 181.548 x
+  235.980 um, 42,842 um2.
+
+First whole sign-off
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``005c949``
+(the gated RTL on the 1.1 outline) gave SIGNOFF FAIL with 28 checks passed
+and one failed, ``rtl``: sign-off's RTL reader took the per-entry gated tables
+(unpacked arrays written from several clocks) as memories it could not map.
+The tables are now packed arrays in the same element order, which the reader
+maps; the rtl check then passed on that layout's netlist against the new RTL
+(``--only rtl``: 1 passed, 3 of 54,896 compare points settled by 20,000
+random cycles, ``get_path.fetch_last`` and both contexts' ``slb_found``). Of
+the own checks, gate-capture failed on one collar fault: the collar table had
+taken a net that moves only half of the fold. The rule was corrected (run
+record Scan capture through the memory collars). Every other own check passed.
+
+::
+
+   PASS  power        4 of 4 items passed, 1157 s
+   PASS  slack        84 of 84 items passed, 1473 s
+   PASS  clocks       32 of 32 items passed, 3314 s
+   PASS  mutants      3 of 3 items passed, 3051 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL mfc (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+   clock report: clk register skew 47.9 ps in func at the slow corner, limit 60 ps
+   release equivalence: EQUIVALENT (exit 0)
+   registers paired 17489 of 17489, clock gates read as enables 336, other registers unpaired 0, points compared 37185 of 37185, 6 s
+   gate scan: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate reset: PASS
+
+Power by unit
+-------------
+
+Flip-flops and clock gates of each unit at the workload (func, TT), in mW,
+from sign-off's instance power of the 1.0 release run and of the first whole
+1.1 sign-off. The tag-group counters (7 flops a group) and the synchronizers,
+TAP and MBIST engine are not gated.
+
+========================  ======  ======  =====
+unit                      1.0     1.1     gain
+========================  ======  ======  =====
+age matrix                4.764   0.204   4.559
+tracker                   2.031   0.540   1.490
+get path                  2.864   1.767   1.097
+TLB                       1.070   0.054   1.016
+queue                     2.521   1.550   0.971
+put path                  2.488   1.552   0.936
+AHB-Lite registers        1.004   0.243   0.761
+contexts                  0.867   0.199   0.668
+dispatch SLB copy         0.693   0.097   0.596
+intake                    0.590   0.154   0.436
+refill                    0.573   0.241   0.332
+list engine               0.459   0.181   0.277
+fabric request            0.297   0.120   0.177
+all registers and gates   20.574  7.257   13.317
+========================  ======  ======  =====
+
+The per-unit figures are from the first whole sign-off's layout; the release
+layout differs from it by the later RTL declarations and setup margin.
+
+Setup margin
+------------
+
+The first layout of the packed-array RTL stopped at +41.7 ps in the flow's
+own report, against +65.5 ps before: the worst path, an incrementer in a
+context, starts from registers behind the position gate some 60 ps after
+its capture register's clock, and repair worked only to 10 ps. With repair
+working to 60 ps the same RTL routed at +102.4 ps in the flow's report, for
+29 um2 more cell area.
+
+Release run
+-----------
+
+We ran ``make final handoff`` in a fresh clone of ``7a36ae9`` with an empty
+build folder (four threads), then fast-forwarded the clone to ``656caaa``,
+which adds only the recorded figures (``runs/signoff.csv``), and ran
+``make signoff SIGNOFF_FLAGS=--release``. Sign-off refuses ``--record``
+together with ``--release``, so the figures had been recorded beforehand on the
+same layout in two ``--only ... --record`` runs. The second make rebuilt
+nothing, and the sign-off and own checks took 3,595 s.
+
+::
+
+   PASS  rtl          7 of 7 items passed, 861 s
+   PASS  power        4 of 4 items passed, 1400 s
+   PASS  ir           2 of 2 items passed, 1735 s
+   PASS  drc          3 of 3 items passed, 2910 s
+   PASS  clocks       32 of 32 items passed, 3414 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL mfc (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+   SLVT share: PASS
+   floorplan check: PASS
+   clock report: clk register skew 38.5 ps in func at the slow corner, limit 60 ps
+   gate scan: PASS
+   gate capture: PASS
+   gate bist: PASS
+   gate reset: PASS
+   release equivalence: EQUIVALENT (exit 0)
+   registers paired 17489 of 17489, clock gates read as enables 336, other registers unpaired 0, points compared 37185 of 37185, 4 s
+
+The mutants check failed before its first run: the mutation bench did not
+build (``BLKANDNBLK`` on eight registers of the SLB's ESID table). With the
+table packed, its four high bits were written at a variable index in one
+block and its low word in eight gated blocks, and the RTL reader made one
+register of both. Commit ``d5457f4`` writes the high bits per entry; the
+proof against 1.0 still pairs every register, and the mutation bench then
+builds. No release run was made on that commit. It also changes the
+synthesized netlist, so the committed abstract, pin order and recorded
+figures were rebuilt only as far as noted below.
+
+Even with the bench building, the release bar for mutants is not met. On the
+gated RTL the locked testbench catches 25 of the 30 mutants that sign-off
+draws (85% needs 26) and 17 of 20 in control logic (first whole sign-off).
+The extra bench catches mutants 4, 13, 20 and 99 (28 of 30), but sign-off
+counts it only outside a release. Mutants 4 (the barrier lookup of a head
+in a queue slot of 16 or more) and 20 (the enable of a collar bypass gate,
+seen only in test mode) are new to the 1.1 draw; the other three survivors
+were survivors of 1.0 as well.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Release 1.0 figures are from its release run (run record Closure from a
+clean checkout, Release run); release 1.1 figures from the run above.
+
+==================================  ============  ============
+figure                              1.0           1.1
+==================================  ============  ============
+workload power, mW                  94.5          77.2        
+  macros, mW                        60.7          60.7        
+  registers, mW                     20.6          7.1         
+  clock tree, mW                    9.1           4.9         
+  other logic, mW                   4.1           4.4         
+  leakage, mW                       1.30          1.31        
+setup slack at SS, ps               +94.0         +109.7      
+hold slack at FF, ps                +8.1          +12.8       
+synthesized cells                   76,871        66,173      
+standard cell area, um2             13,048        12,634      
+die area, um2                       43,645        42,842      
+utilization, %                      53.8          53.8        
+wire length, um                     695,868       655,034     
+mean clk arrival at SS, ps          +374.2        +435.4      
+static drop VDD / VSS, %            2.12 / 1.79   2.01 / 1.73
+clk register skew at SS, ps         19.2          38.5        
+scan chains, flops                  1,092-1,093   1,092-1,093 
+MBIST, clk cycles (gate-level)      3,395         3,395       
+clock gates                         0             336         
+==================================  ============  ============
+
+What failed or went unchecked
+-----------------------------
+
+* Release 1.1 is not signed off: the release run failed the mutants check,
+  and the locked bench alone stays one mutant short of the bar (see above).
+  Release 1.0 remains the signed-off release.
+* No release run was made on ``d5457f4``.
+* Sign-off's proofs and set-aside analysis of survivors did not run in the
+  first whole sign-off (a memory cell the prover cannot model).
+* The clk register skew at SS rose from 19.2 ps to 38.5 ps, and the mean
+  clock arrival from 374 ps to 435 ps, since the gated branches are deeper.
+* Several gate enables come from long cones and were kept exact (the put
+  path's current transfer, the contexts' translation and transfer gates, the
+  get path's return queue behind ``ls_wr_ready``); all are met at sign-off.
+* The queue's per-slot fields, outstanding counts and the tag-group counters
+  (seven flops a group) stay ungated.

@@ -7,12 +7,13 @@ engine, an 8-entry SLB and a 256-entry TLB with refill, up to 24 transfers
 on the fabric in each direction (`OUTSTANDING` = 24) held in 28 tracker slots,
 and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
-memory BIST and an IEEE 1149.1 TAP. `make signoff` from a clean checkout of
-commit `f24e105` rebuilt layout D byte for byte and gave SIGNOFF PASS, 30
-checks passed, with every own check passing (`runs/closure.rst`).
-`signoff/pending` is empty.
+memory BIST and an IEEE 1149.1 TAP. Release 1.1 gates the clocks of 12,964 of
+its 17,489 registers behind 336 clock gates, which cut the workload power from
+94.5 mW to 77.2 mW (the plan, Clock gating).
 
-The RTL is frozen at commit `4be0740`, with the outline, since 24 December
+Release 1.1 is not signed off. Its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit `656caaa`) gave SIGNOFF FAIL: 29 checks and every own check passed, with the workload power at 77.2 mW against the goal of 82.0 mW, and the mutants check failed because its mutation bench did not build. Commit `d5457f4` mends that in the SLB RTL, with no release run made on it since. On the gated RTL the locked testbench alone catches 25 of the 30 mutants that sign-off draws (26 needed); the extra bench that catches three more is not counted at a release (`runs/release_1_1.rst`). Release 1.0 (commit `f24e105`) remains the signed-off release.
+
+The 1.1 RTL is frozen at commit `d5457f4`, with the 1.1 outline
 (`doc/plan.rst`, RTL freeze). An RTL change from then on names its reason
 from a report, a review or a failing test in its commit message.
 
@@ -20,43 +21,36 @@ from a report, a review or a failing test in its commit message.
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 1.072 ns, hold at FF | sign-off slack passes in all 84 items (four modes at SS, TT and FF): setup +94.0 ps at SS, hold +8.1 ps at FF | `runs/closure.rst` |
-| placed timing | within 54 ps of the period | -44.8 ps worst setup slack, ideal clocks | `runs/frozen_outline.rst`, layouts B to D |
-| cells | at most 100,000 (locked); about 50,000 planned, an estimate that the plan corrects to about 75,000 at `OUTSTANDING` = 24, the nearest value in range | 76,881 synthesized | `doc/plan.rst`, Cell count |
-| outline | height 1.3 x width, 54% | die 183.276 x 238.140 um, 53.8% utilization | `runs/closure.rst` |
-| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation | `runs/frozen_outline.rst` |
-| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) | `runs/closure.rst` |
-| equivalence | netlist equal to the RTL | equiv and rtl pass | `runs/closure.rst` |
-| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; every chain shifts at its length in the gate-level run, and a capture observes a stuck address and enable at each of the ten collars | `runs/frozen_outline.rst`, `runs/scan_capture.rst` |
-| BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag | `runs/frozen_outline.rst` |
-| reset | no control output unknown after reset | passes in four states on the final netlist, at power-up and for each reset alone during traffic | `runs/frozen_outline.rst`, `make gate-reset` |
-| throughput | 99 beats per 100 cycles each way | get 100, put 100 | sign-off bench, `runs/closure.rst` |
-| coverage | 90% of lines and branches | 98.6% lines, 96.5% branches | sign-off coverage check, `runs/closure.rst` |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants check, `runs/closure.rst` |
-| static IR drop | 2.4% at workload power | 2.12% on VDD, 1.79% on VSS at 94.5 mW | `runs/closure.rst` |
-| SLVT share | at most 32% | 0% (RVT and LVT only) | `make check-vt`, `runs/closure.rst` |
-| clock skew | 60 ps between register clock pins at SS | 19.2 ps (clk), 22.3 ps (tck) | `make clock-report`, `runs/closure.rst` |
+Figures are from the release run of 1.1 (`runs/release_1_1.rst`) unless
+another run is named.
+
+| target | requirement | measured |
+|---|---|---|
+| workload power | at most 82.0 mW (release 1.1) | 77.2 mW at TT, func (94.5 mW in 1.0) |
+| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +109.7 ps at SS, hold +12.8 ps at FF, all four modes |
+| cells | at most 100,000 (locked) | 66,173 synthesized (76,871 in 1.0) |
+| outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.8% utilization |
+| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation |
+| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) |
+| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv, rtl and `make release-equivalence` pass (17,489 of 17,489 registers paired) |
+| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates |
+| BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag |
+| reset | no control output unknown after reset | passes in four states, at power-up and for each reset alone during traffic |
+| throughput | 99 beats per 100 cycles each way | get 100, put 100 |
+| coverage | 90% of lines and branches | 98.5% lines, 96.5% branches |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 and 17 of 20 with the locked bench alone; 28 and 18 with the extra bench (first whole 1.1 sign-off); not run in the release run (bench did not build) |
+| static IR drop | 2.4% at workload power | 2.01% on VDD, 1.73% on VSS at 77.2 mW |
+| SLVT share | at most 32% | 0% (RVT and LVT only) |
+| clock skew | 60 ps between register clock pins at SS | 38.5 ps (clk), 25.8 ps (tck), gated branches included |
 
 Figures through the SRAMs rest on typical-only macro models and are
-estimates. Each run and its report lines are in `runs/`, and every item that
-is still open is in `signoff/pending`.
+estimates. Each run and its report lines are in `runs/`.
 
 ## Release
 
-Signed off: the frozen RTL and layout D, rebuilt from commit `f24e105` by
-`make signoff` with SIGNOFF PASS and every own check passing
-(`runs/closure.rst`). `make handoff` builds the GDS, the netlist with and
-without physical-only cells, the abstract LEF, the SPEF, each mode's SDC,
-Liberty of func, shift and capture at SS, TT and FF, and the pin order into
-`build/mfc/handoff/`; `doc/integration.rst` lists what each holds and leaves
-out, and `doc/test.rst` is the test description. The release run
-(`make signoff SIGNOFF_FLAGS=--release` in a fresh clone, then `make
-handoff`) gave SIGNOFF PASS with every own check passing (`runs/closure.rst`,
-Release run). Open items: none in `signoff/pending`; the link windows after
-`rst_n` were corrected in the interface to the frozen RTL's (design review,
-C3).
+Signed off: release 1.0, the RTL and layout D at commit `f24e105`, with SIGNOFF PASS in its release run and every own check passing (`runs/closure.rst`). It stays buildable by checking out that commit.
+
+Release 1.1, the clock-gated design, is not signed off (see above and `runs/release_1_1.rst`, Release run). `make handoff` builds the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order into `build/mfc/handoff/`; `doc/integration.rst` lists what each holds, and `doc/test.rst` is the test description. `signoff/pending` is empty, because a row for the mutants check fails every run without `--release`, where the check passes.
 
 ## Layout of the repository
 
@@ -100,7 +94,8 @@ release run):
 | floorplan and scan | `check-final` | frozen outline, utilization, pin sides, macro orientation and keep-outs, routing layers, scan flops, 16 chains within 2% |
 | clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS |
 | scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
-| scan capture | `gate-capture` | one capture through every chain; a stuck address bit and enable at each collar change that collar's bypass register |
+| scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar, and on the single-port collars' own pin nets, change that collar's bypass register |
+| release equivalence | `release-equivalence` | the RTL equal to release 1.0 (commit `f24e105`), register by register, with each clock gate read as an enable |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
 | reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running |
 
