@@ -14,3 +14,8 @@ frozen outline D mesh straps at 1.96 um,final,85.6,0.0,5.4,0,0,23001,54
 closure run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,23001,54
 link window RTL fix trial (not adopted),final,76.6,0.0,13.8,0,0,22933,54
 release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,23001,54
+1.1 collar gates only on the 1.0 outline,final,62.0,0.0,9.6,0,,22826,53
+1.1 fully gated on the 1.0 outline,final,58.6,0.0,9.4,0,0,22580,53
+1.1 outline first whole sign-off (005c949),final,65.5,0.0,9.3,0,0,22456,54
+1.1 packed tables with 10 ps repair margin,final,41.7,0.0,10.1,0,,22556,54
+1.1 release layout with 60 ps repair margin (656caaa),final,102.4,0.0,7.8,0,0,22585,54
