@@ -134,7 +134,10 @@ table packed, its four high bits were written at a variable index in one
 block and its low word in eight gated blocks, and the RTL reader made one
 register of both. Commit ``d5457f4`` writes the high bits per entry; the
 proof against 1.0 still pairs every register, and the mutation bench then
-builds. No release run was made on that commit. It also changes the
+builds. No release run was made on that commit. Its layout, built by the
+flow in the project folder, routed at +125.4 ps of setup and +7.6 ps of
+hold in the flow's own report, with 22,560 um2 of cells and macros, and its
+abstract and pin order are committed; sign-off has not judged it. It also changes the
 synthesized netlist, so the committed abstract, pin order and recorded
 figures were rebuilt only as far as noted below.
 
