@@ -1,6 +1,9 @@
 Mutants
 =======
 
+Release 1.0
+-----------
+
 The first mutant run failed before any mutant was drawn. With no mutant on,
 the list run missed its bound on the RTL as Yosys reads it (73.56 get beats
 per 100 cycles against 93.12, and 100 in the source simulation). The refill
@@ -48,3 +51,90 @@ rather than answered by a design change:
   (a wider invalidate sweep did not catch it);
 * the TLB translation macro's enable in test mode, whose writes are cleared by
   the functional reset before any use.
+
+Release 1.1, clock-gated RTL
+----------------------------
+
+On the gated RTL the release testbench alone caught 24 of the 30 mutants of
+the draw (26 needed) and 16 of the 20 in control logic. A second bench of the
+same top caught four more, but sign-off counts only the design's own bench at
+a release. Its three tests now stand in the release testbench as tasks of
+their own, using its command port, AHB-Lite and TAP drivers and its
+scoreboard, so the port monitors check them too.
+
+* ``barrier`` sends a barrier of either direction behind an older command of
+  its group and 15 to 31 fillers of the other direction, so that it heads its
+  direction from a high queue slot, and checks that it starts only after the
+  older command has completed.
+* ``dispatch`` sends lone gets and puts on TLB hits, then a put taken 1 to 25
+  cycles after a list get, and checks that every one reaches
+  ``fab_req_valid`` with the latency of a lone get (10 cycles).
+* ``scan_mode`` writes one command word twice in test mode, with the list bit
+  set and then clear, and checks that exactly one of the two reads the local
+  store. It then leaves test mode through the TAP reset and checks normal
+  traffic and the idle registers.
+
+Sign-off allows twelve bench runs, and the release bench already has twelve,
+so the three tests run at the end of the ``counterexamples`` run, which holds
+the tests drawn from earlier counterexamples. Each can also be run alone
+(``+test=barrier`` and so on). The change only adds lines: the twelve runs
+of design.json and every test, check, watchdog and cycle limit of release
+1.0 are unchanged, and ``git diff f24e105 -- tb/mfc_tb.sv
+tb/mfc_tb_tests.svh design.json`` shows no removed line.
+
+Each new test fails with its mutant on (the draw's mutated RTL, rebuilt with
+the new bench, default seed) and passes without it. The twelve earlier runs
+all pass with each of these mutants on.
+
+======  ==============================================================  ==========
+mutant  place                                                           new test
+======  ==============================================================  ==========
+4       ``mfc_order`` line 90, bit 4 of a list's head slot stuck at 0   barrier
+        in ``barrier[head_slot[d]]``
+13      ``mfc_context`` line 223, ``!command_list`` inverted in the     dispatch
+        put context's ``lookup_fresh``
+20      ``mfc_regfile_collar`` line 92, ``wen || ren`` stuck at 0 in    scan_mode
+        the bypass gate enable of the queue's low words
+99      ``mfc_dispatch`` line 191, the put context's ``lookup_fresh``   dispatch
+        inverted in ``lookup_pick``
+======  ==============================================================  ==========
+
+The figures are from ``signoff run signoff/mfc.toml --only
+design,bench,coverage,mutants -j 4`` on the folded bench, with no second
+bench configured, so they are the figures that count at a release. The four
+mutants above are caught by ``test=counterexamples``.
+
+==========================  ====================  ============
+draw                        release bench before  folded bench
+==========================  ====================  ============
+all modules (26 needed)     24 of 30              27 of 30
+control logic (14 needed)   16 of 20              17 of 20
+==========================  ====================  ============
+
+The bench passed its twelve runs in 7.8 s of simulation together, and
+coverage reached 98.8% of lines and 96.7% of branches. Now that the gated
+tables are packed arrays, sign-off's proof and set-aside analysis ran on
+every survivor. Neither removed one:
+
+======  ==============================================================  =====================  ===============================
+mutant  place                                                           proof                  set-aside analysis
+======  ==============================================================  =====================  ===============================
+0       ``mfc_ram_collar`` line 41, bit 8 of the command inverted in    no result (empty log)  stopped at its CPU limit
+        the MBIST range check of the TLB translation macro
+6       ``mfc_ahb_slave`` line 227, index bit 1 of an ``esid_high``     no result (empty log)  output differs in frame 4, not
+        read stuck at 0                                                                        set aside
+16      ``mfc_find_first`` line 19, bit 0 of ``lowest_of_eight`` stuck  output differs in      stopped at its CPU limit
+        at 1 in the get drain                                           frame 3
+106     ``mfc_tlb`` line 198, ``rst_dispatch`` stuck at 1 in the        no result (empty log)  stopped at its CPU limit
+        replacement pointer update
+107     ``mfc_fabric_request`` line 124, the request stage's ``turn``   no result (empty log)  stopped at its CPU limit
+        inverted
+109     ``mfc_ram_collar`` line 56, ``ce && !test_mode`` stuck at 1 in  no result (empty log)  stopped at its CPU limit
+        the TLB translation macro's enable
+======  ==============================================================  =====================  ===============================
+
+Mutants 0, 16, 107 and 109 are among the weaknesses listed for release 1.0.
+Mutant 6 is a weakness of the bench. The mutated read returns another SLB
+entry's high ESID bits, and the AHB-Lite run, which reads all eight entries
+back, passes with it on. We did not analyse which entries' values coincide.
+The bench is held to the fold in this release, so no test was added for it.

@@ -163,15 +163,6 @@ max = 55
 module = "mfc_index_check"
 reason = "a simulation check of table indexes with no logic of its own; kept as written so that its assertion also runs under every mutant"
 
-# A bench of the same top for the mutants that the locked bench leaves: a barrier in a high
-# queue slot, equal get and put dispatch latency, and a command word written in test mode.
-[[extra_bench]]
-top = "mfc_extra_tb"
-files = ["tb/mfc_tb_pkg.sv", "tb/mfc_tb_local_store.sv", "tb/mfc_tb_ring_stop.sv", "tb/mfc_tb_walker.sv", "tests/bench/mfc_extra_tb.sv"]
-inc = ["tests/bench"]
-timescale = "1ns/1ps"
-plusargs = ["+test=barrier", "+test=dispatch", "+test=scan_mode"]
-
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mfc.lef"

@@ -859,6 +859,9 @@ module mfc_tb;
       "random": test_random();
       "small": test_small();
       "counterexamples": test_counterexamples();
+      "barrier": test_barrier();
+      "dispatch": test_dispatch();
+      "scan_mode": test_scan_mode();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
