@@ -104,7 +104,7 @@ place: $(PLACE_DIR)/$(TOP).def
 # Each mode's constraints source the shared file and the sign-off Tcl library, so both count as inputs.
 SDC_INPUTS = $(foreach mode,$(MODES),constraints/mfc_$(mode).sdc) constraints/mfc.sdc $(SDC_DIR)/sdc.tcl
 CTS_SCRIPTS = flow/session.tcl flow/cts.tcl
-CTS_SETTINGS = $(PLACE_SETTINGS) MODES='$(MODES)' GATE_OPEN_MODES='$(GATE_OPEN_MODES)' FAST_LIBS='$(FAST_LIBS)' CLOCK_LAYER=$(CLOCK_LAYER) \
+CTS_SETTINGS = $(PLACE_SETTINGS) MODES='$(MODES)' FAST_LIBS='$(FAST_LIBS)' CLOCK_LAYER=$(CLOCK_LAYER) \
     PORT_BUFFER=$(PORT_BUFFER)     CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) CTS_OPTIONS='$(CTS_OPTIONS)' \
     SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)'
 

@@ -86,10 +86,12 @@ The test ports have budgets of our own, scaled with the period:
   a chain's ends are single flops, so 20% of the period is plenty inside. In
   the at-speed modes the scan ports carry no data but keep the same share.
 
-``scan_en`` is held by case analysis in every mode, so its input delay times
-nothing. It changes only in the dead cycles that the tester puts between the
-last shift and the capture pulses, and its buffer tree must settle within one
-shift cycle (10 ns).
+``scan_en`` is held at 0 at the port in func, capture and bist, so its input
+delay times nothing there. In shift it is held at 1 only at the scan flops'
+``SE`` pins, and its input delay times it into the clock gates' test pins
+(see Clock gates). It changes only in the dead cycles that the tester puts
+between the last shift and the capture pulses, and its buffer tree must
+settle within one shift cycle (10 ns).
 
 Modes
 -----
@@ -146,11 +148,22 @@ that much less of the period.
   bist they are held closed and their registers take no clock. The timer
   lists those registers, and the scan inputs that follow them, as
   unconstrained endpoints.
-* In shift ``scan_en`` holds every gate's ``SE`` at 1. The timer then passes
-  no clock edge through a gate and leaves every gated register untimed. The
-  layout's own sessions and the hand-off models therefore hold the gates'
-  ``SE`` pins at 0 in shift (``GATE_OPEN_MODES`` in the flow settings), which
-  times the same clock paths. Sign-off times the shift SDC as it is written.
+* In shift ``scan_en`` is 1 at every gate's ``SE``, yet the shift SDC does
+  not say so. A gate whose ``SE`` or ``ENA`` is held at 1 by case analysis
+  passes no rising clock edge in the open timer (OpenSTA 3.1.0 here), which
+  then leaves every register behind it untimed without listing it as
+  unclocked. The shift SDC therefore holds ``scan_en`` at 1 only where it
+  selects scan data: the ``SE`` pins of the scan flops (``SDFH*``, found by
+  query) and, where the netlist has them, the scan muxes in front of
+  asynchronous-reset flops (``scan_mux_*``, none in this design). The gates'
+  test pins stay free, so the clock reaches every gated register and
+  ``scan_en`` is checked at each gate's ``SE`` with its 4 ns port budget.
+  The layout's sessions, the hand-off models and sign-off read this same
+  SDC.
+* The clock report counts, for each mode at the slow and the fast corner,
+  the register, latch and macro clock pins whose active edge no clock
+  reaches in the open timer on the final netlist. It fails on any that is
+  not a register behind a gate that the mode holds closed.
 
 Exceptions
 ----------

@@ -59,8 +59,6 @@ export LAYER_ADJUST = 0.3
 # From the tree on, every mode of sign-off is timed, and hold is repaired at the fast corner
 # too. The macros have a typical view only, which serves both corners.
 export MODES = func shift capture bist
-# Modes that hold scan_en at 1, in which the layout's sessions open the clock gates for timing
-export GATE_OPEN_MODES = shift
 export FAST_LIBS = $(foreach vt,RVT LVT,\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \

@@ -70,14 +70,6 @@ if {$mode ne "common"} {
     define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
     read_mode $mode [file join $model_dir mfc_$mode.sdc]
 
-    # As in the layout's sessions, the clock gates' test pins are held at 0 in the modes that
-    # hold scan_en at 1, since the timer passes no clock edge through a gate whose test enable
-    # is held at 1. The shift model then has the arcs of gated registers at the chain ends.
-    set gates [get_cells * -filter "ref_name =~ ICG*"]
-    if {$mode in $::env(GATE_OPEN_MODES) && [llength $gates]} {
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
-
     set model_sdc [file join $model_dir model.sdc]
     write_sdc -mode $mode $model_sdc
     set input [open $model_sdc]

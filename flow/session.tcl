@@ -17,8 +17,8 @@ read_db $::env(ODB)
 # unrepaired in the functional mode alone.
 # The port budgets' reference register is taken nearest the mean clock arrival over every scene
 # of the session. A register behind a gate that one mode holds closed (the collars' bypass
-# registers in func and bist, every gated register in shift) has no arrival in that mode's
-# scenes, and taken as that mode's reference it would put every port budget at zero latency.
+# registers in func and bist) has no arrival in that mode's scenes, and taken as that mode's
+# reference it would put every port budget at zero latency.
 # Each mode's constraints are therefore read with only that mode's own scenes in view.
 proc read_mode_sdc {mode file} {
     rename ::sta::scenes ::sta::session_scenes
@@ -48,19 +48,6 @@ proc read_constraints {} {
                 lappend failures "constraint ($mode): $line"
             }
         }
-    }
-
-    # The timer passes no clock edge through a clock gate whose test enable is held at 1, which
-    # would leave every gated register untimed in shift, and its shift hold unrepaired. In the
-    # layout's own sessions the gates' test pins are held at 0 in that mode instead, which
-    # times the same clock paths. Sign-off times the mode as written.
-    set gates [get_cells * -filter "ref_name =~ ICG*"]
-    if {[llength $gates]} {
-        foreach mode $::env(GATE_OPEN_MODES) {
-            set_mode $mode
-            set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-        }
-        set_mode [lindex $::env(MODES) 0]
     }
     return $failures
 }
