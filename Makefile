@@ -207,10 +207,12 @@ check-final: $(FINAL_DIR)/$(TOP).gds
 
 # CLOCK REPORT
 # Insertion delay, skew and slew of both trees in every mode at every corner, from the ECO
-# stage's database, which is the final one. It stays phony so that its table outlives a failure.
+# stage's database, which is the final one, and the clock pins that no clock reaches in the
+# open timer. It stays phony so that its table outlives a failure.
+OPEN_TIMER = sta
 clock-report: $(FINAL_DIR)/$(TOP).gds
-	ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
-	RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
+	ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef NETLIST=$(FINAL_DIR)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
+	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) OPEN_TIMER='$(OPEN_TIMER)' \
 	$(LAYOUT_CMD) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
 	    || { grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log; tail -5 $(FINAL_DIR)/clock_report.log; exit 1; }
 	grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log

@@ -3,9 +3,9 @@ set work [file join $::env(REPORTS_DIR) clock_report]
 
 # Edges of a sink's clock pin that its setup checks start from
 proc active_edges {pin} {
-    set name [get_property $pin lib_pin_name]
+    set name [[$pin liberty_port] name]
     set edges {}
-    foreach arcs [sta::LibertyCell_timing_arc_sets [get_property [get_property $pin instance] liberty_cell]] {
+    foreach arcs [sta::LibertyCell_timing_arc_sets [[$pin instance] liberty_cell]] {
         if {[sta::TimingArcSet_role $arcs] eq "setup" && [sta::LibertyPort_name [sta::TimingArcSet_from $arcs]] eq $name} {
             foreach arc [sta::TimingArcSet_timing_arcs $arcs] {
                 lappend edges [sta::TimingArc_from_edge_name $arc]
@@ -176,6 +176,110 @@ if {[info exists ::env(CLOCK_SCENE)]} {
     exit
 }
 
+# REACH
+# A clock gate whose enable or test enable is held at 1 by case analysis passes no rising edge
+# in the open timer that sign-off and the integration are timed with, so its registers go
+# untimed there while the router's own timer still times them. Each mode is therefore also
+# read in the open timer, on the final netlist, and every register, latch and macro clock pin
+# is counted whose active edge no clock reaches. Only a register behind a gate that the mode
+# holds closed (enable and test enable both at 0) may be among them.
+
+# The clock gate, if any, on the buffered path from a sink's clock pin towards its port
+proc clock_path_gate {pin} {
+    while 1 {
+        set driver {}
+        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set cell [$driver instance]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return {}
+        }
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    }
+}
+
+proc gate_pin_value {gate name} {
+    sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+}
+
+proc reach_scene {mode corner result} {
+    global corner_libs
+    set libs [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIBS)]
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+    set ::clock_tree_built 1
+    read_sdc [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]
+    read_spef $::env(SPEF)
+    report_worst_slack -max
+
+    set file [open $result w]
+    set sinks 0
+    set gates [dict create]
+    foreach pin [all_registers -clock_pins] {
+        incr sinks
+        set master [get_property [$pin instance] ref_name]
+        if {[regexp {^fake} $master]} {
+            set kind macro
+        } elseif {[regexp {^(DLL|DHL)} $master]} {
+            set kind latch
+        } else {
+            set kind register
+        }
+        set reached 0
+        set vertex [lindex [sta::Pin_vertices $pin] 0]
+        foreach edge [active_edges $pin] {
+            set paths [sta::Vertex_path_iterator $vertex $edge max]
+            if {[sta::VertexPathIterator_has_next $paths]} {
+                set reached 1
+            }
+            sta::VertexPathIterator_finish $paths
+        }
+        if {$reached} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $gates $net]} {
+            dict set gates $net [clock_path_gate $pin]
+        }
+        set gate [dict get $gates $net]
+        if {$gate eq ""} {
+            set cause "with no clock gate on the clock path"
+        } else {
+            set enable [gate_pin_value $gate ENA]
+            set test_enable [gate_pin_value $gate SE]
+            if {$enable eq "0" && $test_enable eq "0"} {
+                set cause closed
+            } elseif {$enable eq "1" || $test_enable eq "1"} {
+                set cause "behind gates held at 1 (ENA $enable, SE $test_enable)"
+            } else {
+                set cause "behind gates with no value held"
+            }
+            set gate [get_full_name $gate]
+        }
+        puts $file [list $kind [get_full_name $pin] $cause $gate]
+    }
+    puts $file [list sinks $sinks]
+    close $file
+}
+
+if {[info exists ::env(CLOCK_REACH)]} {
+    reach_scene {*}$::env(CLOCK_REACH)
+    exit
+}
+
 # SCENES
 # Each scene is timed in a session of its own, as one session holding all twelve would need some
 # 16 GB. The sessions run this script again with the scene in CLOCK_SCENE.
@@ -204,8 +308,72 @@ foreach corner [dict keys $corner_libs] {
 }
 unset ::env(CLOCK_SCENE)
 
+# Reach in the open timer, at the slow and the fast corner. The modes of one corner run side by
+# side, each in a session of its own.
+foreach var {OPEN_TIMER NETLIST} {
+    if {![info exists ::env($var)]} {
+        error "clock report: $var is not set"
+    }
+}
+set reach_rows {}
+set reach_allowed {}
+set reach_failures {}
+foreach corner {slow fast} {
+    set sessions {}
+    foreach mode $::env(MODES) {
+        set result [file join $work reach_${mode}_$corner.txt]
+        file delete -force $result
+        lappend sessions "CLOCK_REACH='$mode $corner $result' $::env(OPEN_TIMER) -exit [info script] > [file rootname $result].log 2>&1 &"
+    }
+    set start [clock seconds]
+    exec sh -c "[join $sessions \n]\nwait"
+    puts "clock report: $corner corner read in the open timer in [expr {[clock seconds] - $start}] s"
+    foreach mode $::env(MODES) {
+        set result [file join $work reach_${mode}_$corner.txt]
+        if {![file exists $result]} {
+            error "clock report: the open timer's session of $mode at the $corner corner failed (see [file rootname $result].log)"
+        }
+        set file [open $result]
+        set lines [split [string trim [read $file]] \n]
+        close $file
+        set sinks [lindex $lines end 1]
+        if {[lindex $lines end 0] ne "sinks" || ![string is integer -strict $sinks] || !$sinks} {
+            error "clock report: the open timer's result of $mode at the $corner corner is incomplete ($result)"
+        }
+        set counts [dict create register 0 latch 0 macro 0]
+        set closed [dict create]
+        set causes [dict create]
+        foreach line [lrange $lines 0 end-1] {
+            lassign $line kind pin cause gate
+            dict incr counts $kind
+            if {$kind eq "register" && $cause eq "closed"} {
+                dict incr closed $gate
+            } else {
+                dict lappend causes $cause [list $kind $pin $gate]
+            }
+        }
+        set allowed [tcl::mathop::+ 0 {*}[dict values $closed]]
+        set failing [expr {[llength $lines] - 1 - $allowed}]
+        lappend reach_rows [format "%-8s %-6s %7d %9d %7d %7d %14d %8d" $mode $corner $sinks \
+            [dict get $counts register] [dict get $counts latch] [dict get $counts macro] $allowed $failing]
+        if {$allowed} {
+            lappend reach_allowed "  $mode $corner: $allowed registers behind [dict size $closed] gates held closed:"
+            dict for {gate count} $closed {
+                lappend reach_allowed "    $gate ($count)"
+            }
+        }
+        dict for {cause pins} $causes {
+            set gates [lsort -unique [lsearch -all -inline -not -exact [lmap entry $pins {lindex $entry 2}] {}]]
+            lappend reach_failures [format "%s %s: %d clock pins that no clock reaches, %s%s, first %s %s" \
+                $mode $corner [llength $pins] $cause [expr {[llength $gates] ? " ([llength $gates] gates)" : ""}] \
+                {*}[lrange [lindex $pins 0] 0 1]]
+        }
+        puts "clock report: $mode $corner in the open timer, $sinks clock pins, $allowed behind closed gates, $failing others unreached"
+    }
+}
+
 # TABLE
-set failures {}
+set failures $reach_failures
 set clocks [lsort [dict keys $results]]
 if {![llength $clocks]} {
     error "clock report: no clock was found in any mode"
@@ -277,6 +445,22 @@ dict for {name by_corner} $measured {
             puts $report "  $name $mode $corner: [dict get $figures earliest], [dict get $figures latest]"
         }
     }
+}
+puts $report ""
+puts $report "Clock pins of registers, latches and macros whose active edge no clock reaches in the open timer"
+puts $report "(final netlist, routed parasitics). Only registers behind a gate that the mode holds closed may"
+puts $report "be among them."
+puts $report ""
+puts $report [format "%-8s %-6s %7s %9s %7s %7s %14s %8s" mode corner sinks registers latches macros "closed gates" others]
+puts $report [join $reach_rows \n]
+if {[llength $reach_allowed]} {
+    puts $report ""
+    puts $report [join $reach_allowed \n]
+}
+if {[llength $reach_failures]} {
+    puts $report ""
+    puts $report "Unreached for another cause:"
+    puts $report [join [lmap failure $reach_failures {string cat "  " $failure}] \n]
 }
 if {[llength $over_limit]} {
     puts $report ""
