@@ -322,6 +322,61 @@ Sign-off also runs the twelve testbench tests on the final netlist from four
 starting states, the MBIST test among them, and all pass. There the MBIST test
 reads done after 2,892 cycles.
 
+Random start of the RTL
+-----------------------
+
+Each module checks its assertions only after it has seen its own reset
+asserted, and never while that reset is asserted. A flag per module
+(``checks_armed``) starts at 0 in simulation and is set by the reset. It
+serves the assertions alone, so synthesis drops it. The AHB-Lite slave arms
+on its registered bus reset, and every other module on its ``rst`` input.
+The MBIST check keeps its own flag, armed by the TAP reset, and is still
+checked while the TAP reset is asserted, because the hold must outlast it.
+
+We ran the twelve testbench runs in the simulator with every register and
+variable of ``mfc`` started at random two-state values, with start seeds 1
+to 5 for every run and 6 to 20 for ``test=bist`` (75 runs on each RTL). The
+testbench started as usual.
+
+=============================  ====  ==============  ===========  ================  ===========
+RTL                            runs  runs with a     seeds that   assertions        ``clk``
+                                     failed          fire         (lines, modules)  edges
+                                     assertion
+=============================  ====  ==============  ===========  ================  ===========
+before the flags               75    61              17 of 20     41, 12            1st, 2nd
+with the flags                 75    17              6 of 20      3, 2              2nd
+=============================  ====  ==============  ===========  ================  ===========
+
+What still fires does so at the second ``clk`` edge (1.608 ns), before
+``rst_n`` has reached the units:
+
+* the index check on ``read_slot`` in ``u_core.back.get_path`` (seeds 5, 8,
+  12, 13 and 17). ``read_slot`` follows ``drain_slot`` through
+  ``fetch_slot``, and neither register has a reset, so it still holds its
+  start value.
+* two checks in ``u_core.front.queue`` (seeds 7, 13 and 17), where a
+  transfer end from the back end names a slot that is not incomplete, or a
+  slot of the other direction.
+
+The unit reset registers of the core (``rst_front``, ``rst_dispatch`` and
+``rst_back``) and the reset synchronizer have no start value either. A unit
+whose register starts at 1 sees a reset of one edge and then a release,
+until ``rst_n`` arrives through the synchronizer and the unit register at the
+fourth edge at the latest. That first edge arms the unit's checks, and at
+the next edge they read registers without reset or the outputs of a unit
+that has not been reset yet. A part can power up the same way, and the real
+reset then clears it. No assertion fired after the second edge in any run.
+
+In the simulator the testbench itself fails every run, from any start,
+because the fabric, refill and local-store models each declare ``longint t
+= cycle;`` in a static ``always`` block. The simulator follows the standard
+and sets such a variable once, at time 0, while Verilator, which sign-off
+uses, sets it at every pass through the block. We therefore also ran the 150
+runs with a copy of the testbench outside the project in which the three
+variables are declared ``automatic``. Every run then ends with BENCH PASS, and
+the only failures are the assertions in the table, the same as with the
+testbench as committed.
+
 What has not been shown
 -----------------------
 

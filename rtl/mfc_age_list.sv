@@ -68,7 +68,17 @@ module mfc_age_list (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !pop || head_present);
-  assert property (@(posedge clk) disable iff (rst) !push || count != 7'd64 || pop);
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) checks_armed |-> !pop || head_present);
+  assert property (@(posedge clk) disable iff (rst) checks_armed |-> !push || count != 7'd64 || pop);
 
 endmodule

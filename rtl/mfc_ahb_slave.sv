@@ -405,8 +405,15 @@ module mfc_ahb_slave (
   end
 
   // CHECKS
+  // The checks wait for the first bus reset, because the bus state powers up unknown.
+  // The flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (live) begin
+    if (bus_reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && live) begin
       assert (!(hold && write_phase));
       assert (!(proxy_take && proxy_write_now));
       assert (!(error_first && (hold || write_phase)));

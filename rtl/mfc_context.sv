@@ -446,14 +446,26 @@ module mfc_context #(
   assign ctx_end_slot = slot;
 
   // CHECKS
-  a_fetch: assert property (@(posedge clk) disable iff (rst) fetching == (state == FETCH));
-  a_queue_read: assert property (@(posedge clk) disable iff (rst) !fetching || (qrd_valid && qrd_data[0] == DIRECTION));
-  a_length: assert property (@(posedge clk) disable iff (rst)
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_fetch: assert property (@(posedge clk) disable iff (rst) checks_armed |-> fetching == (state == FETCH));
+  a_queue_read: assert property (@(posedge clk) disable iff (rst) checks_armed |->
+    !fetching || (qrd_valid && qrd_data[0] == DIRECTION));
+  a_length: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     !xfer_valid || (xfer_len != 8'd0 && xfer_len <= 8'd128 && {1'b0, xfer_addr[6:0]} + xfer_len <= 8'd128));
-  a_error_empty: assert property (@(posedge clk) disable iff (rst) !(end_error && xfer_valid));
-  a_load_empty: assert property (@(posedge clk) disable iff (rst) !((load_fresh || load_held) && xfer_valid));
-  a_page_next: assert property (@(posedge clk) disable iff (rst)
+  a_error_empty: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !(end_error && xfer_valid));
+  a_load_empty: assert property (@(posedge clk) disable iff (rst) checks_armed |->
+    !((load_fresh || load_held) && xfer_valid));
+  a_page_next: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     !(xfer_take && block_upper_next[5]) || page_next == ea[63:12] + 52'd1);
-  a_remaining: assert property (@(posedge clk) disable iff (rst) state != WORK || remaining != '0);
+  a_remaining: assert property (@(posedge clk) disable iff (rst) checks_armed |-> state != WORK || remaining != '0);
 
 endmodule

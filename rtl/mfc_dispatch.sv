@@ -329,8 +329,18 @@ module mfc_dispatch (
   );
 
   // CHECKS
-  a_one_take: assert property (@(posedge clk) disable iff (rst) head_take != 2'b11);
-  a_one_lookup: assert property (@(posedge clk) disable iff (rst) lookup_grant != 2'b11);
-  a_take_head: assert property (@(posedge clk) disable iff (rst) (head_take & ~head_valid) == 2'b00);
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_take: assert property (@(posedge clk) disable iff (rst) checks_armed |-> head_take != 2'b11);
+  a_one_lookup: assert property (@(posedge clk) disable iff (rst) checks_armed |-> lookup_grant != 2'b11);
+  a_take_head: assert property (@(posedge clk) disable iff (rst) checks_armed |-> (head_take & ~head_valid) == 2'b00);
 
 endmodule

@@ -178,8 +178,15 @@ module mfc_fabric_request (
   assign put_sent_slot = send_pending ? pending_slot[1] : slot_pick[1];
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       assert (!send || credits != 8'd0 || credit_new);
       assert (credits != 8'hFF || !credit_new);
       assert (!(leave[0] && leave[1]));

@@ -497,8 +497,15 @@ module mfc_get_path
   assign complete_slot = queue[0].slot;
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       assert (!drain_load || accept || !queue_valid[DEPTH-1]);
       assert (!drain_load || $onehot(accept ? load_shift : load_hold));
       assert (!(read_go && forward_go));

@@ -10,8 +10,15 @@ module mfc_index_check #(
   input logic [BITS-1:0] index
 );
 
+  // The check waits for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertion alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && enable) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst && enable) begin
       assert (index < BITS'(ENTRIES))
         else $error("index %0d read past the last of %0d entries", index, ENTRIES);
     end

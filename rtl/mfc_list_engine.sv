@@ -73,6 +73,17 @@ module mfc_list_engine (
     end
   end
 
+  // CHECK ARMING
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // PER DIRECTION
   logic [1:0]  eligible;
   // Each direction loads its fetch position on a separate gated clock.
@@ -240,9 +251,10 @@ module mfc_list_engine (
     );
 
     // CHECKS
-    a_write_port: assert property (@(posedge clk) disable iff (rst) !(hold_valid && response_here));
-    a_occupancy: assert property (@(posedge clk) disable iff (rst) occupancy <= 8'(DEPTH) && held <= occupancy);
-    a_take: assert property (@(posedge clk) disable iff (rst) !element_take[d] || element_valid[d]);
+    a_write_port: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !(hold_valid && response_here));
+    a_occupancy: assert property (@(posedge clk) disable iff (rst) checks_armed |->
+      occupancy <= 8'(DEPTH) && held <= occupancy);
+    a_take: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !element_take[d] || element_valid[d]);
   end
 
   // REQUEST CHOICE
@@ -292,6 +304,7 @@ module mfc_list_engine (
   end
 
   // CHECKS
-  a_response_owed: assert property (@(posedge clk) disable iff (rst) !lrd_rsp_valid || flight != 2'b00);
+  a_response_owed: assert property (@(posedge clk) disable iff (rst) checks_armed |->
+    !lrd_rsp_valid || flight != 2'b00);
 
 endmodule

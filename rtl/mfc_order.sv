@@ -104,8 +104,15 @@ module mfc_order (
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       for (int d = 0; d < 2; d++) begin
         assert (!head_valid[d] || incomplete[head_slot[d]]);
         assert (!head_take[d] || head_valid[d]);

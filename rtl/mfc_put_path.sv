@@ -635,8 +635,15 @@ module mfc_put_path
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       assert (!(alloc && !room));
       assert (!(push && !push_ok));
       assert (!(fill && order_count == 6'(SLOTS)));

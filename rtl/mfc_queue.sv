@@ -320,6 +320,9 @@ module mfc_queue (
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic        checks_armed = 1'b0;
   logic [63:0] event_covered;
 
   always_comb begin
@@ -334,7 +337,10 @@ module mfc_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       for (int s = 0; s < 64; s++) begin
         // a slot completes once between enqueue and release
         assert (!complete[s] || (!retiring[s] && !releasing[s] && !free[s]));

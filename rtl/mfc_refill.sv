@@ -290,9 +290,20 @@ module mfc_refill (
   assign install_wdata = hold;
 
   // CHECKS
-  a_one_outstanding: assert property (@(posedge clk) disable iff (rst) !accept || (state == IDLE && !rfl_req_valid));
-  a_request_link: assert property (@(posedge clk) disable iff (rst) !rfl_req_valid || rfl_link_up);
-  a_request_state: assert property (@(posedge clk) disable iff (rst) !rfl_req_valid || state == WAIT);
-  a_one_miss: assert property (@(posedge clk) disable iff (rst) !accept || miss_request != 2'b11);
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_outstanding: assert property (@(posedge clk) disable iff (rst) checks_armed |->
+    !accept || (state == IDLE && !rfl_req_valid));
+  a_request_link: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !rfl_req_valid || rfl_link_up);
+  a_request_state: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !rfl_req_valid || state == WAIT);
+  a_one_miss: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !accept || miss_request != 2'b11);
 
 endmodule

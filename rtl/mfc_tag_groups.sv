@@ -51,8 +51,15 @@ module mfc_tag_groups (
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       for (int g = 0; g < 32; g++) begin
         assert ({1'b0, count[g]} + {7'd0, increment[g]} >= {5'd0, decrement[g]});
         assert (!increment[g] || count[g] != 7'd64);

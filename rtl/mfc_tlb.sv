@@ -200,7 +200,17 @@ module mfc_tlb (
   end
 
   // CHECKS
-  a_tag_port: assert property (@(posedge clk) disable iff (rst) !(lookup_valid && tag_ce));
-  a_xlat_port: assert property (@(posedge clk) disable iff (rst) !(second_valid && xlat_ce));
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_tag_port: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !(lookup_valid && tag_ce));
+  a_xlat_port: assert property (@(posedge clk) disable iff (rst) checks_armed |-> !(second_valid && xlat_ce));
 
 endmodule

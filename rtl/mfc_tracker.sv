@@ -240,8 +240,15 @@ module mfc_tracker
   mfc_index_check #(.ENTRIES(SLOTS)) u_check_complete_slot (.clk, .rst, .enable(complete), .index(complete_slot));
 
   // CHECKS
+  // The checks wait for the first reset, because the flops power up unknown. The
+  // flag has an initial value only because it serves the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !rst) begin
       if (alloc) begin
         assert (alloc_ready && !busy[alloc_slot]);
         assert (alloc_lsa[3:0] == alloc_addr[3:0]);
