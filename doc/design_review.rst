@@ -9,7 +9,8 @@ by their plusargs in the testbench configuration. Rows C1 to C7 come from a
 later review of what was signed off on layout D, and their runs are part of
 ``make signoff``. Rows G1 to G5 come from the review of the clock gating of
 release 1.1, and rows C8 and C9 close two findings of the 1.0 closure in
-that release.
+that release. Rows G6 and G7 close the two findings that kept the first 1.1
+release run from sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +191,16 @@ that release.
      - the MBIST hold assertion fired from a random start, since the engine's flops have no power-up value
      - the check starts with the first TAP reset that reaches the engine
      - a two-state random-start run of ``test=bist``: seed 2 fired it twice on the 1.0 RTL and not on the 1.1 RTL
+   * - G6
+     - high
+     - the shift SDC held ``scan_en`` at 1 at the port, so every clock gate's ``SE`` was constant 1 in shift. The open timer passes no rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, and names no unclocked register for it, so the 12,964 gated registers and their chain hops were untimed in shift by any timer of that kind. The layout's sessions masked it by holding ``SE`` at 0, a value the pin never has in shift
+     - the shift SDC holds ``scan_en`` at 1 only at the scan flops' ``SE`` pins (and any scan mux), found by query, and leaves the gates' test pins free. The layout's sessions, the hand-off models and sign-off read the same SDC
+     - ``make clock-report``, which counts the clock pins that no clock reaches in the open timer for each mode at SS and FF: seen to fail on the 1.1 shift SDC of commit ``656caaa`` (12,964 registers at each corner), passes on the new one
+   * - G7
+     - medium
+     - six mutants survived the draw on the gated RTL with the release bench alone (24 of 30, 26 needed). Mutants 4 (barrier head in a high queue slot), 13 and 99 (the put context's fresh lookup) and 20 (a collar bypass gate's enable in test mode) were caught only by a second bench, which sign-off does not count at a release
+     - the second bench's barrier, dispatch and scan-mode tests join the release bench at the end of its counterexamples run, adding lines only
+     - sign-off's mutants check with the release bench alone: 27 of 30 and 17 of 20 (run record Mutants, Release 1.1, clock-gated RTL); each new test fails with its mutant on
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

@@ -247,15 +247,21 @@ file                         holds                                           lea
                              bist, with the clocks propagated through the
                              built trees
 ``mfc_<mode>_<corner>.lib``  port timing of func, shift and capture at       the paths inside the block, the input
-                             ``ss``, ``tt`` and ``ff``, one session each     driving cell, and ``scan_en``, which
-                                                                             every mode holds constant; bist has no
-                                                                             view, since its port arcs equal func's
+                             ``ss``, ``tt`` and ``ff``, one session each;    driving cell, and ``scan_en`` in func and
+                             in shift, ``scan_en`` has setup and hold arcs   capture, which hold it constant; bist has
+                             to ``clk`` from the clock gates' test pins      no view, since its port arcs equal func's
 ``mfc_sram_arcs.txt``        for each model, the arcs that a path through    exact figures: no port arc passes
                              an SRAM sets (the ``clk`` minimum period at     through an SRAM, and the TT and FF
                              TT and FF)                                      minimum period is an estimate
 ``mfc_pins.csv``             the pin order, with each pin's edge, layer      supply pins
                              and position (``views/mfc_pins.csv``)
 ===========================  ==============================================  ==============================================
+
+The shift SDC holds ``scan_en`` at 1 on each scan flop's ``SE`` pin, one
+line a flop, and leaves the clock gates' test pins free. A timer that reads
+``scan_en`` at 1 on a gate's ``SE`` passes no clock edge through that gate in
+OpenSTA 3.1.0 and leaves its registers untimed (Tomar-MFC, Limits of the tools),
+so the chip's shift constraints should set the value the same way.
 
 On the release layout the sign-off gives the same worst port figures in func,
 capture and bist. The capture view differs from func in the ``rst_n`` setup arc (by 246
