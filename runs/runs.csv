@@ -19,3 +19,4 @@ release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,2300
 1.1 outline first whole sign-off (005c949),final,65.5,0.0,9.3,0,0,22456,54
 1.1 packed tables with 10 ps repair margin,final,41.7,0.0,10.1,0,,22556,54
 1.1 release layout with 60 ps repair margin (656caaa),final,102.4,0.0,7.8,0,0,22585,54
+1.1 shift constraints without values on the gates' pins (9dfe528),final,139.0,0.0,10.4,0,0,22585,54
