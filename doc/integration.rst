@@ -104,16 +104,16 @@ positions relative to the block's origin.
 rail      static drop       worst at                                  limit at this
                                                                       power
 ========  ================  ========================================  ==============
-``VDD``   2.01% (14.1 mV)   ``u_core.front.queue.words_high``,        2.4%
+``VDD``   1.97% (13.8 mV)   ``u_core.front.queue.words_high``,        2.4%
                             (21.244, 169.44) um
-``VSS``   1.73% (12.1 mV)   ``u_core.front.queue.words_low``,         2.4%
-                            (21.244, 139.2) um
+``VSS``   1.73% (12.1 mV)   ``clkbuf_0__018881_``,                    2.4%
+                            (14.688, 115.56) um
 ========  ================  ========================================  ==============
 
-The drop was measured at 77.2 mW, the power of full-rate gets and puts
+The drop was measured at 76.4 mW, the power of full-rate gets and puts
 together (the workload run, func mode, TT). The limit is 3% at 1.25 times
-that power. Static drop scales with current, so at 96.5 mW the block takes
-2.51% on ``VDD`` and 2.16% on ``VSS``, which leaves the rest of the 3% for
+that power. Static drop scales with current, so at 95.5 mW the block takes
+2.47% on ``VDD`` and 2.17% on ``VSS``, which leaves the rest of the 3% for
 the levels above it. The SRAMs carry estimated powers (3.0 mW for each
 256x128 and 64x256 macro, 1.5 mW for each two-clock macro), and the activity
 comes from a simulation without delays, so the drop is an estimate. Release
@@ -143,24 +143,24 @@ branches included. They are the same in all four modes, except that in func
 and bist the 1,216 collar bypass registers take no clock (their gates carry
 test mode), so those modes count 16,212 sinks of ``clk`` against 17,428. The gates stand
 near the root of their branches, and their own clock pins see the clock from
-282.6 ps at SS. No SRAM clock pin has a gate above it (clock report check).
+295.6 ps at SS. No SRAM clock pin has a gate above it (clock report check).
 The mean is the arrival at the registers that the port budgets count from.
 
 =====  ======  ================  ========  =====  ================  ==========
 clock  corner  registers         register  mean   SRAM clock pins   worst slew
                                  skew                               in the tree
 =====  ======  ================  ========  =====  ================  ==========
-clk    SS      392.0 to 486.1    38.5      435.1   274.9 to 523.2    116.5
-clk    TT      277.0 to 342.2    27.0      308.6   195.8 to 364.8    75.5
-clk    FF      210.3 to 260.2    21.1      236.1   150.7 to 275.7    53.2
-tck    SS      179.5 to 228.7    25.8      215.6   none              48.2
-tck    TT      124.7 to 160.2    19.2      149.7   none              33.3
-tck    FF      93.6 to 120.8     15.1      112.2   none              25.7
+clk    SS      386.2 to 486.6    42.4      442.6   259.9 to 509.2    114.2
+clk    TT      269.5 to 339.4    29.1      308.6   181.0 to 354.6    74.1
+clk    FF      202.0 to 257.8    24.5      232.5   136.7 to 266.6    52.4
+tck    SS      159.4 to 201.0    20.7      181.3   none              44.6
+tck    TT      110.9 to 135.1    9.7       125.7   none              34.8
+tck    FF      82.5 to 102.7     8.4       94.4    none              30.4
 =====  ======  ================  ========  =====  ================  ==========
 
 The worst slew of ``clk`` is at the output of an SRAM's own clock buffer. At
-the register clock pins it is at most 25.2 ps at TT, against 60 ps. The
-registers on port paths lie within 16.0 ps of the mean at SS.
+the register clock pins it is at most 24.6 ps at TT, against 60 ps. The
+registers on port paths lie within 22.9 ps of the mean at SS.
 
 Resets
 ------
@@ -222,8 +222,11 @@ ports                                     input delay   output delay  load
 ========================================  ============  ============  ====================
 
 ``rst_n`` and ``trst_n`` have no budget (see Resets). The same delays apply
-in every mode. The worst margins of the release layout are +109.7 ps of setup at SS (into ``u_core.dispatch.g_context[0].u_context.page_high_next[63]``, an internal path), +213.8 ps of output setup at SS (``fab_req_len[6]``), +12.8 ps of hold at FF (a scan path inside the queue) and +56.0 ps of output hold at FF (``ahb_hresp``),
-from the sign-off report of the release run.
+in every mode. The worst margins of the release layout are +143.6 ps of
+setup at SS (``fab_ack_tag[5]`` into the put path), +220.5 ps of output
+setup at SS (``fab_req_len[4]``), +8.6 ps of hold at FF (``ahb_hwdata[20]``
+into the AHB-Lite slave's SLB write data) and +55.4 ps of output hold at FF
+(``fab_wd_strb[12]``), from the sign-off report of the release run.
 
 Hand-off views
 --------------
@@ -264,21 +267,23 @@ OpenSTA 3.1.0 and leaves its registers untimed (Tomar-MFC, Limits of the tools),
 so the chip's shift constraints should set the value the same way.
 
 On the release layout the sign-off gives the same worst port figures in func,
-capture and bist. The capture view differs from func in the ``rst_n`` setup arc (by 246
+capture and bist. The capture view differs from func in the ``rst_n`` setup arc (by 209
 ps at SS, at the smallest input slew), because test mode bypasses the reset synchronizer. The exceptions
 given with ``-through`` or ``-to`` (the MBIST synchronizer bounds and their
 hold false paths) end inside the block, and each model session checks that no
 port path reaches them, so no port arc is missing for them.
 
-The ``tck`` minimum period of the models (1265.2 ps at SS) comes from a
+The ``tck`` minimum period of the models (1252.4 ps at SS) comes from a
 half-cycle path. The TAP's instruction register loads on the falling edge of
 ``tck`` and feeds the status shift register, which loads on the rising edge.
-That path needs 628.3 ps of the half period in the timer at SS, after a
+On the layout of the first 1.1 release run, where the model gave 1265.2 ps,
+that path needed 628.3 ps of the half period in the timer at SS, after a
 clock reconvergence credit of 4.0 ps, and the model writer doubles the path
 without the credit, 2 x (628.3 + 4.0) = 1264.7 ps, so with a 50% duty cycle
 ``tck`` may not run faster. The timer checks the same path against half of
 the real period (20 ns in func, 5 ns in shift), where it has more than 4 ns of
-slack. The model and the timer then agree within 0.5 ps. The 1.0 figures
+slack. The model and the timer then agreed within 0.5 ps. The path was not
+derived again on the release layout. The 1.0 figures
 (1121.9 ps in the model against 1104.9 ps) were not derived again on the 1.0
 layout. A difference of twice a reconvergence credit of 8.5 ps would account
 for them, which is not confirmed.

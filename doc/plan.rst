@@ -441,9 +441,11 @@ RTL freeze
 Release 1.0 froze the RTL at commit ``4be0740`` (Bound the put send order's
 writes to its slots) with its outline. The freeze was lifted for the clock
 gating of release 1.1 alone, and each RTL commit of that work names its
-reason. The 1.1 RTL is frozen at commit ``d5457f4`` (Write the SLB's high
+reason. The 1.1 RTL was frozen at commit ``d5457f4`` (Write the SLB's high
 ESID bits per entry), together with the 1.1 outline given under
-Floorplan. At that freeze all twelve bench runs pass, the RTL is proved equal
+Floorplan. One change followed it, for the reason in its commit message: commit
+``9dfe528`` arms the RTL's assertions by each module's reset and changes no
+logic, and the 1.1 RTL is frozen there. At that freeze all twelve bench runs pass, the RTL is proved equal
 to release 1.0 with each gate read as an enable, and the gate-level scan,
 capture, MBIST and reset runs pass on the final netlist (run record Release
 1.1). From here an RTL change needs a reason from a report, a review or a

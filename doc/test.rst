@@ -74,8 +74,8 @@ with ``scan_en`` high. A load of the longest chain takes 1,093 shifts
 Launch and capture are two ``clk`` pulses 1.072 ns apart with ``scan_en``
 low. ``scan_en`` changes only in dead cycles between the last shift and the
 launch pulse, and its buffer tree must settle within one shift cycle (10 ns),
-because the constraints hold it constant in each mode rather than time it
-at speed. In the capture mode the two clocks are asynchronous and the paths
+because the constraints hold it constant at speed. In shift it is timed
+into the clock gates' test pins against its 4 ns budget. In the capture mode the two clocks are asynchronous and the paths
 between them are only bounded, not timed, so a pattern must not launch on one
 clock and capture on the other.
 
@@ -94,8 +94,9 @@ other inputs       any       pattern   taken by port registers
 =================  ========  ========  ================================================
 
 The scan ports have 40% of the ``clk`` period on each side of the block
-(4 ns in shift). On the 1.1 layout the worst shift margins are +757.9 ps of
-setup at SS and +12.8 ps of hold at FF (sign-off report of the release run).
+(4 ns in shift). On the 1.1 layout the worst shift margins are +615.7 ps of
+setup at SS and +8.6 ps of hold at FF (sign-off report of the second release
+run), with every gated register's chain hop timed.
 
 Chains
 ------
