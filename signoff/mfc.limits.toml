@@ -99,8 +99,8 @@ min = 99
 figure = "bench_bist_cycles"
 max = 50000
 
-# Outline frozen with the RTL: a rectangle of height 1.3 times width at 54%
-# utilization, die 183.276 x 238.140 um
+# Outline frozen with the clock-gated RTL: a rectangle of height 1.3 times
+# width at 54% utilization, die 181.548 x 235.980 um
 [[goal]]
 figure = "die_area_um2"
-max = 43646
+max = 42842
