@@ -34,7 +34,7 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: eco-sources all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -337,6 +337,26 @@ $(RELEASE_DIR)/result: $(RELEASE_DIR)/inputs.sha
 	    echo "exit $$status" > $@; exit $$status
 
 release-equivalence: $(RELEASE_DIR)/result
+
+# FUNCTIONAL ECO: LINK WINDOW
+# Release 1.2 is release 1.1's routed database with the link-window change. The change lives in
+# patches for copies of rtl/ and tb/, which are made here with a design description of their own.
+ECO_NAME = mfc_eco
+ECO_STAGES := $(abspath $(BUILD))/$(ECO_NAME)
+ECO_SRC = $(BUILD)/$(ECO_NAME)/src
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+
+$(ECO_STAGES)/sources.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) design.json scripts/eco_design.py,$(ECO_SRC))
+
+$(ECO_STAGES)/design.json: $(ECO_STAGES)/sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/tb/gate
+	for fix in $(ECO_PATCHES); do patch -s -p1 -N -d $(ECO_SRC) -i $(abspath $$fix) || exit 1; done
+	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
+
+eco-sources: $(ECO_STAGES)/design.json
 
 # CHECKS
 early: $(PLACE_DIR)/$(TOP).def
