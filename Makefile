@@ -34,7 +34,34 @@ ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-.PHONY: eco-sources all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
+# LAYOUTS
+# Release 1.1's layout (mfc) and the link-window ECO's layout on it (eco) each have a database,
+# netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the one that
+# LAYOUT names. The ECO's is release 1.2, so it is the default.
+ECO_STAGES := $(abspath $(BUILD))/mfc_eco
+ECO_LAYOUT_DIR := $(ECO_STAGES)/layout
+ECO_FINAL_DIR := $(ECO_STAGES)/final
+LAYOUT ?= eco
+ifeq ($(LAYOUT),mfc)
+LAYOUT_STAGES := $(STAGES)
+LAYOUT_ODB := $(ECO_DIR)/$(TOP).odb
+LAYOUT_FINAL := $(FINAL_DIR)
+LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
+LINK_WINDOWS = +fab_link_low_cycles=11 +rfl_link_low_cycles=9
+else ifeq ($(LAYOUT),eco)
+LAYOUT_STAGES := $(ECO_STAGES)
+LAYOUT_ODB := $(ECO_LAYOUT_DIR)/$(TOP).odb
+LAYOUT_FINAL := $(ECO_FINAL_DIR)
+LAYOUT_CHAINS := $(ECO_LAYOUT_DIR)/scan_chains.txt
+LINK_WINDOWS = +fab_link_low_cycles=12 +rfl_link_low_cycles=12
+else
+$(error LAYOUT is mfc or eco, not $(LAYOUT))
+endif
+NETLIST = $(LAYOUT_FINAL)/$(TOP).v
+CHAINS = $(LAYOUT_CHAINS)
+GATE_BUILD = $(BUILD)/gate/$(LAYOUT)
+
+.PHONY: eco-sources eco-synth eco-link handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -176,33 +203,51 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
 final: $(FINAL_DIR)/$(TOP).gds
 
 # SIGN-OFF
-# The configuration reads the layout from build/, so this runs on the default build folder. The
-# project's own checks run after the sign-off command, and each runs even where another failed.
-# The gate-level simulations (scan shift through every chain, MBIST through the TAP and the
-# four-state reset) take the final netlist and are defined with the simulator's commands.
+# The configurations read the layouts from build/, so this runs on the default build folder.
+# Release 1.1 (mfc) and its ECO (mfc_eco) are judged side by side, and the project's own checks
+# then run on each layout, each even where another failed. The gate-level simulations (scan
+# shift through every chain, capture, MBIST through the TAP and the four-state reset) take each
+# layout's final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset release-equivalence
+ECO_SIGNOFF_CONFIG ?= signoff/mfc_eco.toml
+LAYOUT_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
+SIGNOFF_LOGS := $(abspath $(BUILD))/signoff_logs
 
 # The hand-off views come first, because sign-off holds the committed abstract and pin order
-# equal to the ones just built.
-signoff: $(FINAL_DIR)/$(TOP).gds handoff
+# equal to the ones just built, for 1.1 as for 1.2.
+signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
-	    || { echo "sign-off reads build/$(TOP)/final, not $(BUILD)"; exit 1; }
+	    || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
+	$(MAKE) LAYOUT=mfc handoff-views
+	$(MAKE) LAYOUT=eco handoff
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log; \
+	for layout in mfc eco; do \
+	    $(MAKE) LAYOUT=$$layout own-checks || status=1; \
+	done; \
+	$(MAKE) release-equivalence || { echo "own check failed: release-equivalence"; status=1; }; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) LAYOUT=$(LAYOUT) $$check || { echo "own check failed: $$check on $(LAYOUT)"; status=1; }; \
 	done; \
 	exit $$status
 
 # The specification's SLVT limit, counted on the final netlist.
-check-vt: $(FINAL_DIR)/$(TOP).gds
-	python3 scripts/check_vt_share.py $(FINAL_DIR)/$(TOP).v --limit-pct 32
+check-vt: $(LAYOUT_FINAL)/$(TOP).gds
+	python3 scripts/check_vt_share.py $(LAYOUT_FINAL)/$(TOP).v --limit-pct 32
 
 # The floorplan and scan targets, held on the final layout.
-check-final: $(FINAL_DIR)/$(TOP).gds
-	python3 scripts/check_floorplan.py --final --def $(FINAL_DIR)/$(TOP).def --config flow/config.mk \
-	    --chains $(PLACE_DIR)/scan_chains.txt --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
+check-final: $(LAYOUT_FINAL)/$(TOP).gds
+	python3 scripts/check_floorplan.py --final --def $(LAYOUT_FINAL)/$(TOP).def --config flow/config.mk \
+	    --chains $(LAYOUT_CHAINS) --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 # CLOCK REPORT
@@ -210,18 +255,18 @@ check-final: $(FINAL_DIR)/$(TOP).gds
 # stage's database, which is the final one, and the clock pins that no clock reaches in the
 # open timer. It stays phony so that its table outlives a failure.
 OPEN_TIMER = sta
-clock-report: $(FINAL_DIR)/$(TOP).gds
-	ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef NETLIST=$(FINAL_DIR)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
-	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) OPEN_TIMER='$(OPEN_TIMER)' \
-	$(LAYOUT_CMD) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.log 2>&1 \
-	    || { grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log; tail -5 $(FINAL_DIR)/clock_report.log; exit 1; }
-	grep -E '^(clock|check)' $(FINAL_DIR)/clock_report.log
+clock-report: $(LAYOUT_FINAL)/$(TOP).gds
+	ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
+	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(LAYOUT_FINAL) REPORTS_DIR=$(LAYOUT_FINAL) OPEN_TIMER='$(OPEN_TIMER)' \
+	$(LAYOUT_CMD) scripts/clock_report.tcl > $(LAYOUT_FINAL)/clock_report.log 2>&1 \
+	    || { grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log; tail -5 $(LAYOUT_FINAL)/clock_report.log; exit 1; }
+	grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log
 
 # HAND-OFF VIEWS
 # Each mode's Liberty at each corner is written in a session of its own, and one more session
 # writes the views that do not change with the corner. The sessions stay small, so that -j runs
 # them side by side.
-HANDOFF_DIR := $(STAGES)/handoff
+HANDOFF_DIR := $(LAYOUT_STAGES)/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_THREADS = 2
 # The bist model equals the func model in every port arc at every corner, because the two
@@ -230,20 +275,20 @@ HANDOFF_THREADS = 2
 HANDOFF_MODES = func shift capture
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v $(foreach mode,$(MODES),_$(mode).sdc))
-HANDOFF_ENV = ODB=$(ECO_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
+HANDOFF_ENV = ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
     FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports
 
 # The sessions take their thread count from their own command. A target-specific THREADS would
 # reach the flow's stages through the prerequisites and change their content stamps.
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_FINAL)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_ENV) \
 	$(HANDOFF_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1 \
 	    || { tail -40 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 	grep -E '^handoff' $(HANDOFF_DIR)/handoff_$*.log
 
-$(HANDOFF_COMMON) &: $(FINAL_DIR)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
+$(HANDOFF_COMMON) &: $(LAYOUT_FINAL)/$(TOP).gds $(SDC_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
 	MODE=common CORNER=ss $(HANDOFF_ENV) \
 	$(HANDOFF_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_common.log 2>&1 \
@@ -257,15 +302,17 @@ $(HANDOFF_DIR)/$(TOP)_sram_arcs.txt: $(HANDOFF_LIBS)
 
 # The kit's extraction rules hold one process corner, so one SPEF serves the maximum and the
 # minimum RC corner alike.
-$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(FINAL_DIR)/$(TOP).gds
+$(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(LAYOUT_FINAL)/$(TOP).gds
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$* $@
+	cp $(LAYOUT_FINAL)/$* $@
 
-$(HANDOFF_DIR)/$(TOP)_pins.csv: $(FINAL_DIR)/$(TOP).gds scripts/pin_order.py
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(LAYOUT_FINAL)/$(TOP).gds scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/pin_order.py --def $(FINAL_DIR)/$(TOP).def --out $@
+	python3 scripts/pin_order.py --def $(LAYOUT_FINAL)/$(TOP).def --out $@
 
 handoff: $(HANDOFF_COMMON) $(HANDOFF_LIBS) $(addprefix $(HANDOFF_DIR)/$(TOP),_sram_arcs.txt .gds .spef _pins.csv)
+
+handoff-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
 
 # The abstract and the pin order are committed, and sign-off holds them equal to the built ones.
 views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
@@ -341,9 +388,7 @@ release-equivalence: $(RELEASE_DIR)/result
 # FUNCTIONAL ECO: LINK WINDOW
 # Release 1.2 is release 1.1's routed database with the link-window change. The change lives in
 # patches for copies of rtl/ and tb/, which are made here with a design description of their own.
-ECO_NAME = mfc_eco
-ECO_STAGES := $(abspath $(BUILD))/$(ECO_NAME)
-ECO_SRC = $(BUILD)/$(ECO_NAME)/src
+ECO_SRC = $(BUILD)/mfc_eco/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
 $(ECO_STAGES)/sources.sha: FORCE
@@ -357,6 +402,50 @@ $(ECO_STAGES)/design.json: $(ECO_STAGES)/sources.sha
 	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
 
 eco-sources: $(ECO_STAGES)/design.json
+
+# The patched RTL with release 1.1's synthesis settings, which sign-off's equivalence compares
+# the ECO's layout against
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+eco-synth: $(ECO_STAGES)/design.json
+	$(MAKE) synth STAGES=$(ECO_STAGES) RTL_FILES='$(ECO_RTL_FILES)'
+
+# The synthesis run below reads this Makefile again with the ECO's folder as its stages, where
+# these rules would stand in for the synthesis and final stages of that folder.
+ifneq ($(STAGES),$(ECO_STAGES))
+$(ECO_STAGES)/synth/$(TOP).v: $(ECO_STAGES)/design.json FORCE
+	$(MAKE) synth STAGES=$(ECO_STAGES) RTL_FILES='$(ECO_RTL_FILES)'
+
+# The ECO's layout starts from the routed and signed-off database of release 1.1, and its
+# scan chains from the chains of that layout.
+ECO_LAYOUT_SETTINGS = $(ROUTE_SETTINGS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) ECO_STOP=$(ECO_STOP)
+
+$(ECO_LAYOUT_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v FORCE
+	$(call stamp,$(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_link.tcl,$(ECO_LAYOUT_SETTINGS))
+
+$(ECO_LAYOUT_DIR)/$(TOP).odb: $(ECO_LAYOUT_DIR)/inputs.sha
+	ODB=$(ECO_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_STAGES)/synth/$(TOP).v CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR) \
+	$(LAYOUT_CMD) flow/eco_link.tcl > $(ECO_LAYOUT_DIR)/eco_link.log 2>&1 \
+	    || { tail -40 $(ECO_LAYOUT_DIR)/eco_link.log; exit 1; }
+	grep -E '^ *(eco|check)' $(ECO_LAYOUT_DIR)/eco_link.log
+
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_LAYOUT_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS))
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
+	ODB=$(ECO_LAYOUT_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(ECO_FINAL_DIR) REPORTS_DIR=$(ECO_FINAL_DIR) \
+	$(LAYOUT_CMD) flow/final.tcl > $(ECO_FINAL_DIR)/final.log 2>&1 \
+	    || { tail -40 $(ECO_FINAL_DIR)/final.log; exit 1; }
+	grep -E '^ *(final|check)' $(ECO_FINAL_DIR)/final.log
+	python3 scripts/merge_gds.py --def $(ECO_FINAL_DIR)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $@ > $(ECO_FINAL_DIR)/merge.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
+	cat $(ECO_FINAL_DIR)/merge.log
+
+eco-link: $(ECO_FINAL_DIR)/$(TOP).gds
+endif
 
 # CHECKS
 early: $(PLACE_DIR)/$(TOP).def

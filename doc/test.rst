@@ -319,6 +319,27 @@ collars fold the macro's own address and write-enable pin nets, so a stuck
 bit on the macro side of the TLB tag address is now observed; a buffer that
 drives only the macro pin stays outside what the fold sees.
 
+The reset run also follows both links through the ``rst_n`` applied alone.
+Each link must rise within eight cycles of the end of the functional reset
+and stay low for at least the window of the release under test. The windows
+differ between releases, so the run takes them as the options
+``+fab_link_low_cycles=N`` and ``+rfl_link_low_cycles=N`` in
+``RESET_PLUSARGS``, and a run without them fails at the start. The run
+prints the least low window that it saw for each link.
+
+=======  =======================  =======================
+release  ``fab_link_low_cycles``  ``rfl_link_low_cycles``
+=======  =======================  =======================
+1.1      11                       9
+1.2      12                       12
+=======  =======================  =======================
+
+The 1.1 windows are those of the interface note (Tomar-MFC interface, Fabric
+transfers and Translation). The link-window ECO of release 1.2 raises both to
+the minimum reset length plus four. On the 1.1 netlist the run saw 11 and 9
+cycles and passes with the 1.1 windows. Given 12 for both links, it fails on
+the link check alone.
+
 Sign-off also runs the twelve testbench tests on the final netlist from four
 starting states, the MBIST test among them, and all pass. There the MBIST test
 reads done after 2,892 cycles.

@@ -29,3 +29,14 @@ built = "build/mfc_eco/handoff/mfc.lef"
 [[rebuilt]]
 committed = "views/mfc_pins.csv"
 built = "build/mfc_eco/handoff/mfc_pins.csv"
+
+# FROZEN
+# The ECO starts from release 1.1's final DEF, the one that mfc's sign-off reads. Left out:
+# netlist and logic, because the change adds three registers and their gates and turns the
+# fabric link's compare from an AND3 into a NOR3, and base_layers, because the new cells stand
+# on sites that fill held in 1.1.
+[frozen]
+start = "build/mfc/final/mfc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.dispatch.u_refill.link_wait*"]
+reason = "the three new link-wait registers are new sinks of the free clock, on the leaf that clocks link_early beside them"

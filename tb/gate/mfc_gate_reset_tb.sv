@@ -13,7 +13,6 @@ module mfc_gate_reset_tb;
   localparam int REPORTED_UNKNOWNS = 3;
   localparam int REPORTED_FAILURES = 3;
   localparam int LINK_DELAY = 8;             // end of the functional reset to the links' rise
-  localparam int LINK_LOW_EXTRA [2] = '{3, 1};  // fab_link_up, rfl_link_up: low beyond the minimum reset
   localparam int RESET_EXIT_CYCLES = 4;      // rise of rst_n to the end of the functional reset
   localparam int RESET_ENTRY_CYCLES = 4;     // fall of rst_n to the functional reset
   localparam int PROGRESS_SKIP = 16;         // clk cycles left out at the start of a progress window
@@ -66,7 +65,7 @@ module mfc_gate_reset_tb;
     CHECK_COUNT
   } check_t;
 
-  localparam string CHECK_NAMES [CHECK_COUNT] = '{
+  string check_names [CHECK_COUNT] = '{
     "traffic in both directions before the resets",
     "trst_n: IDCODE in the first scan after the release",
     "trst_n: every clk output as on the reference copy",
@@ -81,10 +80,44 @@ module mfc_gate_reset_tb;
     "rst_n: AHB-Lite answers ERROR in the reset",
     "rst_n: command taken in the first cycle after it",
     "rst_n: AHB-Lite write in the first cycle after it",
-    "rst_n: links low for the minimum length plus three (fab) and one (rfl)",
+    "rst_n: links low for the windows given",
     "rst_n: links up within eight cycles of its end",
     "rst_n: IDCODE and tdo as on the reference copy across it",
     "rst_n: beats in both directions after it"};
+
+  // EXPECTED LINK WINDOWS
+  // The least number of cycles that each link stays low after a minimum rst_n changes between
+  // releases, so it is a run option. A run without it stops at once, because the link check
+  // cannot run.
+  localparam string LINK_NAMES [2] = '{"fab_link_up", "rfl_link_up"};
+  localparam string LINK_OPTIONS [2] = '{"fab_link_low_cycles", "rfl_link_low_cycles"};
+  int link_low_cycles [2];
+
+  initial begin
+    bit given [2];
+    bit usable;
+    given[0] = $value$plusargs("fab_link_low_cycles=%d", link_low_cycles[0]);
+    given[1] = $value$plusargs("rfl_link_low_cycles=%d", link_low_cycles[1]);
+    usable = 1'b1;
+    for (int link = 0; link < 2; link++) begin
+      if (!given[link]) begin
+        fail($sformatf("no +%s=N given, where N is the least number of clk cycles that %s %s",
+                       LINK_OPTIONS[link], LINK_NAMES[link], "must stay low after a minimum rst_n"));
+        usable = 1'b0;
+      end else if (link_low_cycles[link] < 1) begin
+        fail($sformatf("+%s=%0d: the window must be at least one cycle", LINK_OPTIONS[link],
+                       link_low_cycles[link]));
+        usable = 1'b0;
+      end
+    end
+    if (!usable) begin
+      $display("gate reset: FAIL");
+      $finish;
+    end
+    check_names[FUNCTIONAL_RESET_LINK_LOW] = $sformatf(
+        "rst_n: links low at least %0d (fab) and %0d (rfl) cycles", link_low_cycles[0],
+        link_low_cycles[1]);
+  end
 
   int check_runs [CHECK_COUNT];
   int check_failures [CHECK_COUNT];
@@ -397,6 +430,7 @@ module mfc_gate_reset_tb;
   longint link_low_run [2];
   longint link_longest_low [2];
   longint link_rise_edge [2];
+  longint link_least_low [2] = '{-1, -1};   // over the watched rst_n of minimum length
 
   always @(negedge clk) begin
     longint coming;
@@ -671,9 +705,13 @@ module mfc_gate_reset_tb;
         for (int link = 0; link < 2; link++) begin
           string name;
           name = link == 0 ? "fab_link_up" : "rfl_link_up";
-          check(FUNCTIONAL_RESET_LINK_LOW, link_longest_low[link] >= RST_CYCLES + LINK_LOW_EXTRA[link],
+          check(FUNCTIONAL_RESET_LINK_LOW, link_longest_low[link] >= link_low_cycles[link],
                 $sformatf("%s low for %0d cycles, expected at least %0d", name, link_longest_low[link],
-                          RST_CYCLES + LINK_LOW_EXTRA[link]));
+                          link_low_cycles[link]));
+          if (rst_cycles == RST_CYCLES
+              && (link_least_low[link] < 0 || link_longest_low[link] < link_least_low[link])) begin
+            link_least_low[link] = link_longest_low[link];
+          end
           check(FUNCTIONAL_RESET_LINK_UP,
                 link_rise_edge[link] >= 0
                 && link_rise_edge[link] <= high_edge + RESET_EXIT_CYCLES + LINK_DELAY,
@@ -770,13 +808,19 @@ module mfc_gate_reset_tb;
       end
     end
     for (int index = 0; index < CHECK_COUNT; index++) begin
-      $display("%7d  %7d  %s", check_runs[index], check_failures[index], CHECK_NAMES[index]);
+      $display("%7d  %7d  %s", check_runs[index], check_failures[index], check_names[index]);
       if (check_runs[index] == 0) begin
-        fail($sformatf("never checked: %s", CHECK_NAMES[index]));
+        fail($sformatf("never checked: %s", check_names[index]));
       end else if (check_failures[index] > 0) begin
         fail($sformatf("failed %0d of %0d times: %s", check_failures[index], check_runs[index],
-                       CHECK_NAMES[index]));
+                       check_names[index]));
       end
+    end
+    if (link_least_low[0] < 0) begin
+      $display("gate reset: no rst_n of minimum length was watched");
+    end else begin
+      $display("gate reset: %s low at least %0d cycles, %s low at least %0d cycles", LINK_NAMES[0],
+               link_least_low[0], LINK_NAMES[1], link_least_low[1]);
     end
     $display("%s", $sformatf({"traffic: %0d commands, %0d fabric requests, %0d put beats, ",
                               "%0d get beats, %0d local-store reads and %0d writes, %0d refills"},
