@@ -1,7 +1,6 @@
 # GATE-LEVEL SIMULATION
-NETLIST ?= build/mfc/final/mfc.v
-CHAINS ?= build/mfc/place/scan_chains.txt
-GATE_BUILD ?= build/gate
+# NETLIST, CHAINS, GATE_BUILD and LINK_WINDOWS follow the layout that LAYOUT names in the
+# Makefile.
 GATE_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS ?= $(sort $(wildcard models/*.sv))
 GATE_THREADS ?= 4
@@ -49,10 +48,12 @@ gate-bist:
 	$(call gate_inputs,bist)
 	$(call gate_run,bist,)
 
-# RESET_PLUSARGS takes the reset bench's fault options, such as +rst_cycles=2
+# LINK_WINDOWS gives each link's least low window, +fab_link_low_cycles=N and
+# +rfl_link_low_cycles=N, for the layout under test. RESET_PLUSARGS takes the reset bench's
+# fault options, such as +rst_cycles=2
 gate-reset:
 	$(call gate_inputs,reset)
-	$(call gate_run,reset,$(RESET_PLUSARGS))
+	$(call gate_run,reset,$(LINK_WINDOWS) $(RESET_PLUSARGS))
 
 # The collar table names the nets that feed each bypass register, found from the cells'
 # Liberty functions. COLLAR_NETLIST lets a changed copy of the netlist be simulated against
