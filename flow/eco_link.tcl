@@ -35,9 +35,6 @@ proc expect_master {inst pattern} {
         error "ECO: [$inst getName] is $master, expected $pattern"
     }
 }
-proc load_count {net} {
-    llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
-}
 
 # The new registers take their names from the patched RTL's synthesized netlist.
 set netlist [open $::env(ECO_NETLIST)]
@@ -56,14 +53,16 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set edited {}
-proc remember {inst} {
+proc remember {nets} {
     global edited
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
+    foreach net $nets {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK SCAN}} {
             dict set edited [$net getName] 1
         }
     }
+}
+proc inst_nets {inst} {
+    lmap iterm [$inst getITerms] {$iterm getNet}
 }
 
 # Fill is taken out, so that the new cells find room beside the logic they join, and the
@@ -73,9 +72,11 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
 # FABRIC LINK: ONE MORE COUNT
-# fab_link_up rises when link_count reaches 4 instead of 3. The compare is an AND3 of link_count
-# bits 0 and 1 (each through an inverter of the register's QN) and bit 2's QN. A NOR3 of the same
-# three nets is the compare against 4.
+# fab_link_up rises when link_count reaches 4 instead of 3. Its next state is an AO21 of the
+# reset's complement with a compare, an AND3 of link_count bits 0 and 1 (each through an
+# inverter of the register's QN) and bit 2's QN, or'ed with the link held up. Synthesis shares
+# that AO21 with link_count bit 2's next state, so it stays, and fab_link_up takes a copy of it
+# whose compare is a NOR3 of the same three nets, the compare against 4.
 set fabric_link [only_inst {u_core.back.fabric_request.fab_link_up$*}]
 set next_state [driver_of [pin_net $fabric_link D]]
 expect_master $next_state AO21x*
@@ -92,13 +93,28 @@ foreach {pin bit inverted} {A 0 1 B 1 1 C 2 0} {
         error "ECO: [$compare getName]/$pin is not fed by link_count\[$bit\]"
     }
 }
-if {[load_count [pin_net $compare Y]] != 1} {
-    error "ECO: the link compare [$compare getName] has other loads"
+remember [pin_net $fabric_link D]
+lassign [$fabric_link getLocation] fabric_x fabric_y
+set new_compare [odb::dbInst_create $block [$db findMaster NOR3x1_ASAP7_75t_R] eco_fab_link_compare]
+set compare_net [odb::dbNet_create $block eco_fab_link_compare_net]
+foreach pin {A B C} {
+    [$new_compare findITerm $pin] connect [pin_net $compare $pin]
 }
-remember $compare
-$compare swapMaster [$db findMaster NOR3x1_ASAP7_75t_R]
-$compare setPlacementStatus PLACED
-puts "eco fabric link: [$compare getName] AND3 to NOR3 ahead of [$next_state getName]"
+[$new_compare findITerm Y] connect $compare_net
+set new_next [odb::dbInst_create $block [$next_state getMaster] eco_fab_link_next]
+set next_net [odb::dbNet_create $block eco_fab_link_next_net]
+[$new_next findITerm A1] connect [pin_net $next_state A1]
+[$new_next findITerm A2] connect $compare_net
+[$new_next findITerm B] connect [pin_net $next_state B]
+[$new_next findITerm Y] connect $next_net
+[$fabric_link findITerm D] disconnect
+[$fabric_link findITerm D] connect $next_net
+set fabric_cells [list $new_compare $new_next]
+foreach inst $fabric_cells {
+    $inst setLocation $fabric_x $fabric_y
+    $inst setPlacementStatus PLACED
+}
+puts "eco fabric link: [$new_compare getName] (NOR3) and [$new_next getName] (copy of [$next_state getName]) drive [$fabric_link getName]"
 
 # REFILL LINK: THREE MORE STAGES
 # link_early took the synchronized reset's complement directly. Three registers now pass it on
@@ -112,7 +128,7 @@ if {[pin_net $up_next A] ne [pin_net $early QN]} {
 }
 set reset [pin_net $up_next B]
 set reset_low [pin_net $early D]
-remember $early
+remember $reset_low
 
 lassign [$early getLocation] early_x early_y
 set flop_master [$early getMaster]
@@ -216,7 +232,7 @@ for {set steps 0} {$net ne [pin_net $after QN]} {incr steps} {
     set cut [$buffer findITerm A]
     set net [pin_net $buffer A]
 }
-remember [$cut getInst]
+remember [$cut getNet]
 set previous_output [pin_net $after QN]
 set inserted {}
 foreach name $stage_names {
@@ -249,11 +265,11 @@ puts [format "eco scan: chain %d takes the registers after %s, lengths %d to %d 
     [$after getName] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $spread]
 
 # PLACEMENT
-# Every start cell but the resized compare is locked, so the new cells and the compare find the
-# free sites nearest to where they were put.
+# Every start cell is locked, so the new cells find the free sites nearest to where they were
+# put.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && $inst ne $compare && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -262,14 +278,13 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach inst $stages {
-    remember $inst
+foreach inst [concat $fabric_cells $stages] {
+    remember [inst_nets $inst]
 }
-remember $compare
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && $inst ne $compare
+    if {[dict exists $places $name]
             && [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
         lappend moved $name
     }
