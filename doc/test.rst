@@ -389,15 +389,16 @@ the next edge they read registers without reset or the outputs of a unit
 that has not been reset yet. A part can power up the same way, and the real
 reset then clears it. No assertion fired after the second edge in any run.
 
-In the simulator the testbench itself fails every run, from any start,
-because the fabric, refill and local-store models each declare ``longint t
-= cycle;`` in a static ``always`` block. The simulator follows the standard
-and sets such a variable once, at time 0, while Verilator, which sign-off
-uses, sets it at every pass through the block. We therefore also ran the 150
-runs with a copy of the testbench outside the project in which the three
-variables are declared ``automatic``. Every run then ends with BENCH PASS, and
-the only failures are the assertions in the table, the same as with the
-testbench as committed.
+These runs used a copy of the testbench outside the project in which the
+fabric, refill and local-store models declare their cycle variable
+``automatic``. The committed models then declared it in a static ``always``
+block with an initializer, which the simulator follows the standard in
+setting once, at time 0, so every run failed there. The committed models now
+declare it ``automatic``, and all twelve runs pass in the simulator on the
+RTL from the four-state start, as they do in Verilator. The random-start runs
+read the kit's cell models first, whose timescale then applied to the RTL
+and the testbench, so their clock period was 1.08 ns rather than 1.072 ns.
+They were not repeated with the testbench's own timescale.
 
 What has not been shown
 -----------------------

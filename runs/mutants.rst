@@ -138,3 +138,44 @@ Mutant 6 is a weakness of the bench. The mutated read returns another SLB
 entry's high ESID bits, and the AHB-Lite run, which reads all eight entries
 back, passes with it on. We did not analyse which entries' values coincide.
 The bench is held to the fold in this release, so no test was added for it.
+
+Release 1.1, SLB high words read back
+-------------------------------------
+
+Mutant 6 (``mfc_ahb_slave`` line 227) holds index bit 1 at 0 in a read of
+``esid_high``. The AHB-Lite run read back the SLB as the start of the run had
+programmed it, with every entry valid, and passed with the mutant on.
+
+The AHB-Lite run now ends with a read-back of the eight ``SLB_ESID_HI``
+words. Each entry is written with its own ESID bits 35:32 (eight different
+values in a random order), random bits 30:4 and the parity of its index as
+the valid bit. A read of any other entry then differs in the ESID bits, and
+a read with one index bit changed also differs in the valid bit. All eight
+words are written before any is read, every bit of each word is checked
+(bits 30:4 read 0), and the SLB is then programmed again. With the mutant on
+the run fails at the last entry read:
+
+::
+
+   register 00000174 reads 0000000e, expected 8000000e (mask ffffffff)
+
+The ESID bits of entry 7 came back right and the valid bit was entry 5's,
+so the mutated index reaches only the valid bit's read, which the earlier
+read-back could not see. The mutant run's repeat command for mutant 6 (the
+``test=ahb`` run with the mutant on) ends with that error, and the same
+command without the mutant ends with BENCH PASS.
+
+We ran ``signoff run signoff/mfc.toml --only design,bench,coverage,mutants
+-j 4``. Mutant 6 is now caught by ``test=ahb``:
+
+==========================  ============  ==============
+draw                        folded bench  with read-back
+==========================  ============  ==============
+all modules (26 needed)     27 of 30      28 of 30
+control logic (14 needed)   17 of 20      17 of 20
+==========================  ============  ==============
+
+The twelve runs took 6.5 s of simulation together, and coverage reached
+98.8% of lines (1,658 of 1,678) and 96.8% of branches (704 of 727). Five
+mutants survive, all listed above for the folded bench: 0, 16, 106, 107 and
+109.

@@ -26,7 +26,7 @@ module mfc_tb_local_store (
   end
 
   always @(posedge clk) begin
-    longint t = cycle;
+    automatic longint t = cycle;
 
     // READ RESPONSE, TWO EDGES AFTER THE REQUEST
     ls_rd_rsp_valid <= read_pending;

@@ -439,7 +439,7 @@ module mfc_tb_ring_stop (
   endfunction
 
   always @(posedge clk) begin
-    longint t = cycle;
+    automatic longint t = cycle;
 
     if (!fab_link_up) begin
       if (checks_on && fab_req_valid) fail("fab_req_valid while fab_link_up is low");

@@ -687,6 +687,28 @@
     wait_done(32'h0000_E000);
   endtask
 
+  // Every entry gets its own ESID bits 35:32 and the parity of its index as the valid bit, so a
+  // read of any other entry differs in the nibble and, for a one-bit index change, in the valid bit.
+  task automatic slb_high_readback();
+    logic [3:0] nibble[8];
+    logic [31:0] written[8];
+    for (int i = 0; i < 8; i++) nibble[i] = 4'(2 * i + range(0, 1));
+    for (int i = 7; i > 0; i--) begin
+      int j = range(0, i);
+      logic [3:0] swap = nibble[i];
+      nibble[i] = nibble[j];
+      nibble[j] = swap;
+    end
+
+    // all eight written, then all read back
+    for (int i = 0; i < 8; i++) begin
+      written[i] = {^3'(i), 27'(rand32()), nibble[i]};
+      reg_write(SLB + 16 * i + 4, written[i]);
+    end
+    for (int i = 7; i >= 0; i--) reg_expect(SLB + 16 * i + 4, {written[i][31], 27'd0, written[i][3:0]});
+    program_slb();
+  endtask
+
   task automatic test_ahb();
     // R3, R10: registers, proxy commands, five counter updates
     logic [31:0] v;
@@ -855,6 +877,7 @@
     wait_sent();
     wait_done(32'h0C00_0000, 200000);
     check_idle();
+    slb_high_readback();
   endtask
 
   // FUNCTIONAL RESET

@@ -106,7 +106,7 @@ module mfc_tb_walker (
   endfunction
 
   always @(posedge clk) begin
-    longint t = cycle;
+    automatic longint t = cycle;
 
     if (!rfl_link_up) begin
       if (checks_on && rfl_req_valid) fail("rfl_req_valid while rfl_link_up is low");
