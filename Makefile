@@ -458,6 +458,8 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
 	python3 -m pytest -q tests
 	$(MAKE) ci-flow
 	$(MAKE) equivalence

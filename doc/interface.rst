@@ -304,11 +304,13 @@ index. A 4 KB page crossing starts a new lookup.
 
 ``fab_link_up`` is low from the functional reset until the block is clean,
 and rises within eight cycles of the end of the reset. It stays low for at
-least the minimum reset length plus three cycles (11 cycles), and the ring
+least the minimum reset length plus four cycles (12 cycles), and the ring
 stop must finish discarding within that time. ``rfl_link_up`` also rises
 within eight cycles of the end of the reset and stays low for at least the
-minimum reset length plus one cycle (9 cycles), and the table walker must
-finish discarding within that time. While ``fab_link_up`` is low the
+minimum reset length plus four cycles (12 cycles), and the table walker must
+finish discarding within that time. Release 1.1 held the links low for 11
+(``fab_link_up``) and 9 (``rfl_link_up``) cycles, and release 1.2 gives both 12.
+While ``fab_link_up`` is low the
 block ignores ``fab_rsp_*``, ``fab_ack_*`` and both credit inputs, and the
 ring stop discards the block's partial transfers and every return that it
 owes. After it rises the ring stop returns its full credit counts.
