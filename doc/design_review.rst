@@ -9,8 +9,11 @@ by their plusargs in the testbench configuration. Rows C1 to C7 come from a
 later review of what was signed off on layout D, and their runs are part of
 ``make signoff``. Rows G1 to G5 come from the review of the clock gating of
 release 1.1, and rows C8 and C9 close two findings of the 1.0 closure in
-that release. Rows G6 and G7 close the two findings that kept the first 1.1
-release run from sign-off.
+that release. Row G7 closes the finding that kept the first 1.1 release run
+from sign-off, the mutant count of the release bench. Row G6 closes a fault
+of the shift constraints that sign-off did not see, because sign-off times
+the gated registers in shift from its own copy of the cell library. Row C3
+gained its fix in release 1.2, a functional ECO on the routed 1.1 database.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +137,8 @@ release run from sign-off.
    * - C3
      - medium
      - after a minimum ``rst_n`` the links stay low 11 (``fab_link_up``) and 9 (``rfl_link_up``) cycles, while the interface promised the minimum reset length plus four (12)
-     - the interface now gives the frozen RTL's figures, so the ring stop and the table walker must finish discarding within 11 and 9 cycles. The RTL fix (one more count for the fabric link, three more stages for the refill link) passed the bench, but its trial layout lost 8 ps of setup slack at SS (+86.0 against +94.0 ps) and 0.005 points of drop, so the RTL stays frozen
-     - ``make gate-reset``
+     - release 1.1 gave the frozen RTL's figures (11 and 9 cycles). Release 1.2 restores 12 cycles on both links by a functional ECO on the routed 1.1 database: a NOR3 compare against 4 for the fabric link, and three registers ahead of ``link_early`` for the refill link (plan, Release 1.2: link window ECO)
+     - ``test=reset`` and ``test=resets_other`` of the ECO's bench (``FIGURE fab_link_low_cycles`` and ``rfl_link_low_cycles``, held at 12 or more by the ECO's configuration), ``make gate-reset`` on each layout with its windows (11 and 9 on 1.1, 12 and 12 on the ECO, and seen to fail with 12 and 12 on 1.1)
    * - C4
      - medium
      - slot tables of 28 entries are read with 6-bit slot numbers, and the tool notes still spoke of 36-entry arrays
@@ -193,7 +196,7 @@ release run from sign-off.
      - a two-state random-start run of ``test=bist``: seed 2 fired it twice on the 1.0 RTL and not on the 1.1 RTL
    * - G6
      - high
-     - the shift SDC held ``scan_en`` at 1 at the port, so every clock gate's ``SE`` was constant 1 in shift. The open timer passes no rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, and names no unclocked register for it, so the 12,964 gated registers and their chain hops were untimed in shift by any timer of that kind. The layout's sessions masked it by holding ``SE`` at 0, a value the pin never has in shift
+     - the shift SDC held ``scan_en`` at 1 at the port, so every clock gate's ``SE`` was constant 1 in shift. The open timer passes no rising edge through a gate whose ``SE`` or ``ENA`` is held at 1, and names no unclocked register for it, so the 12,964 gated registers and their chain hops were untimed in shift in OpenSTA 3.1.0 with the kit's Liberty. Sign-off's timer and the router's own timer both timed them, so neither sign-off nor the layout's sessions needed the override that held ``SE`` at 0 there, a value the pin never has in shift
      - the shift SDC holds ``scan_en`` at 1 only at the scan flops' ``SE`` pins (and any scan mux), found by query, and leaves the gates' test pins free. The layout's sessions, the hand-off models and sign-off read the same SDC
      - ``make clock-report``, which counts the clock pins that no clock reaches in the open timer for each mode at SS and FF: seen to fail on the 1.1 shift SDC of commit ``656caaa`` (12,964 registers at each corner), passes on the new one
    * - G7

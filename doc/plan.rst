@@ -450,3 +450,47 @@ to release 1.0 with each gate read as an enable, and the gate-level scan,
 capture, MBIST and reset runs pass on the final netlist (run record Release
 1.1). From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
+
+Release 1.2: link window ECO
+----------------------------
+
+After a reset of minimum length, release 1.1 holds ``fab_link_up`` low for
+11 cycles and ``rfl_link_up`` for 9, while the neighbours were first told the
+minimum reset length plus four, 12 cycles (design review, row C3). The ring
+stop and the table walker need that window to finish discarding what they owe
+from before the reset. Release 1.2 gives both links 12 cycles:
+
+* Fabric link. ``fab_link_up`` rises when ``link_count`` reaches 4 rather
+  than 3, so the count ends one value higher.
+* Refill link. Three registers (``link_wait``) pass the reset's end on to
+  ``link_early``, which drives ``rfl_link_up`` and ``rfl_rsp_ready`` as
+  before, so the response handshake still opens with the link.
+
+Both links now rise at the eighth edge after ``rst_n`` rises, within eight
+cycles of the end of the functional reset. Nothing else changes behaviour.
+
+The 1.1 layout is signed off with +143.6 ps of setup at SS, and the change is
+a handful of gates and three registers at two places in the core. A full run
+of the flow would place, build the tree and route every other cell again, and
+an earlier trial of the same RTL change that way lost 8 ps of setup at SS. The
+change is therefore a functional ECO on the routed 1.1 database, and the 1.1
+RTL, constraints and layout scripts stay as they are. The RTL change lives
+only as a patch, which is applied to a copy of the RTL, synthesized with the
+1.1 settings for the equivalence proof, and copied into the layout by a
+script.
+
+In the layout the ECO touches only the two places:
+
+* Fabric link. Synthesis shares ``fab_link_up``'s next-state gate (an AO21
+  of the reset, the compare against 3 and the held link) with ``link_count``
+  bit 2's next state. That gate and its AND3 compare stay, and
+  ``fab_link_up`` takes a copy of the AO21 whose compare is a NOR3 of the same
+  three nets, the compare against 4.
+* Refill link. Three ``SDFHx1`` registers and three NOR2 gates (each stage
+  and ``link_early`` cleared by the reset) stand beside ``link_early``, on its
+  clock leaf, which no gate covers. The registers join scan chain 0 right
+  after ``link_early`` in their functional order, ahead of the hold buffers of
+  that chain hop, so chain 0 grows from 1,093 to 1,096 flops.
+
+No start cell moves. The new cells take free sites next to the logic they
+join, and only the nets whose pins changed are routed again.
