@@ -304,8 +304,18 @@ puts "eco: $cells_before cells before, [llength [$block getInsts]] after, [dict 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_link.rpt
 
 # GLOBAL ROUTE TIMING
+# The 1.1 layout has no limit violation and no setup or hold miss, so any miss here is on a
+# touched net. The script repairs none, and stops on one.
 estimate_parasitics -global_routing
 report_stage eco_link_global_route
+set global_setup [worst max $slow_scenes]
+set global_hold [worst min [concat $slow_scenes $fast_scenes]]
+set global_limits [limit_violations]
+if {$global_setup < 0 || $global_hold < 0 || $global_limits > 0} {
+    lappend failures [format "at global route: setup %.1f ps, hold %.1f ps, %d limit violations" \
+        $global_setup $global_hold $global_limits]
+}
+stop_on $failures "after the ECO's global route"
 set endpoints {}
 foreach inst [list $fabric_link $early $link_up $before {*}$stages] {
     if {[$inst findITerm D] ne "NULL"} {
@@ -319,7 +329,6 @@ report_checks -to $endpoints -path_delay min -scenes [concat $slow_scenes $fast_
 puts [exec cat $reports/eco_link_endpoints.txt]
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
     write_db $::env(RESULTS_DIR)/eco_link_global_route.odb
-    stop_on $failures "after the ECO's global route"
     puts "eco: stopped after global route"
     exit 0
 }
