@@ -479,10 +479,10 @@ runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
 
-runs/routed.png: $(FINAL_DIR)/$(TOP).gds scripts/layout_picture.tcl
-	DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	convert $(FINAL_DIR)/routed.png -resize 600x -colors 32 $@
+runs/routed.png: $(LAYOUT_FINAL)/$(TOP).gds scripts/layout_picture.tcl
+	DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_FINAL)/picture.log 2>&1
+	convert $(LAYOUT_FINAL)/routed.png -resize 600x -colors 32 $@
 
 picture: runs/placed.png runs/routed.png
 

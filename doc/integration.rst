@@ -231,8 +231,11 @@ into the AHB-Lite slave's SLB write data) and +55.4 ps of output hold at FF
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/mfc/handoff/``. The abstract
-and the pin order are also committed under ``views/``.
+``make handoff`` writes the views of release 1.2 into
+``build/mfc_eco/handoff/``, from the ECO's database, SPEF and GDS
+(``make handoff LAYOUT=mfc`` writes release 1.1's into ``build/mfc/handoff/``).
+The abstract and the pin order are also committed under ``views/``, and are
+the same for both releases.
 
 ===========================  ==============================================  ==============================================
 file                         holds                                           leaves out
@@ -276,14 +279,12 @@ port path reaches them, so no port arc is missing for them.
 The ``tck`` minimum period of the models (1252.4 ps at SS) comes from a
 half-cycle path. The TAP's instruction register loads on the falling edge of
 ``tck`` and feeds the status shift register, which loads on the rising edge.
-On the layout of the first 1.1 release run, where the model gave 1265.2 ps,
-that path needed 628.3 ps of the half period in the timer at SS, after a
-clock reconvergence credit of 4.0 ps, and the model writer doubles the path
-without the credit, 2 x (628.3 + 4.0) = 1264.7 ps, so with a 50% duty cycle
-``tck`` may not run faster. The timer checks the same path against half of
-the real period (20 ns in func, 5 ns in shift), where it has more than 4 ns of
-slack. The model and the timer then agreed within 0.5 ps. The path was not
-derived again on the release layout. The 1.0 figures
-(1121.9 ps in the model against 1104.9 ps) were not derived again on the 1.0
-layout. A difference of twice a reconvergence credit of 8.5 ps would account
-for them, which is not confirmed.
+On the release layout (1.2) the worst such path, from
+``u_tap.instruction[1]`` to ``u_tap.status_shift[5]``, has 19,380.65 ps of
+slack in func at SS against the 20 ns half period, so it needs 619.35 ps of
+the half period after a clock reconvergence credit of 6.63 ps. The model
+writer doubles the path without the credit, 2 x (619.35 + 6.63) = 1252.0 ps,
+which agrees with the model's 1252.4 ps within 0.4 ps. With a 50% duty cycle
+``tck`` may therefore not run faster than 1252.4 ps. The ECO did not touch the
+TAP, and the 1.1 model gives the same figure. The 1.0 figures (1121.9 ps in
+the model against 1104.9 ps) were not derived again on the 1.0 layout.

@@ -20,3 +20,4 @@ release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,2300
 1.1 packed tables with 10 ps repair margin,final,41.7,0.0,10.1,0,,22556,54
 1.1 release layout with 60 ps repair margin (656caaa),final,102.4,0.0,7.8,0,0,22585,54
 1.1 shift constraints without values on the gates' pins (9dfe528),final,139.0,0.0,10.4,0,0,22585,54
+1.2 link-window ECO on the 1.1 routed database (ed729f7 and later),final,139.0,0.0,10.4,0,0,22586,54
