@@ -3,7 +3,8 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-release 1.1 holds 17,489 registers. 17,478 of them are scan flops
+release 1.2 holds 17,492 registers (17,489 in release 1.1, before the
+link-window ECO added three). 17,481 of them are scan flops
 (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two ``DLLx1_ASAP7_75t_R``
 lockup latches stand where a chain passes between ``clk`` and ``tck``. The
 other 11 registers are on ``tck`` and stay off the chains: the TAP
@@ -68,8 +69,8 @@ Scan protocol
 -------------
 
 Shift runs ``clk`` and ``tck`` at 100 MHz from one source, rising together,
-with ``scan_en`` high. A load of the longest chain takes 1,093 shifts
-(10.93 us), and the unload of one pattern overlaps the load of the next.
+with ``scan_en`` high. A load of the longest chain takes 1,096 shifts
+(10.96 us), and the unload of one pattern overlaps the load of the next.
 
 Launch and capture are two ``clk`` pulses 1.072 ns apart with ``scan_en``
 low. ``scan_en`` changes only in dead cycles between the last shift and the
@@ -102,7 +103,8 @@ Chains
 ------
 
 The chains are stitched after the first global placement by this rule. The
-table below is the stitching of release 1.1 on its own outline.
+table below is the stitching of release 1.2, which is release 1.1's with
+three registers added to chain 0 by the link-window ECO.
 
 * The ``clk`` flops are sorted in a serpentine over bands 10 um high, from the
   south edge of the core up, west to east in even bands and east to west in
@@ -125,7 +127,7 @@ Positions count from the flop next to ``scan_in``.
 =====  ===============  ================  ======  =======  =====================  ============================================
 chain  input            output            flops   inverts  clocks                 lockup latches
 =====  ===============  ================  ======  =======  =====================  ============================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
+0      ``scan_in[0]``   ``scan_out[0]``   1,096   no       ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
 3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
@@ -145,7 +147,10 @@ chain  input            output            flops   inverts  clocks               
 15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
 =====  ===============  ================  ======  =======  =====================  ============================================
 
-In chain 6, positions 674 to 724 are the ``tck`` flops.
+In chain 0, positions 169 to 171 are the ECO's ``link_wait`` registers,
+right after ``link_early`` at position 168 and in their functional order, so
+the chain, of 1,093 flops in release 1.1, now has an even count and no longer
+inverts. In chain 6, positions 674 to 724 are the ``tck`` flops.
 ``scan_lockup_6_0`` stands at (103.518, 124.470) um and ``scan_lockup_6_1`` at
 (105.084, 147.690) um. The stitcher writes every chain in order into
 ``scan_chains.txt`` with the layout.
@@ -293,17 +298,19 @@ What has been shown
 The gate-level runs simulate the final netlist without taps and fill, with
 the kit's cell models (the clock gate among them), the project's SRAM models
 and no delays, in four states from an all-X start. They passed on the layout
-of release 1.1 (run record Release 1.1, Release run).
+of release 1.1 (run record Release 1.1, Release run) and pass on the layout
+of release 1.2 (run record Link-window ECO), each with its own chains and
+link windows. The figures below are from the 1.2 layout.
 
 =======  ======================================================  ==================================================
-run      stimulus                                                result on the 1.1 layout
+run      stimulus                                                result on the 1.2 layout
 =======  ======================================================  ==================================================
-scan     TAP reset, SCAN_MODE, 4,460 shifts at 10 ns on both     every chain shifts at its traced length and
+scan     TAP reset, SCAN_MODE, 4,472 shifts at 10 ns on both     every chain shifts at its traced length and
          clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
 MBIST    TAP reset, IDCODE read, the procedure above             done after 3,395 ``clk`` cycles, no fail flag
 capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its gate and D pin or its
-         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 49,393
-         forced on one address bit and one enable of each        loads behind an open gate and 41,355 behind a
+         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 18,522
+         forced on one address bit and one enable of each        loads behind an open gate and 20,370 behind a
          collar and on the single-port collars' own macro        closed one; each of the 30 faults changes its
          address and write-enable pin nets                       own collar's bypass register
 reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown over
