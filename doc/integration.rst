@@ -125,7 +125,7 @@ Clocks
 =========  ================  ================  ============================================
 clock      period            pin (north edge)  sinks
 =========  ================  ================  ============================================
-``clk``    1.072 ns, 10 ns   x 88.812 um       17,427 registers (12,964 behind 336 clock
+``clk``    1.072 ns, 10 ns   x 88.812 um       17,430 registers (12,964 behind 336 clock
            in shift                            gates), 1 lockup latch, 10 SRAMs (14 clock
                                                pins)
 ``tck``    40 ns, 10 ns      x 114.828 um      62 registers, 1 lockup latch
@@ -133,7 +133,7 @@ clock      period            pin (north edge)  sinks
 =========  ================  ================  ============================================
 
 The two clocks are asynchronous in func, capture and bist. In shift both must
-come from one 100 MHz source, in phase at the pins, because chain 6 passes
+come from one 100 MHz source, in phase at the pins, because chain 8 passes
 from one clock to the other and the shift mode times those paths as
 synchronous.
 

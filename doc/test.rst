@@ -5,8 +5,8 @@ Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
 release 1.2 holds 17,492 registers (17,489 in release 1.1, before the
 link-window ECO added three). 17,481 of them are scan flops
-(``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two ``DLLx1_ASAP7_75t_R``
-lockup latches stand where a chain passes between ``clk`` and ``tck``. The
+(``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two lockup latches
+(``DLLx1_ASAP7_75t_R``, one resized to ``DLLx2`` by the repair) stand where a chain passes between ``clk`` and ``tck``. The
 other 11 registers are on ``tck`` and stay off the chains: the TAP
 controller's state and its reset flop, the instruction register, the MBIST
 run bit and the falling-edge TDO flop. They hold the TAP state and the test
@@ -112,7 +112,7 @@ three registers added to chain 0 by the link-window ECO.
   along the south edge and chain 15 along the north edge.
 * The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
   registers and the done synchronizer) form one segment in the chain that
-  passes nearest to them, chain 6. That chain takes 51 fewer
+  passes nearest to them, chain 8. That chain takes 51 fewer
   ``clk`` flops, so the lengths stay within one flop of each other.
 * Every chain starts and ends on a ``clk`` flop, and none ends on the first
   stage of a synchronizer.
@@ -133,11 +133,11 @@ chain  input            output            flops   inverts  clocks               
 3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
 4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_6_0`` (``clk`` to ``tck``)
-                                                           ``clk``                after position 673; ``scan_lockup_6_1``
-                                                                                  (``tck`` to ``clk``) after position 724
+6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``
 7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
-8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``
+8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_8_0`` (``clk`` to ``tck``)
+                                                           ``clk``                after position 502; ``scan_lockup_8_1``
+                                                                                  (``tck`` to ``clk``) after position 553
 9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
 10     ``scan_in[10]``  ``scan_out[10]``  1,092   no       ``clk``
 11     ``scan_in[11]``  ``scan_out[11]``  1,092   no       ``clk``
@@ -150,9 +150,9 @@ chain  input            output            flops   inverts  clocks               
 In chain 0, positions 169 to 171 are the ECO's ``link_wait`` registers,
 right after ``link_early`` at position 168 and in their functional order, so
 the chain, of 1,093 flops in release 1.1, now has an even count and no longer
-inverts. In chain 6, positions 674 to 724 are the ``tck`` flops.
-``scan_lockup_6_0`` stands at (103.518, 124.470) um and ``scan_lockup_6_1`` at
-(105.084, 147.690) um. The stitcher writes every chain in order into
+inverts. In chain 8, positions 503 to 553 are the ``tck`` flops.
+``scan_lockup_8_0`` stands at (53.622, 138.780) um and ``scan_lockup_8_1`` at
+(54.432, 200.880) um. The stitcher writes every chain in order into
 ``scan_chains.txt`` with the layout.
 
 TAP
