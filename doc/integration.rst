@@ -5,8 +5,9 @@ Tomar-MFC is hardened as one flat block, ``mfc``, on ASAP7. It takes the
 command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
-from the layout of release 1.1, built and judged by its release run (run
-record Release 1.1, Release run), unless another run is named. What the ports do is given in the
+from the layout of release 1.2, release 1.1's with the link-window ECO, built
+and judged by its release run (run record Link-window ECO, Release run),
+unless another run is named. What the ports do is given in the
 interface note (Tomar-MFC interface), and the test procedures in the test
 description (Tomar-MFC test description).
 
@@ -222,11 +223,13 @@ ports                                     input delay   output delay  load
 ========================================  ============  ============  ====================
 
 ``rst_n`` and ``trst_n`` have no budget (see Resets). The same delays apply
-in every mode. The worst margins of the release layout are +143.6 ps of
-setup at SS (``fab_ack_tag[5]`` into the put path), +220.5 ps of output
-setup at SS (``fab_req_len[4]``), +8.6 ps of hold at FF (``ahb_hwdata[20]``
-into the AHB-Lite slave's SLB write data) and +55.4 ps of output hold at FF
-(``fab_wd_strb[12]``), from the sign-off report of the release run.
+in every mode. The worst port margins of the release layout are +218.7 ps of
+output setup at SS (``fab_req_len[4]``), +8.9 ps of hold at FF
+(``ahb_hwdata[20]`` into the AHB-Lite slave's SLB write data) and +55.1 ps of
+output hold at FF (``fab_wd_strb[12]``), and the worst setup of any path is
++144.3 ps at SS, inside the block, from the sign-off report of the release
+run. Release 1.1 gave +220.5, +8.6 and +55.4 ps, and +143.6 ps of setup on
+``fab_ack_tag[5]`` into the put path.
 
 Hand-off views
 --------------

@@ -155,3 +155,120 @@ the link check alone:
 
 The ECO's bench catches 28 of 30 mutants and 17 of 20 in control logic, with
 98.9% of lines and 97.0% of branches covered.
+
+Sign-off of the ECO
+-------------------
+
+The first whole sign-off of ``mfc_eco`` ran before the bench patch was in the
+patched copy, so the reset runs printed no link figures. It passed 29 checks
+and failed goals on the two missing figures, and recorded the layout's
+figures. The ECO's bench then ran with the patch (``--only
+design,bench,coverage,mutants --record``), and both figures read 12.
+
+Release run
+-----------
+
+``make -j4 signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``, in a
+fresh clone of ``cc158f5`` with an empty build folder, rebuilt the 1.1
+database, applied the ECO, ran sign-off on ``mfc`` and ``mfc_eco`` side by
+side at four jobs each, every own check on both layouts and the release
+equivalence, and built 1.2's hand-off views, exit 0 after 3,682 s. Both final
+DEFs equal those built in the working tree byte for byte, so the 1.1
+database rebuilds exactly. Sign-off's last lines:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2568 s
+   PASS  mutants      3 of 3 items passed, 2772 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mfc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 259 s
+   PASS  equiv        6 of 6 items passed, 2411 s
+   PASS  drc          3 of 3 items passed, 2594 s
+   PASS  mutants      3 of 3 items passed, 2795 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mfc_eco: 31 passed; not applicable: antenna, levels, faults
+
+The own checks, first on the 1.1 layout and then on the ECO's:
+
+::
+
+   cells 83916: RVT 79257, LVT 4659, SLVT 0 (0.0%)
+   utilization 53.8%, 16 chains of 1092 to 1093 flops
+   clock report: clk register skew 42.4 ps in func at the slow corner, limit 60 ps
+   clock report: checks passed
+   gate scan: PASS
+   gate capture: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate reset: fab_link_up low at least 11 cycles, rfl_link_up low at least 9 cycles
+   gate reset: PASS
+
+   cells 83924: RVT 79265, LVT 4659, SLVT 0 (0.0%)
+   utilization 53.8%, 16 chains of 1092 to 1096 flops
+   clock report: clk register skew 42.4 ps in func at the slow corner, limit 60 ps
+   clock report: checks passed
+   gate scan: PASS
+   gate capture: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate reset: fab_link_up low at least 12 cycles, rfl_link_up low at least 12 cycles
+   gate reset: PASS
+
+   release equivalence: EQUIVALENT (exit 0)
+   registers paired 17489 of 17489, clock gates read as enables 336, other registers unpaired 0, points compared 37185 of 37185, 3 s
+
+Release 1.2 is signed off at ``cc158f5``.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Both columns are from the release run above.
+
+=================================  ======================  ======================
+figure                             1.1 (``mfc``)           1.2 (``mfc_eco``)
+=================================  ======================  ======================
+setup at SS, worst mode            +143.6 ps               +144.3 ps
+output setup at SS                 +220.5 ps               +218.7 ps
+hold at FF, worst mode             +8.6 ps                 +8.9 ps
+output hold at FF                  +55.4 ps                +55.1 ps
+static drop, VDD and VSS           1.973% and 1.734%       1.973% and 1.734%
+workload power                     76.37 mW                76.38 mW
+cells in the final netlist         83,916                  83,924
+cell area                          12,633.3 um2            12,634.9 um2
+scan chains                        1,092 to 1,093 flops    1,092 to 1,096 flops
+``fab_link_up`` window, RTL        11 cycles               12 cycles
+``rfl_link_up`` window, RTL        9 cycles                12 cycles
+both windows, final netlist        11 and 9 cycles         12 and 12 cycles
+mutants, all and control           28 of 30, 17 of 20      28 of 30, 17 of 20
+=================================  ======================  ======================
+
+Setup and hold hold the 1.1 margins. The worst setup path of 1.2 is inside
+the block (a context's ``ea`` to its ``page_high_next``), at +144.3 ps, and
+the 1.1 worst, ``fab_ack_tag[5]`` into the put path, has more slack. The port
+budgets count from the mean clock arrival at the registers, which the three
+new sinks move. The output margins lose 1.9 ps of setup and 0.3 ps of hold
+for the same reason. At global route every endpoint that the ECO touched had
+at least 377.3 ps of setup slack.
+
+What failed or went unchecked
+-----------------------------
+
+* Where a TAP reset ends an MBIST start a few cycles in, the functional
+  reset lasts less than a minimum ``rst_n`` and the links stay low 10 and 11
+  cycles on 1.2 (9 and 10 on 1.1). The interface gives the window after a
+  reset of minimum length only. The ECO's bench lets the models discard at
+  once in that loop of ``test=resets_other``, so the window is not checked
+  there.
+* The ECO script repairs nothing. It would stop at global route on a miss,
+  and none occurred.
+* The patched RTL's synthesized netlist (66,087 cells) is the reference of
+  equivalence only. The release equivalence stays a check of the 1.1 RTL
+  against 1.0, since the patch differs from 1.0 by design.
+* The gate-level reset run applies one ``rst_n`` of minimum length, so its
+  least window is that reset's.

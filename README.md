@@ -9,38 +9,43 @@ and 32 tag groups read back over AHB-Lite. It is
 one flat level, `mfc`, on ASAP7 at 933 MHz with ten SRAM macros, full scan,
 memory BIST and an IEEE 1149.1 TAP. Release 1.1 gates the clocks of 12,964 of
 its 17,489 registers behind 336 clock gates, which cut the workload power from
-94.5 mW to 76.4 mW (the plan, Clock gating).
+94.5 mW to 76.4 mW (the plan, Clock gating). Release 1.2 is a functional ECO
+on the routed 1.1 database that holds both links low for 12 cycles after a
+reset of minimum length, where 1.1 gave 11 (`fab_link_up`) and 9
+(`rfl_link_up`) (the plan, Release 1.2: link window ECO).
 
-Release 1.1 is signed off at commit `3bc3b97`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) gave SIGNOFF PASS with every own check passing (`runs/release_1_1.rst`, Second release run). Release 1.0 (commit `f24e105`) is the previous release.
+Release 1.2 is signed off at commit `cc158f5`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) rebuilt the 1.1 database, applied the ECO and gave SIGNOFF PASS for both `mfc` (release 1.1's layout) and `mfc_eco` (release 1.2's), with every own check passing on both layouts (run record Link-window ECO, Release run).
 
-The 1.1 RTL is frozen at commit `9dfe528`, with the 1.1 outline
-(`doc/plan.rst`, RTL freeze). Its last change arms the RTL's assertions by
-the reset and changes no logic. An RTL change from then on names its reason
-from a report, a review or a failing test in its commit message.
+The RTL stays frozen at the 1.1 RTL of commit `9dfe528`, with the 1.1 outline
+(the plan, RTL freeze). The ECO's RTL change lives only in the patch
+`eco/rtl.patch`, which the ECO's target applies to a copy. An RTL change
+names its reason from a report, a review or a failing test in its commit
+message.
 
 ![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Figures are from the second release run of 1.1 (`runs/release_1_1.rst`)
-unless another run is named.
+Figures are from the release run of 1.2 (run record Link-window ECO) unless
+another run is named.
 
 | target | requirement | measured |
 |---|---|---|
-| workload power | at most 82.0 mW (release 1.1) | 76.4 mW at TT, func (94.5 mW in 1.0) |
-| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +143.6 ps at SS, hold +8.6 ps at FF, all four modes |
-| cells | at most 100,000 (locked) | 65,980 synthesized (76,871 in 1.0) |
+| workload power | at most 82.0 mW (from release 1.1) | 76.4 mW at TT, func (94.5 mW in 1.0) |
+| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +144.3 ps at SS, hold +8.9 ps at FF, all four modes (1.1: +143.6 and +8.6 ps) |
+| cells | at most 100,000 (locked) | 66,087 synthesized from the patched RTL (65,980 in 1.1, 76,871 in 1.0); the ECO adds 8 cells to the 1.1 layout (83,924 in the final netlist) |
 | outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.8% utilization |
 | signal layers | M1 to M7 | M2 to M7, no overflow, no router violation |
 | DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) |
-| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv, rtl and `make release-equivalence` pass (17,489 of 17,489 registers paired) |
-| scan | 16 chains within 2% | 16 chains of 1,092 or 1,093 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates; every gated register timed in shift |
+| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv and rtl pass on both layouts (the ECO's against the patched RTL); `make release-equivalence` passes (17,489 of 17,489 registers paired) |
+| scan | 16 chains within 2% | 16 chains of 1,092 to 1,096 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates; every gated register timed in shift |
 | BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag |
 | reset | no control output unknown after reset | passes in four states, at power-up and for each reset alone during traffic |
 | throughput | 99 beats per 100 cycles each way | get 100, put 100 |
-| coverage | 90% of lines and branches | 98.8% lines, 96.8% branches |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 17 of 20, with the release testbench alone |
+| coverage | 90% of lines and branches | 98.9% lines, 97.0% branches (1.1: 98.8% and 96.8%) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20, with the release testbench alone (1.1 and 1.2) |
 | static IR drop | 2.4% at workload power | 1.97% on VDD, 1.73% on VSS at 76.4 mW |
+| link windows | both links low at least 12 cycles after a minimum `rst_n` (release 1.2) | 12 and 12 cycles on the RTL and the final netlist (1.1: 11 and 9) |
 | SLVT share | at most 32% | 0% (RVT and LVT only) |
 | clock skew | 60 ps between register clock pins at SS | 42.4 ps (clk), 20.7 ps (tck), gated branches included |
 
@@ -49,9 +54,9 @@ estimates. Each run and its report lines are in `runs/`.
 
 ## Release
 
-Signed off: release 1.1, the clock-gated design, at commit `3bc3b97`, with SIGNOFF PASS in its release run and every own check passing (`runs/release_1_1.rst`). The previous release, 1.0, is the RTL and layout D at commit `f24e105`, signed off in its own release run (`runs/closure.rst`), and stays buildable by checking out that commit.
+Signed off: release 1.2, the link-window ECO, at commit `cc158f5`, with SIGNOFF PASS for `mfc_eco` and for `mfc` in its release run and every own check passing on both layouts (run record Link-window ECO). The previous release, 1.1, the clock-gated design at commit `3bc3b97` (run record Release 1.1: clock gating), is the ECO's start: its routed database is rebuilt by `make final` and the ECO is a scripted stage on it. Release 1.0, the RTL and layout D at commit `f24e105` (run record Closure from a clean checkout), stays buildable by checking out that commit.
 
-`make handoff` builds the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order into `build/mfc/handoff/`; `doc/integration.rst` lists what each holds, and `doc/test.rst` is the test description. `signoff/pending` is empty.
+`make handoff` builds release 1.2's views from the ECO's database, SPEF and GDS into `build/mfc_eco/handoff/`: the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order. `make handoff LAYOUT=mfc` builds release 1.1's. The integration notes list what each view holds, and the test description gives the tests. `signoff/pending` is empty.
 
 ## Layout of the repository
 
@@ -77,17 +82,21 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
 `build/` is made by the Makefile when it is missing.
 
     make synth floorplan place   # through detailed placement
-    make final                   # clock tree, routing, ECO and the merged GDS
+    make final                   # clock tree, routing, ECO and the merged GDS of release 1.1
+    make eco-link                # release 1.2: the link-window ECO on the routed 1.1 database
     make equivalence             # placed netlist against the RTL
     make early                   # sign-off's constraint and tap checks on the placed layout
     make check-floorplan         # the floorplan and scan targets
     make handoff                 # every hand-off view (see doc/integration.rst)
     make model                   # the Murphi models (outside CI)
 
-`make signoff` rebuilds the layout and the hand-off views from the checkout,
-runs `signoff run signoff/mfc.toml` on them and then the project's own
-checks, and fails when any of them fails (`SIGNOFF_FLAGS=--release` gives the
-release run):
+`make signoff` rebuilds both layouts and the hand-off views from the
+checkout, runs `signoff run signoff/mfc.toml` (release 1.1's layout) and
+`signoff run signoff/mfc_eco.toml` (release 1.2's) side by side, then the
+project's own checks on each layout, and fails when any of them fails
+(`SIGNOFF_FLAGS=--release` gives the release run). `make own-checks
+LAYOUT=mfc` or `LAYOUT=eco` runs the checks of one layout, and the
+gate-level reset run takes that layout's link windows:
 
 | check | target | what it holds |
 |---|---|---|
@@ -96,9 +105,9 @@ release run):
 | clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS; no clock pin unreached in the open timer but behind a gate the mode holds closed |
 | scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
 | scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar, and on the single-port collars' own pin nets, change that collar's bypass register |
-| release equivalence | `release-equivalence` | the RTL equal to release 1.0 (commit `f24e105`), register by register, with each clock gate read as an enable |
+| release equivalence | `release-equivalence` | the 1.1 RTL equal to release 1.0 (commit `f24e105`), register by register, with each clock gate read as an enable; run once, since the ECO's patch differs from 1.0 by design |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
-| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least its window (11 and 9 cycles on 1.1, 12 and 12 on 1.2) after a minimum `rst_n`, and up within eight cycles of its end |
 
 The constraints set no slew limit on clock paths, so no clock slew check of
 the project's own applies. The block is one level, so flat timing across a
@@ -122,7 +131,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants,coverage`, the
-project's Python tests, the flow through placement, the equivalence check,
+It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants,coverage`,
+applies the ECO's patches and runs `signoff run signoff/mfc_eco.toml --only
+lock,design,bench`, then the project's Python tests, the flow through placement, the equivalence check,
 the early sign-off run and the floorplan check, and fails when any of them
 fails.
