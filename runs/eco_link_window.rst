@@ -15,6 +15,26 @@ Bench fixes
   twelve bench runs pass in the event simulator on the 1.1 RTL and on the
   patched copy, as they do in Verilator. With the old models every run
   failed there.
+* Each bench run in the event simulator, on the 1.1 RTL and on the patched
+  copy, four states from the start:
+
+  ===================  ===========  ================
+  run                  1.1 RTL      patched copy
+  ===================  ===========  ================
+  ``workload``         BENCH PASS   BENCH PASS
+  ``bist``             BENCH PASS   BENCH PASS
+  ``lists``            BENCH PASS   BENCH PASS
+  ``translation``      BENCH PASS   BENCH PASS
+  ``ordering``         BENCH PASS   BENCH PASS
+  ``errors``           BENCH PASS   BENCH PASS
+  ``ahb``              BENCH PASS   BENCH PASS
+  ``reset``            BENCH PASS   BENCH PASS
+  ``resets_other``     BENCH PASS   BENCH PASS
+  ``random +seed=1``   BENCH PASS   BENCH PASS
+  ``small``            BENCH PASS   BENCH PASS
+  ``counterexamples``  BENCH PASS   BENCH PASS
+  ===================  ===========  ================
+
 * The AHB-Lite run now reads back the eight SLB high words, each with its own
   ESID bits and the parity of its index as the valid bit. It catches mutant 6
   (run record Mutants, Release 1.1, SLB high words read back).
