@@ -35,11 +35,13 @@ FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
 # LAYOUTS
-# Release 1.1's layout (mfc) and the link-window ECO's layout on it (eco) each have a database,
-# netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the one that
-# LAYOUT names. The ECO's is release 1.2, so it is the default.
+# Release 1.1's layout (mfc) and the layout of both functional ECOs on it (eco) each have a
+# database, netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the
+# one that LAYOUT names. The ECOs' layout is release 1.3, so it is the default. Release 1.2's
+# layout, the link-window stage, is kept as the start of the second stage.
 ECO_STAGES := $(abspath $(BUILD))/mfc_eco
 ECO_LAYOUT_DIR := $(ECO_STAGES)/layout
+ECO_RESET_DIR := $(ECO_STAGES)/reset
 ECO_FINAL_DIR := $(ECO_STAGES)/final
 LAYOUT ?= eco
 ifeq ($(LAYOUT),mfc)
@@ -50,9 +52,9 @@ LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
 LINK_WINDOWS = +fab_link_low_cycles=11 +rfl_link_low_cycles=9
 else ifeq ($(LAYOUT),eco)
 LAYOUT_STAGES := $(ECO_STAGES)
-LAYOUT_ODB := $(ECO_LAYOUT_DIR)/$(TOP).odb
+LAYOUT_ODB := $(ECO_RESET_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(ECO_FINAL_DIR)
-LAYOUT_CHAINS := $(ECO_LAYOUT_DIR)/scan_chains.txt
+LAYOUT_CHAINS := $(ECO_RESET_DIR)/scan_chains.txt
 LINK_WINDOWS = +fab_link_low_cycles=12 +rfl_link_low_cycles=12
 else
 $(error LAYOUT is mfc or eco, not $(LAYOUT))
@@ -61,7 +63,7 @@ NETLIST = $(LAYOUT_FINAL)/$(TOP).v
 CHAINS = $(LAYOUT_CHAINS)
 GATE_BUILD = $(BUILD)/gate/$(LAYOUT)
 
-.PHONY: eco-sources eco-synth eco-link handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: eco-sources eco-synth eco-link eco-reset handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -416,12 +418,12 @@ ifneq ($(STAGES),$(ECO_STAGES))
 $(ECO_STAGES)/synth/$(TOP).v: $(ECO_STAGES)/design.json FORCE
 	$(MAKE) synth STAGES=$(ECO_STAGES) RTL_FILES='$(ECO_RTL_FILES)'
 
-# The ECO's layout starts from the routed and signed-off database of release 1.1, and its
-# scan chains from the chains of that layout.
+# The link-window stage starts from the routed and signed-off database of release 1.1, and its
+# scan chains from the chains of that layout. Its database and DEF are release 1.2.
 ECO_LAYOUT_SETTINGS = $(ROUTE_SETTINGS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) ECO_STOP=$(ECO_STOP)
 
 $(ECO_LAYOUT_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v FORCE
-	$(call stamp,$(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_link.tcl,$(ECO_LAYOUT_SETTINGS))
+	$(call stamp,$(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_common.tcl flow/eco_link.tcl,$(ECO_LAYOUT_SETTINGS))
 
 $(ECO_LAYOUT_DIR)/$(TOP).odb: $(ECO_LAYOUT_DIR)/inputs.sha
 	ODB=$(ECO_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_STAGES)/synth/$(TOP).v CHAINS=$(PLACE_DIR)/scan_chains.txt \
@@ -430,11 +432,27 @@ $(ECO_LAYOUT_DIR)/$(TOP).odb: $(ECO_LAYOUT_DIR)/inputs.sha
 	    || { tail -40 $(ECO_LAYOUT_DIR)/eco_link.log; exit 1; }
 	grep -E '^ *(eco|check)' $(ECO_LAYOUT_DIR)/eco_link.log
 
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_LAYOUT_DIR)/$(TOP).odb FORCE
+eco-link: $(ECO_LAYOUT_DIR)/$(TOP).odb
+
+# The reset-window stage starts from release 1.2's routed database and chains. ECO_RESET_STOP
+# stops it as ECO_STOP stops the link-window stage.
+ECO_RESET_SETTINGS = $(ROUTE_SETTINGS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) ECO_STOP=$(ECO_RESET_STOP)
+
+$(ECO_RESET_DIR)/inputs.sha: $(ECO_LAYOUT_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_LAYOUT_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(ECO_LAYOUT_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_common.tcl flow/eco_reset.tcl,$(ECO_RESET_SETTINGS))
+
+$(ECO_RESET_DIR)/$(TOP).odb: $(ECO_RESET_DIR)/inputs.sha
+	ODB=$(ECO_LAYOUT_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_STAGES)/synth/$(TOP).v CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt \
+	ECO_STOP=$(ECO_RESET_STOP) CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_RESET_DIR) REPORTS_DIR=$(ECO_RESET_DIR) \
+	$(LAYOUT_CMD) flow/eco_reset.tcl > $(ECO_RESET_DIR)/eco_reset.log 2>&1 \
+	    || { tail -40 $(ECO_RESET_DIR)/eco_reset.log; exit 1; }
+	grep -E '^ *(eco|check)' $(ECO_RESET_DIR)/eco_reset.log
+
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_RESET_DIR)/$(TOP).odb FORCE
 	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS))
 
 $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
-	ODB=$(ECO_LAYOUT_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	ODB=$(ECO_RESET_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
 	RESULTS_DIR=$(ECO_FINAL_DIR) REPORTS_DIR=$(ECO_FINAL_DIR) \
 	$(LAYOUT_CMD) flow/final.tcl > $(ECO_FINAL_DIR)/final.log 2>&1 \
 	    || { tail -40 $(ECO_FINAL_DIR)/final.log; exit 1; }
@@ -444,7 +462,7 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
 	    --out $@ > $(ECO_FINAL_DIR)/merge.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
 	cat $(ECO_FINAL_DIR)/merge.log
 
-eco-link: $(ECO_FINAL_DIR)/$(TOP).gds
+eco-reset: $(ECO_FINAL_DIR)/$(TOP).gds
 endif
 
 # CHECKS
