@@ -49,7 +49,7 @@ LAYOUT_STAGES := $(STAGES)
 LAYOUT_ODB := $(ECO_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(FINAL_DIR)
 LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
-LINK_WINDOWS = +fab_link_low_cycles=11 +rfl_link_low_cycles=9
+LINK_WINDOWS = +fab_link_low_cycles=8 +rfl_link_low_cycles=6
 else ifeq ($(LAYOUT),eco)
 LAYOUT_STAGES := $(ECO_STAGES)
 LAYOUT_ODB := $(ECO_RESET_DIR)/$(TOP).odb

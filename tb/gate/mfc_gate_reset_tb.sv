@@ -20,6 +20,11 @@ module mfc_gate_reset_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE = 32'h4D46_4301;
   localparam logic [31:0] SLB_VSID_LOW_7 = 32'h178;
+  localparam int LINK_LIMIT = 64;            // clk cycles from the end of a case to its close
+  localparam longint BIST_LIMIT = 50000;     // clk cycles from the run bit's update to done
+  localparam int UPDATE_STEPS = 5;           // tck steps of a one-bit data scan up to its update
+  localparam int HOLD_CYCLES = 100;          // run bit set to its clearing in a hold with rst_n
+  localparam int RUN_RESET_CYCLES = 1000;    // run bit set to rst_n in a full run
 
   // CONTROL OUTPUTS
   // Bit i of controls is CONTROL_NAMES[i]. Each is checked from the release of the reset
@@ -62,6 +67,12 @@ module mfc_gate_reset_tb;
     FUNCTIONAL_RESET_LINK_UP,
     FUNCTIONAL_RESET_TAP,
     FUNCTIONAL_RESET_TRAFFIC,
+    LINK_FALLS,
+    LINK_FALLS_ONCE,
+    MBIST_START_TIMING,
+    MBIST_START_EARLIER,
+    MBIST_STATUS,
+    TRAFFIC_AFTER,
     CHECK_COUNT
   } check_t;
 
@@ -80,15 +91,21 @@ module mfc_gate_reset_tb;
     "rst_n: AHB-Lite answers ERROR in the reset",
     "rst_n: command taken in the first cycle after it",
     "rst_n: AHB-Lite write in the first cycle after it",
-    "rst_n: links low for the windows given",
+    "every functional reset: links low for the windows given",
     "rst_n: links up within eight cycles of its end",
     "rst_n: IDCODE and tdo as on the reference copy across it",
-    "rst_n: beats in both directions after it"};
+    "rst_n: beats in both directions after it",
+    "links fall only in a functional reset",
+    "every functional reset: each link falls once and rises again",
+    "MBIST starts: update a quarter cycle after an edge, TAP reset first at edge e0 + k + 1",
+    "MBIST start with the TAP reset one edge before k = 0: links stay up",
+    "MBIST runs: done with no fail flag, also with rst_n in the hold",
+    "beats in both directions after the last MBIST case"};
 
   // EXPECTED LINK WINDOWS
-  // The least number of cycles that each link stays low after a minimum rst_n changes between
-  // releases, so it is a run option. A run without it stops at once, because the link check
-  // cannot run.
+  // The least number of cycles that each link stays low after a functional reset of any source
+  // changes between releases, so it is a run option. A run without it stops at once, because
+  // the link check cannot run.
   localparam string LINK_NAMES [2] = '{"fab_link_up", "rfl_link_up"};
   localparam string LINK_OPTIONS [2] = '{"fab_link_low_cycles", "rfl_link_low_cycles"};
   int link_low_cycles [2];
@@ -102,7 +119,7 @@ module mfc_gate_reset_tb;
     for (int link = 0; link < 2; link++) begin
       if (!given[link]) begin
         fail($sformatf("no +%s=N given, where N is the least number of clk cycles that %s %s",
-                       LINK_OPTIONS[link], LINK_NAMES[link], "must stay low after a minimum rst_n"));
+                       LINK_OPTIONS[link], LINK_NAMES[link], "must stay low after a functional reset"));
         usable = 1'b0;
       end else if (link_low_cycles[link] < 1) begin
         fail($sformatf("+%s=%0d: the window must be at least one cycle", LINK_OPTIONS[link],
@@ -115,8 +132,8 @@ module mfc_gate_reset_tb;
       $finish;
     end
     check_names[FUNCTIONAL_RESET_LINK_LOW] = $sformatf(
-        "rst_n: links low at least %0d (fab) and %0d (rfl) cycles", link_low_cycles[0],
-        link_low_cycles[1]);
+        "every functional reset: links low at least %0d (fab) and %0d (rfl) cycles",
+        link_low_cycles[0], link_low_cycles[1]);
   end
 
   int check_runs [CHECK_COUNT];
@@ -139,12 +156,15 @@ module mfc_gate_reset_tb;
   // FAULTS
   // For showing that the checks fail: the length of each reset applied alone, a second reset
   // applied with each of the others, an output forced unknown after each release, a ring stop
-  // that returns no request credits, and a check left out.
-  int    rst_cycles = RST_CYCLES;
-  int    bus_reset_cycles = BUS_RESET_CYCLES;
-  int    trst_tck_cycles = TAP_RESET_TCK_CYCLES;
-  string also_reset_name;
-  bit    unknown_output;
+  // that returns no request credits, a check left out, the TAP reset of every MBIST start moved
+  // by some edges, and a shorter wait for MBIST done.
+  int     rst_cycles = RST_CYCLES;
+  int     bus_reset_cycles = BUS_RESET_CYCLES;
+  int     trst_tck_cycles = TAP_RESET_TCK_CYCLES;
+  string  also_reset_name;
+  bit     unknown_output;
+  int     trst_shift;
+  longint bist_limit = BIST_LIMIT;
 
   initial begin
     void'($value$plusargs("rst_cycles=%d", rst_cycles));
@@ -153,6 +173,8 @@ module mfc_gate_reset_tb;
     void'($value$plusargs("also_reset=%s", also_reset_name));
     void'($value$plusargs("skip_check=%s", skipped_check));
     void'($value$plusargs("request_credits=%d", full_request_credits));
+    void'($value$plusargs("trst_shift=%d", trst_shift));
+    void'($value$plusargs("bist_limit=%d", bist_limit));
     unknown_output = $test$plusargs("unknown_output");
     if (also_reset_name != "" && also_reset_name != "rst_n" && also_reset_name != "ahb_hresetn"
         && also_reset_name != "trst_n") begin
@@ -420,23 +442,17 @@ module mfc_gate_reset_tb;
 
   // FUNCTIONAL RESET WATCH
   // Edges are counted from the first that samples rst_n low (L) and the first that samples it
-  // high again (R), both for the minimum length. The logic enters reset within four cycles of
-  // the fall and leaves it within four of the rise, so the ports must be closed at the edges L+4
-  // to R+3, and the first cycle after the reset ends at R+4 at the latest.
+  // high again (R). The logic enters reset within four cycles of the fall and leaves it within
+  // four of the rise, so the ports must be closed at the edges L+4 to R+3, and the first cycle
+  // after the reset ends at R+4 at the latest.
   bit     functional_watch;
   longint low_edge;
   longint high_edge;
   longint first_command_edge;
-  longint link_low_run [2];
-  longint link_longest_low [2];
-  longint link_rise_edge [2];
-  longint link_least_low [2] = '{-1, -1};   // over the watched rst_n of minimum length
 
   always @(negedge clk) begin
     longint coming;
-    logic [1:0] links;
     coming = cycle + 1;
-    links = {rfl_link_up, fab_link_up};
     if (functional_watch) begin
       if (coming >= low_edge + RESET_ENTRY_CYCLES && coming <= high_edge + RESET_EXIT_CYCLES - 1) begin
         check(FUNCTIONAL_RESET_PORTS,
@@ -451,17 +467,105 @@ module mfc_gate_reset_tb;
       if (first_command_edge < 0 && coming >= high_edge && cmd_ready === 1'b1) begin
         first_command_edge = coming;
       end
+    end
+  end
+
+  // LINK WINDOWS
+  // A window is a link's low run after it has been seen high, counted in the same way after
+  // every functional reset, whatever its source. The power-up reset has none, since the links
+  // start unknown.
+  typedef enum int {
+    RST_MINIMUM,
+    RST_SHORT,
+    MBIST_START,
+    MBIST_RUN,
+    MBIST_HOLD_RST,
+    CASE_KINDS
+  } case_t;
+
+  localparam string CASE_NAMES [CASE_KINDS] = '{
+    "rst_n of minimum length",
+    "rst_n sampled low for one edge less",
+    "MBIST start ended by trst_n",
+    "full MBIST run",
+    "rst_n during an MBIST hold"};
+
+  bit     case_open;
+  case_t  case_kind;
+  string  case_label;
+  int     case_falls [2];
+  longint case_window [2];
+  longint link_rise_edge [2];
+  int     cases_run [CASE_KINDS];
+  longint kind_least_low [CASE_KINDS][2] = '{default: -1};
+  longint link_least_low [2] = '{-1, -1};   // over every case
+  longint link_run [2];
+  bit     link_seen_up [2];
+
+  function automatic void open_case(input case_t kind, input string label);
+    case_kind = kind;
+    case_label = label;
+    case_falls = '{0, 0};
+    case_window = '{-1, -1};
+    link_rise_edge = '{-1, -1};
+    case_open = 1'b1;
+  endfunction
+
+  function automatic void close_case(input bit links_fall);
+    case_open = 1'b0;
+    cases_run[case_kind]++;
+    if (links_fall) begin
+      check(LINK_FALLS_ONCE,
+            case_falls[0] == 1 && case_falls[1] == 1 && case_window[0] >= 0 && case_window[1] >= 0,
+            $sformatf("%s: fab_link_up fell %0d times, rfl_link_up %0d times, windows %0d and %0d",
+                      case_label, case_falls[0], case_falls[1], case_window[0], case_window[1]));
+    end
+  endfunction
+
+  function automatic void window_ended(input int link, input longint coming);
+    longint window;
+    window = link_run[link];
+    check(FUNCTIONAL_RESET_LINK_LOW, window >= link_low_cycles[link],
+          $sformatf("%s: %s low for %0d cycles, expected at least %0d",
+                    case_open ? case_label : "outside the cases", LINK_NAMES[link], window,
+                    link_low_cycles[link]));
+    if (link_least_low[link] < 0 || window < link_least_low[link]) begin
+      link_least_low[link] = window;
+    end
+    if (case_open) begin
+      case_window[link] = window;
+      if (kind_least_low[case_kind][link] < 0 || window < kind_least_low[case_kind][link]) begin
+        kind_least_low[case_kind][link] = window;
+      end
+      if (link_rise_edge[link] < 0) begin
+        link_rise_edge[link] = coming;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    longint coming;
+    logic [1:0] links;
+    coming = cycle + 1;
+    links = {rfl_link_up, fab_link_up};
+    if (checking) begin
       for (int link = 0; link < 2; link++) begin
-        if (links[link] !== 1'b1) begin
-          link_low_run[link]++;
-        end else if (link_low_run[link] > 0) begin
-          if (link_low_run[link] > link_longest_low[link]) begin
-            link_longest_low[link] = link_low_run[link];
+        if (links[link] === 1'b1) begin
+          if (link_run[link] > 0) begin
+            window_ended(link, coming);
           end
-          if (link_rise_edge[link] < 0) begin
-            link_rise_edge[link] = coming;
+          link_run[link] = 0;
+          link_seen_up[link] = 1'b1;
+        end else if (link_seen_up[link]) begin
+          if (link_run[link] == 0) begin
+            check(LINK_FALLS, case_open,
+                  $sformatf("%s low at edge %0d outside a functional reset", LINK_NAMES[link],
+                            cycle));
+            if (case_open) begin
+              case_falls[link]++;
+            end
           end
-          link_low_run[link] = 0;
+          link_run[link]++;
         end
       end
     end
@@ -639,6 +743,21 @@ module mfc_gate_reset_tb;
     compare_functional = 1'b0;
   endtask
 
+  // Rise of the links after the rst_n of the case just closed, and its figures
+  function automatic void check_links_up(input string name);
+    for (int link = 0; link < 2; link++) begin
+      check(FUNCTIONAL_RESET_LINK_UP,
+            link_rise_edge[link] >= 0
+            && link_rise_edge[link] <= high_edge + RESET_EXIT_CYCLES + LINK_DELAY,
+            $sformatf("%s: %s up at edge R+%0d, expected R+%0d at the latest", name,
+                      LINK_NAMES[link], link_rise_edge[link] - high_edge,
+                      RESET_EXIT_CYCLES + LINK_DELAY));
+    end
+    $display("%s: fab_link_up low %0d cycles and up at R+%0d, rfl_link_up low %0d and up at R+%0d, first command at R+%0d",
+             name, case_window[0], link_rise_edge[0] - high_edge, case_window[1],
+             link_rise_edge[1] - high_edge, first_command_edge - high_edge);
+  endfunction
+
   // rst_n falls in the middle of an IDCODE scan. A read during the reset must get ERROR, and a
   // write in the first cycle after it starts the SLB programming again.
   task automatic functional_reset_alone();
@@ -661,9 +780,7 @@ module mfc_gate_reset_tb;
         low_edge = cycle + 1;
         high_edge = low_edge + RST_CYCLES;
         first_command_edge = -1;
-        link_low_run = '{0, 0};
-        link_longest_low = '{0, 0};
-        link_rise_edge = '{-1, -1};
+        open_case(RST_MINIMUM, "rst_n of minimum length");
         functional_watch = 1'b1;
         @(negedge clk);
         if (rst_cycles > 0) begin
@@ -702,25 +819,8 @@ module mfc_gate_reset_tb;
         check(FUNCTIONAL_RESET_FIRST_COMMAND,
               first_command_edge >= high_edge && first_command_edge <= high_edge + RESET_EXIT_CYCLES,
               $sformatf("first command after rst_n taken at edge R+%0d", first_command_edge - high_edge));
-        for (int link = 0; link < 2; link++) begin
-          string name;
-          name = link == 0 ? "fab_link_up" : "rfl_link_up";
-          check(FUNCTIONAL_RESET_LINK_LOW, link_longest_low[link] >= link_low_cycles[link],
-                $sformatf("%s low for %0d cycles, expected at least %0d", name, link_longest_low[link],
-                          link_low_cycles[link]));
-          if (rst_cycles == RST_CYCLES
-              && (link_least_low[link] < 0 || link_longest_low[link] < link_least_low[link])) begin
-            link_least_low[link] = link_longest_low[link];
-          end
-          check(FUNCTIONAL_RESET_LINK_UP,
-                link_rise_edge[link] >= 0
-                && link_rise_edge[link] <= high_edge + RESET_EXIT_CYCLES + LINK_DELAY,
-                $sformatf("%s up at edge R+%0d, expected R+%0d at the latest", name,
-                          link_rise_edge[link] - high_edge, RESET_EXIT_CYCLES + LINK_DELAY));
-        end
-        $display("rst_n: fab_link_up low %0d cycles and up at R+%0d, rfl_link_up low %0d and up at R+%0d, first command at R+%0d",
-                 link_longest_low[0], link_rise_edge[0] - high_edge, link_longest_low[1],
-                 link_rise_edge[1] - high_edge, first_command_edge - high_edge);
+        close_case(1'b1);
+        check_links_up("rst_n");
       end
     join
     compare_tap = 1'b0;
@@ -734,10 +834,227 @@ module mfc_gate_reset_tb;
                     progress.ls_writes - start.ls_writes, progress.put_beats - start.put_beats));
   endtask
 
+  // OTHER FUNCTIONAL RESETS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // The SLB is cleared with the rest of the functional state, so it is written again after each
+  // case to keep gets and puts running into the next one.
+  task automatic restart_traffic(input string after);
+    bus_result_t unused_result;
+    bit okay;
+    program_slb(unused_result, okay);
+    if (!okay) begin
+      fail($sformatf("SLB entry 0 could not be written after %s", after));
+    end
+  endtask
+
+  // rst_n low for seven edges, as the synchronizer sees a minimum rst_n whose fall it takes one
+  // edge late or whose rise one edge early
+  task automatic short_functional_reset();
+    wait_edge(cycle + RESET_OFFSET);
+    low_edge = cycle + 1;
+    high_edge = low_edge + RST_CYCLES - 1;
+    first_command_edge = -1;
+    open_case(RST_SHORT, "rst_n sampled low for 7 edges");
+    functional_watch = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RST_CYCLES - 1) @(negedge clk);
+    rst_n = 1'b1;
+    wait_edge(high_edge + RESET_EXIT_CYCLES + 2 * LINK_DELAY);
+    functional_watch = 1'b0;
+    close_case(1'b1);
+    check_links_up("rst_n for 7 edges");
+    restart_traffic("rst_n");
+  endtask
+
+  // Starts the next one-bit data scan so that its update falls a quarter cycle after a clk edge
+  task automatic align_update();
+    realtime lead;
+    realtime offset;
+    lead = UPDATE_STEPS * TCK_PERIOD;
+    @(posedge clk);
+    offset = CLK_PERIOD * $ceil(lead / CLK_PERIOD) - lead + CLK_PERIOD / 4;
+    if (offset >= CLK_PERIOD) begin
+      offset -= CLK_PERIOD;
+    end
+    #(offset);
+  endtask
+
+  // Edge e0 is the first to sample the run bit. trst_n falls three quarters into the cycle
+  // before edge e0 + 1 + k, the first edge to see the TAP reset. At k = -1 the run bit and the
+  // TAP reset pass the synchronizer together and the engine must not start.
+  task automatic mbist_start_ended(input int k);
+    logic [63:0] captured;
+    logic unused;
+    realtime update_phase;
+    longint run_edge;
+    longint reset_edge;
+    bit trst_released;
+    string label;
+
+    label = $sformatf("MBIST start ended by trst_n, k = %0d", k);
+    tap_instruction(IR_MBIST_CTRL);
+    open_case(MBIST_START, label);
+    align_update();
+    fork
+      begin
+        tap_data(1, 64'd1, captured);
+        while (!trst_released) begin
+          tap_step(1'b1, 1'b0, unused);
+        end
+
+        // The reference copy's TAP, which trst_n does not reach, is reset by tms
+        repeat (5) tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+      begin
+        @(data_updated);
+        update_phase = $realtime - edge_time;
+        run_edge = cycle + 1;
+        #(((k + trst_shift < -1 ? -1 : k + trst_shift) + 1.5) * CLK_PERIOD);
+        trst_n = 1'b0;
+        reset_edge = cycle + 1;
+        repeat (3) @(negedge tck);
+        #(TCK_PERIOD / 4);
+        trst_n = 1'b1;
+        trst_released = 1'b1;
+      end
+    join
+    wait_edge(reset_edge + LINK_LIMIT);
+    @(negedge clk);
+    check(MBIST_START_TIMING,
+          update_phase > CLK_PERIOD / 8 && update_phase < 3 * CLK_PERIOD / 8
+          && reset_edge == run_edge + k + 1,
+          $sformatf("%s: update %0.3f ns after an edge, TAP reset first sampled at e0 + %0d",
+                    label, update_phase, reset_edge - run_edge));
+    close_case(k >= 0);
+    if (k < 0) begin
+      check(MBIST_START_EARLIER, case_falls[0] == 0 && case_falls[1] == 0,
+            $sformatf("%s: fab_link_up fell %0d times, rfl_link_up %0d times", label,
+                      case_falls[0], case_falls[1]));
+      $display("%s: run bit at edge %0d, TAP reset at edge %0d, falls of the links %0d and %0d",
+               label, run_edge, reset_edge, case_falls[0], case_falls[1]);
+    end else begin
+      $display("%s: run bit at edge %0d, TAP reset at edge %0d, fab_link_up low %0d cycles, rfl_link_up low %0d",
+               label, run_edge, reset_edge, case_window[0], case_window[1]);
+      restart_traffic(label);
+    end
+  endtask
+
+  // A full run, as in the MBIST procedure. With rst_n given, a minimum rst_n is applied while
+  // the engine marches, and the status must not change.
+  task automatic mbist_full_run(input bit with_reset);
+    logic [63:0] captured;
+    longint started;
+    longint done_at;
+    longint cleared;
+    logic [10:0] status;
+    string label;
+
+    label = with_reset ? "full MBIST run with rst_n in its hold" : "full MBIST run";
+    tap_instruction(IR_MBIST_CTRL);
+    open_case(with_reset ? MBIST_HOLD_RST : MBIST_RUN, label);
+    fork
+      tap_data(1, 64'd1, captured);
+      begin
+        @(data_updated);
+        started = cycle;
+      end
+    join
+
+    // Poll
+    fork
+      begin
+        tap_instruction(IR_MBIST_STATUS);
+        status = '0;
+        done_at = -1;
+        while (done_at < 0 && cycle - started <= bist_limit) begin
+          tap_data(11, '0, captured);
+          status = captured[10:0];
+          if ($isunknown(status)) begin
+            break;
+          end
+          if (status[0]) begin
+            done_at = cycle;
+          end
+        end
+      end
+      begin
+        if (with_reset) begin
+          wait_edge(started + RUN_RESET_CYCLES);
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (RST_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    check(MBIST_STATUS, status === 11'b000_0000_0001 && done_at >= 0,
+          $sformatf("%s: MBIST_STATUS %b after %0d clk cycles", label, status, cycle - started));
+
+    // Release
+    tap_instruction(IR_MBIST_CTRL);
+    fork
+      tap_data(1, 64'd0, captured);
+      begin
+        @(data_updated);
+        cleared = cycle;
+      end
+    join
+    wait_edge(cleared + LINK_LIMIT);
+    @(negedge clk);
+    close_case(1'b1);
+    $display("%s: done read %0d clk cycles after the run bit was set, fab_link_up low %0d cycles, rfl_link_up low %0d",
+             label, done_at - started, case_window[0], case_window[1]);
+    restart_traffic(label);
+  endtask
+
+  // rst_n falls some cycles before the update that clears the run bit (lead > 0) or after it,
+  // so that its synchronized reset ends on either side of the end of the hold
+  task automatic mbist_hold_reset(input int lead);
+    logic [63:0] captured;
+    longint cleared;
+    string label;
+
+    label = $sformatf("MBIST hold with rst_n falling %0d cycles %s the run bit's clearing",
+                      lead < 0 ? -lead : lead, lead < 0 ? "after" : "before");
+    tap_instruction(IR_MBIST_CTRL);
+    open_case(MBIST_HOLD_RST, label);
+    tap_data(1, 64'd1, captured);
+    repeat (HOLD_CYCLES) @(posedge clk);
+    align_update();
+    fork
+      tap_data(1, 64'd0, captured);
+      begin
+        @(data_updated);
+        cleared = cycle + 1;
+      end
+      begin
+        #(UPDATE_STEPS * TCK_PERIOD - lead * CLK_PERIOD);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (RST_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_edge(cleared + LINK_LIMIT);
+    @(negedge clk);
+    close_case(1'b1);
+    $display("%s: run bit cleared at edge %0d, fab_link_up low %0d cycles, rfl_link_up low %0d",
+             label, cleared, case_window[0], case_window[1]);
+    restart_traffic(label);
+  endtask
+
   // SEQUENCE
   // The block starts from X with every reset released and its payload inputs X. The three
   // resets are then asserted together and each is held for its minimum length. With traffic
-  // running, each reset is then applied alone at its minimum length.
+  // running, each reset is then applied alone at its minimum length, and the functional reset
+  // also from a short rst_n, from MBIST starts that trst_n ends and from MBIST holds.
   initial begin
     rst_n = 1'b1;
     ahb_hresetn = 1'b1;
@@ -781,7 +1098,36 @@ module mfc_gate_reset_tb;
     tap_reset_alone();
     bus_reset_alone();
     functional_reset_alone();
+    short_functional_reset();
+
+    // From k = 3 the hold alone is as long as a minimum rst_n. The cases go on to k = 20, where
+    // the TAP reset reaches the engine after its 16 settling cycles, once the collars have
+    // switched to it. Each later start only holds one edge longer.
+    for (int k = -1; k <= 20; k++) begin
+      mbist_start_ended(k);
+    end
+    mbist_full_run(1'b0);
+    mbist_full_run(1'b1);
+    for (int lead = 8; lead >= -4; lead--) begin
+      mbist_hold_reset(lead);
+    end
+
+    begin
+      progress_t start;
+      repeat (100) @(posedge clk);
+      start = progress;
+      repeat (400) @(posedge clk);
+      check(TRAFFIC_AFTER,
+            progress.ls_writes > start.ls_writes && progress.put_beats > start.put_beats,
+            $sformatf("%0d local-store writes and %0d put beats after the last MBIST case",
+                      progress.ls_writes - start.ls_writes, progress.put_beats - start.put_beats));
+    end
     checking = 1'b0;
+    for (int link = 0; link < 2; link++) begin
+      if (link_run[link] > 0) begin
+        fail($sformatf("%s still low at the end", LINK_NAMES[link]));
+      end
+    end
 
     // Summary
     $display("samples  unknown  last  output, checked after");
@@ -816,8 +1162,13 @@ module mfc_gate_reset_tb;
                        check_names[index]));
       end
     end
-    if (link_least_low[0] < 0) begin
-      $display("gate reset: no rst_n of minimum length was watched");
+    $display("    fab     rfl  cases  least windows after");
+    for (int kind = 0; kind < CASE_KINDS; kind++) begin
+      $display("%7d  %6d  %5d  %s", kind_least_low[kind][0], kind_least_low[kind][1], cases_run[kind],
+               CASE_NAMES[kind]);
+    end
+    if (link_least_low[0] < 0 || link_least_low[1] < 0) begin
+      $display("gate reset: no link window was seen");
     end else begin
       $display("gate reset: %s low at least %0d cycles, %s low at least %0d cycles", LINK_NAMES[0],
                link_least_low[0], LINK_NAMES[1], link_least_low[1]);
