@@ -48,9 +48,9 @@ gate-bist:
 	$(call gate_inputs,bist)
 	$(call gate_run,bist,)
 
-# LINK_WINDOWS gives each link's least low window, +fab_link_low_cycles=N and
-# +rfl_link_low_cycles=N, for the layout under test. RESET_PLUSARGS takes the reset bench's
-# fault options, such as +rst_cycles=2
+# LINK_WINDOWS gives each link's least low window over every functional reset of the run,
+# +fab_link_low_cycles=N and +rfl_link_low_cycles=N, for the layout under test. RESET_PLUSARGS
+# takes the reset bench's fault options, such as +rst_cycles=2 or +trst_shift=-1
 gate-reset:
 	$(call gate_inputs,reset)
 	$(call gate_run,reset,$(LINK_WINDOWS) $(RESET_PLUSARGS))
