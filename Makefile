@@ -391,7 +391,7 @@ release-equivalence: $(RELEASE_DIR)/result
 # Release 1.2 is release 1.1's routed database with the link-window change. The change lives in
 # patches for copies of rtl/ and tb/, which are made here with a design description of their own.
 ECO_SRC = $(BUILD)/mfc_eco/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl_reset.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl_reset.patch eco/tb_reset.patch
 
 $(ECO_STAGES)/sources.sha: FORCE
 	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) design.json scripts/eco_design.py,$(ECO_SRC))
