@@ -14,6 +14,9 @@ from sign-off, the mutant count of the release bench. Row G6 closes a fault
 of the shift constraints that sign-off did not see, because sign-off times
 the gated registers in shift from its own copy of the cell library. Row C3
 gained its fix in release 1.2, a functional ECO on the routed 1.1 database.
+Rows H1 to H5 come from the review of the link window after every functional
+reset, fixed in release 1.3 by a second functional ECO on the routed 1.2
+database (plan, Release 1.3: link window after every functional reset).
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +141,7 @@ gained its fix in release 1.2, a functional ECO on the routed 1.1 database.
      - medium
      - after a minimum ``rst_n`` the links stay low 11 (``fab_link_up``) and 9 (``rfl_link_up``) cycles, while the interface promised the minimum reset length plus four (12)
      - release 1.1 gave the frozen RTL's figures (11 and 9 cycles). Release 1.2 restores 12 cycles on both links by a functional ECO on the routed 1.1 database: a NOR3 compare against 4 for the fabric link, and three registers ahead of ``link_early`` for the refill link (plan, Release 1.2: link window ECO)
-     - ``test=reset`` and ``test=resets_other`` of the ECO's bench (``FIGURE fab_link_low_cycles`` and ``rfl_link_low_cycles``, held at 12 or more by the ECO's configuration), ``make gate-reset`` on each layout with its windows (11 and 9 on 1.1, 12 and 12 on the ECO, and seen to fail with 12 and 12 on 1.1)
+     - ``test=reset`` and ``test=resets_other`` of the ECO's bench (``FIGURE fab_link_low_cycles`` and ``rfl_link_low_cycles``, held at 12 or more by the ECO's configuration), ``make gate-reset`` on each layout, which saw 11 and 9 after a minimum ``rst_n`` on 1.1 and 12 and 12 on 1.2, and failed with 12 and 12 on 1.1 (its options are now the least windows over every functional reset, rows H1 to H3)
    * - C4
      - medium
      - slot tables of 28 entries are read with 6-bit slot numbers, and the tool notes still spoke of 36-entry arrays
@@ -204,6 +207,31 @@ gained its fix in release 1.2, a functional ECO on the routed 1.1 database.
      - six mutants survived the draw on the gated RTL with the release bench alone (24 of 30, 26 needed). Mutants 4 (barrier head in a high queue slot), 13 and 99 (the put context's fresh lookup) and 20 (a collar bypass gate's enable in test mode) were caught only by a second bench, which sign-off does not count at a release
      - the second bench's barrier, dispatch and scan-mode tests join the release bench at the end of its counterexamples run, adding lines only
      - sign-off's mutants check with the release bench alone: 27 of 30 and 17 of 20 (run record Mutants, Release 1.1, clock-gated RTL); each new test fails with its mutant on
+   * - H1
+     - high
+     - a fix sized from the 10 and 11 cycles that the 1.2 run record gives after an aborted MBIST start leaves 11 at ``k = 0``. From the RTL the hold lasts ``k + 2 + L`` edges (``L`` = 3 release stages), so ``k = 0`` gives a 5-edge hold and windows of 9 on 1.2 (8 and 6 on 1.1)
+     - the fix is sized from the shortest hold: each link counts one cycle more and the functional reset stays on two cycles after every hold, so ``k = 0`` gives 12 and 12
+     - ``test=resets_other`` of the ECO's bench (case 0: 12 and 12; 9 and 9 with the same bench on the 1.2 copy), ``make gate-reset`` on each layout (8 and 6 on 1.1, 9 and 9 on the 1.2 netlist, 12 and 12 on 1.3)
+   * - H2
+     - high
+     - the 1.2 abort loop lowered ``trst_n`` from a cycle count that returns one edge late from index 1 on, and reached ``k = 0`` only for some ``tck`` phases, so the worst case never ran and a fix one stage short passed. The goal figure came from the first run that prints it, which has no MBIST hold
+     - the abort cases are timed from the first ``clk`` edge that samples the run bit, one a cycle from ``k = 0`` to 23, with a case one edge earlier that must not start the engine and every other case shown to take both links down. The goals hold ``bench_min_fab_link_low_cycles`` and ``bench_min_rfl_link_low_cycles``, the least over every run, at 12
+     - ``test=resets_other`` and the goals of the ECO's configuration; a tail one stage short and the 1.2 link counts each seen to fail the bench
+   * - H3
+     - medium
+     - with the new abort cases the gate-level reset run gives 8 and 6 on the 1.1 netlist, so it would fail on ``mfc`` with 1.1's stated 11 and 9
+     - each layout's options are its least windows over every case of the run: 8 and 6 on 1.1, 12 and 12 on 1.3
+     - ``make gate-reset`` on the 1.1, 1.2 and 1.3 netlists; seen to fail with 12 and 12 on the 1.2 netlist and with 13 and 13 on 1.3
+   * - H4
+     - high
+     - lengthening the hold's own release stages (flops without reset) to six makes the hold known only ten edges after ``trst_n`` falls at power-up, when the functional reset clears, and a seventh leaves the reset unknown, so the power-up sequence of the integration notes no longer holds
+     - the two extra cycles come from tail registers that the synchronized ``rst_n`` clears and the hold loads. The hold's flops stay as they are, and the power-up sequence is unchanged
+     - the four-state run from X of ``make gate-reset`` on the 1.3 netlist, with no control output unknown
+   * - H5
+     - medium
+     - a minimum ``rst_n`` whose fall the synchronizer takes one cycle late, or whose rise one cycle early, gives a 7-edge functional reset and 11-cycle windows on 1.2. The bench drove ``rst_n`` in step with ``clk`` and never showed it
+     - each link counts one cycle more, so 7 edges give 12. The bench and the gate-level run apply an ``rst_n`` that the synchronizer samples low for 7 edges
+     - ``test=reset`` of the ECO's bench (12 and 12), ``make gate-reset`` (12 and 12 on 1.3, 11 and 11 on the 1.2 netlist)
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

@@ -191,7 +191,15 @@ low until eight ``clk`` cycles after that.
 The eight cycles follow from the RTL. The TAP's reset level reaches the MBIST
 engine through a two-flop synchronizer, and the hold on the functional reset
 comes from flops without a reset, which clear seven ``clk`` cycles after the
-level rises. The MBIST run bit has no asynchronous reset either. It is
+level rises. In release 1.3 the functional reset also lasts two cycles past
+the hold, from two tail registers that the synchronized ``rst_n`` clears.
+They are known two edges after ``rst_n`` is first sampled low, and they first
+load the hold at the edge after the synchronized ``rst_n`` ends. With
+``rst_n`` released eight cycles after ``trst_n`` falls, that is the eleventh
+edge, and the hold is known from the seventh. The sequence is
+therefore the same as in release 1.2, and the four-state reset run from X on
+the 1.3 netlist leaves no control output unknown. The MBIST run bit has no
+asynchronous reset either. It is
 cleared by a falling edge of ``tck`` while the TAP is in reset, so ``tck``
 must run during ``trst_n``. A chip that never uses the TAP can hold
 ``trst_n`` low, which keeps the test mode off and the MBIST engine idle.

@@ -303,13 +303,23 @@ index. A 4 KB page crossing starts a new lookup.
   freed slot is reused from the next cycle on.
 
 ``fab_link_up`` is low from the functional reset until the block is clean,
-and rises within eight cycles of the end of the reset. It stays low for at
-least the minimum reset length plus four cycles (12 cycles), and the ring
-stop must finish discarding within that time. ``rfl_link_up`` also rises
-within eight cycles of the end of the reset and stays low for at least the
-minimum reset length plus four cycles (12 cycles), and the table walker must
-finish discarding within that time. Release 1.1 held the links low for 11
-(``fab_link_up``) and 9 (``rfl_link_up``) cycles, and release 1.2 gives both 12.
+and rises within eight cycles of the end of the reset. After every functional
+reset, whether ``rst_n`` or an MBIST hold caused it, it stays low for at least
+the minimum reset length plus four cycles (12 cycles), and the ring stop must
+finish discarding within that time. ``rfl_link_up`` also rises within eight
+cycles of the end of the reset and stays low for at least 12 cycles after
+every functional reset, and the table walker must finish discarding within
+that time. Earlier releases gave shorter windows:
+
+=======  =====================  =========================  ===========================
+release  minimum ``rst_n``      ``rst_n`` seen one edge    MBIST start that ``trst_n``
+                                short                      ends at once
+=======  =====================  =========================  ===========================
+1.1      11 (fab), 9 (rfl)      10, 8                      8, 6
+1.2      12, 12                 11, 11                     9, 9
+1.3      13, 13                 12, 12                     12, 12
+=======  =====================  =========================  ===========================
+
 While ``fab_link_up`` is low the
 block ignores ``fab_rsp_*``, ``fab_ack_*`` and both credit inputs, and the
 ring stop discards the block's partial transfers and every return that it
@@ -414,7 +424,10 @@ ready and link outputs included, is reset at the same edge. A transfer that
 completes at the ports before the synchronized reset acts is taken and then
 lost with the rest of the state. A local-store read response owed from before
 the reset is ignored. ``cmd_ready`` and ``ahb_hreadyout`` work in the first
-cycle after the reset ends. The TAP is also reset by five ``tck`` cycles with
+cycle after the reset ends. An MBIST hold resets the same logic, and the
+functional reset then stays on two ``clk`` cycles after the hold ends (its
+tail), so that a hold that a TAP reset cuts short still leaves the links low
+for their window. The TAP is also reset by five ``tck`` cycles with
 ``tms`` high.
 
 ``ahb_hresetn`` is sampled at the rising edge of ``clk``. The slave drives
@@ -476,7 +489,8 @@ MBIST runs March C- on all ten macros at once. To run it:
    the fail flags in macro order: queue 0 and 1, list 0 and 1, TLB tags, TLB
    translations, get staging banks 0 and 1, put staging banks 0 and 1.
 4. Scan MBIST_CTRL with 0 to release the functional logic, which then starts
-   as after ``rst_n``.
+   as after ``rst_n``. The hold ends four ``clk`` cycles after the engine
+   stops and the reset's tail two cycles later.
 
 MBIST ends within 50,000 ``clk`` cycles of the Update-DR. Its status holds
 until the TAP is reset or the run bit is set again. ``rst_n`` does not clear it.

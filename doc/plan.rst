@@ -494,3 +494,72 @@ In the layout the ECO touches only the two places:
 
 No start cell moves. The new cells take free sites next to the logic they
 join, and only the nets whose pins changed are routed again.
+
+Release 1.3: link window after every functional reset
+-----------------------------------------------------
+
+Release 1.2 keeps both links low 12 cycles only after an ``rst_n`` that the
+synchronizer samples low for exactly its minimum of 8 edges. Each link's window
+is the length of the functional reset in edges plus 4, and two functional
+resets are shorter than 8 edges (design review, rows H1 and H5):
+
+* An MBIST start that ``trst_n`` ends early. The hold lasts ``k + 2 + L``
+  edges, where ``k`` counts the edges from the start to the edge that first
+  sees the TAP reset and ``L`` is the hold's three release stages. At
+  ``k = 0`` the hold is 5 edges, and both links stay low 9 cycles on 1.2 (8
+  and 6 on 1.1).
+* A minimum ``rst_n`` whose fall the synchronizer takes one cycle late, or
+  whose rise one cycle early, gives a functional reset of 7 edges and windows
+  of 11 cycles.
+
+Release 1.3 makes every functional reset, whatever its source, leave both links
+low at least 12 cycles:
+
+* Both links count one cycle more after the reset. ``fab_link_up`` rises when
+  ``link_count`` reaches 5, and the refill link has a fourth ``link_wait``
+  register. The window is now the reset's length plus 5, so 7 edges give 12
+  and a minimum ``rst_n`` gives 13.
+* The functional reset stays on two cycles after every MBIST hold. Two
+  registers (``hold_tail``) shift the hold on, and the reset is the OR of the
+  synchronized ``rst_n``, the hold and both tail registers. The shortest hold
+  then gives a 7-edge reset and 12-cycle windows.
+
+The tail registers are cleared by the synchronized ``rst_n``, not by the hold's
+own release stages. Those flops have no reset and are known only ``L + 4 = 7``
+edges after ``trst_n`` falls at power-up. A longer release chain would stay
+unknown past the eighth edge, where the integration notes' power-up sequence
+lets ``rst_n`` end (design review, row H4). With the tail cleared while
+``rst_n`` is low, the hold is known well before the tail first loads it, and
+the power-up sequence is unchanged.
+
+Nothing else changes. The ``rst_n`` entry and exit latencies are the same,
+each link still rises within eight cycles of the end of the functional reset
+(now at the ninth edge after ``rst_n`` rises), and a full MBIST run keeps its
+status and cycle count. The functional logic leaves reset two cycles later
+after an MBIST hold than in 1.2.
+
+Like 1.2, the change is a functional ECO, now on the routed and signed-off 1.2
+database. A second RTL patch and a second bench patch are applied after the
+link-window patches to the same copies, and a second scripted stage edits the
+1.2 layout:
+
+* Fabric link. The link-window ECO's NOR3 compare feeds only
+  ``fab_link_up``'s next-state gate. Its first input moves from the inverter
+  of ``link_count`` bit 0 to that register's QN, so it matches 5. No cell is
+  added.
+* Refill link. One ``SDFHx1`` register and a NOR2 with the reset stand beside
+  ``link_wait[2]`` on its clock leaf, and ``link_early``'s NOR2 reads the new
+  register. It joins chain 0 after ``link_wait[2]``, which grows to 1,097
+  flops.
+* Reset tail. Synthesis builds the functional reset twice, each an OR3 of the
+  bypass gate, the synchronizer's AND2 and an inverter of the hold's QN. The
+  inverter now reads an AND3 of the QN of the hold and of both tail registers,
+  so both copies stay as they are. The tail registers and their NOR3 next-state
+  gates (cleared by the first two terms of the OR3) stand beside the hold
+  register on its clock leaf. They join chain 8 right after the hold register,
+  which grows to 1,094 flops, behind the TAP segment.
+
+The stage adds seven cells, moves no start cell and changes the inputs of three
+(the NOR3 compare, ``link_early``'s NOR2 and the hold's inverter). Release 1.2
+stays buildable as the first stage's output, and its DEF is the start of the
+frozen check.

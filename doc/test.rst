@@ -3,8 +3,9 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-release 1.2 holds 17,492 registers (17,489 in release 1.1, before the
-link-window ECO added three). 17,481 of them are scan flops
+release 1.3 holds 17,495 registers (17,489 in release 1.1, 17,492 in release
+1.2 after the link-window ECO, and three more from the reset-window ECO).
+17,484 of them are scan flops
 (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two lockup latches
 (``DLLx1_ASAP7_75t_R``, one resized to ``DLLx2`` by the repair) stand where a chain passes between ``clk`` and ``tck``. The
 other 11 registers are on ``tck`` and stay off the chains: the TAP
@@ -69,7 +70,7 @@ Scan protocol
 -------------
 
 Shift runs ``clk`` and ``tck`` at 100 MHz from one source, rising together,
-with ``scan_en`` high. A load of the longest chain takes 1,096 shifts
+with ``scan_en`` high. A load of the longest chain takes 1,097 shifts
 (10.96 us), and the unload of one pattern overlaps the load of the next.
 
 Launch and capture are two ``clk`` pulses 1.072 ns apart with ``scan_en``
@@ -103,8 +104,9 @@ Chains
 ------
 
 The chains are stitched after the first global placement by this rule. The
-table below is the stitching of release 1.2, which is release 1.1's with
-three registers added to chain 0 by the link-window ECO.
+table below is the stitching of release 1.3, which is release 1.1's with
+four registers added to chain 0 by the two ECOs and two to chain 8 by the
+reset-window ECO.
 
 * The ``clk`` flops are sorted in a serpentine over bands 10 um high, from the
   south edge of the core up, west to east in even bands and east to west in
@@ -127,7 +129,7 @@ Positions count from the flop next to ``scan_in``.
 =====  ===============  ================  ======  =======  =====================  ============================================
 chain  input            output            flops   inverts  clocks                 lockup latches
 =====  ===============  ================  ======  =======  =====================  ============================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,096   no       ``clk``
+0      ``scan_in[0]``   ``scan_out[0]``   1,097   yes      ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
 3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
@@ -135,7 +137,7 @@ chain  input            output            flops   inverts  clocks               
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
 6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``
 7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
-8      ``scan_in[8]``   ``scan_out[8]``   1,092   no       ``clk``, ``tck``,      ``scan_lockup_8_0`` (``clk`` to ``tck``)
+8      ``scan_in[8]``   ``scan_out[8]``   1,094   no       ``clk``, ``tck``,      ``scan_lockup_8_0`` (``clk`` to ``tck``)
                                                            ``clk``                after position 502; ``scan_lockup_8_1``
                                                                                   (``tck`` to ``clk``) after position 553
 9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
@@ -147,10 +149,12 @@ chain  input            output            flops   inverts  clocks               
 15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
 =====  ===============  ================  ======  =======  =====================  ============================================
 
-In chain 0, positions 169 to 171 are the ECO's ``link_wait`` registers,
-right after ``link_early`` at position 168 and in their functional order, so
-the chain, of 1,093 flops in release 1.1, now has an even count and no longer
-inverts. In chain 8, positions 503 to 553 are the ``tck`` flops.
+In chain 0, positions 169 to 172 are the ECOs' ``link_wait`` registers,
+right after ``link_early`` at position 168 and in their functional order. The
+chain held 1,093 flops in release 1.1 and 1,096 in release 1.2, where it did
+not invert. In chain 8, positions 503 to 553 are the ``tck`` flops, and the
+two ``hold_tail`` registers follow the MBIST hold register at positions 577
+and 578.
 ``scan_lockup_8_0`` stands at (53.622, 138.780) um and ``scan_lockup_8_1`` at
 (54.432, 200.880) um. The stitcher writes every chain in order into
 ``scan_chains.txt`` with the layout.
@@ -190,8 +194,9 @@ high. A reset leaves:
   Test-Logic-Reset. The run bit has no asynchronous reset, so ``tck`` must
   run while ``trst_n`` is low;
 * the MBIST engine idle and its done flag and status cleared within three
-  ``clk`` cycles of the TAP's reset level rising, and the hold on the
-  functional logic released four cycles after that. ``clk`` must run.
+  ``clk`` cycles of the TAP's reset level rising, the hold on the
+  functional logic released four cycles after that, and the functional reset
+  two cycles after the hold (release 1.3). ``clk`` must run.
 
 The shift registers of the TAP are not reset. Each is loaded in its capture
 state. ``rst_n`` changes nothing in the TAP or the MBIST status. The TAP must
@@ -232,8 +237,8 @@ run at 933 MHz and 25 MHz.
 3. Scan the 11-bit DR until bit 0, the first bit out, reads 1 (done).
 4. Read the fail flags in bits 10:1.
 5. Scan IR with ``1001`` and DR with 0. The engine goes idle and the
-   functional logic leaves reset four ``clk`` cycles later, starting as after
-   ``rst_n``.
+   functional logic leaves reset six ``clk`` cycles later (four in releases
+   1.1 and 1.2), starting as after ``rst_n``.
 
 The engine starts only on a rising run bit. To run it again, write 0 first
 and then 1. Writing 0 before done stops the run, and done stays 0. The status
@@ -284,7 +289,10 @@ Functional logic during MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The functional logic is held in reset from the engine's start, 3 ``clk``
-cycles after Update-DR, until four cycles after the engine goes idle again.
+cycles after Update-DR, until six cycles after the engine goes idle again: the
+hold outlasts the engine by four cycles, and two tail registers keep the
+functional reset on for two more, so that a hold that a TAP reset ends early
+still leaves both links low for 12 cycles.
 The collars switch to the engine after the 16 settling cycles, once the
 functional logic is in reset. The engine stays in its finished state while
 the run bit is set, so the hold lasts until MBIST_CTRL is written with 0 or
@@ -326,26 +334,33 @@ collars fold the macro's own address and write-enable pin nets, so a stuck
 bit on the macro side of the TLB tag address is now observed; a buffer that
 drives only the macro pin stays outside what the fold sees.
 
-The reset run also follows both links through the ``rst_n`` applied alone.
-Each link must rise within eight cycles of the end of the functional reset
-and stay low for at least the window of the release under test. The windows
-differ between releases, so the run takes them as the options
-``+fab_link_low_cycles=N`` and ``+rfl_link_low_cycles=N`` in
-``RESET_PLUSARGS``, and a run without them fails at the start. The run
-prints the least low window that it saw for each link.
+The reset run also follows both links through every functional reset after
+the power-up. Besides the ``rst_n`` of minimum length applied alone, it
+applies an ``rst_n`` that the synchronizer samples low for 7 edges, 22 MBIST
+starts that ``trst_n`` ends (timed from the first ``clk`` edge that samples the
+run bit, one edge before it and then every edge from ``k = 0`` to 20), two full
+MBIST runs (one with a minimum ``rst_n`` during the run) and 13 ``rst_n``
+pulses around the end of an MBIST hold. A case one edge before ``k = 0`` must
+leave both links up, and every other case must take both links down once.
+Each link must rise within eight cycles of the end of an ``rst_n`` and stay low
+for at least the window of the release under test after every functional
+reset. The windows differ between releases, so the run takes them as the
+options ``+fab_link_low_cycles=N`` and ``+rfl_link_low_cycles=N``, and a run
+without them fails at the start. The run prints the least low window of each
+link for each kind of case and over the run.
 
-=======  =======================  =======================
-release  ``fab_link_low_cycles``  ``rfl_link_low_cycles``
-=======  =======================  =======================
-1.1      11                       9
-1.2      12                       12
-=======  =======================  =======================
+=======  =================  ==============  ==================  ============
+release  minimum ``rst_n``  7-edge          MBIST start ended   options
+                            ``rst_n``       at ``k = 0``
+=======  =================  ==============  ==================  ============
+1.1      11, 9              10, 8           8, 6                8, 6
+1.2      12, 12             11, 11          9, 9                9, 9
+1.3      13, 13             12, 12          12, 12              12, 12
+=======  =================  ==============  ==================  ============
 
-The 1.1 windows are those of the interface note (Tomar-MFC interface, Fabric
-transfers and Translation). The link-window ECO of release 1.2 raises both to
-the minimum reset length plus four. On the 1.1 netlist the run saw 11 and 9
-cycles and passes with the 1.1 windows. Given 12 for both links, it fails on
-the link check alone.
+Each pair gives ``fab_link_up`` and then ``rfl_link_up``. Release 1.1 passes
+with its own least windows. On the 1.2 netlist the run fails with 12 and 12,
+and on the 1.3 netlist it fails with 13 and 13.
 
 Sign-off also runs the twelve testbench tests on the final netlist from four
 starting states, the MBIST test among them, and all pass. There the MBIST test
