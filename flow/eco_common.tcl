@@ -139,7 +139,7 @@ proc insert_in_chain {chains x y names} {
     $cut disconnect
     $cut connect $previous_output
     lset chains $host 4 [linsert $elements $entry+1 {*}$inserted]
-    lset chains $host 1 [llength [lindex $chains $host 4]]
+    lset chains $host 1 [expr {[lindex $chains $host 1] + [llength $names]}]
     puts "eco scan: chain $host takes [join $names {, }] after [$after getName]"
     return $chains
 }
