@@ -20,24 +20,24 @@ mfc,synth_cells,65980
 mfc,timed_endpoints,143630
 mfc,wire_length_um,654907
 mfc_eco,bench_bist_cycles,2892
-mfc_eco,bench_cycles,4307
-mfc_eco,bench_fab_link_low_cycles,12
+mfc_eco,bench_cycles,4310
+mfc_eco,bench_fab_link_low_cycles,13
 mfc_eco,bench_get_beat_pct,100
 mfc_eco,bench_list_get_beat_pct,100
 mfc_eco,bench_list_put_beat_pct,94.12
 mfc_eco,bench_list_stream_put_beat_pct,94.46
 mfc_eco,bench_put_beat_pct,100
-mfc_eco,bench_rfl_link_low_cycles,12
+mfc_eco,bench_rfl_link_low_cycles,13
 mfc_eco,cell_area_um2,12634.9
 mfc_eco,core_area_um2,41944.5
 mfc_eco,die_area_um2,42841.7
-mfc_eco,excepted_endpoints,186
+mfc_eco,excepted_endpoints,194
 mfc_eco,exceptions,22
 mfc_eco,hold_slack_ns,0.008871
 mfc_eco,max_delays_ns,1.072
 mfc_eco,period_ns,1.072
 mfc_eco,power_mw,76.3766
 mfc_eco,setup_slack_ns,0.144338
-mfc_eco,synth_cells,66087
+mfc_eco,synth_cells,64614
 mfc_eco,timed_endpoints,143654
 mfc_eco,wire_length_um,654942
