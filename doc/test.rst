@@ -306,25 +306,27 @@ What has been shown
 The gate-level runs simulate the final netlist without taps and fill, with
 the kit's cell models (the clock gate among them), the project's SRAM models
 and no delays, in four states from an all-X start. They passed on the layout
-of release 1.1 (run record Release 1.1, Release run) and pass on the layout
-of release 1.2 (run record Link-window ECO), each with its own chains and
-link windows. The figures below are from the 1.2 layout.
+of release 1.1 (run record Release 1.1, Release run), on that of release 1.2
+(run record Link-window ECO) and pass on that of release 1.3 (run record
+Reset-window ECO), each with its own chains and link windows. The figures
+below are from the 1.3 layout.
 
 =======  ======================================================  ==================================================
-run      stimulus                                                result on the 1.2 layout
+run      stimulus                                                result on the 1.3 layout
 =======  ======================================================  ==================================================
-scan     TAP reset, SCAN_MODE, 4,472 shifts at 10 ns on both     every chain shifts at its traced length and
+scan     TAP reset, SCAN_MODE, 4,476 shifts at 10 ns on both     every chain shifts at its traced length and
          clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
 MBIST    TAP reset, IDCODE read, the procedure above             done after 3,395 ``clk`` cycles, no fail flag
 capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its gate and D pin or its
-         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 18,522
-         forced on one address bit and one enable of each        loads behind an open gate and 20,370 behind a
+         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 37,178
+         forced on one address bit and one enable of each        loads behind an open gate and 27,642 behind a
          collar and on the single-port collars' own macro        closed one; each of the 30 faults changes its
          address and write-enable pin nets                       own collar's bypass register
-reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown over
-         from an all-X start with payload inputs at X; then      1,024 ``clk`` cycles after the releases; each
-         ``trst_n``, ``ahb_hresetn`` and ``rst_n`` each alone    reset alone leaves the other domains running
-         at its minimum length during gets and puts              and no control output unknown
+reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown in
+         from an all-X start with payload inputs at X; then      the 50,634 ``clk`` cycles after the releases;
+         ``trst_n``, ``ahb_hresetn`` and ``rst_n`` each alone    each reset alone leaves the other domains
+         at its minimum length during gets and puts, then the    running; both links stay low at least 12 cycles
+         link-window cases below                                 after every functional reset
 =======  ======================================================  ==================================================
 
 The capture run gives a single capture edge after the load, which is a

@@ -12,13 +12,20 @@ its 17,489 registers behind 336 clock gates, which cut the workload power from
 94.5 mW to 76.4 mW (the plan, Clock gating). Release 1.2 is a functional ECO
 on the routed 1.1 database that holds both links low for 12 cycles after a
 reset of minimum length, where 1.1 gave 11 (`fab_link_up`) and 9
-(`rfl_link_up`) (the plan, Release 1.2: link window ECO).
+(`rfl_link_up`) (the plan, Release 1.2: link window ECO). Release 1.3 is a
+second functional ECO, on the routed 1.2 database, that holds both links low
+at least 12 cycles after every functional reset, including an MBIST start that
+`trst_n` ends at once (9 cycles on 1.2) and an `rst_n` that the synchronizer
+sees one edge short (11 on 1.2) (the plan, Release 1.3: link window after
+every functional reset).
 
 Release 1.2 is signed off at commit `cc158f5`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) rebuilt the 1.1 database, applied the ECO and gave SIGNOFF PASS for both `mfc` (release 1.1's layout) and `mfc_eco` (release 1.2's), with every own check passing on both layouts (run record Link-window ECO, Release run).
 
 The RTL stays frozen at the 1.1 RTL of commit `9dfe528`, with the 1.1 outline
-(the plan, RTL freeze). The ECO's RTL change lives only in the patch
-`eco/rtl.patch`, which the ECO's target applies to a copy. An RTL change
+(the plan, RTL freeze). The ECOs' RTL changes live only in the patches
+`eco/rtl.patch` and `eco/rtl_reset.patch`, and their bench changes in
+`eco/tb.patch` and `eco/tb_reset.patch`, which the ECO targets apply in that
+order to copies. An RTL change
 names its reason from a report, a review or a failing test in its commit
 message.
 
@@ -84,6 +91,7 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
     make synth floorplan place   # through detailed placement
     make final                   # clock tree, routing, ECO and the merged GDS of release 1.1
     make eco-link                # release 1.2: the link-window ECO on the routed 1.1 database
+    make eco-reset               # release 1.3: the reset-window ECO on the routed 1.2 database
     make equivalence             # placed netlist against the RTL
     make early                   # sign-off's constraint and tap checks on the placed layout
     make check-floorplan         # the floorplan and scan targets
@@ -92,7 +100,7 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
 
 `make signoff` rebuilds both layouts and the hand-off views from the
 checkout, runs `signoff run signoff/mfc.toml` (release 1.1's layout) and
-`signoff run signoff/mfc_eco.toml` (release 1.2's) side by side, then the
+`signoff run signoff/mfc_eco.toml` (release 1.3's) side by side, then the
 project's own checks on each layout, and fails when any of them fails
 (`SIGNOFF_FLAGS=--release` gives the release run). `make own-checks
 LAYOUT=mfc` or `LAYOUT=eco` runs the checks of one layout, and the
@@ -107,7 +115,7 @@ gate-level reset run takes that layout's link windows:
 | scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar, and on the single-port collars' own pin nets, change that collar's bypass register |
 | release equivalence | `release-equivalence` | the 1.1 RTL equal to release 1.0 (commit `f24e105`), register by register, with each clock gate read as an enable; run once, since the ECO's patch differs from 1.0 by design |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
-| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least its window (11 and 9 cycles on 1.1, 12 and 12 on 1.2) after a minimum `rst_n`, and up within eight cycles of its end |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least its window after every functional reset (the least over the run's cases: 8 and 6 cycles on 1.1, 12 and 12 on 1.3), and up within eight cycles of the end of an `rst_n` |
 
 The constraints set no slew limit on clock paths, so no clock slew check of
 the project's own applies. The block is one level, so flat timing across a
