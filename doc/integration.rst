@@ -5,9 +5,9 @@ Tomar-MFC is hardened as one flat block, ``mfc``, on ASAP7. It takes the
 command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
-from the layout of release 1.2, release 1.1's with the link-window ECO, built
-and judged by its release run (run record Link-window ECO, Release run),
-unless another run is named. What the ports do is given in the
+from the layout of release 1.3, release 1.1's with the link-window and
+reset-window ECOs, built and judged by its release run (run record
+Reset-window ECO, Release run), unless another run is named. What the ports do is given in the
 interface note (Tomar-MFC interface), and the test procedures in the test
 description (Tomar-MFC test description).
 
@@ -107,7 +107,7 @@ rail      static drop       worst at                                  limit at t
 ========  ================  ========================================  ==============
 ``VDD``   1.97% (13.8 mV)   ``u_core.front.queue.words_high``,        2.4%
                             (21.244, 169.44) um
-``VSS``   1.73% (12.1 mV)   ``clkbuf_0__018881_``,                    2.4%
+``VSS``   1.74% (12.2 mV)   ``clkbuf_0__018881_``,                    2.4%
                             (14.688, 115.56) um
 ========  ================  ========================================  ==============
 
@@ -126,7 +126,7 @@ Clocks
 =========  ================  ================  ============================================
 clock      period            pin (north edge)  sinks
 =========  ================  ================  ============================================
-``clk``    1.072 ns, 10 ns   x 88.812 um       17,430 registers (12,964 behind 336 clock
+``clk``    1.072 ns, 10 ns   x 88.812 um       17,433 registers (12,964 behind 336 clock
            in shift                            gates), 1 lockup latch, 10 SRAMs (14 clock
                                                pins)
 ``tck``    40 ns, 10 ns      x 114.828 um      62 registers, 1 lockup latch
@@ -142,7 +142,7 @@ Insertion delays are from the pin to the clock pins of the sinks on the
 routed parasitics, in ps, from the clock report of the release layout, gated
 branches included. They are the same in all four modes, except that in func
 and bist the 1,216 collar bypass registers take no clock (their gates carry
-test mode), so those modes count 16,212 sinks of ``clk`` against 17,428. The gates stand
+test mode), so those modes count 16,218 sinks of ``clk`` against 17,434. The gates stand
 near the root of their branches, and their own clock pins see the clock from
 295.6 ps at SS. No SRAM clock pin has a gate above it (clock report check).
 The mean is the arrival at the registers that the port budgets count from.
@@ -231,18 +231,19 @@ ports                                     input delay   output delay  load
 ========================================  ============  ============  ====================
 
 ``rst_n`` and ``trst_n`` have no budget (see Resets). The same delays apply
-in every mode. The worst port margins of the release layout are +218.7 ps of
-output setup at SS (``fab_req_len[4]``), +8.9 ps of hold at FF
-(``ahb_hwdata[20]`` into the AHB-Lite slave's SLB write data) and +55.1 ps of
+in every mode. The worst port margins of the release layout are +220.5 ps of
+output setup at SS (``fab_req_len[4]``), +9.3 ps of hold at FF
+(``ahb_hwdata[20]`` into the AHB-Lite slave's SLB write data) and +54.8 ps of
 output hold at FF (``fab_wd_strb[12]``), and the worst setup of any path is
-+144.3 ps at SS, inside the block, from the sign-off report of the release
-run. Release 1.1 gave +220.5, +8.6 and +55.4 ps, and +143.6 ps of setup on
-``fab_ack_tag[5]`` into the put path.
++143.4 ps at SS on ``fab_ack_tag[5]`` into the put path, from the sign-off
+report of the release run. Release 1.2 gave +218.7, +8.9 and +55.1 ps, and
++144.3 ps of setup inside the block. Release 1.1 gave +220.5, +8.6 and
++55.4 ps, and +143.6 ps on ``fab_ack_tag[5]``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 into
+``make handoff`` writes the views of release 1.3 into
 ``build/mfc_eco/handoff/``, from the ECO's database, SPEF and GDS
 (``make handoff LAYOUT=mfc`` writes release 1.1's into ``build/mfc/handoff/``).
 The abstract and the pin order are also committed under ``views/``, and are
@@ -290,12 +291,13 @@ port path reaches them, so no port arc is missing for them.
 The ``tck`` minimum period of the models (1252.4 ps at SS) comes from a
 half-cycle path. The TAP's instruction register loads on the falling edge of
 ``tck`` and feeds the status shift register, which loads on the rising edge.
-On the release layout (1.2) the worst such path, from
+On the release layout (1.3) the worst such path, from
 ``u_tap.instruction[1]`` to ``u_tap.status_shift[5]``, has 19,380.65 ps of
 slack in func at SS against the 20 ns half period, so it needs 619.35 ps of
 the half period after a clock reconvergence credit of 6.63 ps. The model
 writer doubles the path without the credit, 2 x (619.35 + 6.63) = 1252.0 ps,
 which agrees with the model's 1252.4 ps within 0.4 ps. With a 50% duty cycle
-``tck`` may therefore not run faster than 1252.4 ps. The ECO did not touch the
-TAP, and the 1.1 model gives the same figure. The 1.0 figures (1121.9 ps in
+``tck`` may therefore not run faster than 1252.4 ps. Neither ECO touched the
+TAP or the ``tck`` part of chain 8, and the 1.1 and 1.2 models give the same
+figure. The 1.0 figures (1121.9 ps in
 the model against 1104.9 ps) were not derived again on the 1.0 layout.

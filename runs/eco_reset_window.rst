@@ -155,3 +155,166 @@ on the clock leaves of their neighbours, ``clknet_leaf_296_clk``
 (``link_wait``) and ``clknet_leaf_65_clk`` (the hold). The script routed 18
 nets again, and sign-off counts 20, since the router also moved two
 neighbours' wires.
+
+The handed-off netlist holds the new registers:
+
+::
+
+   SDFHx1_ASAP7_75t_R \hold_tail[0]$_SDFF_PP0_  (.CLK(clknet_leaf_65_clk),
+   SDFHx1_ASAP7_75t_R \hold_tail[1]$_SDFF_PP0_  (.CLK(clknet_leaf_65_clk),
+   SDFHx1_ASAP7_75t_R \u_core.dispatch.u_refill.link_wait[3]$_SDFF_PP0_  (.CLK(clknet_leaf_296_clk),
+
+and its abstract and pin order are byte for byte those of 1.1 (``views/``).
+The ``tck`` minimum period of the models stays 1252.4 ps, since the TAP
+segment of chain 8 keeps its positions.
+
+Link windows
+------------
+
+The gate-level reset run counts each link's window after every functional
+reset of the run (test description, What has been shown) and takes each
+layout's least as options.
+
+=========  =========  =========  =================  ===============
+netlist    minimum    7-edge     MBIST start,       options
+           ``rst_n``  ``rst_n``  least (``k = 0``)
+=========  =========  =========  =================  ===============
+1.1 final  11, 9      10, 8      8, 6               8, 6
+1.2 final  12, 12     11, 11     9, 9               fails at 12, 12
+1.3 final  13, 13     12, 12     12, 12             12, 12
+=========  =========  =========  =================  ===============
+
+Each pair gives ``fab_link_up`` and then ``rfl_link_up``. On the 1.2 netlist
+with 12 and 12 the run fails on the window check alone:
+
+::
+
+   ERROR: tb/gate/mfc_gate_bench.svh:124: failed 8 of 76 times: every functional reset: links low at least 12 (fab) and 12 (rfl) cycles
+   gate reset: fab_link_up low at least 9 cycles, rfl_link_up low at least 9 cycles
+   gate reset: FAIL
+
+On the 1.3 netlist it fails 4 of 76 windows with 13 and 13. The start from X
+with the power-up sequence (``rst_n`` released eight ``clk`` cycles after
+``trst_n`` falls) leaves none of the 12 control outputs unknown on 1.3. Both
+full MBIST runs read done after 3,395 cycles with no fail flag, as on 1.2.
+
+Release run
+-----------
+
+``make -j4 signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``, in a
+fresh clone of ``700c4bd`` with an empty build folder, rebuilt the 1.1
+database, applied both ECOs, ran sign-off on ``mfc`` and ``mfc_eco`` side by
+side at four jobs each, every own check on both layouts and the release
+equivalence, and built 1.3's hand-off views, exit 0 after 4,684 s. The 1.1,
+1.2 and 1.3 DEFs and the 1.3 chains equal those built in the working tree byte
+for byte. Sign-off's last lines:
+
+::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mfc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  sdc          43 of 43 items passed, 3422 s
+   PASS  mutants      3 of 3 items passed, 3540 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mfc_eco: 31 passed; not applicable: antenna, levels, faults
+
+The own checks, first on the 1.1 layout and then on the ECOs':
+
+::
+
+   cells 83916: RVT 79257, LVT 4659, SLVT 0 (0.0%)
+   utilization 53.8%, 16 chains of 1092 to 1093 flops
+   clock report: clk register skew 42.4 ps in func at the slow corner, limit 60 ps
+   clock report: checks passed
+   gate scan: PASS
+   gate capture: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate reset: fab_link_up low at least 8 cycles, rfl_link_up low at least 6 cycles
+   gate reset: PASS
+
+   cells 83931: RVT 79272, LVT 4659, SLVT 0 (0.0%)
+   utilization 53.9%, 16 chains of 1092 to 1097 flops
+   clock report: clk register skew 42.4 ps in func at the slow corner, limit 60 ps
+   clock report: checks passed
+   4476 shifts at 10.0 ns
+   gate scan: PASS
+   gate capture: PASS
+   MBIST done read 3395 clk cycles after the run bit was set
+   gate reset: fab_link_up low at least 12 cycles, rfl_link_up low at least 12 cycles
+   gate reset: PASS
+
+   release equivalence: EQUIVALENT (exit 0)
+   registers paired 17489 of 17489, clock gates read as enables 336, other registers unpaired 0, points compared 37185 of 37185, 5 s
+
+Release 1.3 is signed off at ``700c4bd``.
+
+Release 1.2 against release 1.3
+-------------------------------
+
+The 1.2 column is from its release run (run record Link-window ECO), the 1.3
+column from the release run above.
+
+======================================  ======================  ======================
+figure                                  1.2                     1.3
+======================================  ======================  ======================
+setup at SS, worst mode                 +144.3 ps               +143.4 ps
+setup at SS on ``fab_ack_tag[5]``       +145.6 ps               +143.4 ps
+setup at SS in shift                    +615.8 ps               +591.8 ps
+output setup at SS                      +218.7 ps               +220.5 ps
+hold at FF, worst mode                  +8.9 ps                 +9.3 ps
+output hold at FF                       +55.1 ps                +54.8 ps
+static drop, VDD and VSS                1.973% and 1.734%       1.974% and 1.737%
+workload power at TT                    76.38 mW                76.40 mW
+cells in the final netlist              83,924                  83,931
+cell area                               12,634.9 um2            12,636.5 um2
+chains                                  1,092 to 1,096          1,092 to 1,097
+registers                               17,492                  17,495
+windows after a minimum ``rst_n``       12, 12                  13, 13
+windows after a 7-edge ``rst_n``        11, 11                  12, 12
+windows at ``k = 0``                    9, 9                    12, 12
+bench goals (least over every run)      12 (minimum ``rst_n``   12, 12
+                                        only)
+mutants, coverage                       28/30, 17/20, 98.9%     28/30, 17/20, 98.9%
+                                        and 97.0%               and 97.0%
+======================================  ======================  ======================
+
+The window figures hold at RTL (the ECO's bench) and on each final netlist
+(gate-level reset run). The three setup losses have the following causes.
+
+* Port budgets count from the mean clock arrival at the registers, and the
+  SDC takes the register nearest to it as the reference pin. The three new
+  sinks moved the mean, and the reference register's arrival at SS went from
+  472.2 ps (``held_page[25]`` of context 0) to 474.3 ps (``older[3985]`` of
+  the order unit). Every input budget therefore starts 2.1 ps later at SS, and
+  the worst path of the block is now ``fab_ack_tag[5]`` into the put path
+  again, as in 1.1 (+143.6 ps there). Output setup gains 1.8 ps by the same
+  shift, and output hold loses 0.3 ps.
+* In shift, ``rst_n`` reaches the reset registers through the bypass gate,
+  which now also drives the two tail gates beside the hold register. The
+  bound of 1,072 ps keeps 591.8 ps.
+
+What failed or went unchecked
+-----------------------------
+
+* The first layout of the stage wrote a wrong length for chain 8 (see
+  Steps). The gate-level scan and capture runs caught it.
+* The whole sign-off of ``mfc_eco`` before the release run failed only its
+  record check, on the figures that the change moves (synthesized cells,
+  excepted endpoints, the first run's link figures). They were recorded with
+  ``--only design,bench,coverage,mutants,size,exceptions --record``.
+* Sign-off takes figures only from passing runs, so the goals alone would not
+  have failed the 1.2 copy. The bench's own window check fails it.
+* No case applies ``rst_n`` during a hold that ``trst_n`` cuts short. The
+  functional reset is then the union of the synchronized ``rst_n`` and the
+  hold with its tail, and the tail clears only while ``rst_n`` acts, so the
+  window cannot fall below 12. This was reasoned from the RTL, not run.
+* The per-cycle abort cases stop at ``k = 23`` in the bench and ``k = 20`` at
+  gate level. Later aborts only lengthen the hold, and three later ones run
+  at RTL.
+* The gate-level runs have no delays, so the real ``trst_n`` and ``rst_n``
+  timing against ``clk`` is not simulated. The 7-edge ``rst_n`` stands in for
+  the synchronizer taking an edge late or early.
+* The script has no repair step of its own, and nothing needed repair.

@@ -19,7 +19,7 @@ at least 12 cycles after every functional reset, including an MBIST start that
 sees one edge short (11 on 1.2) (the plan, Release 1.3: link window after
 every functional reset).
 
-Release 1.2 is signed off at commit `cc158f5`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) rebuilt the 1.1 database, applied the ECO and gave SIGNOFF PASS for both `mfc` (release 1.1's layout) and `mfc_eco` (release 1.2's), with every own check passing on both layouts (run record Link-window ECO, Release run).
+Release 1.3 is signed off at commit `700c4bd`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) rebuilt the 1.1 database, applied both ECOs and gave SIGNOFF PASS for both `mfc` (release 1.1's layout) and `mfc_eco` (release 1.3's), with every own check passing on both layouts (run record Reset-window ECO, Release run).
 
 The RTL stays frozen at the 1.1 RTL of commit `9dfe528`, with the 1.1 outline
 (the plan, RTL freeze). The ECOs' RTL changes live only in the patches
@@ -33,26 +33,26 @@ message.
 
 ## Targets and results
 
-Figures are from the release run of 1.2 (run record Link-window ECO) unless
+Figures are from the release run of 1.3 (run record Reset-window ECO) unless
 another run is named.
 
 | target | requirement | measured |
 |---|---|---|
 | workload power | at most 82.0 mW (from release 1.1) | 76.4 mW at TT, func (94.5 mW in 1.0) |
-| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +144.3 ps at SS, hold +8.9 ps at FF, all four modes (1.1: +143.6 and +8.6 ps) |
-| cells | at most 100,000 (locked) | 66,087 synthesized from the patched RTL (65,980 in 1.1, 76,871 in 1.0); the ECO adds 8 cells to the 1.1 layout (83,924 in the final netlist) |
-| outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.8% utilization |
+| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +143.4 ps at SS, hold +9.3 ps at FF, all four modes (1.2: +144.3 and +8.9 ps; 1.1: +143.6 and +8.6 ps) |
+| cells | at most 100,000 (locked) | 64,614 synthesized from the twice-patched RTL (66,087 for 1.2's copy, 65,980 in 1.1, 76,871 in 1.0); the two ECOs add 8 and 7 cells to the 1.1 layout (83,931 in the final netlist) |
+| outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.9% utilization |
 | signal layers | M1 to M7 | M2 to M7, no overflow, no router violation |
 | DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) |
-| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv and rtl pass on both layouts (the ECO's against the patched RTL); `make release-equivalence` passes (17,489 of 17,489 registers paired) |
-| scan | 16 chains within 2% | 16 chains of 1,092 to 1,096 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates; every gated register timed in shift |
+| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv and rtl pass on both layouts (the ECOs' against the twice-patched RTL); `make release-equivalence` passes (17,489 of 17,489 registers paired) |
+| scan | 16 chains within 2% | 16 chains of 1,092 to 1,097 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates; every gated register timed in shift |
 | BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag |
 | reset | no control output unknown after reset | passes in four states, at power-up and for each reset alone during traffic |
 | throughput | 99 beats per 100 cycles each way | get 100, put 100 |
 | coverage | 90% of lines and branches | 98.9% lines, 97.0% branches (1.1: 98.8% and 96.8%) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20, with the release testbench alone (1.1 and 1.2) |
-| static IR drop | 2.4% at workload power | 1.97% on VDD, 1.73% on VSS at 76.4 mW |
-| link windows | both links low at least 12 cycles after a minimum `rst_n` (release 1.2) | 12 and 12 cycles on the RTL and the final netlist (1.1: 11 and 9) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20, with the release testbench alone (1.1, 1.2 and 1.3) |
+| static IR drop | 2.4% at workload power | 1.97% on VDD, 1.74% on VSS at 76.4 mW |
+| link windows | both links low at least 12 cycles after every functional reset (release 1.3) | at least 12 and 12 cycles over every bench run and on the final netlist, from an `rst_n` seen one edge short and an MBIST start ended at `k = 0` (13 after a minimum `rst_n`); 1.2 gave 9 and 9, 1.1 gave 8 and 6 |
 | SLVT share | at most 32% | 0% (RVT and LVT only) |
 | clock skew | 60 ps between register clock pins at SS | 42.4 ps (clk), 20.7 ps (tck), gated branches included |
 
@@ -61,9 +61,9 @@ estimates. Each run and its report lines are in `runs/`.
 
 ## Release
 
-Signed off: release 1.2, the link-window ECO, at commit `cc158f5`, with SIGNOFF PASS for `mfc_eco` and for `mfc` in its release run and every own check passing on both layouts (run record Link-window ECO). The previous release, 1.1, the clock-gated design at commit `3bc3b97` (run record Release 1.1: clock gating), is the ECO's start: its routed database is rebuilt by `make final` and the ECO is a scripted stage on it. Release 1.0, the RTL and layout D at commit `f24e105` (run record Closure from a clean checkout), stays buildable by checking out that commit.
+Signed off: release 1.3, the reset-window ECO, at commit `700c4bd`, with SIGNOFF PASS for `mfc_eco` and for `mfc` in its release run and every own check passing on both layouts (run record Reset-window ECO). The previous release, 1.2, the link-window ECO at commit `cc158f5` (run record Link-window ECO), is the second ECO's start: `make eco-link` rebuilds its routed database, and the second ECO is a scripted stage on it. Release 1.1, the clock-gated design at commit `3bc3b97` (run record Release 1.1: clock gating), is the start of both ECOs: its routed database is rebuilt by `make final`. Release 1.0, the RTL and layout D at commit `f24e105` (run record Closure from a clean checkout), stays buildable by checking out that commit.
 
-`make handoff` builds release 1.2's views from the ECO's database, SPEF and GDS into `build/mfc_eco/handoff/`: the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order. `make handoff LAYOUT=mfc` builds release 1.1's. The integration notes list what each view holds, and the test description gives the tests. `signoff/pending` is empty.
+`make handoff` builds release 1.3's views from the ECO's database, SPEF and GDS into `build/mfc_eco/handoff/`: the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order. `make handoff LAYOUT=mfc` builds release 1.1's. The integration notes list what each view holds, and the test description gives the tests. `signoff/pending` is empty.
 
 ## Layout of the repository
 
