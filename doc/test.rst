@@ -433,7 +433,7 @@ What has not been shown
   not how many faults a pattern set would detect.
 * Every mode is timed by static timing only, at SS, TT and FF on the routed
   parasitics, and no run simulates scan or MBIST with delays. The worst
-  figures per mode are below (sign-off report of the release run, in ps).
+  figures per mode are below (sign-off report of the 1.3 release run, in ps).
 * MBIST ran on simulation models of the macros. It shows the engine, the
   collars and the TAP path, not the memories. The macros have typical timing
   views only, so every path through them is an estimate.
@@ -441,8 +441,8 @@ What has not been shown
 =======  ================  ===========  ==========
 mode     ``clk``, ``tck``  setup at SS  hold at FF
 =======  ================  ===========  ==========
-func     1.072 ns, 40 ns   +109.7        +12.8
-shift    10 ns, 10 ns      +757.9       +12.8
-capture  1.072 ns, 40 ns   +109.7        +12.8
-bist     1.072 ns, 40 ns   +109.7        +12.8
+func     1.072 ns, 40 ns   +143.4       +9.3
+shift    10 ns, 10 ns      +591.8       +9.4
+capture  1.072 ns, 40 ns   +143.7       +9.4
+bist     1.072 ns, 40 ns   +143.4       +9.3
 =======  ================  ===========  ==========
