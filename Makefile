@@ -79,7 +79,7 @@ endef
 
 # SYNTHESIS
 SYNTH_SETTINGS = TOP=$(TOP) DONT_USE='$(DONT_USE)' MACRO_NAMES='$(MACRO_NAMES)' THREADS=$(THREADS) \
-    SLOW_LIBS='$(SLOW_LIBS)'
+    SLOW_LIBS='$(SLOW_LIBS)' CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_SETTINGS))
@@ -212,6 +212,7 @@ final: $(FINAL_DIR)/$(TOP).gds
 # layout's final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG ?= signoff/mfc_eco.toml
+FAST_SIGNOFF_CONFIG ?= signoff/mfc_1067.toml
 LAYOUT_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
 SIGNOFF_LOGS := $(abspath $(BUILD))/signoff_logs
 
@@ -403,7 +404,17 @@ $(ECO_STAGES)/design.json: $(ECO_STAGES)/sources.sha
 	for fix in $(ECO_PATCHES); do patch -s -p1 -N -d $(ECO_SRC) -i $(abspath $$fix) || exit 1; done
 	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
 
-eco-sources: $(ECO_STAGES)/design.json
+# The 8,533 MT/s grade runs the same copy with clk at 0.9375 ns, so that its bench runs and the
+# power workload take that period (plan, Release 1.4: the 8,533 MT/s speed grade).
+FAST_GRADE_PERIOD_NS = 0.9375
+FAST_GRADE_DESIGN := $(abspath $(BUILD))/mfc_1067/design.json
+
+$(FAST_GRADE_DESIGN): $(ECO_STAGES)/design.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) \
+	    --clock clk --period-ns $(FAST_GRADE_PERIOD_NS) --out $@
+
+eco-sources: $(ECO_STAGES)/design.json $(FAST_GRADE_DESIGN)
 
 # The patched RTL with release 1.1's synthesis settings, which sign-off's equivalence compares
 # the ECO's layout against
@@ -478,6 +489,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 	$(MAKE) eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design
 	python3 -m pytest -q tests
 	$(MAKE) ci-flow
 	$(MAKE) equivalence

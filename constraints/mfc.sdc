@@ -77,31 +77,33 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 # RESETS
 # rst_n is asynchronous to clk and enters the two-flop synchronizer as data,
 # or the registers straight through the bypass in test mode. Its paths are
-# bounded to one clk period and have no hold check.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports rst_n]
+# bounded to one at-speed clk period of the grade in every mode, shift
+# included, and have no hold check.
+set_max_delay $at_speed_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # trst_n clears the TAP at any time and is released while TMS is high, so
 # its release races no state change. Bounded like rst_n, without hold.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay $at_speed_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # CROSSINGS BETWEEN CLK AND TCK
 if {$mode ne "shift"} {
     # The MBIST run bit and the TAP reset are levels that the engine takes
     # through a two-flop synchronizer. The bound keeps the first stage's
-    # settling time, and hold means nothing between asynchronous clocks.
-    set_max_delay 1072 -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_mbist.u_sync.meta*/D]
+    # settling time within one at-speed clk period, and hold means nothing
+    # between asynchronous clocks.
+    set_max_delay $at_speed_period -ignore_clock_latency -from [get_clocks tck] -to [get_pins u_mbist.u_sync.meta*/D]
     set_false_path -hold -from [get_clocks tck] -to [get_pins u_mbist.u_sync.meta*/D]
 
     # MBIST done goes to the TAP through a two-flop synchronizer.
-    set_max_delay 1072 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_tap.u_done_sync.meta*/D]
+    set_max_delay $at_speed_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_tap.u_done_sync.meta*/D]
     set_false_path -hold -from [get_clocks clk] -to [get_pins u_tap.u_done_sync.meta*/D]
 
     # The MBIST status holds while done is high, and the TAP captures it only
     # after the synchronized done, two tck cycles later. The bound keeps the
     # status well inside that wait.
-    set_max_delay 1072 -ignore_clock_latency -from [get_cells u_mbist.status*] -to [get_clocks tck]
+    set_max_delay $at_speed_period -ignore_clock_latency -from [get_cells u_mbist.status*] -to [get_clocks tck]
     set_false_path -hold -from [get_cells u_mbist.status*] -to [get_clocks tck]
 
     # A scan chain passes between the clocks through a lockup latch. With
@@ -110,7 +112,7 @@ if {$mode ne "shift"} {
     # netlists before that have no such latch.
     set lockups [get_cells -quiet scan_lockup_*]
     if {[llength $lockups]} {
-        set_max_delay 1072 -ignore_clock_latency -from $lockups
+        set_max_delay $at_speed_period -ignore_clock_latency -from $lockups
         set_false_path -hold -from $lockups
     }
 }

@@ -1,5 +1,8 @@
 set mode func
-set clk_period 1072
+# The grade's at-speed clk period, in ps, comes from the environment (CLK_PERIOD_PS): 1072 at
+# 933 MHz and 937.5 at 1,066.7 MHz. Without it the constraints stop here.
+set at_speed_period $::env(CLK_PERIOD_PS)
+set clk_period $at_speed_period
 set tck_period 40000
 
 # MODE

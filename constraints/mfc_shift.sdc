@@ -1,4 +1,8 @@
 set mode shift
+# Shift runs both clocks at 100 MHz. The grade's at-speed clk period, in ps, still bounds the
+# asynchronous inputs, and comes from the environment (CLK_PERIOD_PS): 1072 at 933 MHz and
+# 937.5 at 1,066.7 MHz. Without it the constraints stop here.
+set at_speed_period $::env(CLK_PERIOD_PS)
 set clk_period 10000
 set tck_period 10000
 

@@ -17,6 +17,12 @@ export SITE = asap7sc7p5t
 export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# CLOCK
+# The at-speed clk period of the grade, in ps, which every mode's constraints read. Release 1.1
+# and the functional ECOs are built at 933 MHz; the speed ECO times the 1,066.7 MHz grade with
+# its own value.
+export CLK_PERIOD_PS = 1072
+
 # SYNTHESIS
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export THREADS = 4

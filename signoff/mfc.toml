@@ -1,4 +1,4 @@
-include = ["signoff/mfc.limits.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
+include = ["signoff/mfc.limits.toml", "signoff/mfc_933.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
 design = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # window ECO) and the reset-window ECO on top (plan, Release 1.3: link window after every
 # functional reset). The design description and the synthesized netlist are those of the copy
 # with every patch under eco/ applied.
-include = ["signoff/mfc_eco.limits.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
+include = ["signoff/mfc_eco.limits.toml", "signoff/mfc_933.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
 name = "mfc_eco"
 design = "build/mfc_eco/design.json"
 

@@ -1,22 +1,6 @@
-# Settings that release 1.1's layout and the link-window ECO share: modes, port budgets, macros,
-# scan, crossings, allowances, mutants and the workload power goal.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mfc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mfc_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mfc_capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/mfc_bist.sdc"]
+# Settings that every configuration shares, at either speed grade: port budgets, macros, scan,
+# crossings, allowances and mutants. Each configuration sets its own modes, with the grade's clk
+# period as a mode variable, and its own workload power goal.
 
 # PORT BUDGETS
 # Shift keeps the at-speed delays of the functional ports, which the
@@ -157,10 +141,3 @@ max = 55
 [[mutants.keep]]
 module = "mfc_index_check"
 reason = "a simulation check of table indexes with no logic of its own; kept as written so that its assertion also runs under every mutant"
-
-# WORKLOAD POWER
-# The clock gates of release 1.1 must take the workload power at least 13% below release 1.0's
-# 94.5 mW (plan, Release 1.1: clock gating).
-[[goal]]
-figure = "power_mw"
-max = 82.0
