@@ -68,6 +68,6 @@ gate-capture:
 	    $(GATE_BUILD)/capture/collar_nets.svh
 	python3 scripts/scan_chains.py --chains $(CHAINS) --netlist $(NETLIST) \
 	    --out $(GATE_BUILD)/capture/scan_chains.svh --flops $(GATE_BUILD)/capture/scan_flops.svh
-	python3 scripts/collar_nets.py --chains $(CHAINS) --netlist $(COLLAR_NETLIST) --liberty $(SLOW_LIBS) \
+	python3 scripts/collar_nets.py --chains $(CHAINS) --netlist $(COLLAR_NETLIST) --liberty $(LAYOUT_SLOW_LIBS) \
 	    --out $(GATE_BUILD)/capture/collar_nets.svh
 	$(call gate_run,capture,+incdir+$(GATE_BUILD)/capture $(CAPTURE_PLUSARGS))
