@@ -35,27 +35,43 @@ FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
 # LAYOUTS
-# Release 1.1's layout (mfc) and the layout of both functional ECOs on it (eco) each have a
-# database, netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the
-# one that LAYOUT names. The ECOs' layout is release 1.3, so it is the default. Release 1.2's
-# layout, the link-window stage, is kept as the start of the second stage.
+# Release 1.1's layout (mfc) and the layout of the ECOs on it (eco) each have a database,
+# netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the one that
+# LAYOUT names. The ECOs' layout is release 1.4, so it is the default. The layouts of releases
+# 1.2 (the link-window stage) and 1.3 (the reset-window stage) are kept as the starts of the
+# stages after them. The speed ECO changes no scan chain, so 1.4's chains are 1.3's.
 ECO_STAGES := $(abspath $(BUILD))/mfc_eco
 ECO_LAYOUT_DIR := $(ECO_STAGES)/layout
 ECO_RESET_DIR := $(ECO_STAGES)/reset
+ECO_SPEED_DIR := $(ECO_STAGES)/speed
 ECO_FINAL_DIR := $(ECO_STAGES)/final
+
+# Release 1.4 holds SLVT cells, so its sessions and checks also read the SLVT views.
+SPEED_KIT = SLOW_LIBS='$(SLOW_LIBS) $(SLVT_SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS) $(SLVT_FAST_LIBS)' \
+    TYPICAL_LIBS='$(TYPICAL_LIBS) $(SLVT_TYPICAL_LIBS)' CELL_LEF='$(CELL_LEF) $(SLVT_CELL_LEF)'
+
 LAYOUT ?= eco
 ifeq ($(LAYOUT),mfc)
 LAYOUT_STAGES := $(STAGES)
 LAYOUT_ODB := $(ECO_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(FINAL_DIR)
 LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
+LAYOUT_KIT =
+LAYOUT_SLOW_LIBS = $(SLOW_LIBS)
+LAYOUT_CELL_LEF = $(CELL_LEF)
 LINK_WINDOWS = +fab_link_low_cycles=8 +rfl_link_low_cycles=6
+# Release 1.1 is a 933 MHz layout; its constraints are handed off for that grade only.
+HANDOFF_GRADES = 933=$(CLK_PERIOD_PS)
 else ifeq ($(LAYOUT),eco)
 LAYOUT_STAGES := $(ECO_STAGES)
-LAYOUT_ODB := $(ECO_RESET_DIR)/$(TOP).odb
+LAYOUT_ODB := $(ECO_SPEED_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(ECO_FINAL_DIR)
 LAYOUT_CHAINS := $(ECO_RESET_DIR)/scan_chains.txt
+LAYOUT_KIT = $(SPEED_KIT)
+LAYOUT_SLOW_LIBS = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
+LAYOUT_CELL_LEF = $(CELL_LEF) $(SLVT_CELL_LEF)
 LINK_WINDOWS = +fab_link_low_cycles=12 +rfl_link_low_cycles=12
+HANDOFF_GRADES = 933=$(CLK_PERIOD_PS) 1067=$(FAST_GRADE_PERIOD_PS)
 else
 $(error LAYOUT is mfc or eco, not $(LAYOUT))
 endif
@@ -63,7 +79,7 @@ NETLIST = $(LAYOUT_FINAL)/$(TOP).v
 CHAINS = $(LAYOUT_CHAINS)
 GATE_BUILD = $(BUILD)/gate/$(LAYOUT)
 
-.PHONY: eco-sources eco-synth eco-link eco-reset handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: eco-sources eco-synth eco-link eco-reset eco-speed handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -206,8 +222,9 @@ final: $(FINAL_DIR)/$(TOP).gds
 
 # SIGN-OFF
 # The configurations read the layouts from build/, so this runs on the default build folder.
-# Release 1.1 (mfc) and its ECO (mfc_eco) are judged side by side, and the project's own checks
-# then run on each layout, each even where another failed. The gate-level simulations (scan
+# Release 1.1 (mfc), the ECOs' layout at 933 MHz (mfc_eco) and the same layout at 1,066.7 MHz
+# (mfc_1067) are judged side by side, and the project's own checks then run on each layout,
+# each even where another failed. The gate-level simulations (scan
 # shift through every chain, capture, MBIST through the TAP and the four-state reset) take each
 # layout's final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
@@ -217,7 +234,7 @@ LAYOUT_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bi
 SIGNOFF_LOGS := $(abspath $(BUILD))/signoff_logs
 
 # The hand-off views come first, because sign-off holds the committed abstract and pin order
-# equal to the ones just built, for 1.1 as for 1.2.
+# equal to the ones just built, for 1.1 as for 1.4.
 signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
 	    || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
@@ -227,9 +244,11 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc.log 2>&1 & release=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_eco.log 2>&1 & eco=$$!; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_1067.log 2>&1 & fast=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log; \
+	wait $$fast || status=1; \
+	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log $(SIGNOFF_LOGS)/mfc_1067.log; \
 	for layout in mfc eco; do \
 	    $(MAKE) LAYOUT=$$layout own-checks || status=1; \
 	done; \
@@ -251,7 +270,7 @@ check-vt: $(LAYOUT_FINAL)/$(TOP).gds
 check-final: $(LAYOUT_FINAL)/$(TOP).gds
 	python3 scripts/check_floorplan.py --final --def $(LAYOUT_FINAL)/$(TOP).def --config flow/config.mk \
 	    --chains $(LAYOUT_CHAINS) --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+	    --lef $(TECH_LEF) $(LAYOUT_CELL_LEF) $(MACRO_LEF)
 
 # CLOCK REPORT
 # Insertion delay, skew and slew of both trees in every mode at every corner, from the ECO
@@ -259,7 +278,7 @@ check-final: $(LAYOUT_FINAL)/$(TOP).gds
 # open timer. It stays phony so that its table outlives a failure.
 OPEN_TIMER = sta
 clock-report: $(LAYOUT_FINAL)/$(TOP).gds
-	ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
+	$(LAYOUT_KIT) ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
 	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(LAYOUT_FINAL) REPORTS_DIR=$(LAYOUT_FINAL) OPEN_TIMER='$(OPEN_TIMER)' \
 	$(LAYOUT_CMD) scripts/clock_report.tcl > $(LAYOUT_FINAL)/clock_report.log 2>&1 \
 	    || { grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log; tail -5 $(LAYOUT_FINAL)/clock_report.log; exit 1; }
@@ -277,9 +296,13 @@ HANDOFF_THREADS = 2
 # minimum period of clk is at most func's, so the func Liberty serves bist.
 HANDOFF_MODES = func shift capture
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v $(foreach mode,$(MODES),_$(mode).sdc))
-HANDOFF_ENV = ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
-    FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports
+# Each mode's constraints are handed off for every grade of the layout, named by the grade
+# (mfc_func_933.sdc, mfc_func_1067.sdc). The models' arcs do not depend on the clk period, so
+# they are written from the 933 MHz constraints and serve both grades.
+HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v \
+    $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(MODES),_$(mode)_$(firstword $(subst =, ,$(grade))).sdc)))
+HANDOFF_ENV = $(LAYOUT_KIT) ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
+    FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports HANDOFF_GRADES='$(HANDOFF_GRADES)'
 
 # The sessions take their thread count from their own command. A target-specific THREADS would
 # reach the flow's stages through the prerequisites and change their content stamps.
@@ -459,21 +482,47 @@ $(ECO_RESET_DIR)/$(TOP).odb: $(ECO_RESET_DIR)/inputs.sha
 	    || { tail -40 $(ECO_RESET_DIR)/eco_reset.log; exit 1; }
 	grep -E '^ *(eco|check)' $(ECO_RESET_DIR)/eco_reset.log
 
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_RESET_DIR)/$(TOP).odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS))
+# Release 1.3 is the reset-window stage's database and DEF.
+eco-reset: $(ECO_RESET_DIR)/$(TOP).odb
 
+# SPEED ECO
+# Release 1.4: release 1.3's routed database timed at the 8,533 MT/s grade, with threshold-voltage
+# swaps in place up to the setup target (plan, Release 1.4: the 8,533 MT/s speed grade). The
+# stage reads the SLVT views on top of the flow's. ECO_SPEED_STOP=first_look writes the endpoint
+# table of the start and stops; SPEED_SPEF reads another extraction of the same layout.
+ECO_SPEED_SETTINGS = $(ROUTE_SETTINGS) FAST_GRADE_PERIOD_PS=$(FAST_GRADE_PERIOD_PS) SETUP_TARGET_PS=$(SETUP_TARGET_PS) \
+    HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SPEED_ROUNDS=$(SPEED_ROUNDS) TABLE_LIMIT_PS=$(TABLE_LIMIT_PS) SLVT_GAIN=$(SLVT_GAIN) \
+    SLVT_SLOW_LIBS='$(SLVT_SLOW_LIBS)' SLVT_FAST_LIBS='$(SLVT_FAST_LIBS)' SLVT_CELL_LEF=$(SLVT_CELL_LEF) \
+    ECO_STOP=$(ECO_SPEED_STOP) SPEF=$(SPEED_SPEF)
+
+$(ECO_SPEED_DIR)/inputs.sha: $(ECO_RESET_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ECO_RESET_DIR)/$(TOP).odb $(SDC_INPUTS) flow/session.tcl flow/eco_speed.tcl,$(ECO_SPEED_SETTINGS))
+
+$(ECO_SPEED_DIR)/$(TOP).odb: $(ECO_SPEED_DIR)/inputs.sha
+	$(SPEED_KIT) SPEED_CELL_LEF='$(SLVT_CELL_LEF)' CLK_PERIOD_PS=$(FAST_GRADE_PERIOD_PS) \
+	ODB=$(ECO_RESET_DIR)/$(TOP).odb SPEF=$(SPEED_SPEF) ECO_STOP=$(ECO_SPEED_STOP) \
+	CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_SPEED_DIR) REPORTS_DIR=$(ECO_SPEED_DIR) \
+	$(LAYOUT_CMD) flow/eco_speed.tcl > $(ECO_SPEED_DIR)/eco_speed.log 2>&1 \
+	    || { tail -40 $(ECO_SPEED_DIR)/eco_speed.log; exit 1; }
+	grep -E '^ *(eco|check)' $(ECO_SPEED_DIR)/eco_speed.log
+
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_SPEED_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS) SLVT_CELL_GDS=$(SLVT_CELL_GDS))
+
+# Every swapped cell's layout comes from its own flavour's GDS.
 $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
-	ODB=$(ECO_RESET_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	$(SPEED_KIT) ODB=$(ECO_SPEED_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
 	RESULTS_DIR=$(ECO_FINAL_DIR) REPORTS_DIR=$(ECO_FINAL_DIR) \
 	$(LAYOUT_CMD) flow/final.tcl > $(ECO_FINAL_DIR)/final.log 2>&1 \
 	    || { tail -40 $(ECO_FINAL_DIR)/final.log; exit 1; }
 	grep -E '^ *(final|check)' $(ECO_FINAL_DIR)/final.log
 	python3 scripts/merge_gds.py --def $(ECO_FINAL_DIR)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SLVT_CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(SLVT_CELL_GDS) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --out $@ > $(ECO_FINAL_DIR)/merge.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
 	cat $(ECO_FINAL_DIR)/merge.log
 
-eco-reset: $(ECO_FINAL_DIR)/$(TOP).gds
+eco-speed: $(ECO_FINAL_DIR)/$(TOP).gds
 endif
 
 # CHECKS
@@ -510,7 +559,7 @@ runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
 	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
 
 runs/routed.png: $(LAYOUT_FINAL)/$(TOP).gds scripts/layout_picture.tcl
-	DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	$(LAYOUT_KIT) DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_FINAL)/picture.log 2>&1
 	convert $(LAYOUT_FINAL)/routed.png -resize 600x -colors 32 $@
 

@@ -112,6 +112,34 @@ export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # No macro of the kit has a layout, so all four stay as their LEF abstracts.
 export GDS_ALLOW_EMPTY = fake.*
 
+# SPEED ECO (RELEASE 1.4)
+# The 8,533 MT/s grade's clk period, and the SLVT views that the speed ECO's swaps use. Release
+# 1.1's flow never reads them, so its layout is the same with or without them.
+export FAST_GRADE_PERIOD_PS = 937.5
+export SLVT_SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+export SLVT_FAST_LIBS = $(subst _SS_,_FF_,$(SLVT_SLOW_LIBS))
+export SLVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLVT_SLOW_LIBS))
+export SLVT_CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export SLVT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Every endpoint is raised to 55 ps of setup at the slow corner: the specification's 50 ps and
+# 5 ps for the difference between the flow's extraction and timing and sign-off's (the flow
+# read 139.0 ps on release 1.3 at 933 MHz where sign-off read 143.4 ps, and the paths differ).
+export SETUP_TARGET_PS = 55
+# A swap that leaves any path through the cell with less hold slack than this, at either corner
+# of any mode, is taken back. It stands above the start layout's worst hold at the fast corner
+# (10.4 ps in the flow, 9.3 ps in sign-off), so the worst hold cannot fall.
+export HOLD_FLOOR_PS = 15
+export SPEED_ROUNDS = 16
+# The endpoint tables list every endpoint below the specification's margin.
+export TABLE_LIMIT_PS = 50
+# Share of an LVT cell's delay that its SLVT twin saves, as the stage estimates it when it
+# chooses how many cells of a path to swap; each round times the result again.
+export SLVT_GAIN = 0.15
+
 # SCAN
 export SCAN_CHAINS = 16
 export SCAN_CLOCK = clk

@@ -237,22 +237,72 @@ if {$mode ne "common"} {
     close $output
     puts "handoff $mode $corner: [llength [lsearch -all -index 5 $rows yes]] model arcs set through a macro"
 } else {
-    # CONSTRAINTS OF EVERY MODE
-    foreach mode $::env(MODES) {
-        set_mode $mode
-        define_scene ${mode}_$corner -mode $mode -liberty $libs -spef routed
-        read_mode $mode [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]
-        write_sdc -mode $mode [file join $results mfc_$mode.sdc]
-        lappend views mfc_$mode.sdc
+    # CONSTRAINTS OF EVERY MODE AT EVERY GRADE
+    # HANDOFF_GRADES lists NAME=PERIOD_PS pairs; each mode's constraints are read with that clk
+    # period and written as mfc_MODE_NAME.sdc, so that the two grades' files cannot be taken one
+    # for the other.
+    foreach grade $::env(HANDOFF_GRADES) {
+        if {![regexp {^(\w+)=([0-9.]+)$} $grade -> grade_name period]} {
+            error "handoff: grade $grade is not NAME=PERIOD_PS"
+        }
+        set ::env(CLK_PERIOD_PS) $period
+        foreach mode $::env(MODES) {
+            set_mode ${mode}_$grade_name
+            define_scene ${mode}_${grade_name}_$corner -mode ${mode}_$grade_name -liberty $libs -spef routed
+            read_mode ${mode}_$grade_name [file join $::env(CONSTRAINTS_DIR) mfc_$mode.sdc]
+            set file [file join $results mfc_${mode}_$grade_name.sdc]
+            write_sdc -mode ${mode}_$grade_name $file
+            set input [open $file]
+            set written [read $input]
+            close $input
+            # Every bound is the grade's period, shift's included, and so is clk's period
+            # outside shift.
+            set bounds [lmap line [split [string map [list "\\\n" " "] $written] \n] {
+                expr {[string match "set_max_delay *" $line] && [regexp {\s([-0-9.]+)\s*$} $line -> bound]
+                    ? $bound : [continue]}
+            }]
+            if {![llength $bounds] || [llength [lmap bound $bounds {
+                    expr {abs($bound - $period) > 0.01 ? $bound : [continue]}}]]} {
+                error "handoff: $file bounds its paths by [lsort -unique $bounds], not $period ps"
+            }
+            if {$mode ne "shift" && (![regexp -line {^create_clock -name clk -period (\S+)} $written -> clk_period]
+                    || abs($clk_period - $period) > 0.01)} {
+                error "handoff: $file does not set clk to $period ps"
+            }
+            lappend views mfc_${mode}_$grade_name.sdc
+        }
     }
 
     # ABSTRACT
     # Comment lines are dropped, so that the committed copy does not change with the writer's
     # version stamp. The abstract is written twice and must come out the same.
+    # Obstructions on layers that are neither routing nor cut layers (the threshold-voltage
+    # implants) are dropped too: they say nothing to a router, and they would tie the abstract
+    # to the flavours of the cells inside, which a threshold-voltage swap changes.
+    set base_layers {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} {
+            lappend base_layers [$layer getName]
+        }
+    }
     foreach file [list [file join $results mfc.lef] [file join $reports mfc_again.lef]] {
         write_abstract_lef -bloat_occupied_layers $file
         set input [open $file]
-        set lines [lsearch -all -inline -not -regexp [split [read $input] \n] {^\s*#}]
+        set lines {}
+        set dropping 0
+        foreach line [split [read $input] \n] {
+            if {[regexp {^\s*#} $line]} {
+                continue
+            }
+            if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+                set dropping [expr {$layer_name in $base_layers}]
+            } elseif {[regexp {^\s*END\M} $line]} {
+                set dropping 0
+            }
+            if {!$dropping} {
+                lappend lines $line
+            }
+        }
         close $input
         set output [open $file w]
         puts -nonewline $output [join $lines \n]

@@ -55,3 +55,15 @@ built = "build/mfc_eco/handoff/mfc.lef"
 [[rebuilt]]
 committed = "views/mfc_pins.csv"
 built = "build/mfc_eco/handoff/mfc_pins.csv"
+
+# FROZEN
+# Release 1.4 starts from release 1.3's routed DEF, the reset-window stage's output, and changes
+# only threshold voltages: each swapped cell keeps its footprint, pins, place and nets. Left out:
+# netlist, because the swapped cells' masters change, and base_layers, because a swap changes the
+# cell's implant layers in the GDS. No cell changed footprint, so every metal and via layer is
+# held.
+[frozen]
+start = "build/mfc_eco/reset/mfc.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a threshold-voltage swap changes a cell's master and implant layers, and nothing else"

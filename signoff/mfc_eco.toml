@@ -1,7 +1,8 @@
-# Release 1.3: release 1.1's routed database with the link-window ECO (plan, Release 1.2: link
-# window ECO) and the reset-window ECO on top (plan, Release 1.3: link window after every
-# functional reset). The design description and the synthesized netlist are those of the copy
-# with every patch under eco/ applied.
+# Release 1.4 at 933 MHz: release 1.1's routed database with the link-window ECO (plan, Release
+# 1.2: link window ECO), the reset-window ECO (plan, Release 1.3: link window after every
+# functional reset) and the speed ECO (plan, Release 1.4: the 8,533 MT/s speed grade) on top.
+# The design description and the synthesized netlist are those of the copy with every patch
+# under eco/ applied.
 include = ["signoff/mfc_eco.limits.toml", "signoff/mfc_933.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
 name = "mfc_eco"
 design = "build/mfc_eco/design.json"
@@ -33,12 +34,13 @@ committed = "views/mfc_pins.csv"
 built = "build/mfc_eco/handoff/mfc_pins.csv"
 
 # FROZEN
-# The second ECO starts from release 1.2's DEF, the link-window stage's output. Left out:
-# netlist and logic, because the change adds three registers and their gates and moves inputs
-# of three cells (the fabric link's compare, link_early's NOR2 and the hold's inverter), and
-# base_layers, because the new cells stand on sites that fill held in 1.2.
+# Release 1.4 starts from release 1.3's routed DEF, the reset-window stage's output, and changes
+# only threshold voltages: each swapped cell keeps its footprint, pins, place and nets. Left out:
+# netlist, because the swapped cells' masters change, and base_layers, because a swap changes the
+# cell's implant layers in the GDS. No cell changed footprint, so every metal and via layer is
+# held.
 [frozen]
-start = "build/mfc_eco/layout/mfc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.dispatch.u_refill.link_wait*3*", "hold_tail*"]
-reason = "the fourth link-wait register and the two hold-tail registers are new sinks of the free clock, on the leaves that clock link_wait[2] and the MBIST hold beside them"
+start = "build/mfc_eco/reset/mfc.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a threshold-voltage swap changes a cell's master and implant layers, and nothing else"
