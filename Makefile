@@ -222,9 +222,10 @@ final: $(FINAL_DIR)/$(TOP).gds
 
 # SIGN-OFF
 # The configurations read the layouts from build/, so this runs on the default build folder.
-# Release 1.1 (mfc), the ECOs' layout at 933 MHz (mfc_eco) and the same layout at 1,066.7 MHz
-# (mfc_1067) are judged side by side, and the project's own checks then run on each layout,
-# each even where another failed. The gate-level simulations (scan
+# Release 1.1 (mfc) and the ECOs' layout at 933 MHz (mfc_eco) are judged side by side. The same
+# layout at 1,066.7 MHz (mfc_1067) follows, beside the project's own checks on each layout, each
+# even where another failed: three sign-off runs at once need more than the machine's 47 GB (one
+# was stopped for memory in a trial). The gate-level simulations (scan
 # shift through every chain, capture, MBIST through the TAP and the four-state reset) take each
 # layout's final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
@@ -244,15 +245,15 @@ signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc.log 2>&1 & release=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_eco.log 2>&1 & eco=$$!; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_1067.log 2>&1 & fast=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	wait $$fast || status=1; \
-	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log $(SIGNOFF_LOGS)/mfc_1067.log; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_1067.log 2>&1 & fast=$$!; \
 	for layout in mfc eco; do \
 	    $(MAKE) LAYOUT=$$layout own-checks || status=1; \
 	done; \
 	$(MAKE) release-equivalence || { echo "own check failed: release-equivalence"; status=1; }; \
+	wait $$fast || status=1; \
+	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log $(SIGNOFF_LOGS)/mfc_1067.log; \
 	exit $$status
 
 own-checks:
