@@ -7,6 +7,13 @@ periods and its case analysis and then reads ``constraints/mfc.sdc``, which
 holds the clocks, derates, port budgets, resets and crossings for all of them.
 The files are in ps and fF, the units of the ASAP7 Liberty.
 
+The block has two speed grades (plan, Release 1.4: the 8,533 MT/s speed
+grade): 933 MHz (``clk`` at 1072 ps) and 1,066.7 MHz (937.5 ps). Every mode
+file reads the grade's at-speed period from the variable ``CLK_PERIOD_PS``,
+and stops without it. Each sign-off configuration sets it for its own modes,
+the flow sets 1072 for the 933 MHz layout and 937.5 for the speed ECO's
+timing, and the hand-off writes each mode's constraints once for each grade.
+
 Clocks
 ------
 
@@ -14,8 +21,9 @@ Clocks
 clock      port      period                           setup   hold
                                                       margin  margin
 =========  ========  ===============================  ======  =====
-``clk``    ``clk``   1072 ps (func, capture, bist),   32 ps   8 ps
-                     10000 ps (shift)
+``clk``    ``clk``   1072 or 937.5 ps (func,          32 ps   8 ps
+                     capture, bist), 10000 ps
+                     (shift)
 ``tck``    ``tck``   40000 ps (func, capture, bist),  32 ps   8 ps
                      10000 ps (shift)
 =========  ========  ===============================  ======  =====
@@ -66,12 +74,41 @@ refill (``rfl_``)       540    540     6     472     393
 AHB-Lite (``ahb_``)     540    540     6     472     393
 ======================  =====  ======  ====  ======  ======
 
-Delays and budgets are in ps, loads in fF. Every input goes straight into a
+Delays and budgets are in ps, loads in fF, at 933 MHz. Every input goes straight into a
 register and every output comes straight from one, so the tightest figure,
 393 ps for an output, is spent on the port buffer and the route from the
 register to the pin. The same delays stand in shift. There the west outputs
 take a 6 fF load, which the specification gives every port without a budget
 of its own.
+
+Port budgets at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays stay in picoseconds at 1,066.7 MHz, because the neighbour
+and the ring stop are not assumed faster. Each port path's inside share
+therefore shrinks by the full 134.5 ps of the shorter period. The first pair
+of columns is the period less the setup margin and the port delay, as the
+plan counts it; the second pair also takes off the flop's setup time or
+clock-to-output delay, as the table above does.
+
+=========================  ========  ========  ==========  ==========
+path                       plan,     plan,     inside,     inside,
+                           933 MHz   1067 MHz  933 MHz     1067 MHz
+=========================  ========  ========  ==========  ==========
+command input              610       475.5     582         447.5
+local-store input          610       475.5     582         447.5
+fabric input               450       315.5     422         287.5
+refill, AHB-Lite input     500       365.5     472         337.5
+command output             610       475.5     503         368.5
+local-store output         610       475.5     503         368.5
+fabric output              500       365.5     393         258.5
+refill, AHB-Lite output    500       365.5     393         258.5
+=========================  ========  ========  ==========  ==========
+
+The fabric inputs are the tightest. ``fab_ack_tag[5]`` limits release 1.3
+at both grades (+143.4 ps at 933 MHz, +8.9 ps at 1,066.7 MHz in sign-off),
+through its port buffer and three hold buffers that the fast corner's zero
+minimum delay needs; release 1.4 swaps its path's cells to LVT.
 
 The test ports have budgets of our own, scaled with the period:
 
@@ -96,14 +133,14 @@ settle within one shift cycle (10 ns).
 Modes
 -----
 
-=======  ===========  =========  ================  ================
+=======  ===========  =========  ================  ========================
 mode     ``scan_en``  test mode  collars           ``clk``, ``tck``
-=======  ===========  =========  ================  ================
-func     0            off        functional ports  1072 ps, 40 ns
+=======  ===========  =========  ================  ========================
+func     0            off        functional ports  1072 or 937.5 ps, 40 ns
 shift    1            on         free              10 ns, 10 ns
-capture  0            on         free              1072 ps, 40 ns
-bist     0            off        MBIST engine      1072 ps, 40 ns
-=======  ===========  =========  ================  ================
+capture  0            on         free              1072 or 937.5 ps, 40 ns
+bist     0            off        MBIST engine      1072 or 937.5 ps, 40 ns
+=======  ===========  =========  ================  ========================
 
 The collars are left free in shift and capture, since their engine select is
 a scan flop there. Func and bist hold the collars apart so that each mode
@@ -171,7 +208,9 @@ Exceptions
 There is no multicycle path, no false path between registers of one clock
 and no clock group. The exceptions below are all bounds on asynchronous
 signals, each a maximum delay that ignores clock latency, with no hold check.
-The longest bound is 1072 ps, the specification's limit.
+Every bound is the grade's at-speed ``clk`` period, in every mode and in
+shift too (never shift's 10 ns): 1072 ps at 933 MHz and 937.5 ps at 1,066.7
+MHz, the specification's limit at each grade.
 
 ====================  ===================================================  =============================
 signal                paths                                                check
@@ -201,7 +240,7 @@ related and the same paths are timed with setup and hold.
   synchronizer.
 * The MBIST status is held from done until the next run or TAP reset. The
   TAP captures it together with the synchronized done, at least two ``tck``
-  cycles (80 ns) after it last changed, which the 1072 ps bound keeps well
+  cycles (80 ns) after it last changed, which the 1072 ps (or 937.5 ps) bound keeps well
   inside. The bench's MBIST run must read the status only after done, and
   the reset runs must cover each cycle of this crossing.
 * Where a chain passes from one clock to the other, the stitching puts a

@@ -563,3 +563,129 @@ The stage adds seven cells, moves no start cell and changes the inputs of three
 (the NOR3 compare, ``link_early``'s NOR2 and the hold's inverter). Release 1.2
 stays buildable as the first stage's output, and its DEF is the start of the
 frozen check.
+
+Release 1.4: the 8,533 MT/s speed grade
+---------------------------------------
+
+The next memory speed grade runs the fabric, and this block, at 1,066.7 MHz:
+``clk`` at 0.9375 ns, 134.5 ps shorter than 1.072 ns. The routed 1.3 layout
+meets that clock at the slow corner, but only just: sign-off reads +8.9 ps at
+0.9375 ns (``fab_ack_tag[5]`` into the put path's tag match, the path that
+limits 1.3 at 933 MHz with +143.4 ps). Release 1.4 raises the margin at
+1,066.7 MHz to at least +50 ps at SS in every at-speed mode, the margin that
+the 933 MHz grade keeps, by a timing ECO on the routed 1.3 database. One GDS
+then serves both grades, with the function, pins, outline, placement and
+clock tree of 1.3.
+
+Names and configurations. The level stays ``mfc`` with clocks ``clk`` and
+``tck``, modes ``func``, ``shift``, ``capture`` and ``bist``, and the port
+prefixes of release 1.0. Three sign-off configurations judge the two
+layouts:
+
+=============  =============  ============  =============================================
+configuration  layout         ``clk``       limits
+=============  =============  ============  =============================================
+``mfc``        1.1            1.072 ns      933 MHz limits, 82.0 mW
+``mfc_eco``    1.4            1.072 ns      933 MHz limits of the ECOs, 82.0 mW
+``mfc_1067``   1.4            0.9375 ns     1,066.7 MHz limits, 93.7 mW
+=============  =============  ============  =============================================
+
+The two 1.4 configurations differ only in the ``clk`` period of ``func``,
+``capture`` and ``bist``, the longest ``set_max_delay``, the macros' power
+estimates and the power goal. Release 1.3 stays buildable as the
+reset-window stage's output, and its DEF is the start of both frozen checks.
+
+Periods by configuration. The constraints are one clock and interface file
+and one file a mode, and each mode reads the grade's at-speed ``clk`` period
+from the variable ``CLK_PERIOD_PS`` (1072 or 937.5), which each
+configuration sets for its own modes. ``shift`` keeps 100 MHz on both
+clocks, but its bounds on ``rst_n`` and ``trst_n``, like every other mode's,
+are the grade's at-speed period, never shift's 10 ns. Each configuration
+has its own design description, since every bench run and the power
+workload take the first clock's period from it, and the power check needs
+the workload within 1% of the SDC's period: ``mfc_1067``'s is the
+twice-patched copy's with ``clk`` at 0.9375 ns. The shared sign-off file
+holds only what all three configurations share; the 82.0 mW goal belongs to
+the 933 MHz configurations and the 93.7 mW goal to ``mfc_1067``.
+
+The ECO. A third scripted stage on the routed 1.3 database, after the
+reset-window stage:
+
+* It times the database at 0.9375 ns with its own extraction (the kit's
+  rules, as sign-off's) in every mode at both corners, and writes the table
+  of every endpoint below +50 ps at SS by mode, unit and kind (input,
+  output, register to register, through a macro), with the threshold
+  voltages of the cells on the twenty worst paths.
+* In rounds, it takes the worst path to every endpoint below the stage's
+  target of +55 ps (the specification's 50 ps and 5 ps for the difference
+  between the flow's timing and sign-off's) and swaps cells on it to a
+  faster threshold voltage of the same footprint: every RVT cell of the
+  path to LVT, and where a path holds no RVT cell any more, LVT cells to
+  SLVT, slowest arc first, only until the path's shortfall is covered.
+  SLVT leaks several times more than LVT, so no cell is swapped that no
+  path needs.
+* Never swapped: the clock tree's buffers and clock gates, latches,
+  registers with an asynchronous set or reset, macros, taps and fill. A
+  register at a path's start may be swapped for its clock-to-output delay;
+  its clock pin stays on its leaf net.
+* A swap that leaves any path through the cell with less than 15 ps of hold
+  at either corner in any mode is taken back at once, and the cell is not
+  tried again. Each round then times setup at SS in every mode and hold at
+  both corners in every mode, with slew, capacitance and fanout, and the
+  stage stops on any hold miss, any loss of the start's worst hold at FF,
+  any limit miss or any setup miss.
+* A swap keeps the cell's footprint, pins, place and nets, so no wire is
+  routed again; only the base layers of the GDS change, and the merged GDS
+  takes every SLVT cell's layout from the SLVT library. Resizing to another
+  footprint, with its nets routed again, would come only where swaps cannot
+  reach the margin; it was not needed.
+
+Sign-off's frozen check of both 1.4 configurations keeps logic, ports,
+pins, pin order, outline, placement and clock tree, and every metal and via
+layer. It leaves out the netlist, because the swapped cells' masters
+change, and the base layers, because a swap changes a cell's implant
+layers.
+
+Budgets.
+
+* SLVT stays at most 32% of the final netlist's cells (1.3 has none).
+* Hold at FF keeps at least 1.3's margin (+9.3 ps in sign-off), because a
+  faster cell also shortens hold paths; the 15 ps floor of each swap is
+  above it.
+* The port budgets stay in picoseconds (430/430, 590/540, 540/540), because
+  the neighbour and the ring stop are not assumed faster, so the inside
+  share of each port path shrinks by 134.5 ps (constraints, Port budgets at
+  both grades).
+* The macro estimates scale with the clock, since each access costs the
+  same energy: 3.44 mW for each 256x128 and 64x256 macro and 1.72 mW for
+  each two-clock macro. The workload power then scales to about
+  76.4 x 1.1435 = 87.4 mW, plus the swapped cells' leakage, against 93.7 mW
+  (release 1.1's 82.0 mW by the same ratio). The static drop scales to
+  about 2.26% against 2.4%. The grid is frozen with the layout, so a drop
+  over the limit would be a finding, not a grid change in this release. At
+  933 MHz the 82.0 mW goal holds.
+
+Fabric round trip. The block covers a round trip of 8 x ``OUTSTANDING`` =
+192 cycles, as the requirements count it: 206 ns at 933 MHz and 180 ns at
+1,066.7 MHz. A fabric whose round trip stays 206 ns at the faster grade (220
+cycles) leaves puts at about 95% and gets at about 97%, and needs
+``OUTSTANDING`` of at least 26, a derivative outside this release
+(integration notes, Speed grades).
+
+Test. Sixteen chains within 2%, shift at 100 MHz on both clocks, capture at
+speed, MBIST at speed, and every gate-level run (scan shift, capture, MBIST
+within 50,000 cycles, resets with the 12-cycle windows) on the 1.4 netlist.
+The TAP and ``tck`` are unchanged.
+
+Hand-off. One GDS, netlist, SPEF, LEF and pin order (the abstract and pin
+order equal to release 1.1's), Liberty by mode and corner, and each mode's
+SDC for both grades, named ``mfc_MODE_933.sdc`` and ``mfc_MODE_1067.sdc``.
+The abstract leaves out the implant layers, which say nothing to a router
+and would otherwise change with the cells' flavours.
+
+Targets. SIGNOFF PASS for ``mfc``, ``mfc_eco`` and ``mfc_1067`` in one
+release run from a clean checkout, every own check passing on both layouts,
+setup at least +50 ps at SS in every at-speed mode at 1,066.7 MHz, hold met
+at FF in every mode, power at most 93.7 mW at 1,066.7 MHz and 82.0 mW at 933
+MHz, drop at most 2.4% on each rail at both grades, and every 1.3 target
+held.
