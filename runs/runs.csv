@@ -22,3 +22,5 @@ release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,2300
 1.1 shift constraints without values on the gates' pins (9dfe528),final,139.0,0.0,10.4,0,0,22585,54
 1.2 link-window ECO on the 1.1 routed database (ed729f7 and later),final,139.0,0.0,10.4,0,0,22586,54
 1.3 reset-window ECO on the 1.2 routed database (5f5bdc5 and later),final,139.0,0.0,10.4,0,0,22588,54
+1.4 speed ECO on the 1.3 routed database (66ba3f8 and later),final,189.6,0.0,10.4,0,0,22588,54
+1.4 speed ECO at 1,066.7 MHz in the stage's own timing (66ba3f8 and later),final,55.1,0.0,10.4,0,0,22588,54
