@@ -440,6 +440,10 @@ $(FAST_GRADE_DESIGN): $(ECO_STAGES)/design.json scripts/eco_design.py
 
 eco-sources: $(ECO_STAGES)/design.json $(FAST_GRADE_DESIGN)
 
+# mfc_1067 reads this design description, which nothing else in the sign-off target's
+# prerequisites makes.
+signoff: $(FAST_GRADE_DESIGN)
+
 # The patched RTL with release 1.1's synthesis settings, which sign-off's equivalence compares
 # the ECO's layout against
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
