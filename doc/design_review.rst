@@ -17,6 +17,9 @@ gained its fix in release 1.2, a functional ECO on the routed 1.1 database.
 Rows H1 to H5 come from the review of the link window after every functional
 reset, fixed in release 1.3 by a second functional ECO on the routed 1.2
 database (plan, Release 1.3: link window after every functional reset).
+Rows J1 to J5 come from the review of the 8,533 MT/s speed grade, met in
+release 1.4 by a threshold-voltage ECO on the routed 1.3 database and a third
+sign-off configuration (plan, Release 1.4: the 8,533 MT/s speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +235,32 @@ database (plan, Release 1.3: link window after every functional reset).
      - a minimum ``rst_n`` whose fall the synchronizer takes one cycle late, or whose rise one cycle early, gives a 7-edge functional reset and 11-cycle windows on 1.2. The bench drove ``rst_n`` in step with ``clk`` and never showed it
      - each link counts one cycle more, so 7 edges give 12. The bench and the gate-level run apply an ``rst_n`` that the synchronizer samples low for 7 edges
      - ``test=reset`` of the ECO's bench (12 and 12), ``make gate-reset`` (12 and 12 on 1.3, 11 and 11 on the 1.2 netlist)
+
+   * - J1
+     - high
+     - every bench run and the power workload take the first clock's period from the design description (1.072 ns). Sign-off's power check wants the workload within 1% of the SDC's period, so at 0.9375 ns it is 14.3% off and the fast grade's power and drop go unmeasured
+     - the 1,066.7 MHz configuration has its own design description, the twice-patched copy's with ``clk`` at 0.9375 ns, so the workload runs at the grade's period
+     - sign-off's power and drop of ``mfc_1067``: the workload runs ``clk`` at 0.9375 ns against the SDC's 0.9375 ns, 87.19 mW against 93.7 mW, drop 2.25% on ``VDD`` and 1.98% on ``VSS`` against 2.4% (release run of 1.4)
+   * - J2
+     - high
+     - the 82.0 mW goal and the mode tables, whose SDC set ``clk`` to 1.072 ns, sat in the project file that every configuration includes. Included files add up, so the fast grade would carry a period over its limit and a power goal that 87 mW fails
+     - each configuration sets its own modes, with the grade's period as the mode variable ``CLK_PERIOD_PS``, and its own power goal; the shared file holds only what all three share. The bounds on ``rst_n``, ``trst_n`` and the crossings follow the grade's period in every mode, shift included
+     - sign-off's sdc and power checks of all three configurations (SIGNOFF PASS for ``mfc``, ``mfc_eco`` and ``mfc_1067``; 76.41 mW against 82.0 mW at 933 MHz, 87.19 mW against 93.7 mW at 1,066.7 MHz); the hand-off checks that every bound of each written SDC, shift's included, is its grade's period
+   * - J3
+     - high
+     - a draft sorted the endpoints that fail at 0.9375 ns. The 1.3 layout keeps +8.9 ps there (sign-off, every at-speed mode), so that sort finds nothing, while the +50 ps that the project keeps is 41.1 ps short
+     - a threshold-voltage ECO on the routed 1.3 database, sized from every endpoint below +50 ps at 0.9375 ns, tabulated by unit and kind, with swaps in place and no new routing
+     - the stage's endpoint tables before and after (run record Speed ECO, First look and Rounds); sign-off setup of ``mfc_1067`` at SS: +51.9 ps in func and bist, +52.1 ps in capture (1.3: +8.9 and +9.2 ps), hold +9.3 ps at FF as in 1.3
+   * - J4
+     - high
+     - the bench's fabric answers 8 x ``OUTSTANDING`` = 192 cycles after a request: 206 ns at 933 MHz but 180 ns at 1,066.7 MHz. A fabric whose round trip stays 206 ns (220 cycles) gives puts about 95% and gets about 97%, below 99
+     - the requirements count the round trip in cycles, so the bench stays. The integration notes give the covered round trip in cycles and nanoseconds at both grades, and that a 206 ns fabric at the faster grade needs ``OUTSTANDING`` of at least 26, a derivative
+     - integration notes, Speed grades (no bench run models a 220-cycle fabric)
+   * - J5
+     - low
+     - the locked macro estimates (3.0 and 1.5 mW) are per access at 933 MHz; unscaled at 1,066.7 MHz they understate power by 3.5 mW and the drop with it
+     - the fast grade's limits scale them by 1.072 / 0.9375 (3.44 and 1.72 mW)
+     - sign-off's power and drop of ``mfc_1067`` (as J1)
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

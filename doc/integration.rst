@@ -5,9 +5,11 @@ Tomar-MFC is hardened as one flat block, ``mfc``, on ASAP7. It takes the
 command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
-from the layout of release 1.3, release 1.1's with the link-window and
-reset-window ECOs, built and judged by its release run (run record
-Reset-window ECO, Release run), unless another run is named. What the ports do is given in the
+from the layout of release 1.4, release 1.1's with the link-window,
+reset-window and speed ECOs, built and judged by its release run (run record
+Speed ECO, Release run), at 933 MHz unless the 1,066.7 MHz grade is named,
+and unless another run is named. Release 1.4 serves both speed grades with
+one layout (see Speed grades). What the ports do is given in the
 interface note (Tomar-MFC interface), and the test procedures in the test
 description (Tomar-MFC test description).
 
@@ -101,24 +103,88 @@ block's own share of the drop, from its bumps to its cells. The chip's bumps,
 package and supply add to it, and the figures hold only for bumps at these
 positions relative to the block's origin.
 
-========  ================  ========================================  ==============
-rail      static drop       worst at                                  limit at this
-                                                                      power
-========  ================  ========================================  ==============
-``VDD``   1.97% (13.8 mV)   ``u_core.front.queue.words_high``,        2.4%
-                            (21.244, 169.44) um
-``VSS``   1.74% (12.2 mV)   ``clkbuf_0__018881_``,                    2.4%
-                            (14.688, 115.56) um
-========  ================  ========================================  ==============
+========  ================  ================  ========================================  ======
+rail      static drop,      static drop,      worst at                                  limit
+          933 MHz           1,066.7 MHz
+========  ================  ================  ========================================  ======
+``VDD``   1.97% (13.8 mV)   2.25% (15.8 mV)   ``u_core.front.queue.words_high``,        2.4%
+                                              (21.244, 169.44) um
+``VSS``   1.74% (12.2 mV)   1.98% (13.8 mV)   ``clkbuf_0__018881_``,                    2.4%
+                                              (14.688, 115.56) um
+========  ================  ================  ========================================  ======
 
-The drop was measured at 76.4 mW, the power of full-rate gets and puts
-together (the workload run, func mode, TT). The limit is 3% at 1.25 times
-that power. Static drop scales with current, so at 95.5 mW the block takes
-2.47% on ``VDD`` and 2.17% on ``VSS``, which leaves the rest of the 3% for
-the levels above it. The SRAMs carry estimated powers (3.0 mW for each
-256x128 and 64x256 macro, 1.5 mW for each two-clock macro), and the activity
-comes from a simulation without delays, so the drop is an estimate. Release
-1.0 took 94.5 mW at the same workload, without clock gates.
+The drop was measured at the workload power of each grade, full-rate gets
+and puts together (the workload run, func mode, TT): 76.4 mW at 933 MHz and
+87.2 mW at 1,066.7 MHz, each with the workload clocked at the grade's
+period. The limit at 933 MHz is 3% at 1.25 times that power. Static drop
+scales with current, so at 95.5 mW the block takes 2.47% on ``VDD`` and
+2.17% on ``VSS``, which leaves the rest of the 3% for the levels above it;
+at 1,066.7 MHz the same rule (109.0 mW) gives 2.81% and 2.47%. The SRAMs
+carry estimated powers per access, scaled with the clock: 3.0 mW for each
+256x128 and 64x256 macro and 1.5 mW for each two-clock macro at 933 MHz,
+3.44 and 1.72 mW at 1,066.7 MHz. The activity comes from a simulation
+without delays, so the drop is an estimate. Release 1.0 took 94.5 mW at the
+same workload, without clock gates.
+
+===========  ==========  ===========  ============  ====================
+grade        total       of it SRAMs  of it cells'  limit
+                                      leakage
+===========  ==========  ===========  ============  ====================
+933 MHz      76.41 mW    60.75 mW     1.31 mW       82.0 mW
+1,066.7 MHz  87.19 mW    69.33 mW     1.31 mW       93.7 mW
+===========  ==========  ===========  ============  ====================
+
+The speed ECO's 1,184 swapped cells raised the leakage at TT by 0.002 mW
+(1.3061 to 1.3079 mW); sign-off measures power at TT, and leakage at SS is
+some seven times higher and was not measured.
+
+Speed grades
+------------
+
+Release 1.4 is one layout, signed off at two speed grades (plan, Release
+1.4: the 8,533 MT/s speed grade). Everything else in these notes holds at
+both, unless a figure names its grade.
+
+==============  =========  ==============  ===========================  ========  ==============
+grade           ``clk``    configuration   constraints                  power     setup at SS
+==============  =========  ==============  ===========================  ========  ==============
+8,533 MT/s,     0.9375 ns  ``mfc_1067``    ``mfc_func_1067.sdc``,       87.19 mW  +51.9 ps
+1,066.7 MHz                                ``mfc_shift_1067.sdc``,
+                                           ``mfc_capture_1067.sdc``,
+                                           ``mfc_bist_1067.sdc``
+933 MHz         1.072 ns   ``mfc_eco``     ``mfc_func_933.sdc`` and     76.41 mW  +186.4 ps
+                                           the other three ``_933``
+==============  =========  ==============  ===========================  ========  ==============
+
+The constraints differ only in the ``clk`` period of func, capture and bist
+and in the bounds on ``rst_n``, ``trst_n`` and the crossings, which are the
+grade's at-speed period in every mode, shift included. Shift runs both clocks
+at 100 MHz at either grade, and ``tck`` keeps 40 ns outside shift. Take the
+SDC files of the grade that the chip runs; the Liberty views serve both.
+Written with the 1,066.7 MHz constraints, each of the nine models (func,
+shift and capture at SS, TT and FF) came out the same as the 933 MHz one
+apart from its date line, in a trial on the 1.4 database that is not part
+of ``make handoff``. The models' ``clk`` minimum period at SS is 882.6 ps
+(933.3 ps on 1.3), within the faster grade's 937.5 ps.
+
+The block covers a fabric round trip of 8 x ``OUTSTANDING`` = 192 cycles,
+as the requirements count it, at full rate in both directions:
+
+=============  =========  ======================  ==================================
+grade          period     covered round trip      a 206 ns fabric
+=============  =========  ======================  ==================================
+933 MHz        1.072 ns   192 cycles, 206 ns      192 cycles, covered
+1,066.7 MHz    0.9375 ns  192 cycles, 180 ns      220 cycles: puts about 95% and
+                                                  gets about 97% of full rate
+=============  =========  ======================  ==================================
+
+A fabric whose round trip stays 206 ns at the faster grade (220 cycles)
+needs ``OUTSTANDING`` of at least 26 to keep both directions at full rate:
+each direction then has 8 x (26 + 4) = 240 cycles of tracker slots for the
+220-cycle round trip and up to 20 cycles in the block (plan, Sizing). That
+is a derivative with larger tracker tables, outside this release. The
+percentages above are the plan's estimates (plan, Release 1.4: the 8,533
+MT/s speed grade); no bench run models a 220-cycle fabric.
 
 Clocks
 ------
@@ -198,7 +264,7 @@ load the hold at the edge after the synchronized ``rst_n`` ends. With
 ``rst_n`` released eight cycles after ``trst_n`` falls, that is the eleventh
 edge, and the hold is known from the seventh. The sequence is
 therefore the same as in release 1.2, and the four-state reset run from X on
-the 1.3 netlist leaves no control output unknown. The MBIST run bit has no
+the 1.3 and 1.4 netlists leaves no control output unknown. The MBIST run bit has no
 asynchronous reset either. It is
 cleared by a falling edge of ``tck`` while the TAP is in reset, so ``tck``
 must run during ``trst_n``. A chip that never uses the TAP can hold
@@ -231,23 +297,38 @@ ports                                     input delay   output delay  load
 ========================================  ============  ============  ====================
 
 ``rst_n`` and ``trst_n`` have no budget (see Resets). The same delays apply
-in every mode. The worst port margins of the release layout are +220.5 ps of
-output setup at SS (``fab_req_len[4]``), +9.3 ps of hold at FF
-(``ahb_hwdata[20]`` into the AHB-Lite slave's SLB write data) and +54.8 ps of
-output hold at FF (``fab_wd_strb[12]``), and the worst setup of any path is
-+143.4 ps at SS on ``fab_ack_tag[5]`` into the put path, from the sign-off
-report of the release run. Release 1.2 gave +218.7, +8.9 and +55.1 ps, and
-+144.3 ps of setup inside the block. Release 1.1 gave +220.5, +8.6 and
-+55.4 ps, and +143.6 ps on ``fab_ack_tag[5]``.
+in every mode and at both grades, in picoseconds: the neighbours are not
+assumed faster at 1,066.7 MHz, so the inside share of each port path is
+134.5 ps smaller there (Tomar-MFC timing constraints, Port budgets at both
+grades). The worst port margins of the release layout, from the sign-off
+reports of the release run, are:
+
+=================================  ===========  ===========  ========================================
+margin                             933 MHz      1,066.7 MHz  path
+=================================  ===========  ===========  ========================================
+worst setup of any path, SS        +186.4 ps    +51.9 ps     ``fab_rsp_data[122]`` into the get path
+output setup, SS                   +240.3 ps    +105.8 ps    ``fab_req_len[4]``
+hold, FF                           +9.3 ps      +9.3 ps      ``ahb_hwdata[20]`` into the AHB-Lite
+                                                             slave's SLB write data
+output hold, FF                    +54.9 ps     +54.9 ps     ``fab_wd_strb[12]``
+=================================  ===========  ===========  ========================================
+
+Release 1.3 gave +143.4 ps of setup (+8.9 ps at 1,066.7 MHz) on
+``fab_ack_tag[5]`` into the put path, +220.5 ps of output setup, +9.3 ps of
+hold and +54.8 ps of output hold. Release 1.2 gave +218.7, +8.9 and +55.1
+ps, and +144.3 ps of setup inside the block. Release 1.1 gave +220.5, +8.6
+and +55.4 ps, and +143.6 ps on ``fab_ack_tag[5]``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3 into
-``build/mfc_eco/handoff/``, from the ECO's database, SPEF and GDS
+``make handoff`` writes the views of release 1.4 into
+``build/mfc_eco/handoff/``, from the speed ECO's database, SPEF and GDS
 (``make handoff LAYOUT=mfc`` writes release 1.1's into ``build/mfc/handoff/``).
 The abstract and the pin order are also committed under ``views/``, and are
-the same for both releases.
+the same for both releases. The abstract leaves out the threshold-voltage
+implant layers, which say nothing to a router and would change with the
+flavours of the cells inside.
 
 ===========================  ==============================================  ==============================================
 file                         holds                                           leaves out
@@ -261,9 +342,10 @@ file                         holds                                           lea
                                                                              antenna rules)
 ``mfc.spef``                 one extraction of the routed layout, for the    separate RC corners: the kit has one set of
                              maximum and the minimum RC corner               extraction rules
-``mfc_<mode>.sdc``           the constraints of func, shift, capture and
-                             bist, with the clocks propagated through the
-                             built trees
+``mfc_<mode>_<grade>.sdc``   the constraints of func, shift, capture and     the other grade: ``_933`` files set ``clk``
+                             bist, with the clocks propagated through the    to 1.072 ns, ``_1067`` files to 0.9375 ns,
+                             built trees, one set for each grade             each bounding the asynchronous inputs by
+                                                                             its own grade's period (1.1: ``_933`` only)
 ``mfc_<mode>_<corner>.lib``  port timing of func, shift and capture at       the paths inside the block, the input
                              ``ss``, ``tt`` and ``ff``, one session each;    driving cell, and ``scan_en`` in func and
                              in shift, ``scan_en`` has setup and hold arcs   capture, which hold it constant; bist has
@@ -291,13 +373,13 @@ port path reaches them, so no port arc is missing for them.
 The ``tck`` minimum period of the models (1252.4 ps at SS) comes from a
 half-cycle path. The TAP's instruction register loads on the falling edge of
 ``tck`` and feeds the status shift register, which loads on the rising edge.
-On the release layout (1.3) the worst such path, from
+On the layout of release 1.3 the worst such path, from
 ``u_tap.instruction[1]`` to ``u_tap.status_shift[5]``, has 19,380.65 ps of
 slack in func at SS against the 20 ns half period, so it needs 619.35 ps of
 the half period after a clock reconvergence credit of 6.63 ps. The model
 writer doubles the path without the credit, 2 x (619.35 + 6.63) = 1252.0 ps,
 which agrees with the model's 1252.4 ps within 0.4 ps. With a 50% duty cycle
-``tck`` may therefore not run faster than 1252.4 ps. Neither ECO touched the
-TAP or the ``tck`` part of chain 8, and the 1.1 and 1.2 models give the same
-figure. The 1.0 figures (1121.9 ps in
+``tck`` may therefore not run faster than 1252.4 ps. Neither functional ECO
+touched the TAP or the ``tck`` part of chain 8, and the 1.1, 1.2 and 1.4
+models give the same figure; the path was not timed again by hand on 1.4. The 1.0 figures (1121.9 ps in
 the model against 1104.9 ps) were not derived again on the 1.0 layout.

@@ -3,8 +3,10 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-release 1.3 holds 17,495 registers (17,489 in release 1.1, 17,492 in release
-1.2 after the link-window ECO, and three more from the reset-window ECO).
+release 1.4 holds 17,495 registers (17,489 in release 1.1, 17,492 in release
+1.2 after the link-window ECO, three more from the reset-window ECO of 1.3,
+and none from the speed ECO of 1.4, which only swapped cells to faster
+threshold voltages).
 17,484 of them are scan flops
 (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two lockup latches
 (``DLLx1_ASAP7_75t_R``, one resized to ``DLLx2`` by the repair) stand where a chain passes between ``clk`` and ``tck``. The
@@ -73,8 +75,11 @@ Shift runs ``clk`` and ``tck`` at 100 MHz from one source, rising together,
 with ``scan_en`` high. A load of the longest chain takes 1,097 shifts
 (10.96 us), and the unload of one pattern overlaps the load of the next.
 
-Launch and capture are two ``clk`` pulses 1.072 ns apart with ``scan_en``
-low. ``scan_en`` changes only in dead cycles between the last shift and the
+Launch and capture are two ``clk`` pulses one at-speed period apart with
+``scan_en`` low: 1.072 ns at 933 MHz and 0.9375 ns at 1,066.7 MHz, the speed
+grade that the chip runs (plan, Release 1.4: the 8,533 MT/s speed grade). The
+capture constraints of each grade (``mfc_capture_933.sdc``,
+``mfc_capture_1067.sdc``) time the capture at that period. ``scan_en`` changes only in dead cycles between the last shift and the
 launch pulse, and its buffer tree must settle within one shift cycle (10 ns),
 because the constraints hold it constant at speed. In shift it is timed
 into the clock gates' test pins against its 4 ns budget. In the capture mode the two clocks are asynchronous and the paths
@@ -229,7 +234,10 @@ Procedure
 ~~~~~~~~~
 
 The TAP must have been reset, ``scan_en`` must be 0, and ``clk`` and ``tck``
-run at 933 MHz and 25 MHz.
+run at the grade's speed and 25 MHz: 933 MHz or 1,066.7 MHz on ``clk``. The
+MBIST constraints of each grade (``mfc_bist_933.sdc``, ``mfc_bist_1067.sdc``)
+time the engine and the collars at that period. The run takes the same
+number of ``clk`` cycles at either grade.
 
 1. Scan IR with ``1001`` (MBIST_CTRL) and DR with 1. The run bit is set at
    Update-DR.
@@ -307,12 +315,16 @@ The gate-level runs simulate the final netlist without taps and fill, with
 the kit's cell models (the clock gate among them), the project's SRAM models
 and no delays, in four states from an all-X start. They passed on the layout
 of release 1.1 (run record Release 1.1, Release run), on that of release 1.2
-(run record Link-window ECO) and pass on that of release 1.3 (run record
-Reset-window ECO), each with its own chains and link windows. The figures
-below are from the 1.3 layout.
+(run record Link-window ECO), on that of release 1.3 (run record
+Reset-window ECO) and pass on that of release 1.4 (run record Speed ECO),
+each with its own chains and link windows. The figures below are from the
+1.4 layout and equal those of 1.3: the speed ECO changed threshold voltages
+only, and the runs have no delays, so they do not depend on the speed
+grade. The SLVT and LVT cells are simulated with the RVT cells' models,
+which have the same function.
 
 =======  ======================================================  ==================================================
-run      stimulus                                                result on the 1.3 layout
+run      stimulus                                                result on the 1.4 layout
 =======  ======================================================  ==================================================
 scan     TAP reset, SCAN_MODE, 4,476 shifts at 10 ns on both     every chain shifts at its traced length and
          clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
@@ -358,6 +370,7 @@ release  minimum ``rst_n``  7-edge          MBIST start ended   options
 1.1      11, 9              10, 8           8, 6                8, 6
 1.2      12, 12             11, 11          9, 9                9, 9
 1.3      13, 13             12, 12          12, 12              12, 12
+1.4      13, 13             12, 12          12, 12              12, 12
 =======  =================  ==============  ==================  ============
 
 Each pair gives ``fab_link_up`` and then ``rfl_link_up``. Release 1.1 passes
@@ -433,16 +446,23 @@ What has not been shown
   not how many faults a pattern set would detect.
 * Every mode is timed by static timing only, at SS, TT and FF on the routed
   parasitics, and no run simulates scan or MBIST with delays. The worst
-  figures per mode are below (sign-off report of the 1.3 release run, in ps).
+  figures per mode at each grade are below (sign-off reports of the 1.4
+  release run, ``mfc_eco`` and ``mfc_1067``, in ps; shift runs at 100 MHz
+  at both grades, and only its bounds on ``rst_n`` and ``trst_n`` follow the
+  grade).
 * MBIST ran on simulation models of the macros. It shows the engine, the
   collars and the TAP path, not the memories. The macros have typical timing
   views only, so every path through them is an estimate.
 
-=======  ================  ===========  ==========
-mode     ``clk``, ``tck``  setup at SS  hold at FF
-=======  ================  ===========  ==========
-func     1.072 ns, 40 ns   +143.4       +9.3
-shift    10 ns, 10 ns      +591.8       +9.4
-capture  1.072 ns, 40 ns   +143.7       +9.4
-bist     1.072 ns, 40 ns   +143.4       +9.3
-=======  ================  ===========  ==========
+=======  ===================  ===========  ===========  ===========  ===========
+mode     ``clk``, ``tck``     setup at SS  setup at SS  hold at FF,  setup at SS
+                              933 MHz      1,066.7 MHz  both         1.3, 933 MHz
+=======  ===================  ===========  ===========  ===========  ===========
+func     1.072 or 0.9375 ns,  +186.4       +51.9        +9.3         +143.4
+         40 ns
+shift    10 ns, 10 ns         +591.8       +457.3       +9.4         +591.8
+capture  1.072 or 0.9375 ns,  +186.6       +52.1        +9.4         +143.7
+         40 ns
+bist     1.072 or 0.9375 ns,  +186.4       +51.9        +9.3         +143.4
+         40 ns
+=======  ===================  ===========  ===========  ===========  ===========

@@ -134,6 +134,69 @@ unit                               RVT to LVT  LVT to SLVT
 total                              1,115       70
 =================================  ==========  ===========
 
+Each round's swaps by unit and threshold voltage (the stage's round table):
+
+=====  ===========  ================================  =====
+round  swap         unit                              cells
+=====  ===========  ================================  =====
+1      L to SL      ``u_core.back.fabric_request``    1
+1      L to SL      ``u_core.back.get_path``          9
+1      L to SL      ``u_core.dispatch.u_refill``      4
+1      L to SL      ``u_core.dispatch.u_tlb``         9
+1      L to SL      ``u_core.back.g_tracker[0]``      2
+1      L to SL      ``u_core.dispatch.g_context[0]``  10
+1      L to SL      ``u_core.dispatch.g_context[1]``  13
+1      R to L       ``u_core.back.fabric_request``    7
+1      R to L       ``u_core.back.get_path``          371
+1      R to L       ``u_core.back.put_path``          136
+1      R to L       ``u_core.dispatch.u_list``        8
+1      R to L       ``u_core.dispatch.u_refill``      132
+1      R to L       ``u_core.dispatch.u_tlb``         14
+1      R to L       ``u_core.front.intake``           14
+1      R to L       ``u_core.front.queue``            170
+1      R to L       ``u_core.front.registers``        31
+1      R to L       ``u_core.front.tag_groups``       49
+1      R to L       ``u_core.back.g_tracker[0]``      49
+1      R to L       ``u_core.back.g_tracker[1]``      6
+1      R to L       ``u_core.dispatch.g_context[0]``  31
+1      R to L       ``u_core.dispatch.g_context[1]``  23
+2      L to SL      ``u_core.back.fabric_request``    1
+2      L to SL      ``u_core.back.get_path``          2
+2      L to SL      ``u_core.dispatch.u_tlb``         2
+2      L to SL      ``u_core.front.registers``        3
+2      L to SL      ``u_core.dispatch.g_context[0]``  4
+2      R to L       ``u_core.back.get_path``          16
+2      R to L       ``u_core.back.put_path``          1
+2      R to L       ``u_core.dispatch.u_tlb``         6
+2      R to L       ``u_core.back.g_tracker[1]``      1
+3      L to SL      ``u_core.back.get_path``          1
+3      R to L       ``u_core.back.get_path``          18
+3      R to L       ``u_core.back.put_path``          1
+3      R to L       ``u_core.dispatch.u_tlb``         5
+3      R to L       ``u_core.back.g_tracker[1]``      1
+4      L to SL      ``u_core.back.get_path``          2
+4      L to SL      ``u_core.back.g_tracker[1]``      1
+4      R to L       ``u_core.back.put_path``          2
+4      R to L       ``u_core.dispatch.u_tlb``         3
+5      R to L       ``u_core.back.get_path``          3
+5      R to L       ``u_core.back.put_path``          1
+5      R to L       ``u_core.back.g_tracker[1]``      1
+6      L to SL      ``u_core.back.get_path``          1
+6      R to L       ``u_core.back.get_path``          2
+6      R to L       ``u_core.back.put_path``          1
+7      L to SL      ``u_core.back.get_path``          1
+7      R to L       ``u_core.back.get_path``          3
+7      R to L       ``u_core.back.put_path``          1
+8      L to SL      ``u_core.back.get_path``          1
+8      R to L       ``u_core.back.put_path``          2
+9      R to L       ``u_core.back.put_path``          1
+10     R to L       ``u_core.back.put_path``          1
+11     R to L       ``u_core.back.put_path``          1
+12     L to SL      ``u_core.back.put_path``          3
+13     R to L       ``u_core.back.put_path``          1
+14     R to L       ``u_core.back.put_path``          2
+=====  ===========  ================================  =====
+
 The stage's table after the rounds holds no endpoint below +50 ps. No swap
 needed a new footprint, so no net was routed again and no resizing was
 tried. Sign-off's frozen check of both 1.4 configurations against the 1.3
@@ -198,3 +261,19 @@ What failed or went unchecked
   speed.
 * No bench run models a fabric with a 220-cycle round trip (design review,
   row J4).
+
+Release run
+-----------
+
+The first release run, from a fresh clone of ``8bcd062`` with an empty build
+folder (``make -j4 signoff SIGNOFF_FLAGS=--release``, then ``make
+handoff``), rebuilt 1.1, both functional ECOs and the speed ECO with DEFs,
+chains and swap list equal to this session's byte for byte, and gave
+SIGNOFF PASS for ``mfc`` (30 passed; frozen, antenna, levels, faults N/A)
+and ``mfc_eco`` (31 passed; antenna, levels, faults N/A), and every own
+check passed on both layouts (release equivalence 17,489 of 17,489). It
+failed ``mfc_1067``: the sign-off target did not make that configuration's
+design description, which only ``make eco-sources`` made, so every check
+but lock and rebuilt stopped with "there is no file
+build/mfc_1067/design.json" (exit 2 after 4,873 s). Commit ``3b0d732``
+makes it a prerequisite of ``make signoff``.
