@@ -277,3 +277,32 @@ design description, which only ``make eco-sources`` made, so every check
 but lock and rebuilt stopped with "there is no file
 build/mfc_1067/design.json" (exit 2 after 4,873 s). Commit ``3b0d732``
 makes it a prerequisite of ``make signoff``.
+
+The second release run, from a fresh clone of ``3b0d732`` with an empty build
+folder (``make -j4 signoff SIGNOFF_FLAGS=--release``, then ``make handoff``),
+exited 0 after 7,084 s. Its 1.1, 1.3 and 1.4 DEFs and the 1.4 chains equal
+this session's byte for byte, and its hand-off abstract and pin order equal
+the committed ones. The last lines of the three sign-off reports:
+
+::
+
+    SIGNOFF PASS mfc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mfc_eco: 31 passed; not applicable: antenna, levels, faults
+      figures: power_mw=76.41 period_ns=1.072 setup_slack_ns=0.18635 hold_slack_ns=0.009294
+    SIGNOFF PASS mfc_1067: 31 passed; not applicable: antenna, levels, faults
+      figures: power_mw=87.193 period_ns=0.9375 setup_slack_ns=0.05185 hold_slack_ns=0.009294
+      bench_bist_cycles=3305 bench_fab_link_low_cycles=13 bench_rfl_link_low_cycles=13
+
+The own checks, on both layouts (1.1, then 1.4):
+
+::
+
+    cells 83931: RVT 78157, LVT 5704, SLVT 70 (0.1%)      SLVT share: PASS (1.4)
+    floorplan check: PASS (both)
+    clock report: checks passed (both)
+    gate scan: PASS, gate capture: PASS, gate bist: PASS, gate reset: PASS (both)
+    release equivalence: EQUIVALENT (exit 0), 17489 of 17489 registers paired
+
+The ``mfc_1067`` run took the figures recorded for it in ``8bcd062`` and
+passed its record check. Commits after ``3b0d732`` change docs and run
+records only.

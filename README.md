@@ -17,12 +17,17 @@ second functional ECO, on the routed 1.2 database, that holds both links low
 at least 12 cycles after every functional reset, including an MBIST start that
 `trst_n` ends at once (9 cycles on 1.2) and an `rst_n` that the synchronizer
 sees one edge short (11 on 1.2) (the plan, Release 1.3: link window after
-every functional reset).
+every functional reset). Release 1.4 serves the 8,533 MT/s speed grade as
+well: a timing ECO on the routed 1.3 database swaps 1,184 cells to faster
+threshold voltages in place (1,115 RVT to LVT, 70 LVT to SLVT, no wire
+changed), so that the one layout keeps +51.9 ps of setup at SS with `clk` at
+1,066.7 MHz (0.9375 ns), where 1.3 kept +8.9 ps, and +186.4 ps at 933 MHz
+(the plan, Release 1.4: the 8,533 MT/s speed grade).
 
-Release 1.3 is signed off at commit `700c4bd`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) rebuilt the 1.1 database, applied both ECOs and gave SIGNOFF PASS for both `mfc` (release 1.1's layout) and `mfc_eco` (release 1.3's), with every own check passing on both layouts (run record Reset-window ECO, Release run).
+Release 1.4 is signed off at commit `3b0d732`: its release run (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder, then `make handoff`) rebuilt the 1.1 database, applied both functional ECOs and the speed ECO, and gave SIGNOFF PASS for `mfc` (release 1.1's layout), `mfc_eco` (release 1.4's at 933 MHz) and `mfc_1067` (release 1.4's at 1,066.7 MHz), with every own check passing on both layouts (run record Speed ECO, Release run).
 
 The RTL stays frozen at the 1.1 RTL of commit `9dfe528`, with the 1.1 outline
-(the plan, RTL freeze). The ECOs' RTL changes live only in the patches
+(the plan, RTL freeze). The functional ECOs' RTL changes live only in the patches
 `eco/rtl.patch` and `eco/rtl_reset.patch`, and their bench changes in
 `eco/tb.patch` and `eco/tb_reset.patch`, which the ECO targets apply in that
 order to copies. An RTL change
@@ -33,37 +38,38 @@ message.
 
 ## Targets and results
 
-Figures are from the release run of 1.3 (run record Reset-window ECO) unless
-another run is named.
+Figures are from the release run of 1.4 (run record Speed ECO), at each speed
+grade where the grade matters, unless another run is named.
 
-| target | requirement | measured |
-|---|---|---|
-| workload power | at most 82.0 mW (from release 1.1) | 76.4 mW at TT, func (94.5 mW in 1.0) |
-| clock at SS, 0.63 V, 100 C | 1.072 ns, setup at least +50 ps at SS, hold at FF | setup +143.4 ps at SS, hold +9.3 ps at FF, all four modes (1.2: +144.3 and +8.9 ps; 1.1: +143.6 and +8.6 ps) |
-| cells | at most 100,000 (locked) | 64,614 synthesized from the twice-patched RTL (66,087 for 1.2's copy, 65,980 in 1.1, 76,871 in 1.0); the two ECOs add 8 and 7 cells to the 1.1 layout (83,931 in the final netlist) |
-| outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.9% utilization |
-| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation |
-| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows) |
-| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv and rtl pass on both layouts (the ECOs' against the twice-patched RTL); `make release-equivalence` passes (17,489 of 17,489 registers paired) |
-| scan | 16 chains within 2% | 16 chains of 1,092 to 1,097 flops; shift and capture pass on the final netlist, with gated flops predicted from their gates; every gated register timed in shift |
-| BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit, no fail flag |
-| reset | no control output unknown after reset | passes in four states, at power-up and for each reset alone during traffic |
-| throughput | 99 beats per 100 cycles each way | get 100, put 100 |
-| coverage | 90% of lines and branches | 98.9% lines, 97.0% branches (1.1: 98.8% and 96.8%) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20, with the release testbench alone (1.1, 1.2 and 1.3) |
-| static IR drop | 2.4% at workload power | 1.97% on VDD, 1.74% on VSS at 76.4 mW |
-| link windows | both links low at least 12 cycles after every functional reset (release 1.3) | at least 12 and 12 cycles over every bench run and on the final netlist, from an `rst_n` seen one edge short and an MBIST start ended at `k = 0` (13 after a minimum `rst_n`); 1.2 gave 9 and 9, 1.1 gave 8 and 6 |
-| SLVT share | at most 32% | 0% (RVT and LVT only) |
-| clock skew | 60 ps between register clock pins at SS | 42.4 ps (clk), 20.7 ps (tck), gated branches included |
+| target | requirement | 933 MHz (`mfc_eco`) | 1,066.7 MHz (`mfc_1067`) |
+|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | setup at least +50 ps at SS in every at-speed mode, hold at FF | 1.072 ns: setup +186.4 ps (func, bist), +186.6 ps (capture), hold +9.3 ps; 1.3 gave +143.4 and +9.3 ps | 0.9375 ns: setup +51.9 ps (func, bist), +52.1 ps (capture), hold +9.3 ps; 1.3 gave +8.9 and +9.3 ps |
+| workload power | at most 82.0 mW at 933 MHz, 93.7 mW at 1,066.7 MHz | 76.41 mW at TT, func, workload at 1.072 ns (94.5 mW in 1.0) | 87.19 mW at TT, func, workload at 0.9375 ns |
+| static IR drop | 2.4% on each rail at workload power | 1.97% on VDD, 1.74% on VSS | 2.25% on VDD, 1.98% on VSS |
+| SLVT share | at most 32% | 0.08% (70 of 83,931 cells; 5,704 LVT); 1.3 had none | the same netlist |
+| cells | at most 100,000 (locked) | 64,614 synthesized from the twice-patched RTL (65,980 in 1.1, 76,871 in 1.0); the functional ECOs add 8 and 7 cells to the 1.1 layout and the speed ECO none (83,931 in the final netlist) | the same |
+| outline | height 1.3 x width, 54% (band 53 to 55%), die at most the locked ceiling | die 181.548 x 235.980 um (42,842 um2), 53.9% utilization | the same |
+| signal layers | M1 to M7 | M2 to M7, no overflow, no router violation; the speed ECO changed no wire | the same |
+| DRC and LVS | no class beyond a stock block's | both pass (DRC on sampled windows), the SLVT cells from their own GDS | the same |
+| equivalence | netlist equal to the RTL; 1.1 RTL equal to 1.0 with gates as enables | equiv and rtl pass on both layouts (the ECOs' against the twice-patched RTL); `make release-equivalence` passes (17,489 of 17,489 registers paired) | equiv and rtl pass |
+| frozen | 1.4 keeps 1.3's logic, pins, placement, clock tree and every metal and via layer | 1,184 cells resized, none added, removed or moved, no net rerouted | the same |
+| scan | 16 chains within 2% | 16 chains of 1,092 to 1,097 flops; shift and capture pass on the final netlist; capture at speed | capture at 0.9375 ns in the capture mode |
+| BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit at gate level, no fail flag | the bench's MBIST run reads done after 3,305 cycles (2,892 at 933 MHz) |
+| reset | no control output unknown after reset | passes in four states, at power-up and for each reset alone during traffic | the bench's reset runs pass at 0.9375 ns; sign-off's gate-level runs pass from four starts |
+| link windows | both links low at least 12 cycles after every functional reset | at least 12 and 12 over every bench run and on the final netlist; 1.2 gave 9 and 9, 1.1 gave 8 and 6 | at least 12 and 12 over every bench run |
+| throughput | 99 beats per 100 cycles each way | get 100, put 100 | get 100, put 100 (a 192-cycle round trip is 180 ns here; see the integration notes, Speed grades) |
+| coverage | 90% of lines and branches | 98.9% lines, 97.0% branches | 98.9% lines, 97.0% branches |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20, with the release testbench alone | 28 of 30 and 17 of 20 |
+| clock skew | 60 ps between register clock pins at SS | 42.4 ps (clk), 20.7 ps (tck), gated branches included; the tree is 1.3's | the same tree |
 
 Figures through the SRAMs rest on typical-only macro models and are
 estimates. Each run and its report lines are in `runs/`.
 
 ## Release
 
-Signed off: release 1.3, the reset-window ECO, at commit `700c4bd`, with SIGNOFF PASS for `mfc_eco` and for `mfc` in its release run and every own check passing on both layouts (run record Reset-window ECO). The previous release, 1.2, the link-window ECO at commit `cc158f5` (run record Link-window ECO), is the second ECO's start: `make eco-link` rebuilds its routed database, and the second ECO is a scripted stage on it. Release 1.1, the clock-gated design at commit `3bc3b97` (run record Release 1.1: clock gating), is the start of both ECOs: its routed database is rebuilt by `make final`. Release 1.0, the RTL and layout D at commit `f24e105` (run record Closure from a clean checkout), stays buildable by checking out that commit.
+Signed off: release 1.4, the speed ECO, at commit `3b0d732`, with SIGNOFF PASS for `mfc`, `mfc_eco` and `mfc_1067` in its release run and every own check passing on both layouts (run record Speed ECO). `make eco-speed` builds it from the routed 1.3 database. The previous release, 1.3, the reset-window ECO at commit `700c4bd` (run record Reset-window ECO), is the speed ECO's start: `make eco-reset` rebuilds its routed database and DEF. Release 1.2, the link-window ECO at commit `cc158f5` (run record Link-window ECO), is the second ECO's start: `make eco-link` rebuilds it. Release 1.1, the clock-gated design at commit `3bc3b97` (run record Release 1.1: clock gating), is the start of the ECOs: its routed database is rebuilt by `make final`. Release 1.0, the RTL and layout D at commit `f24e105` (run record Closure from a clean checkout), stays buildable by checking out that commit.
 
-`make handoff` builds release 1.3's views from the ECO's database, SPEF and GDS into `build/mfc_eco/handoff/`: the GDS, the netlist with and without physical-only cells, the abstract LEF, the SPEF, each mode's SDC, Liberty of func, shift and capture at SS, TT and FF, and the pin order. `make handoff LAYOUT=mfc` builds release 1.1's. The integration notes list what each view holds, and the test description gives the tests. `signoff/pending` is empty.
+`make handoff` builds release 1.4's views from the speed ECO's database, SPEF and GDS into `build/mfc_eco/handoff/`: the GDS, the netlist with and without physical-only cells, the abstract LEF and the pin order (both equal to release 1.1's), the SPEF, each mode's SDC for each grade (`mfc_MODE_933.sdc`, `mfc_MODE_1067.sdc`), Liberty of func, shift and capture at SS, TT and FF (the same at both grades), and the SRAM arc table. `make handoff LAYOUT=mfc` builds release 1.1's. The integration notes list what each view holds and which SDC goes with which grade, and the test description gives the tests. `signoff/pending` is empty.
 
 ## Layout of the repository
 
@@ -92,6 +98,7 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
     make final                   # clock tree, routing, ECO and the merged GDS of release 1.1
     make eco-link                # release 1.2: the link-window ECO on the routed 1.1 database
     make eco-reset               # release 1.3: the reset-window ECO on the routed 1.2 database
+    make eco-speed               # release 1.4: the speed ECO on the routed 1.3 database, and its GDS
     make equivalence             # placed netlist against the RTL
     make early                   # sign-off's constraint and tap checks on the placed layout
     make check-floorplan         # the floorplan and scan targets
@@ -100,9 +107,11 @@ the tools listed in `tools/README.rst`, OpenROAD, KLayout and Verilator.
 
 `make signoff` rebuilds both layouts and the hand-off views from the
 checkout, runs `signoff run signoff/mfc.toml` (release 1.1's layout) and
-`signoff run signoff/mfc_eco.toml` (release 1.3's) side by side, then the
-project's own checks on each layout, and fails when any of them fails
-(`SIGNOFF_FLAGS=--release` gives the release run). `make own-checks
+`signoff run signoff/mfc_eco.toml` (release 1.4's at 933 MHz) side by side,
+then `signoff run signoff/mfc_1067.toml` (release 1.4's at 1,066.7 MHz)
+beside the project's own checks on each layout, and fails when any of them
+fails (`SIGNOFF_FLAGS=--release` gives the release run). Three sign-off runs
+at once need more memory than the machine's 47 GB. `make own-checks
 LAYOUT=mfc` or `LAYOUT=eco` runs the checks of one layout, and the
 gate-level reset run takes that layout's link windows:
 
@@ -115,7 +124,7 @@ gate-level reset run takes that layout's link windows:
 | scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar, and on the single-port collars' own pin nets, change that collar's bypass register |
 | release equivalence | `release-equivalence` | the 1.1 RTL equal to release 1.0 (commit `f24e105`), register by register, with each clock gate read as an enable; run once, since the ECO's patch differs from 1.0 by design |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
-| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least its window after every functional reset (the least over the run's cases: 8 and 6 cycles on 1.1, 12 and 12 on 1.3), and up within eight cycles of the end of an `rst_n` |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least its window after every functional reset (the least over the run's cases: 8 and 6 cycles on 1.1, 12 and 12 on 1.4), and up within eight cycles of the end of an `rst_n` |
 
 The constraints set no slew limit on clock paths, so no clock slew check of
 the project's own applies. The block is one level, so flat timing across a
@@ -141,6 +150,6 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run signoff/mfc.toml --only lock,design,bench,mutants,coverage`,
 applies the ECO's patches and runs `signoff run signoff/mfc_eco.toml --only
-lock,design,bench`, then the project's Python tests, the flow through placement, the equivalence check,
+lock,design,bench` and `signoff run signoff/mfc_1067.toml --only lock,design`, then the project's Python tests, the flow through placement, the equivalence check,
 the early sign-off run and the floorplan check, and fails when any of them
 fails.
