@@ -5,7 +5,6 @@ FLOW_DIR := $(abspath flow)
 include flow/config.mk
 include tools/tools.mk
 include tools/gatesim.mk
-include tools/release_equivalence.mk
 
 RTL_FILES ?= rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/mfc_func.sdc
@@ -28,61 +27,33 @@ STAGES := $(abspath $(BUILD))/$(TOP)
 SYNTH_DIR := $(STAGES)/synth
 FLOORPLAN_DIR := $(STAGES)/floorplan
 PLACE_DIR := $(STAGES)/place
+SPARE_DIR := $(STAGES)/spares
 CTS_DIR := $(STAGES)/cts
 ROUTE_DIR := $(STAGES)/route
 ECO_DIR := $(STAGES)/eco
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
-# LAYOUTS
-# Release 1.1's layout (mfc) and the layout of the ECOs on it (eco) each have a database,
-# netlist, SPEF, GDS and scan chains. The own checks and the hand-off views read the one that
-# LAYOUT names. The ECOs' layout is release 1.4, so it is the default. The layouts of releases
-# 1.2 (the link-window stage) and 1.3 (the reset-window stage) are kept as the starts of the
-# stages after them. The speed ECO changes no scan chain, so 1.4's chains are 1.3's.
-ECO_STAGES := $(abspath $(BUILD))/mfc_eco
-ECO_LAYOUT_DIR := $(ECO_STAGES)/layout
-ECO_RESET_DIR := $(ECO_STAGES)/reset
-ECO_SPEED_DIR := $(ECO_STAGES)/speed
-ECO_FINAL_DIR := $(ECO_STAGES)/final
-
-# Release 1.4 holds SLVT cells, so its sessions and checks also read the SLVT views.
-SPEED_KIT = SLOW_LIBS='$(SLOW_LIBS) $(SLVT_SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS) $(SLVT_FAST_LIBS)' \
-    TYPICAL_LIBS='$(TYPICAL_LIBS) $(SLVT_TYPICAL_LIBS)' CELL_LEF='$(CELL_LEF) $(SLVT_CELL_LEF)'
-
-LAYOUT ?= eco
-ifeq ($(LAYOUT),mfc)
-LAYOUT_STAGES := $(STAGES)
+# LAYOUT
+# The own checks, the gate-level runs and the hand-off views read the final layout: the ECO
+# stage's database and the final DEF, netlist, SPEF and GDS. Each link stays low at least 12
+# cycles after every functional reset (Tomar-MFC interface, Fabric transfers and Translation).
+# The constraints are handed off for both speed grades.
 LAYOUT_ODB := $(ECO_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(FINAL_DIR)
 LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
-LAYOUT_KIT =
 LAYOUT_SLOW_LIBS = $(SLOW_LIBS)
 LAYOUT_CELL_LEF = $(CELL_LEF)
-LINK_WINDOWS = +fab_link_low_cycles=8 +rfl_link_low_cycles=6
-# Release 1.1 is a 933 MHz layout; its constraints are handed off for that grade only.
-HANDOFF_GRADES = 933=$(CLK_PERIOD_PS)
-else ifeq ($(LAYOUT),eco)
-LAYOUT_STAGES := $(ECO_STAGES)
-LAYOUT_ODB := $(ECO_SPEED_DIR)/$(TOP).odb
-LAYOUT_FINAL := $(ECO_FINAL_DIR)
-LAYOUT_CHAINS := $(ECO_RESET_DIR)/scan_chains.txt
-LAYOUT_KIT = $(SPEED_KIT)
-LAYOUT_SLOW_LIBS = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
-LAYOUT_CELL_LEF = $(CELL_LEF) $(SLVT_CELL_LEF)
 LINK_WINDOWS = +fab_link_low_cycles=12 +rfl_link_low_cycles=12
-HANDOFF_GRADES = 933=$(CLK_PERIOD_PS) 1067=$(FAST_GRADE_PERIOD_PS)
-else
-$(error LAYOUT is mfc or eco, not $(LAYOUT))
-endif
+HANDOFF_GRADES = 933=$(SLOW_GRADE_PERIOD_PS) 1067=$(CLK_PERIOD_PS)
 NETLIST = $(LAYOUT_FINAL)/$(TOP).v
 CHAINS = $(LAYOUT_CHAINS)
-GATE_BUILD = $(BUILD)/gate/$(LAYOUT)
+GATE_BUILD = $(BUILD)/gate
 
-.PHONY: eco-sources eco-synth eco-link eco-reset eco-speed handoff-views own-checks all synth floorplan place cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence release-equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: grade-design handoff-views own-checks all synth floorplan place spares cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: spares
 
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its input files and the settings that it reads. It is
@@ -145,6 +116,24 @@ $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DIR)/$(TOP).def
 
+# SPARE CELLS
+# Groups of spare cells for metal-only ECOs on a regular grid over the placed standard cells,
+# before the clock tree (plan, Release 2.0: base respin with spare cells).
+SPARE_SETTINGS = $(PLACE_SETTINGS) SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
+    SPARE_GROUP='$(SPARE_GROUP)' SPARE_TIE=$(SPARE_TIE)
+
+$(SPARE_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(PLACE_DIR)/$(TOP).odb flow/spares.tcl,$(SPARE_SETTINGS))
+
+$(SPARE_DIR)/$(TOP).def: $(SPARE_DIR)/inputs.sha
+	ODB=$(PLACE_DIR)/$(TOP).odb SDC_FILE=$(abspath $(SDC_FILE)) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(SPARE_DIR) REPORTS_DIR=$(SPARE_DIR) \
+	$(LAYOUT_CMD) flow/spares.tcl > $(SPARE_DIR)/spares.log 2>&1 \
+	    || { tail -40 $(SPARE_DIR)/spares.log; exit 1; }
+	grep -E '^(spares|check)' $(SPARE_DIR)/spares.log
+
+spares: $(SPARE_DIR)/$(TOP).def
+
 # CLOCK TREE
 # Each mode's constraints source the shared file and the sign-off Tcl library, so both count as inputs.
 SDC_INPUTS = $(foreach mode,$(MODES),constraints/mfc_$(mode).sdc) constraints/mfc.sdc $(SDC_DIR)/sdc.tcl
@@ -153,11 +142,11 @@ CTS_SETTINGS = $(PLACE_SETTINGS) MODES='$(MODES)' FAST_LIBS='$(FAST_LIBS)' CLOCK
     PORT_BUFFER=$(PORT_BUFFER)     CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) CTS_OPTIONS='$(CTS_OPTIONS)' \
     SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)'
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).def FORCE
-	$(call stamp,$(PLACE_DIR)/$(TOP).odb $(SDC_INPUTS) $(CTS_SCRIPTS),$(CTS_SETTINGS))
+$(CTS_DIR)/inputs.sha: $(SPARE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(SPARE_DIR)/$(TOP).odb $(SDC_INPUTS) $(CTS_SCRIPTS),$(CTS_SETTINGS))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	ODB=$(PLACE_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	ODB=$(SPARE_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
 	RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR) CTS_OPTIONS='$(CTS_OPTIONS)' \
 	$(LAYOUT_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	    || { tail -40 $(CTS_DIR)/cts.log; exit 1; }
@@ -221,45 +210,37 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
 final: $(FINAL_DIR)/$(TOP).gds
 
 # SIGN-OFF
-# The configurations read the layouts from build/, so this runs on the default build folder.
-# Release 1.1 (mfc) and the ECOs' layout at 933 MHz (mfc_eco) are judged side by side. The same
-# layout at 1,066.7 MHz (mfc_1067) follows, beside the project's own checks on each layout, each
-# even where another failed: three sign-off runs at once need more than the machine's 47 GB (one
-# was stopped for memory in a trial). The gate-level simulations (scan
-# shift through every chain, capture, MBIST through the TAP and the four-state reset) take each
-# layout's final netlist and are defined with the simulator's commands.
+# The configurations read the layout from build/, so this runs on the default build folder. The
+# one layout is judged at 933 MHz (mfc) and at 1,066.7 MHz (mfc_1067) side by side, and the
+# project's own checks follow once both are done, each even where another failed: two sign-off
+# runs and the gate-level simulations at once would need more than the machine's 47 GB. The
+# gate-level simulations (scan shift through every chain, capture, MBIST through the TAP and the
+# four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG ?= signoff/mfc_eco.toml
 FAST_SIGNOFF_CONFIG ?= signoff/mfc_1067.toml
 LAYOUT_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
 SIGNOFF_LOGS := $(abspath $(BUILD))/signoff_logs
 
 # The hand-off views come first, because sign-off holds the committed abstract and pin order
-# equal to the ones just built, for 1.1 as for 1.4.
-signoff: $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
+# equal to the ones just built.
+signoff: $(FINAL_DIR)/$(TOP).gds $(FAST_GRADE_DESIGN)
 	@test "$(realpath $(BUILD))" = "$(realpath build)" \
 	    || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
-	$(MAKE) LAYOUT=mfc handoff-views
-	$(MAKE) LAYOUT=eco handoff
+	$(MAKE) handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc.log 2>&1 & slow=$$!; \
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/mfc_1067.log 2>&1 & fast=$$!; \
-	for layout in mfc eco; do \
-	    $(MAKE) LAYOUT=$$layout own-checks || status=1; \
-	done; \
-	$(MAKE) release-equivalence || { echo "own check failed: release-equivalence"; status=1; }; \
+	wait $$slow || status=1; \
 	wait $$fast || status=1; \
-	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_eco.log $(SIGNOFF_LOGS)/mfc_1067.log; \
+	$(MAKE) own-checks || status=1; \
+	cat $(SIGNOFF_LOGS)/mfc.log $(SIGNOFF_LOGS)/mfc_1067.log; \
 	exit $$status
 
 own-checks:
 	status=0; \
 	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) LAYOUT=$(LAYOUT) $$check || { echo "own check failed: $$check on $(LAYOUT)"; status=1; }; \
+	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -279,7 +260,7 @@ check-final: $(LAYOUT_FINAL)/$(TOP).gds
 # open timer. It stays phony so that its table outlives a failure.
 OPEN_TIMER = sta
 clock-report: $(LAYOUT_FINAL)/$(TOP).gds
-	$(LAYOUT_KIT) ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
+	ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
 	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(LAYOUT_FINAL) REPORTS_DIR=$(LAYOUT_FINAL) OPEN_TIMER='$(OPEN_TIMER)' \
 	$(LAYOUT_CMD) scripts/clock_report.tcl > $(LAYOUT_FINAL)/clock_report.log 2>&1 \
 	    || { grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log; tail -5 $(LAYOUT_FINAL)/clock_report.log; exit 1; }
@@ -289,7 +270,7 @@ clock-report: $(LAYOUT_FINAL)/$(TOP).gds
 # Each mode's Liberty at each corner is written in a session of its own, and one more session
 # writes the views that do not change with the corner. The sessions stay small, so that -j runs
 # them side by side.
-HANDOFF_DIR := $(LAYOUT_STAGES)/handoff
+HANDOFF_DIR := $(STAGES)/handoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_THREADS = 2
 # The bist model equals the func model in every port arc at every corner, because the two
@@ -302,7 +283,7 @@ HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 # they are written from the 933 MHz constraints and serve both grades.
 HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v \
     $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(MODES),_$(mode)_$(firstword $(subst =, ,$(grade))).sdc)))
-HANDOFF_ENV = $(LAYOUT_KIT) ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
+HANDOFF_ENV = ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
     FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(HANDOFF_DIR) REPORTS_DIR=$(HANDOFF_DIR)/reports HANDOFF_GRADES='$(HANDOFF_GRADES)'
 
 # The sessions take their thread count from their own command. A target-specific THREADS would
@@ -346,19 +327,19 @@ views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
 	@mkdir -p views
 	cp $^ views/
 
-ci-flow: place
+ci-flow: spares
 
 # EQUIVALENCE
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs one level below.
-$(STAGES)/equivalence.sha: $(PLACE_DIR)/$(TOP).def FORCE
-	$(call stamp,$(PLACE_DIR)/$(TOP).v $(RTL_FILES) $(EQUIVALENCE_JOB) scripts/remove_ports.py,$(SCAN_OUTPUTS))
+$(STAGES)/equivalence.sha: $(SPARE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(SPARE_DIR)/$(TOP).v $(RTL_FILES) $(EQUIVALENCE_JOB) scripts/remove_ports.py,$(SCAN_OUTPUTS))
 
 $(EQUIVALENCE_DIR)/result: $(STAGES)/equivalence.sha
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE_CMD) -o $(EQUIVALENCE_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	python3 scripts/remove_ports.py $(PLACE_DIR)/$(TOP).v $(EQUIVALENCE_DIR)/in/net.v $(SCAN_OUTPUTS)
+	python3 scripts/remove_ports.py $(SPARE_DIR)/$(TOP).v $(EQUIVALENCE_DIR)/in/net.v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1; \
@@ -366,183 +347,31 @@ $(EQUIVALENCE_DIR)/result: $(STAGES)/equivalence.sha
 
 equivalence: $(EQUIVALENCE_DIR)/result
 
-# RELEASE EQUIVALENCE
-# The RTL against release 1.0, register by register, with each clock gate read as the enable of
-# its registers. Release 1.0 comes from the history with the one intended fix applied (the collar
-# fold on the macro's own pins). Each release is synthesized with every register kept and proved
-# against its own RTL, and the two netlists are then compared pair by pair.
-RELEASE_BASE = f24e10521af214eb573f1204ceb8266819fafea3
-RELEASE_FIXES = reference/collar_fold.patch
-RELEASE_DIR := $(STAGES)/release_equivalence
-RELEASE_SETTINGS = RELEASE_BASE=$(RELEASE_BASE) TOP=$(TOP) SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)'
-
-$(RELEASE_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(RELEASE_FIXES) $(RELEASE_TOOL_FILES),$(RELEASE_SETTINGS))
-
-# A checkout without the history has no release 1.0, and fails here. The checker refuses paths
-# through a link, so each job runs from the real folder.
-$(RELEASE_DIR)/result: $(RELEASE_DIR)/inputs.sha
-	@git rev-parse -q --verify '$(RELEASE_BASE)^{commit}' > /dev/null \
-	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this checkout: fetch the full history"; exit 1; }
-	cd $(RELEASE_DIR) && rm -rf source golden candidate release && mkdir -p source golden/in candidate/in release/in
-	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASE_DIR)/source
-	for fix in $(RELEASE_FIXES); do patch -s -p1 -N -d $(RELEASE_DIR)/source -i $(abspath $$fix) || exit 1; done
-
-	files="$$(LC_ALL=C ls $(RELEASE_DIR)/source/rtl/*.sv | sed '/\/mfc_pkg.sv$$/d')"; \
-	files="$(RELEASE_DIR)/source/rtl/mfc_pkg.sv $$files"; \
-	$(call release_synth,$(RELEASE_DIR)/golden,$$files) > $(RELEASE_DIR)/golden/synth.log 2>&1 \
-	    && $(call release_reference,$(RELEASE_DIR)/golden,$$files) > $(RELEASE_DIR)/golden/reference.log 2>&1 \
-	    || { tail -20 $(RELEASE_DIR)/golden/*.log; exit 1; }
-	$(call release_synth,$(RELEASE_DIR)/candidate,$(abspath $(RTL_FILES))) > $(RELEASE_DIR)/candidate/synth.log 2>&1 \
-	    && $(call release_reference,$(RELEASE_DIR)/candidate,$(abspath $(RTL_FILES))) > $(RELEASE_DIR)/candidate/reference.log 2>&1 \
-	    || { tail -20 $(RELEASE_DIR)/candidate/*.log; exit 1; }
-
-	for side in golden candidate; do \
-	    sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(EQUIVALENCE_JOB) > $(RELEASE_DIR)/$$side/job.yaml; \
-	    (cd -P $(RELEASE_DIR)/$$side && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1) \
-	        || { echo "$$side netlist against its RTL:"; tail -5 $(RELEASE_DIR)/$$side/check.log; exit 1; }; \
-	done
-
-	cp $(RELEASE_DIR)/golden/in/net.v $(RELEASE_DIR)/release/in/golden.v
-	cp $(RELEASE_DIR)/candidate/in/net.v $(RELEASE_DIR)/release/in/candidate.v
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(EQUIVALENCE_LIBS)|' $(RELEASE_JOB) > $(RELEASE_DIR)/release/job.yaml
-	cd -P $(RELEASE_DIR)/release && $(EQUIVALENCE_CMD) job.yaml > check.log 2>&1; \
-	    status=$$?; tail -8 check.log; $(call release_summary,$(RELEASE_DIR)/release); \
-	    echo "exit $$status" > $@; exit $$status
-
-release-equivalence: $(RELEASE_DIR)/result
-
-# FUNCTIONAL ECO: LINK WINDOW
-# Release 1.2 is release 1.1's routed database with the link-window change. The change lives in
-# patches for copies of rtl/ and tb/, which are made here with a design description of their own.
-ECO_SRC = $(BUILD)/mfc_eco/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl_reset.patch eco/tb_reset.patch
-
-$(ECO_STAGES)/sources.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) design.json scripts/eco_design.py,$(ECO_SRC))
-
-$(ECO_STAGES)/design.json: $(ECO_STAGES)/sources.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	rm -rf $(ECO_SRC)/tb/gate
-	for fix in $(ECO_PATCHES); do patch -s -p1 -N -d $(ECO_SRC) -i $(abspath $$fix) || exit 1; done
-	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
-
-# The 8,533 MT/s grade runs the same copy with clk at 0.9375 ns, so that its bench runs and the
-# power workload take that period (plan, Release 1.4: the 8,533 MT/s speed grade).
+# SPEED GRADES
+# The layout is built at the 1,066.7 MHz grade (CLK_PERIOD_PS) and judged at both. The faster
+# grade's design description is design.json with clk at 0.9375 ns, so that its bench runs and
+# its power workload take that period.
 FAST_GRADE_PERIOD_NS = 0.9375
 FAST_GRADE_DESIGN := $(abspath $(BUILD))/mfc_1067/design.json
 
-$(FAST_GRADE_DESIGN): $(ECO_STAGES)/design.json scripts/eco_design.py
+$(FAST_GRADE_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) \
-	    --clock clk --period-ns $(FAST_GRADE_PERIOD_NS) --out $@
+	python3 scripts/grade_design.py --design design.json --clock clk --period-ns $(FAST_GRADE_PERIOD_NS) --out $@
 
-eco-sources: $(ECO_STAGES)/design.json $(FAST_GRADE_DESIGN)
-
-# mfc_1067 reads this design description, which nothing else in the sign-off target's
-# prerequisites makes.
-signoff: $(FAST_GRADE_DESIGN)
-
-# The patched RTL with release 1.1's synthesis settings, which sign-off's equivalence compares
-# the ECO's layout against
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-
-eco-synth: $(ECO_STAGES)/design.json
-	$(MAKE) synth STAGES=$(ECO_STAGES) RTL_FILES='$(ECO_RTL_FILES)'
-
-# The synthesis run below reads this Makefile again with the ECO's folder as its stages, where
-# these rules would stand in for the synthesis and final stages of that folder.
-ifneq ($(STAGES),$(ECO_STAGES))
-$(ECO_STAGES)/synth/$(TOP).v: $(ECO_STAGES)/design.json FORCE
-	$(MAKE) synth STAGES=$(ECO_STAGES) RTL_FILES='$(ECO_RTL_FILES)'
-
-# The link-window stage starts from the routed and signed-off database of release 1.1, and its
-# scan chains from the chains of that layout. Its database and DEF are release 1.2.
-ECO_LAYOUT_SETTINGS = $(ROUTE_SETTINGS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) ECO_STOP=$(ECO_STOP)
-
-$(ECO_LAYOUT_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v FORCE
-	$(call stamp,$(ECO_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_common.tcl flow/eco_link.tcl,$(ECO_LAYOUT_SETTINGS))
-
-$(ECO_LAYOUT_DIR)/$(TOP).odb: $(ECO_LAYOUT_DIR)/inputs.sha
-	ODB=$(ECO_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_STAGES)/synth/$(TOP).v CHAINS=$(PLACE_DIR)/scan_chains.txt \
-	CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR) \
-	$(LAYOUT_CMD) flow/eco_link.tcl > $(ECO_LAYOUT_DIR)/eco_link.log 2>&1 \
-	    || { tail -40 $(ECO_LAYOUT_DIR)/eco_link.log; exit 1; }
-	grep -E '^ *(eco|check)' $(ECO_LAYOUT_DIR)/eco_link.log
-
-eco-link: $(ECO_LAYOUT_DIR)/$(TOP).odb
-
-# The reset-window stage starts from release 1.2's routed database and chains. ECO_RESET_STOP
-# stops it as ECO_STOP stops the link-window stage.
-ECO_RESET_SETTINGS = $(ROUTE_SETTINGS) SCAN_BALANCE_PCT=$(SCAN_BALANCE_PCT) ECO_STOP=$(ECO_RESET_STOP)
-
-$(ECO_RESET_DIR)/inputs.sha: $(ECO_LAYOUT_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(ECO_LAYOUT_DIR)/$(TOP).odb $(ECO_STAGES)/synth/$(TOP).v $(ECO_LAYOUT_DIR)/scan_chains.txt $(SDC_INPUTS) flow/session.tcl flow/eco_common.tcl flow/eco_reset.tcl,$(ECO_RESET_SETTINGS))
-
-$(ECO_RESET_DIR)/$(TOP).odb: $(ECO_RESET_DIR)/inputs.sha
-	ODB=$(ECO_LAYOUT_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_STAGES)/synth/$(TOP).v CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt \
-	ECO_STOP=$(ECO_RESET_STOP) CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_RESET_DIR) REPORTS_DIR=$(ECO_RESET_DIR) \
-	$(LAYOUT_CMD) flow/eco_reset.tcl > $(ECO_RESET_DIR)/eco_reset.log 2>&1 \
-	    || { tail -40 $(ECO_RESET_DIR)/eco_reset.log; exit 1; }
-	grep -E '^ *(eco|check)' $(ECO_RESET_DIR)/eco_reset.log
-
-# Release 1.3 is the reset-window stage's database and DEF.
-eco-reset: $(ECO_RESET_DIR)/$(TOP).odb
-
-# SPEED ECO
-# Release 1.4: release 1.3's routed database timed at the 8,533 MT/s grade, with threshold-voltage
-# swaps in place up to the setup target (plan, Release 1.4: the 8,533 MT/s speed grade). The
-# stage reads the SLVT views on top of the flow's. ECO_SPEED_STOP=first_look writes the endpoint
-# table of the start and stops; SPEED_SPEF reads another extraction of the same layout.
-ECO_SPEED_SETTINGS = $(ROUTE_SETTINGS) FAST_GRADE_PERIOD_PS=$(FAST_GRADE_PERIOD_PS) SETUP_TARGET_PS=$(SETUP_TARGET_PS) \
-    HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) SPEED_ROUNDS=$(SPEED_ROUNDS) TABLE_LIMIT_PS=$(TABLE_LIMIT_PS) SLVT_GAIN=$(SLVT_GAIN) \
-    SLVT_SLOW_LIBS='$(SLVT_SLOW_LIBS)' SLVT_FAST_LIBS='$(SLVT_FAST_LIBS)' SLVT_CELL_LEF=$(SLVT_CELL_LEF) \
-    ECO_STOP=$(ECO_SPEED_STOP) SPEF=$(SPEED_SPEF)
-
-$(ECO_SPEED_DIR)/inputs.sha: $(ECO_RESET_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(ECO_RESET_DIR)/$(TOP).odb $(SDC_INPUTS) flow/session.tcl flow/eco_speed.tcl,$(ECO_SPEED_SETTINGS))
-
-$(ECO_SPEED_DIR)/$(TOP).odb: $(ECO_SPEED_DIR)/inputs.sha
-	$(SPEED_KIT) SPEED_CELL_LEF='$(SLVT_CELL_LEF)' CLK_PERIOD_PS=$(FAST_GRADE_PERIOD_PS) \
-	ODB=$(ECO_RESET_DIR)/$(TOP).odb SPEF=$(SPEED_SPEF) ECO_STOP=$(ECO_SPEED_STOP) \
-	CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(ECO_SPEED_DIR) REPORTS_DIR=$(ECO_SPEED_DIR) \
-	$(LAYOUT_CMD) flow/eco_speed.tcl > $(ECO_SPEED_DIR)/eco_speed.log 2>&1 \
-	    || { tail -40 $(ECO_SPEED_DIR)/eco_speed.log; exit 1; }
-	grep -E '^ *(eco|check)' $(ECO_SPEED_DIR)/eco_speed.log
-
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_SPEED_DIR)/$(TOP).odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS) SLVT_CELL_GDS=$(SLVT_CELL_GDS))
-
-# Every swapped cell's layout comes from its own flavour's GDS.
-$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
-	$(SPEED_KIT) ODB=$(ECO_SPEED_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
-	RESULTS_DIR=$(ECO_FINAL_DIR) REPORTS_DIR=$(ECO_FINAL_DIR) \
-	$(LAYOUT_CMD) flow/final.tcl > $(ECO_FINAL_DIR)/final.log 2>&1 \
-	    || { tail -40 $(ECO_FINAL_DIR)/final.log; exit 1; }
-	grep -E '^ *(final|check)' $(ECO_FINAL_DIR)/final.log
-	python3 scripts/merge_gds.py --def $(ECO_FINAL_DIR)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SLVT_CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(SLVT_CELL_GDS) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	    --out $@ > $(ECO_FINAL_DIR)/merge.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
-	cat $(ECO_FINAL_DIR)/merge.log
-
-eco-speed: $(ECO_FINAL_DIR)/$(TOP).gds
-endif
+grade-design: $(FAST_GRADE_DESIGN)
 
 # CHECKS
-early: $(PLACE_DIR)/$(TOP).def
+early: $(SPARE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $<
 
-check-floorplan: $(PLACE_DIR)/$(TOP).def
+check-floorplan: $(SPARE_DIR)/$(TOP).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
 	    --chains $(PLACE_DIR)/scan_chains.txt --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
+	$(MAKE) grade-design
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design
 	python3 -m pytest -q tests
 	$(MAKE) ci-flow
@@ -564,7 +393,7 @@ runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
 	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
 
 runs/routed.png: $(LAYOUT_FINAL)/$(TOP).gds scripts/layout_picture.tcl
-	$(LAYOUT_KIT) DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_FINAL)/picture.log 2>&1
 	convert $(LAYOUT_FINAL)/routed.png -resize 600x -colors 32 $@
 

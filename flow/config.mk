@@ -18,10 +18,11 @@ export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # CLOCK
-# The at-speed clk period of the grade, in ps, which every mode's constraints read. Release 1.1
-# and the functional ECOs are built at 933 MHz; the speed ECO times the 1,066.7 MHz grade with
-# its own value.
-export CLK_PERIOD_PS = 1072
+# The at-speed clk period in ps, which every mode's constraints read. Release 2.0 is built at
+# the 1,066.7 MHz grade and judged at both; the 933 MHz grade's period serves its sign-off
+# configuration and the hand-off constraints.
+export CLK_PERIOD_PS = 937.5
+export SLOW_GRADE_PERIOD_PS = 1072
 
 # SYNTHESIS
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -49,6 +50,19 @@ export TAP_DISTANCE = 25
 # POWER
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
+
+# SPARE CELLS
+# About one group per 400 um2 of the standard-cell area: a grid of 11 columns by 12 rows over
+# the core, less the points that fall on a macro, its halo or the staging column's channel. A
+# group can remake either functional ECO of releases 1.2 and 1.3 (a compare and three registers
+# with a synchronous clear).
+export SPARE_COLUMNS = 11
+export SPARE_ROWS = 12
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
+    INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_R \
+    NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR3xp33_ASAP7_75t_R AOI22xp5_ASAP7_75t_R \
+    OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
 
 # PLACEMENT
 # The target density stands some ten points above the standard cells' share of the free core
@@ -111,34 +125,6 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DI
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # No macro of the kit has a layout, so all four stay as their LEF abstracts.
 export GDS_ALLOW_EMPTY = fake.*
-
-# SPEED ECO (RELEASE 1.4)
-# The 8,533 MT/s grade's clk period, and the SLVT views that the speed ECO's swaps use. Release
-# 1.1's flow never reads them, so its layout is the same with or without them.
-export FAST_GRADE_PERIOD_PS = 937.5
-export SLVT_SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
-    $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
-export SLVT_FAST_LIBS = $(subst _SS_,_FF_,$(SLVT_SLOW_LIBS))
-export SLVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLVT_SLOW_LIBS))
-export SLVT_CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export SLVT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-# Every endpoint is raised to 55 ps of setup at the slow corner: the specification's 50 ps and
-# 5 ps for the difference between the flow's extraction and timing and sign-off's (the flow
-# read 139.0 ps on release 1.3 at 933 MHz where sign-off read 143.4 ps, and the paths differ).
-export SETUP_TARGET_PS = 55
-# A swap that leaves any path through the cell with less hold slack than this, at either corner
-# of any mode, is taken back. It stands above the start layout's worst hold at the fast corner
-# (10.4 ps in the flow, 9.3 ps in sign-off), so the worst hold cannot fall.
-export HOLD_FLOOR_PS = 15
-export SPEED_ROUNDS = 16
-# The endpoint tables list every endpoint below the specification's margin.
-export TABLE_LIMIT_PS = 50
-# Share of an LVT cell's delay that its SLVT twin saves, as the stage estimates it when it
-# chooses how many cells of a path to swap; each round times the result again.
-export SLVT_GAIN = 0.15
 
 # SCAN
 export SCAN_CHAINS = 16

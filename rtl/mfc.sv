@@ -100,8 +100,18 @@ module mfc (
     .rst      (rst_sync)
   );
 
-  // MBIST keeps the functional logic in reset while it owns the macros
-  assign rst = rst_sync || mbist_hold;
+  // MBIST keeps the functional logic in reset while it owns the macros, and for two cycles
+  // after, so that a hold that a TAP reset cuts short still leaves the links low for their
+  // window. The tail clears with the synchronized reset, because the hold's own flops have no
+  // reset and are unknown for some cycles after power-up.
+  logic [1:0] hold_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) hold_tail <= '0;
+    else hold_tail <= {hold_tail[0], mbist_hold};
+  end
+
+  assign rst = rst_sync || mbist_hold || (|hold_tail);
 
   // TEST ACCESS
   mfc_tap u_tap (

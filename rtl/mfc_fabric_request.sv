@@ -62,7 +62,7 @@ module mfc_fabric_request (
       link_seen <= fab_link_up;
       if (!fab_link_up) begin
         link_count <= link_count + 3'd1;
-        fab_link_up <= link_count == 3'd3;
+        fab_link_up <= link_count == 3'd5;
       end
     end
   end

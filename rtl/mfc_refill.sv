@@ -59,14 +59,17 @@ module mfc_refill (
   state_t state_next;
 
   // LINK
-  logic link_early;
+  logic [3:0] link_wait;
+  logic       link_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      link_wait <= '0;
       link_early <= 1'b0;
       rfl_link_up <= 1'b0;
     end else begin
-      link_early <= 1'b1;
+      link_wait <= {link_wait[2:0], 1'b1};
+      link_early <= link_wait[3];
       rfl_link_up <= link_early;
     end
   end

@@ -1,15 +1,14 @@
-# Release 1.4 at the 8,533 MT/s speed grade: the ECOs' layout (plan, Release 1.4: the 8,533 MT/s
-# speed grade) with clk at 0.9375 ns (1,066.7 MHz). The layout, netlist and GDS are those of
-# mfc_eco; the design description is the twice-patched copy's with clk at 0.9375 ns, so that
-# every bench run and the power workload run at this grade's period.
+# Release 2.0 at the 8,533 MT/s speed grade (clk at 0.9375 ns, 1,066.7 MHz): the same layout as
+# mfc, with a design description whose clk is at this grade's period, so that every bench run and
+# the power workload take it.
 include = ["signoff/mfc_1067.limits.toml", "signoff/mfc_power.toml", "signoff/mfc_project.toml"]
 name = "mfc_1067"
 design = "build/mfc_1067/design.json"
 
 [files]
-synth = "build/mfc_eco/synth/mfc.v"
-def = "build/mfc_eco/final/mfc.def"
-gds = "build/mfc_eco/final/mfc.gds"
+synth = "build/mfc/synth/mfc.v"
+def = "build/mfc/final/mfc.def"
+gds = "build/mfc/final/mfc.gds"
 
 # MODES
 # The grade's at-speed clk period in ps, which the constraints read in every mode. Shift keeps
@@ -36,34 +35,18 @@ vars = { CLK_PERIOD_PS = "937.5" }
 
 # The workload power goal of this grade is the specification's (93.7 mW).
 
-# LINK WINDOW
-# Each link stays low at least the minimum reset length plus four cycles after every functional
-# reset (Tomar-MFC interface, Fabric transfers and Translation), at this grade as at 933 MHz.
+# SETUP
+# Sign-off's setup figure is the worst over every mode, and shift keeps over 400 ps, so the
+# specification's +50 ps at the slow corner binds on func, capture and bist.
 [[goal]]
-figure = "bench_min_fab_link_low_cycles"
-min = 12
-
-[[goal]]
-figure = "bench_min_rfl_link_low_cycles"
-min = 12
+figure = "setup_slack_ns"
+min = 0.050
 
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mfc.lef"
-built = "build/mfc_eco/handoff/mfc.lef"
+built = "build/mfc/handoff/mfc.lef"
 
 [[rebuilt]]
 committed = "views/mfc_pins.csv"
-built = "build/mfc_eco/handoff/mfc_pins.csv"
-
-# FROZEN
-# Release 1.4 starts from release 1.3's routed DEF, the reset-window stage's output, and changes
-# only threshold voltages: each swapped cell keeps its footprint, pins, place and nets. Left out:
-# netlist, because the swapped cells' masters change, and base_layers, because a swap changes the
-# cell's implant layers in the GDS. No cell changed footprint, so every metal and via layer is
-# held.
-[frozen]
-start = "build/mfc_eco/reset/mfc.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a threshold-voltage swap changes a cell's master and implant layers, and nothing else"
+built = "build/mfc/handoff/mfc_pins.csv"

@@ -1,6 +1,6 @@
-# Settings that every configuration shares, at either speed grade: port budgets, macros, scan,
-# crossings, allowances and mutants. Each configuration sets its own modes, with the grade's clk
-# period as a mode variable, and its own workload power goal.
+# Settings that both configurations share, at either speed grade: port budgets, macros, scan,
+# crossings, allowances, link windows, hold and mutants. Each configuration sets its own modes,
+# with the grade's clk period as a mode variable, and its own workload power goal.
 
 # PORT BUDGETS
 # Shift keeps the at-speed delays of the functional ports, which the
@@ -129,6 +129,25 @@ reason = "DLLx1 lockup latches that the chain stitching puts where a scan chain 
 # POWER
 [power]
 mode = "func"
+
+# LINK WINDOW
+# Each link stays low at least the minimum reset length plus four cycles after every functional
+# reset (Tomar-MFC interface, Fabric transfers and Translation), at either grade. Each bench run
+# gives its least window, and the goals hold the least over the runs.
+[[goal]]
+figure = "bench_min_fab_link_low_cycles"
+min = 12
+
+[[goal]]
+figure = "bench_min_rfl_link_low_cycles"
+min = 12
+
+# HOLD
+# Sign-off's own hold figure at the fast corner, on top of the locked 8 ps uncertainty, since the
+# flow's extraction can read hold a few picoseconds kinder (plan, Release 2.0).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # UTILIZATION
 # The outline's die area is a locked goal. The band is the plan's (Floorplan): 54% at the frozen outline.

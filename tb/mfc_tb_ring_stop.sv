@@ -50,6 +50,11 @@ module mfc_tb_ring_stop (
   bit junk_while_down;                              // set by the test while rst_n is held low
   int injected;
 
+  // DISCARD WINDOW
+  localparam int DISCARD_CYCLES = 12;               // cycle after the link's fall of the last discard
+  longint fall_edge;                                // first edge that sampled the link low
+  bit     discarding;
+
   // CREDIT OUTPUTS
   logic req_credit_out;
   logic wd_credit_out;
@@ -75,6 +80,8 @@ module mfc_tb_ring_stop (
     link_was_up = 0;
     junk_while_down = 0;
     injected = 0;
+    fall_edge = -1;
+    discarding = 0;
     req_credit_out = 0;
     wd_credit_out = 0;
     late_credit = 0;
@@ -106,8 +113,6 @@ module mfc_tb_ring_stop (
   endfunction
 
   function automatic void flush();
-    req_owed_at_fall = req_credit_due.size();
-    wd_owed_at_fall = wd_credit_due.size();
     for (int i = 0; i < RING; i++) begin
       rsp_edge[i] = -1;
       ack_edge[i] = -1;
@@ -446,9 +451,19 @@ module mfc_tb_ring_stop (
       if (checks_on && fab_wd_valid) fail("fab_wd_valid while fab_link_up is low");
       if (link_was_up) begin
         scoreboard::kill_all(t);
-        flush();
+        req_owed_at_fall = req_credit_due.size();
+        wd_owed_at_fall = wd_credit_due.size();
+        fall_edge = t;
+        discarding = 1;
       end
       link_was_up = 0;
+
+      // The returns owed from before the fall are held until the last cycle of the window, so a
+      // link that rises early finds them still owed.
+      if (discarding && t - fall_edge + 1 == DISCARD_CYCLES) begin
+        flush();
+        discarding = 0;
+      end
 
       // the block must ignore all of these while the link is down
       fab_rsp_valid <= junk_while_down && chance(50);
@@ -463,6 +478,12 @@ module mfc_tb_ring_stop (
       wd_credit_out <= junk_while_down && chance(50);
     end else begin
       if (!link_was_up) begin
+        if (discarding) begin
+          fail($sformatf("fab_link_up rose %0d cycles after it fell, before the ring stop's last discard in cycle %0d",
+                         t - fall_edge, DISCARD_CYCLES));
+          flush();
+          discarding = 0;
+        end
         link_was_up = 1;
         for (int i = 0; i < FULL_REQ_CREDITS; i++) req_credit_due.push_back(t + 1);
         for (int i = 0; i < FULL_WD_CREDITS; i++) wd_credit_due.push_back(t + 1);

@@ -33,7 +33,16 @@ module mfc_tb_walker (
   longint    last_request;
   longint    last_answer;
 
+  // DISCARD WINDOW
+  localparam int DISCARD_CYCLES = 12;               // cycle after the link's fall of the last discard
+  bit        link_was_up;
+  longint    fall_edge;                             // first edge that sampled the link low
+  bit        discarding;
+
   initial begin
+    link_was_up = 0;
+    fall_edge = -1;
+    discarding = 0;
     owed_answers = 0;
     showing = 0;
     not_ready_run = 0;
@@ -111,6 +120,12 @@ module mfc_tb_walker (
     if (!rfl_link_up) begin
       if (checks_on && rfl_req_valid) fail("rfl_req_valid while rfl_link_up is low");
       if (checks_on && rfl_rsp_ready) fail("rfl_rsp_ready while rfl_link_up is low");
+      if (link_was_up) begin
+        fall_edge = t;
+        discarding = 1;
+      end
+      link_was_up = 0;
+
       // a walker that breaks the link rule holds these until the next request is outstanding
       if (walker_keep)
         foreach (owed[i]) begin
@@ -118,13 +133,28 @@ module mfc_tb_walker (
           owed[i].kept = 1;
           owed[i].due = 64'h7FFF_FFFF_FFFF;
         end
-      else owed.delete();
+
+      // A lawful walker holds what it owes until the last cycle of the window, so a link that rises
+      // early finds it still owed.
+      if (discarding && t - fall_edge + 1 == DISCARD_CYCLES) begin
+        if (!walker_keep) owed.delete();
+        discarding = 0;
+      end
       owed_answers = 0;
       showing = 0;
       not_ready_run = 0;
       rfl_rsp_valid <= 0;
       rfl_req_ready <= chance(walker_ready_pct);
     end else begin
+      if (!link_was_up) begin
+        if (discarding) begin
+          fail($sformatf("rfl_link_up rose %0d cycles after it fell, before the table walker's last discard in cycle %0d",
+                         t - fall_edge, DISCARD_CYCLES));
+          if (!walker_keep) owed.delete();
+          discarding = 0;
+        end
+        link_was_up = 1;
+      end
       if (checks_on && showing && rfl_rsp_ready) begin
         refill_log.push_back('{page_key(owed[0].vsid, int'(owed[0].page)), t, 1});
         if (owed[0].answer) begin
