@@ -1,6 +1,5 @@
 # GATE-LEVEL SIMULATION
-# NETLIST, CHAINS, GATE_BUILD and LINK_WINDOWS follow the layout that LAYOUT names in the
-# Makefile.
+# NETLIST, CHAINS, GATE_BUILD and LINK_WINDOWS are the final layout's, set in the Makefile.
 GATE_CELLS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS ?= $(sort $(wildcard models/*.sv))
 GATE_THREADS ?= 4
@@ -49,7 +48,7 @@ gate-bist:
 	$(call gate_run,bist,)
 
 # LINK_WINDOWS gives each link's least low window over every functional reset of the run,
-# +fab_link_low_cycles=N and +rfl_link_low_cycles=N, for the layout under test. RESET_PLUSARGS
+# +fab_link_low_cycles=N and +rfl_link_low_cycles=N. RESET_PLUSARGS
 # takes the reset bench's fault options, such as +rst_cycles=2 or +trst_shift=-1
 gate-reset:
 	$(call gate_inputs,reset)
