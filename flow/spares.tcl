@@ -122,7 +122,7 @@ set spare_area 0
 foreach point $points {
     lassign $point column row x y
     set prefix spare_${column}_${row}
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_[lindex [split [$tie_master getName] _] 0]]
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_[lindex [split [$tie_master getName] _] 0]_0]
     set tie_net [odb::dbNet_create $block ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     set cells [list $tie]
@@ -132,7 +132,7 @@ foreach point $points {
         dict incr count $short
         set inst [odb::dbInst_create $block $master ${prefix}_${short}_[expr {[dict get $count $short] - 1}]]
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+            if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq "INPUT"} {
                 $iterm connect $tie_net
             }
         }
