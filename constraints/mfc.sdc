@@ -116,3 +116,13 @@ if {$mode ne "shift"} {
         set_false_path -hold -from $lockups
     }
 }
+
+# SPARE CELLS
+# Every input of a spare group, the flops' clock pins included, is tied low by
+# the group's own tie cell. The timer carries no constant out of a tie cell, so
+# the value is stated here, and the spare flops count as tied, not unclocked.
+# The netlists before the spare stage have no such cell.
+set spare_ties [get_pins -quiet spare_*_TIELOx1_*/L]
+if {[llength $spare_ties]} {
+    set_case_analysis 0 $spare_ties
+}
