@@ -35,7 +35,9 @@ set setup [worst max $slow_scenes]
 set hold [worst min [concat $slow_scenes $fast_scenes]]
 set limits [limit_violations]
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+# Sign-off's own extraction reads hold a few picoseconds harsher than the flow's, so the
+# routed design is repaired below ECO_HOLD_TARGET, not only below zero.
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TARGET) && $limits == 0} {
     puts "eco: nothing to repair"
 } else {
     # REPAIR
