@@ -6,7 +6,13 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 read_def $::env(DEF)
 
-save_image -width 900 \
+# The picture shows the die and nothing around it, so that places can be marked on it later.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+
+save_image -width 900 -area $area \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
