@@ -176,8 +176,10 @@ route: $(ROUTE_DIR)/$(TOP).odb
 # nothing misses.
 ECO_SCRIPTS = flow/session.tcl flow/eco.tcl
 
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
+
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) $(ECO_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call stamp,$< $(SDC_INPUTS) $(ECO_SCRIPTS),$(ECO_SETTINGS))
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	ODB=$(ROUTE_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
@@ -280,7 +282,8 @@ HANDOFF_MODES = func shift capture
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 # Each mode's constraints are handed off for every grade of the layout, named by the grade
 # (mfc_func_933.sdc, mfc_func_1067.sdc). The models' arcs do not depend on the clk period, so
-# they are written from the 933 MHz constraints and serve both grades.
+# they are written from the constraints of the grade that the layout is built at and serve both
+# (release 1.4's models were equal at the two periods).
 HANDOFF_COMMON = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v \
     $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(MODES),_$(mode)_$(firstword $(subst =, ,$(grade))).sdc)))
 HANDOFF_ENV = ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef CONSTRAINTS_DIR=$(abspath constraints) \
@@ -392,10 +395,11 @@ runs/placed.png: $(PLACE_DIR)/$(TOP).def scripts/layout_picture.tcl
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	convert $(PLACE_DIR)/placed.png -resize 600x -colors 32 $@
 
-runs/routed.png: $(LAYOUT_FINAL)/$(TOP).gds scripts/layout_picture.tcl
+# The routed picture marks each spare group with a red square.
+runs/routed.png: $(LAYOUT_FINAL)/$(TOP).gds scripts/layout_picture.tcl scripts/mark_spares.py
 	DEF=$(LAYOUT_FINAL)/$(TOP).def IMAGE=$(LAYOUT_FINAL)/routed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_FINAL)/picture.log 2>&1
-	convert $(LAYOUT_FINAL)/routed.png -resize 600x -colors 32 $@
+	python3 scripts/mark_spares.py --def $(LAYOUT_FINAL)/$(TOP).def --image $(LAYOUT_FINAL)/routed.png --out $@
 
 picture: runs/placed.png runs/routed.png
 

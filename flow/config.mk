@@ -106,6 +106,11 @@ export SETUP_MARGIN = 60
 export HOLD_MARGIN = 15
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# ECO
+# The routed design is repaired for hold where the flow reads under 10 ps at either corner. Sign-off
+# wants +5 ps in its own figure, which read 1 to 2 ps under the flow's on release 1.1.
+export ECO_HOLD_TARGET = 10
+
 # ROUTING
 export SIGNAL_LAYERS = M2-M7
 export SUPPLY_LAYERS = M1-M9
@@ -114,8 +119,10 @@ export SUPPLY_LAYERS = M1-M9
 # least used (13%), so they are cut least. M2 keeps the most back, for pin access beside the
 # rails. With 0.2 on M4 and M6 one track still overflowed on some netlists. On the frozen
 # outline 0.4 on M2 left one track over in the 3 um channel between the stacked put banks,
-# where M2 is 18% used over the die, so M2 keeps back 0.35.
-export ROUTE_LAYER_ADJUST = M2 0.35 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+# where M2 is 18% used over the die, so M2 keeps back 0.35. At 937.5 ps one M6 track overflowed
+# at the west face of the lower get bank, since M6 carries every east-west wire over the
+# staging column (22% used over the die), so M6 keeps back 0.05.
+export ROUTE_LAYER_ADJUST = M2 0.35 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.1
 export ROUTE_THREADS = 8
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
