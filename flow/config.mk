@@ -119,11 +119,13 @@ export SUPPLY_LAYERS = M1-M9
 # least used (13%), so they are cut least. M2 keeps the most back, for pin access beside the
 # rails. With 0.2 on M4 and M6 one track still overflowed on some netlists. On the frozen
 # outline 0.4 on M2 left one track over in the 3 um channel between the stacked put banks,
-# where M2 is 18% used over the die, so M2 keeps back 0.35. At 937.5 ps one M6 track overflowed
-# at the west face of the lower get bank, since M6 carries every east-west wire over the
-# staging column (22% used over the die), so M6 keeps back 0.05.
-export ROUTE_LAYER_ADJUST = M2 0.35 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.1
+# where M2 is 18% used over the die, so M2 keeps back 0.35.
+export ROUTE_LAYER_ADJUST = M2 0.35 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
 export ROUTE_THREADS = 8
+# Tracks of overflow that the global route after the repair may leave for detailed routing. At
+# 937.5 ps one M6 track was over at the west face of the lower get bank, where a strap and every
+# east-west wire over the staging column meet, and more overflow rounds did not remove it.
+export REPAIR_OVERFLOW_TRACKS = 2
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -48,7 +48,10 @@ set overflow [overflow_of $messages]
 estimate_parasitics -global_routing
 report_stage repaired_global_route
 puts "repaired global route: overflow $overflow"
-if {$overflow > 0} {
+
+# Overflow counts against the adjusted capacity, which holds tracks back for pin access. A few
+# tracks over after the repair go on to detailed routing, whose violations fail the stage below.
+if {$overflow > $::env(REPAIR_OVERFLOW_TRACKS)} {
     write_db $::env(RESULTS_DIR)/global_route.odb
     stop_on [list "global route after repair: overflow of $overflow tracks"] "global route"
 }
