@@ -15,6 +15,13 @@ class Component:
 
 
 @dataclass
+class Net:
+    name: str
+    pins: list = field(default_factory=list)
+    use: str = "SIGNAL"
+
+
+@dataclass
 class Layout:
     units: int = 1000
     die: tuple = (0, 0, 0, 0)
@@ -23,12 +30,16 @@ class Layout:
     pins: dict = field(default_factory=dict)
     blockages: list = field(default_factory=list)
     special_wires: list = field(default_factory=list)
+    nets: dict = field(default_factory=dict)
+    declared: dict = field(default_factory=dict)
 
 
-def sections(text):
+def sections(text, counts=None):
     """Yields (name, body) for each section that ends with END name."""
-    for match in re.finditer(r"^(\w+)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
-        yield match.group(1), match.group(2)
+    for match in re.finditer(r"^(\w+)\s+(\d+)\s*;(.*?)^END \1", text, re.S | re.M):
+        if counts is not None:
+            counts[match.group(1)] = int(match.group(2))
+        yield match.group(1), match.group(3)
 
 
 def statements(body):
@@ -38,7 +49,20 @@ def statements(body):
             yield item[2:]
 
 
-def read_def(path):
+def read_net(item):
+    """A NETS statement as a Net. The connections stand before the first option, since the
+    wiring that follows has bracketed points too."""
+    head = item.split(" + ")[0]
+    words = head.split()
+    net = Net(words[0])
+    net.pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[len(words[0]):])
+    use = re.search(r"\+ USE\s+(\w+)", item)
+    if use:
+        net.use = use.group(1)
+    return net
+
+
+def read_def(path, nets=False):
     with open(path) as handle:
         text = handle.read()
     layout = Layout()
@@ -48,7 +72,7 @@ def read_def(path):
     layout.die = tuple(int(value) for value in die.groups())
     for row in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)", text, re.M):
         layout.rows.append((int(row.group(3)), int(row.group(4)), int(row.group(6)), int(row.group(8))))
-    for name, body in sections(text):
+    for name, body in sections(text, layout.declared):
         if name == "COMPONENTS":
             for item in statements(body):
                 words = item.split()
@@ -91,4 +115,8 @@ def read_def(path):
                     x1 = x0 if wire.group(5) == "*" else int(wire.group(5))
                     y1 = y0 if wire.group(6) == "*" else int(wire.group(6))
                     layout.special_wires.append((net, wire.group(1), int(wire.group(2)), x0, y0, x1, y1))
+        elif name == "NETS" and nets:
+            for item in statements(body):
+                net = read_net(item)
+                layout.nets[net.name] = net
     return layout
