@@ -225,6 +225,28 @@ proc reach_scene {mode corner result} {
     read_spef $::env(SPEF)
     report_worst_slack -max
 
+    # INSERTION
+    # The main mode's mean register insertion of each clock, taken by sign-off's own
+    # mean_clock_arrival from the constraints' sdc.tcl. Sign-off's sessions hold a database, from
+    # which sdc.tcl takes the macros that it leaves out of the mean. The open timer has none, so
+    # the macros are named here from the configuration to keep them out alike.
+    if {$mode eq [lindex $::env(MODES) 0]} {
+        if {[info commands mean_clock_arrival] eq ""} {
+            error "clock report: the constraints of $mode load no mean_clock_arrival"
+        }
+        if {[info commands ::ord::get_db] eq ""} {
+            proc ::clock_arrival::macros {} {
+                return $::env(MACRO_NAMES)
+            }
+        }
+        set insertion [open [file rootname $result]_insertion.txt w]
+        foreach clock [all_clocks] {
+            set mean [mean_clock_arrival [get_name $clock]]
+            puts $insertion [list [get_name $clock] [expr {$mean * [sta::time_ui_sta 1] * 1e12}]]
+        }
+        close $insertion
+    }
+
     set file [open $result w]
     set sinks 0
     set gates [dict create]
@@ -238,19 +260,43 @@ proc reach_scene {mode corner result} {
         } else {
             set kind register
         }
+        # An open clock pin has unclocked paths from the timer's own seed, so only a path that
+        # carries a clock counts.
         set reached 0
         set vertex [lindex [sta::Pin_vertices $pin] 0]
         foreach edge [active_edges $pin] {
             set paths [sta::Vertex_path_iterator $vertex $edge max]
-            if {[sta::VertexPathIterator_has_next $paths]} {
-                set reached 1
+            while {!$reached && [sta::VertexPathIterator_has_next $paths]} {
+                if {[regexp {\(clock (prop|ideal)\)} [[sta::VertexPathIterator_next $paths] tag]]} {
+                    set reached 1
+                }
             }
             sta::VertexPathIterator_finish $paths
+        }
+
+        # The spare flops (spare_*) are unused cells for metal-only ECOs, and their clock pins
+        # are tied low on purpose. A spare that a clock reaches loads the tree, and one whose
+        # clock pin is open floats, so both fail.
+        set instance [get_full_name [$pin instance]]
+        if {[string match spare_* $instance]} {
+            if {$reached} {
+                set state reached
+            } elseif {[$pin net] eq "NULL"} {
+                set state open
+            } else {
+                set state tied
+            }
+            puts $file [list spare [get_full_name $pin] $state {}]
+            continue
         }
         if {$reached} {
             continue
         }
-        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[$pin net] eq "NULL"} {
+            puts $file [list $kind [get_full_name $pin] "with the clock pin open" {}]
+            continue
+        }
+        set net [get_full_name [$pin net]]
         if {![dict exists $gates $net]} {
             dict set gates $net [clock_path_gate $pin]
         }
@@ -283,8 +329,25 @@ if {[info exists ::env(CLOCK_REACH)]} {
 # SCENES
 # Each scene is timed in a session of its own, as one session holding all twelve would need some
 # 16 GB. The sessions run this script again with the scene in CLOCK_SCENE.
-if {![info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {
-    error "clock report: CLOCK_SKEW_LIMIT_PS is not set"
+foreach var {CLOCK_SKEW_LIMIT_PS INSERTION_TARGETS INSERTION_BAND_PS} {
+    if {![info exists ::env($var)]} {
+        error "clock report: $var is not set"
+    }
+}
+
+# Insertion targets as {clock {corner ps}}
+set targets [dict create]
+if {![llength $::env(INSERTION_TARGETS)] || [llength $::env(INSERTION_TARGETS)] % 3} {
+    error "clock report: INSERTION_TARGETS is not a list of clock, corner and ps"
+}
+foreach {name corner target} $::env(INSERTION_TARGETS) {
+    if {$corner ni {slow fast} || ![string is double -strict $target]} {
+        error "clock report: cannot read '$name $corner $target' in INSERTION_TARGETS"
+    }
+    dict set targets $name $corner $target
+}
+if {![string is double -strict $::env(INSERTION_BAND_PS)] || $::env(INSERTION_BAND_PS) <= 0} {
+    error "clock report: INSERTION_BAND_PS is not a positive number"
 }
 file mkdir $work
 set results [dict create]
@@ -318,6 +381,7 @@ foreach var {OPEN_TIMER NETLIST} {
 set reach_rows {}
 set reach_allowed {}
 set reach_failures {}
+set insertions [dict create]
 foreach corner {slow fast} {
     set sessions {}
     foreach mode $::env(MODES) {
@@ -343,8 +407,18 @@ foreach corner {slow fast} {
         set counts [dict create register 0 latch 0 macro 0]
         set closed [dict create]
         set causes [dict create]
+        set spares 0
+        set wrong_spares [dict create]
         foreach line [lrange $lines 0 end-1] {
             lassign $line kind pin cause gate
+            if {$kind eq "spare"} {
+                if {$cause eq "tied"} {
+                    incr spares
+                } else {
+                    dict lappend wrong_spares $cause $pin
+                }
+                continue
+            }
             dict incr counts $kind
             if {$kind eq "register" && $cause eq "closed"} {
                 dict incr closed $gate
@@ -353,9 +427,9 @@ foreach corner {slow fast} {
             }
         }
         set allowed [tcl::mathop::+ 0 {*}[dict values $closed]]
-        set failing [expr {[llength $lines] - 1 - $allowed}]
-        lappend reach_rows [format "%-8s %-6s %7d %9d %7d %7d %14d %8d" $mode $corner $sinks \
-            [dict get $counts register] [dict get $counts latch] [dict get $counts macro] $allowed $failing]
+        set failing [expr {[llength $lines] - 1 - $allowed - $spares}]
+        lappend reach_rows [format "%-8s %-6s %7d %9d %7d %7d %14d %7d %8d" $mode $corner $sinks \
+            [dict get $counts register] [dict get $counts latch] [dict get $counts macro] $allowed $spares $failing]
         if {$allowed} {
             lappend reach_allowed "  $mode $corner: $allowed registers behind [dict size $closed] gates held closed:"
             dict for {gate count} $closed {
@@ -368,7 +442,26 @@ foreach corner {slow fast} {
                 $mode $corner [llength $pins] $cause [expr {[llength $gates] ? " ([llength $gates] gates)" : ""}] \
                 {*}[lrange [lindex $pins 0] 0 1]]
         }
-        puts "clock report: $mode $corner in the open timer, $sinks clock pins, $allowed behind closed gates, $failing others unreached"
+        dict for {state pins} $wrong_spares {
+            set what [dict get {reached "that a clock reaches" open "left open, not tied low"} $state]
+            lappend reach_failures "$mode $corner: [llength $pins] spare flop clock pins $what, first [lindex $pins 0]"
+        }
+        if {$mode eq [lindex $::env(MODES) 0]} {
+            set insertion_file [file rootname $result]_insertion.txt
+            if {![file exists $insertion_file]} {
+                error "clock report: the open timer's session of $mode at the $corner corner gave no insertion ($insertion_file)"
+            }
+            set file [open $insertion_file]
+            foreach line [split [string trim [read $file]] \n] {
+                lassign $line name mean
+                if {[llength $line] != 2 || ![string is double -strict $mean]} {
+                    error "clock report: cannot read '$line' in $insertion_file"
+                }
+                dict set insertions $name $corner $mean
+            }
+            close $file
+        }
+        puts "clock report: $mode $corner in the open timer, $sinks clock pins, $allowed behind closed gates, $spares spare flops tied low, $failing failing"
     }
 }
 
@@ -449,9 +542,9 @@ dict for {name by_corner} $measured {
 puts $report ""
 puts $report "Clock pins of registers, latches and macros whose active edge no clock reaches in the open timer"
 puts $report "(final netlist, routed parasitics). Only registers behind a gate that the mode holds closed may"
-puts $report "be among them."
+puts $report "be among them, and the spare flops, whose clock pins are tied low. These are counted apart."
 puts $report ""
-puts $report [format "%-8s %-6s %7s %9s %7s %7s %14s %8s" mode corner sinks registers latches macros "closed gates" others]
+puts $report [format "%-8s %-6s %7s %9s %7s %7s %14s %7s %8s" mode corner sinks registers latches macros "closed gates" spares others]
 puts $report [join $reach_rows \n]
 if {[llength $reach_allowed]} {
     puts $report ""
@@ -461,6 +554,21 @@ if {[llength $reach_failures]} {
     puts $report ""
     puts $report "Unreached for another cause:"
     puts $report [join [lmap failure $reach_failures {string cat "  " $failure}] \n]
+}
+puts $report ""
+puts $report "Mean register insertion in [lindex $::env(MODES) 0], as sign-off's port budgets count it (mean_clock_arrival),"
+puts $report "against release 1.4's means, with a band of $::env(INSERTION_BAND_PS) ps."
+puts $report ""
+puts $report [format "%-5s %-6s %8s %8s %8s" clock corner mean 1.4 change]
+dict for {name by_corner} $insertions {
+    dict for {corner mean} $by_corner {
+        if {[dict exists $targets $name $corner]} {
+            set target [dict get $targets $name $corner]
+            puts $report [format "%-5s %-6s %8.1f %8.1f %+8.1f" $name $corner $mean $target [expr {$mean - $target}]]
+        } else {
+            puts $report [format "%-5s %-6s %8.1f %8s %8s" $name $corner $mean - -]
+        }
+    }
 }
 if {[llength $over_limit]} {
     puts $report ""
@@ -565,6 +673,32 @@ foreach name $clocks {
         lappend failures [format "%s register skew %.1f ps over %s ps" $name $skew $::env(CLOCK_SKEW_LIMIT_PS)]
     }
 }
+
+# INSERTION BAND
+# Every clock at the slow and the fast corner must have a target and a mean within the band. A
+# mean of 0 is what mean_clock_arrival gives for a clock that reaches no register.
+set band $::env(INSERTION_BAND_PS)
+foreach name [lsort -unique [concat $clocks [dict keys $targets]]] {
+    foreach corner {slow fast} {
+        if {![dict exists $targets $name $corner]} {
+            lappend failures "$name has no insertion target at the $corner corner in INSERTION_TARGETS"
+            continue
+        }
+        set target [dict get $targets $name $corner]
+        if {![dict exists $insertions $name $corner] || [dict get $insertions $name $corner] == 0} {
+            lappend failures "$name has no mean register insertion in $main_mode at the $corner corner"
+            continue
+        }
+        set mean [dict get $insertions $name $corner]
+        puts [format "clock report: %s mean register insertion %.1f ps at the %s corner, 1.4's %s ps, band %s ps" \
+            $name $mean $corner $target $band]
+        if {abs($mean - $target) > $band} {
+            lappend failures [format "%s mean register insertion %.1f ps at the %s corner, %+.1f ps from 1.4's %s ps, outside the %s ps band" \
+                $name $mean $corner [expr {$mean - $target}] $target $band]
+        }
+    }
+}
+
 if {[llength $failures]} {
     foreach failure $failures {
         puts "check failed: $failure"
