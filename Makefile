@@ -31,6 +31,7 @@ SPARE_DIR := $(STAGES)/spares
 CTS_DIR := $(STAGES)/cts
 ROUTE_DIR := $(STAGES)/route
 ECO_DIR := $(STAGES)/eco
+SWAP_DIR := $(STAGES)/swap
 FINAL_DIR := $(STAGES)/final
 EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 
@@ -39,7 +40,7 @@ EQUIVALENCE_DIR := $(realpath $(BUILD))/$(TOP)/equivalence
 # stage's database and the final DEF, netlist, SPEF and GDS. Each link stays low at least 12
 # cycles after every functional reset (Tomar-MFC interface, Fabric transfers and Translation).
 # The constraints are handed off for both speed grades.
-LAYOUT_ODB := $(ECO_DIR)/$(TOP).odb
+LAYOUT_ODB := $(SWAP_DIR)/$(TOP).odb
 LAYOUT_FINAL := $(FINAL_DIR)
 LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
 LAYOUT_SLOW_LIBS = $(SLOW_LIBS)
@@ -50,7 +51,7 @@ NETLIST = $(LAYOUT_FINAL)/$(TOP).v
 CHAINS = $(LAYOUT_CHAINS)
 GATE_BUILD = $(BUILD)/gate
 
-.PHONY: grade-design handoff-views own-checks all synth floorplan place spares cts route eco final signoff check-vt check-final clock-report handoff views ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
+.PHONY: grade-design endpoint-table handoff-views own-checks all synth floorplan place spares cts route eco swap final signoff check-vt check-final clock-report handoff views ci-flow equivalence early check-floorplan ci power-sources picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: spares
@@ -87,14 +88,14 @@ FLOORPLAN_SETTINGS = $(SYNTH_SETTINGS) PROJECTED_CELL_AREA=$(PROJECTED_CELL_AREA
     ASYNC_INPUTS='$(ASYNC_INPUTS)'
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$< $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(MACRO_LEF),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$< $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(PIN_ORDER) $(TECH_LEF) $(MACRO_LEF),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	NETLIST=$(SYNTH_DIR)/$(TOP).v SDC_FILE=$(abspath $(SDC_FILE)) FLOW_DIR=$(FLOW_DIR) \
 	RESULTS_DIR=$(FLOORPLAN_DIR) REPORTS_DIR=$(FLOORPLAN_DIR) \
 	$(LAYOUT_CMD) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	    || { tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
-	grep -E '^(outline|scan swap)' $(FLOORPLAN_DIR)/floorplan.log
+	grep -E '^(outline|scan swap|pins)' $(FLOORPLAN_DIR)/floorplan.log
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
@@ -139,7 +140,7 @@ spares: $(SPARE_DIR)/$(TOP).def
 SDC_INPUTS = $(foreach mode,$(MODES),constraints/mfc_$(mode).sdc) constraints/mfc.sdc $(SDC_DIR)/sdc.tcl
 CTS_SCRIPTS = flow/session.tcl flow/cts.tcl
 CTS_SETTINGS = $(PLACE_SETTINGS) MODES='$(MODES)' FAST_LIBS='$(FAST_LIBS)' CLOCK_LAYER=$(CLOCK_LAYER) \
-    PORT_BUFFER=$(PORT_BUFFER)     CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) CTS_OPTIONS='$(CTS_OPTIONS)' \
+    PORT_BUFFER=$(PORT_BUFFER)     CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) CLK_ROOT_DELAY=$(CLK_ROOT_DELAY) TCK_ROOT_BUFFER=$(TCK_ROOT_BUFFER) CTS_OPTIONS='$(CTS_OPTIONS)' \
     SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)'
 
 $(CTS_DIR)/inputs.sha: $(SPARE_DIR)/$(TOP).def FORCE
@@ -156,7 +157,7 @@ cts: $(CTS_DIR)/$(TOP).odb
 
 # ROUTING
 ROUTE_SCRIPTS = flow/session.tcl flow/route.tcl
-ROUTE_SETTINGS = $(CTS_SETTINGS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) ROUTE_LAYER_ADJUST='$(ROUTE_LAYER_ADJUST)' \
+ROUTE_SETTINGS = $(CTS_SETTINGS) HOLD_SETUP_FLOOR=$(HOLD_SETUP_FLOOR) SIGNAL_LAYERS=$(SIGNAL_LAYERS) ROUTE_LAYER_ADJUST='$(ROUTE_LAYER_ADJUST)' \
     ROUTE_THREADS=$(ROUTE_THREADS) REPAIR_OVERFLOW_TRACKS=$(REPAIR_OVERFLOW_TRACKS) FILL_CELLS='$(FILL_CELLS)' RCX_RULES=$(RCX_RULES)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
@@ -190,16 +191,35 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 
 eco: $(ECO_DIR)/$(TOP).odb
 
+# THRESHOLD-VOLTAGE SWAPS
+# The last stage on the routed database: cells on the paths below SWAP_SETUP_TARGET at SS take a
+# faster threshold voltage of the same footprint in place, so no wire changes (plan, Release
+# 2.0: base respin with spare cells).
+SWAP_SETTINGS = $(ECO_SETTINGS) SWAP_SETUP_TARGET=$(SWAP_SETUP_TARGET) SWAP_HOLD_FLOOR=$(SWAP_HOLD_FLOOR) \
+    SWAP_ROUNDS=$(SWAP_ROUNDS) SWAP_CELL_LEF='$(SWAP_CELL_LEF)' SLVT_GAIN=$(SLVT_GAIN) TABLE_LIMIT_PS=$(SWAP_TABLE_LIMIT_PS)
+
+$(SWAP_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/vt_swap.tcl,$(SWAP_SETTINGS))
+
+$(SWAP_DIR)/$(TOP).odb: $(SWAP_DIR)/inputs.sha
+	ODB=$(ECO_DIR)/$(TOP).odb TABLE_LIMIT_PS=$(SWAP_TABLE_LIMIT_PS) CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(SWAP_DIR) REPORTS_DIR=$(SWAP_DIR) \
+	$(LAYOUT_CMD) flow/vt_swap.tcl > $(SWAP_DIR)/swap.log 2>&1 \
+	    || { tail -40 $(SWAP_DIR)/swap.log; exit 1; }
+	grep -E '^ *(swap|check)' $(SWAP_DIR)/swap.log
+
+swap: $(SWAP_DIR)/$(TOP).odb
+
 # FINAL LAYOUT
 # KLayout streams the DEF with the cells' GDS. The SRAMs have no layout and stay as abstracts.
 FINAL_SETTINGS = $(ROUTE_SETTINGS) CELL_GDS='$(CELL_GDS)' KLAYOUT_TECH=$(KLAYOUT_TECH) \
     GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
 
-$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+$(FINAL_DIR)/inputs.sha: $(SWAP_DIR)/$(TOP).odb FORCE
 	$(call stamp,$< $(SDC_INPUTS) flow/session.tcl flow/final.tcl scripts/merge_gds.py,$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
-	ODB=$(ECO_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	ODB=$(SWAP_DIR)/$(TOP).odb CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
 	RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(FINAL_DIR) \
 	$(LAYOUT_CMD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	    || { tail -40 $(FINAL_DIR)/final.log; exit 1; }
@@ -264,9 +284,31 @@ OPEN_TIMER = sta
 clock-report: $(LAYOUT_FINAL)/$(TOP).gds
 	ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef NETLIST=$(LAYOUT_FINAL)/$(TOP).v CONSTRAINTS_DIR=$(abspath constraints) \
 	FLOW_DIR=$(FLOW_DIR) RESULTS_DIR=$(LAYOUT_FINAL) REPORTS_DIR=$(LAYOUT_FINAL) OPEN_TIMER='$(OPEN_TIMER)' \
+	INSERTION_TARGETS='$(INSERTION_TARGETS)' INSERTION_BAND_PS=$(INSERTION_BAND_PS) \
 	$(LAYOUT_CMD) scripts/clock_report.tcl > $(LAYOUT_FINAL)/clock_report.log 2>&1 \
 	    || { grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log; tail -5 $(LAYOUT_FINAL)/clock_report.log; exit 1; }
 	grep -E '^(clock|check)' $(LAYOUT_FINAL)/clock_report.log
+
+# ENDPOINT TABLE
+# Every endpoint below TABLE_LIMIT_PS of setup at SS in the at-speed modes, by mode, unit and kind,
+# on the placed design with ideal clocks (TABLE_STAGE=spares) or on the final layout's
+# extraction (TABLE_STAGE=final), for the run records.
+TABLE_LIMIT_PS ?= 50
+TABLE_STAGE ?= final
+ifeq ($(TABLE_STAGE),final)
+TABLE_INPUTS = ODB=$(LAYOUT_ODB) SPEF=$(LAYOUT_FINAL)/$(TOP).spef
+else
+TABLE_INPUTS = ODB=$(STAGES)/$(TABLE_STAGE)/$(TOP).odb
+endif
+
+endpoint-table:
+	@mkdir -p $(STAGES)/table/$(TABLE_STAGE)
+	$(TABLE_INPUTS) TABLE_LIMIT_PS=$(TABLE_LIMIT_PS) CONSTRAINTS_DIR=$(abspath constraints) FLOW_DIR=$(FLOW_DIR) \
+	RESULTS_DIR=$(STAGES)/table/$(TABLE_STAGE) REPORTS_DIR=$(STAGES)/table/$(TABLE_STAGE) \
+	$(LAYOUT_CMD) scripts/endpoint_table.tcl > $(STAGES)/table/$(TABLE_STAGE)/table.log 2>&1 \
+	    || { tail -20 $(STAGES)/table/$(TABLE_STAGE)/table.log; exit 1; }
+	grep -E '^endpoint table' $(STAGES)/table/$(TABLE_STAGE)/table.log
+	cat $(STAGES)/table/$(TABLE_STAGE)/endpoints.txt
 
 # HAND-OFF VIEWS
 # Each mode's Liberty at each corner is written in a session of its own, and one more session
@@ -321,7 +363,13 @@ $(HANDOFF_DIR)/$(TOP)_pins.csv: $(LAYOUT_FINAL)/$(TOP).gds scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/pin_order.py --def $(LAYOUT_FINAL)/$(TOP).def --out $@
 
-handoff: $(HANDOFF_COMMON) $(HANDOFF_LIBS) $(addprefix $(HANDOFF_DIR)/$(TOP),_sram_arcs.txt .gds .spef _pins.csv)
+# One row a spare group: its place and its cells
+$(HANDOFF_DIR)/$(TOP)_spares.csv: $(LAYOUT_FINAL)/$(TOP).gds scripts/spare_table.py scripts/check_floorplan.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/spare_table.py --def $(LAYOUT_FINAL)/$(TOP).def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(LAYOUT_CELL_LEF) $(MACRO_LEF) --out $@
+
+handoff: $(HANDOFF_COMMON) $(HANDOFF_LIBS) $(addprefix $(HANDOFF_DIR)/$(TOP),_sram_arcs.txt .gds .spef _pins.csv _spares.csv)
 
 handoff-views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv
 

@@ -44,6 +44,8 @@ export BANK_CHANNEL = 6.0
 export HOLD_CELLS_PER_PIN = 5
 export HOLD_CELL = BUFx2_ASAP7_75t_R
 export PIN_FACE_FILL = 50
+# The pins of release 1.4, which the chip is wired to
+export PIN_ORDER = views/mfc_pins.csv
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 
@@ -63,6 +65,8 @@ export SPARE_GROUP = SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SD
     NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR3xp33_ASAP7_75t_R AOI22xp5_ASAP7_75t_R \
     OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
+# At least this many grid points must hold a group
+export SPARE_MIN_GROUPS = 75
 
 # PLACEMENT
 # The target density stands some ten points above the standard cells' share of the free core
@@ -91,6 +95,17 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Drives one SRAM's clock pins (25 fF each, two on the two-clock macros)
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# Root cells that bring the trees' mean register insertion to release 1.4's: one cell ahead of
+# the clk tree and the tck tree's root buffer. On a routed trial a BUFx16f there added only
+# 6 ps at SS (414.2 ps against 442.6), and a BUFx3 adds some 24 ps more at SS and 6 ps at FF.
+# BUFx4f at the tck root read 178.6 ps at SS and 86.9 ps at FF, against the builder's BUFx12
+# at 161.2 and 82.7 ps.
+export CLK_ROOT_DELAY = BUFx3_ASAP7_75t_R
+export TCK_ROOT_BUFFER = BUFx4f_ASAP7_75t_R
+# Release 1.4's mean register insertion in func at SS and FF, in ps, as sign-off's port budgets
+# count it. The chip balances its clock to it, so the 2.0 trees are held within the band.
+export INSERTION_TARGETS = clk slow 442.6 clk fast 232.5 tck slow 181.3 tck fast 94.4
+export INSERTION_BAND_PS = 10
 # Sign-off holds registers on port paths within 30 ps of the mean arrival, and clock pins to a
 # 60 ps slew at the typical corner. The tree is built to both at the slow corner.
 export CTS_MAX_SKEW = 30
@@ -103,13 +118,38 @@ export TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 # ps late, and the 10 ps of release 1.0 left the sign-off slack to the placement's luck (+54
 # ps expected on one gated layout against the +50 ps target).
 export SETUP_MARGIN = 60
-export HOLD_MARGIN = 15
+# Hold is padded to 5 ps, the ECO stage's target. Sign-off read hold 2.7 and 4.3 ps kinder than
+# the flow on two routed trials at 937.5 ps, and wants +5 ps. The worst setup paths there are the
+# fabric inputs into the get path, whose hold buffers (HB3 and HB2, 150 ps at SS) sit there for
+# hold at FF, so every picosecond of padding at FF costs about two of setup at SS.
+export HOLD_MARGIN = 5
+# Hold repair on global routes and after routing keeps at least this much setup slack on the
+# paths that it pads. Without it, at 937.5 ps it spent the repaired global route's setup down to
+# +2.7 ps with 3,361 hold buffers, most of them on the fabric inputs' paths.
+export HOLD_SETUP_FLOOR = 55
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ECO
-# The routed design is repaired for hold where the flow reads under 10 ps at either corner. Sign-off
-# wants +5 ps in its own figure, which read 1 to 2 ps under the flow's on release 1.1.
-export ECO_HOLD_TARGET = 10
+# The routed design is repaired for hold where the flow reads under 5 ps at either corner (see
+# HOLD_MARGIN).
+export ECO_HOLD_TARGET = 5
+
+# THRESHOLD-VOLTAGE SWAPS
+# Every endpoint is raised to 55 ps of setup at SS in the at-speed modes: the specification's
+# 50 ps and 5 ps for the difference between the flow's extraction and sign-off's (sign-off read
+# setup 1.8 and 3.8 ps harder than the flow on two routed trials at 937.5 ps).
+export SWAP_SETUP_TARGET = 55
+# A swap that leaves any path through the cell with less hold slack than this, at either corner
+# of any mode, is taken back. Sign-off read hold 2.7 and 4.3 ps kinder than the flow on the same
+# trials and wants +5 ps.
+export SWAP_HOLD_FLOOR = 3
+export SWAP_ROUNDS = 16
+# SLVT's LEF, for swaps from LVT to SLVT. The flow leaves it out, so cells go from RVT to LVT only.
+export SWAP_CELL_LEF =
+# Share of an LVT cell's delay that its SLVT twin saves, as the stage estimates it
+export SLVT_GAIN = 0.15
+# The stage's endpoint tables list every endpoint below the specification's margin.
+export SWAP_TABLE_LIMIT_PS = 50
 
 # ROUTING
 export SIGNAL_LAYERS = M2-M7

@@ -146,6 +146,37 @@ dict for {name entries} $macro_pins {
 }
 global_connect
 
+# INSERTION
+# The chip balances its clock to release 1.4's mean register insertion (integration notes,
+# Clocks), and the builder's trees come out faster at 937.5 ps (a routed trial read clk at
+# 408 ps against 442.6 at SS, and tck at 161 ps against 181.3). clk therefore gets a small
+# buffer between its port and its tree, which drives the wire to the tree's root, and the root
+# buffer of tck a smaller drive. Repair leaves both alone.
+proc port_loads {port} {
+    set loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+insert_buffer -net clk -buffer_cell $::env(CLK_ROOT_DELAY) -buffer_name clock_delay_clk -net_name clock_delay_clk_net
+set clk_delays [port_loads clk]
+if {[llength $clk_delays] != 1 || [[[lindex $clk_delays 0] getMaster] getName] ne $::env(CLK_ROOT_DELAY)} {
+    error "insertion: clk drives [llength $clk_delays] cells, not the one delay buffer"
+}
+set clk_delay [lindex $clk_delays 0]
+set_dont_touch [get_cells [$clk_delay getName]]
+set tck_roots [port_loads tck]
+if {[llength $tck_roots] != 1 || ![string match BUF* [[[lindex $tck_roots 0] getMaster] getName]]} {
+    error "insertion: tck drives [llength $tck_roots] cells, not one root buffer"
+}
+set tck_root [lindex $tck_roots 0]
+$tck_root swapMaster [[ord::get_db] findMaster $::env(TCK_ROOT_BUFFER)]
+set_dont_touch [get_cells [$tck_root getName]]
+puts "insertion: [$clk_delay getName] ($::env(CLK_ROOT_DELAY)) ahead of the clk tree, [$tck_root getName] now $::env(TCK_ROOT_BUFFER)"
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1

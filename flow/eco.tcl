@@ -55,7 +55,7 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TARGET) && $limits == 0} {
         repair_timing -setup
     }
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
     set_dont_use $::env(HOLD_DELAY_CELLS)
     buffer_bare_inputs
 

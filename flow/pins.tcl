@@ -1,33 +1,32 @@
-lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
-set die_middle [expr {($die_x0 + $die_x1) / 2}]
-
-proc ports_matching {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
+# FROZEN PINS
+# The chip is wired to the pins of release 1.4, so every pin goes back where the committed pin
+# order puts it (centre, layer and size), and the abstract stays the same. The edges and their
+# order were first set by place_pins with the west, east, south and north regions of the
+# integration notes.
+set table [open $::env(PIN_ORDER)]
+gets $table header
+if {$header ne "port,direction,edge,order,layer,x_um,y_um,width_um,height_um"} {
+    error "pins: $::env(PIN_ORDER) does not start with the pin order's header"
 }
+set placed {}
+while {[gets $table line] >= 0} {
+    lassign [split $line ,] port direction edge order layer x y width height
+    if {![llength [get_ports -quiet $port]]} {
+        error "pins: $port of the pin order is no port of the design"
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $port
+}
+close $table
 
-# WEST
-set_io_pin_constraint -region left:* -pin_names [ports_matching {cmd_* ls_*}]
-
-# EAST
-set_io_pin_constraint -region right:* -pin_names [ports_matching {fab_*}]
-
-# SOUTH
-# Refill pins sit under the TLB in the south-east.
-set_io_pin_constraint -region bottom:[expr {$die_middle + 10}]-[expr {$die_x1 - 5}] \
-    -pin_names [ports_matching {rfl_*}]
-
-# NORTH
-set_io_pin_constraint -region top:[expr {$die_middle - 2}]-[expr {$die_middle + 2}] \
-    -pin_names [ports_matching {clk rst_n}]
-set_io_pin_constraint -region top:5-[expr {$die_middle - 6}] \
-    -pin_names [ports_matching {ahb_*}]
-set_io_pin_constraint -region top:[expr {$die_middle + 6}]-[expr {$die_x1 - 5}] \
-    -pin_names [ports_matching {tck tms tdi tdo trst_n scan_*}]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+set missing {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $placed && $name ni {VDD VSS}} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    error "pins: [llength $missing] ports have no place in $::env(PIN_ORDER): [lrange $missing 0 9]"
+}
+puts "pins: [llength $placed] placed from $::env(PIN_ORDER)"

@@ -36,7 +36,7 @@ if {$overflow > 0} {
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 buffer_bare_inputs
 detailed_placement
