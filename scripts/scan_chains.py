@@ -15,6 +15,7 @@ BUFFERS = ("BUF", "HB", "CKBUF")
 INVERTERS = ("INV", "CKINV")
 PASSING = BUFFERS + INVERTERS + ("assign",)
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"spare_\d+_\d+_")
 FALLING_FLOP = re.compile(r"^SDFL")
 LATCH = re.compile(r"^DLL|^DHL")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -244,8 +245,10 @@ def expectations(chains_path, netlist_path, flops=None, gates=None):
     elements = [element for chain in chains for element in chain["elements"]]
     lockups = {element["name"] for element in elements if element["lockup"]}
     listed = {element["name"] for element in elements}
+    # The spare flops (spare_*) wait unused for a metal-only ECO, with every input tied low, and
+    # are kept off the chains on purpose.
     unlisted = sorted(name for name, (master, _) in cells.items()
-                      if SCAN_FLOP.match(master) and name not in listed)
+                      if SCAN_FLOP.match(master) and name not in listed and not SPARE.match(name))
     if unlisted:
         raise ChainError(f"{len(unlisted)} scan flops are on no chain, the first {unlisted[0]}")
     result = []

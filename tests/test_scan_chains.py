@@ -85,6 +85,13 @@ def test_unlisted_flop_fails(tmp_path):
     assert "1 scan flops are on no chain" in result.stdout
 
 
+def test_spare_group_flop_stays_off_the_chains(tmp_path):
+    extra = (" TIELOx1_ASAP7_75t_R spare_0_0_TIELOx1_0 (.L(tie));\n"
+             " SDFHx1_ASAP7_75t_R spare_0_0_SDFHx1_0 (.CLK(tie), .D(tie), .SE(tie), .SI(tie));\nendmodule")
+    result, _ = run(tmp_path, NETLIST.replace("endmodule", extra))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
 def test_open_scan_output_fails(tmp_path):
     result, _ = run(tmp_path, NETLIST.replace(".Y(scan_out[0])", ".Y(n7)"))
     assert result.returncode == 1
