@@ -231,6 +231,19 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
 
 final: $(FINAL_DIR)/$(TOP).gds
 
+# SPEED GRADES
+# The layout is built at the 1,066.7 MHz grade (CLK_PERIOD_PS) and judged at both. The faster
+# grade's design description is design.json with clk at 0.9375 ns, so that its bench runs and
+# its power workload take that period.
+FAST_GRADE_PERIOD_NS = 0.9375
+FAST_GRADE_DESIGN := $(abspath $(BUILD))/mfc_1067/design.json
+
+$(FAST_GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design design.json --clock clk --period-ns $(FAST_GRADE_PERIOD_NS) --out $@
+
+grade-design: $(FAST_GRADE_DESIGN)
+
 # SIGN-OFF
 # The configurations read the layout from build/, so this runs on the default build folder. The
 # one layout is judged at 933 MHz (mfc) and at 1,066.7 MHz (mfc_1067) side by side, and the
@@ -397,19 +410,6 @@ $(EQUIVALENCE_DIR)/result: $(STAGES)/equivalence.sha
 	    status=$$?; tail -5 check.log; echo "exit $$status" > result; exit $$status
 
 equivalence: $(EQUIVALENCE_DIR)/result
-
-# SPEED GRADES
-# The layout is built at the 1,066.7 MHz grade (CLK_PERIOD_PS) and judged at both. The faster
-# grade's design description is design.json with clk at 0.9375 ns, so that its bench runs and
-# its power workload take that period.
-FAST_GRADE_PERIOD_NS = 0.9375
-FAST_GRADE_DESIGN := $(abspath $(BUILD))/mfc_1067/design.json
-
-$(FAST_GRADE_DESIGN): design.json scripts/grade_design.py
-	@mkdir -p $(@D)
-	python3 scripts/grade_design.py --design design.json --clock clk --period-ns $(FAST_GRADE_PERIOD_NS) --out $@
-
-grade-design: $(FAST_GRADE_DESIGN)
 
 # CHECKS
 early: $(SPARE_DIR)/$(TOP).def
