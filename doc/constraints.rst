@@ -10,9 +10,11 @@ The files are in ps and fF, the units of the ASAP7 Liberty.
 The block has two speed grades (plan, Release 1.4: the 8,533 MT/s speed
 grade): 933 MHz (``clk`` at 1072 ps) and 1,066.7 MHz (937.5 ps). Every mode
 file reads the grade's at-speed period from the variable ``CLK_PERIOD_PS``,
-and stops without it. Each sign-off configuration sets it for its own modes,
-the flow sets 1072 for the 933 MHz layout and 937.5 for the speed ECO's
-timing, and the hand-off writes each mode's constraints once for each grade.
+and stops without it. Each sign-off configuration sets it for its own modes
+(``mfc`` 1072, ``mfc_1067`` 937.5). The flow builds the one layout of
+release 2.0 at 937.5 from synthesis on, and the hand-off writes each mode's
+constraints once for each grade (plan, Release 2.0: base respin with spare
+cells).
 
 Clocks
 ------
@@ -108,7 +110,9 @@ refill, AHB-Lite output    500       365.5     393         258.5
 The fabric inputs are the tightest. ``fab_ack_tag[5]`` limits release 1.3
 at both grades (+143.4 ps at 933 MHz, +8.9 ps at 1,066.7 MHz in sign-off),
 through its port buffer and three hold buffers that the fast corner's zero
-minimum delay needs; release 1.4 swaps its path's cells to LVT.
+minimum delay needs. Release 1.4 swapped its path's cells to LVT after
+routing. Release 2.0 is synthesized and placed at 937.5 ps, so the flow
+sees the faster grade's shares from the start.
 
 The test ports have budgets of our own, scaled with the period:
 
@@ -252,6 +256,18 @@ related and the same paths are timed with setup and hold.
 Test mode also crosses from ``tck`` into ``clk``, but it is a case-analysis
 constant in every mode, so no timed path and no crossing remains. It changes
 only at Update-IR, between scan loads.
+
+Spare cells
+-----------
+
+Every input of a spare group, the flops' clock pins included, is tied low by
+the group's own ``TIELOx1`` (plan, Release 2.0: base respin with spare
+cells). The timer carries no constant out of a tie cell, so the spare flops
+would read as registers without a clock. The shared file therefore sets the
+tie outputs (``spare_*_TIELOx1_*/L``) to 0 by case analysis in every mode,
+with its reason beside it. The netlists before the spare stage have no such
+pin, and the constraints then set nothing here. No path of the design runs
+through a spare, so the value times nothing else.
 
 Flow notes
 ----------

@@ -24,3 +24,14 @@ release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,2300
 1.3 reset-window ECO on the 1.2 routed database (5f5bdc5 and later),final,139.0,0.0,10.4,0,0,22588,54
 1.4 speed ECO on the 1.3 routed database (66ba3f8 and later),final,189.6,0.0,10.4,0,0,22588,54
 1.4 speed ECO at 1,066.7 MHz in the stage's own timing (66ba3f8 and later),final,55.1,0.0,10.4,0,0,22588,54
+2.0 run 1 flow of 1.1 at 937.5 ps with the spare stage (pins moved),final,59.2,0.0,7.5,0,0,22735,54
+2.0 run 2 spare flops' clock pins tied,global route,,,,1,,22753,54
+2.0 run 3 up to 2 tracks over after the repair (pins moved),final,57.2,0.0,15.2,1,0,22891,55
+2.0 run 4 pins from the committed pin order,final,19.9,0.0,17.6,0,0,22905,55
+2.0 run 5 hold repair keeps 55 ps of setup and LVT swaps in the ECO stage,final,50.1,0.0,11.1,0,0,22903,55
+2.0 run 6 hold padded to 10 ps,final,33.0,0.0,11.5,0,0,22806,54
+2.0 run 7 root cells for 1.4's insertion,final,49.2,0.0,5.1,0,0,22796,54
+2.0 run 8 LVT delay cells only (stopped),route,31.7,0.0,4.8,0,0,22927,55
+2.0 run 9 RVT delay cells again (stopped),route,38.0,0.0,5.4,0,0,22665,54
+2.0 run 10 hold padded to 5 ps,final,42.3,0.0,8.8,0,0,22738,54
+2.0 run 11 swap stage on run 10 (4696422 and later),final,55.1,0.0,8.8,0,0,22738,54
