@@ -20,6 +20,14 @@ database (plan, Release 1.3: link window after every functional reset).
 Rows J1 to J5 come from the review of the 8,533 MT/s speed grade, met in
 release 1.4 by a threshold-voltage ECO on the routed 1.3 database and a third
 sign-off configuration (plan, Release 1.4: the 8,533 MT/s speed grade).
+Rows K1 to K6 come from the review of release 2.0, which implements 1.4's
+function afresh at the 1,066.7 MHz constraints with spare cells (plan,
+Release 2.0: base respin with spare cells). They are covered by the checks
+of the release run of 2.0 (commit ``19348e7``, run record Release 2.0: base
+respin). The runs that rows before K1
+name from the ECOs (their bench and configuration, the ECO stages and
+``make release-equivalence``) stay with the 1.x commits. The folded bench
+and the link-window goals of both configurations carry their tests on main.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +269,36 @@ sign-off configuration (plan, Release 1.4: the 8,533 MT/s speed grade).
      - the locked macro estimates (3.0 and 1.5 mW) are per access at 933 MHz; unscaled at 1,066.7 MHz they understate power by 3.5 mW and the drop with it
      - the fast grade's limits scale them by 1.072 / 0.9375 (3.44 and 1.72 mW)
      - sign-off's power and drop of ``mfc_1067`` (as J1)
+   * - K1
+     - high
+     - the port budgets count from the registers' mean clock arrival, to which the chip balances its clock. A new tree built at 937.5 ps can move that mean by tens of ps (the buffers' threshold voltage alone moves a tree of this size by about 40 ps), and with 8 ps of hold uncertainty the chip's port paths could miss hold while 2.0 is called a drop-in for 1.4
+     - the tree is built to 1.4's mean register insertion within 10 ps at SS and FF (``clk`` 442.6 and 232.5 ps, ``tck`` 181.3 and 94.4 ps), and the clock report fails outside that band. Should the faster clock not close within it, the integration notes give both releases' delays and drop the in-place claim
+     - the clock report among the own checks of the 2.0 release run (``make clock-report``): ``clk`` 434.7 and 227.2 ps, ``tck`` 178.5 and 86.7 ps at SS and FF. Seen to fail on a trial layout whose trees were faster (``clk`` 407.3 ps at SS) and on that layout with the ``clk`` target at SS moved to 425 ps (run record Release 2.0: base respin, Clock insertion)
+   * - K2
+     - high
+     - every flop moves in the restitched chains, but the hand-off had no test description of the new release, so 1.4's chains and patterns would have shipped with a 2.0 die
+     - the test description of 2.0 gives its chains from its final netlist, and it and the integration notes say that 1.4's patterns do not apply. The IDCODE stays, because the chip's TAP carries the revision and the RTL, byte for byte 1.4's, shows the function
+     - the gate-level scan and capture runs among the own checks of the 2.0 release run (``make gate-scan``, ``make gate-capture``) on its final netlist, with the chain lengths of the test description (1,092 to 1,093 flops)
+   * - K3
+     - medium
+     - 1.2 added three refill-link registers and 1.3 a wait stage and a two-register tail, so either change needs three flops, but a group of the first draft held two, and groups stand 16 to 20 um apart, too far to share one change
+     - four ``SDFHx1`` a group. The 84 groups take 193.5 um2 at the first placement
+     - the spare table that the 2.0 release run hands off (``mfc_spares.csv``, 84 groups of 16 cells) and the spare count of the floorplan check among its own checks (``make check-final``)
+   * - K4
+     - low
+     - the drop grows by about 0.026% a mW (1.97% at 76.41 mW and 2.25% at 87.19 mW on 1.4), so 2.4% is reached near 93 mW while the power goal allows 93.7 mW
+     - none. Sign-off's drop check binds first, at the grade's own workload
+     - the power and drop checks of ``mfc_1067`` in the 2.0 release run (87.66 mW against 93.7 mW, 2.30% on ``VDD`` and 1.97% on ``VSS``, against 2.4%)
+   * - K5
+     - medium
+     - the hold target stood only in the flow's own report, which can read a few ps kinder than sign-off's extraction
+     - ``hold_slack_ns`` at least 0.005 is a goal in both configurations, and ``setup_slack_ns`` at least 0.050 in ``mfc_1067``
+     - the goals check of ``mfc`` and ``mfc_1067`` in the 2.0 release run (hold +10.7 ps at both grades, setup +51.7 ps at 1,066.7 MHz)
+   * - K6
+     - low
+     - removing ``mfc_eco``'s limits or changing ``rtl/`` and ``tb/`` fails the lock check while the lock still holds the 1.1 files
+     - the lock changes with the fold and holds the folded ``rtl/`` and ``tb/``
+     - the lock check of ``mfc`` and ``mfc_1067`` in the 2.0 release run, and in ``make ci`` on the folded checkout
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

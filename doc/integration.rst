@@ -5,13 +5,28 @@ Tomar-MFC is hardened as one flat block, ``mfc``, on ASAP7. It takes the
 command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
-from the layout of release 1.4, release 1.1's with the link-window,
-reset-window and speed ECOs, built and judged by its release run (run record
-Speed ECO, Release run), at 933 MHz unless the 1,066.7 MHz grade is named,
-and unless another run is named. Release 1.4 serves both speed grades with
-one layout (see Speed grades). What the ports do is given in the
-interface note (Tomar-MFC interface), and the test procedures in the test
-description (Tomar-MFC test description).
+from the layout of release 2.0, built from the RTL at the 1,066.7 MHz
+constraints and judged by the release run of 2.0 (commit ``19348e7``, run
+record Release 2.0: base respin), at 933 MHz unless the 1,066.7 MHz grade is
+named, and unless another run is named. That run gave SIGNOFF FAIL for both
+configurations, with 28 checks passed and two failed: the gate-level runs of
+the synthesized netlist from one random start (Tomar-MFC test description,
+What has been shown), and the record check, because the figures recorded
+at that commit were still those of releases 1.1 and 1.4. Every own check of
+the run passed. Release 2.0
+serves both speed grades with one layout (see Speed grades). What the ports
+do is given in the interface note (Tomar-MFC interface), and the test
+procedures in the test description (Tomar-MFC test description).
+
+Release 2.0 replaces release 1.4 in place. It has 1.4's function, pins, pin
+order and abstract, and its trees are built to 1.4's mean register insertion
+within 10 ps (see Clocks). It is a new base, laid out again from synthesis
+(plan, Release 2.0: base respin with spare cells), so every cell and every
+scan flop's place in the chains differs from 1.4. The scan patterns of 1.4 do
+not apply to a 2.0 die, and the test description gives 2.0's chains. The
+TAP's IDCODE stays ``0x4D464301``, since the chip's TAP carries the chip's
+revision. Release 2.0 adds groups of spare cells for metal-only ECOs (see
+Spare cells).
 
 Outline and pins
 ----------------
@@ -27,7 +42,11 @@ The outline was frozen with the 1.1 RTL (the plan, Floorplan). It is 1.8%
 smaller than the outline of release 1.0 (183.276 x 238.140 um), with the same
 pin sides, macro arrangement, halos, bumps and straps. Signal pins sit on
 the die edge, on M4 on the west and east edges and on M5 on the north and
-south edges. The positions below are from the final layout. ``mfc_pins.csv`` gives every pin (see Hand-off views).
+south edges. The floorplan places every pin where the committed pin order
+(``views/mfc_pins.csv``) puts it, because the pin placer moved most pins on
+the 2.0 netlist, and the built abstract then equals ``views/mfc.lef``. The
+positions below are from the final layout and equal those of release 1.4.
+``mfc_pins.csv`` gives every pin (see Hand-off views).
 
 =====  ====================================================  =====  ====================
 edge   ports                                                 layer  along the edge, um
@@ -103,69 +122,80 @@ block's own share of the drop, from its bumps to its cells. The chip's bumps,
 package and supply add to it, and the figures hold only for bumps at these
 positions relative to the block's origin.
 
-========  ================  ================  ========================================  ======
-rail      static drop,      static drop,      worst at                                  limit
-          933 MHz           1,066.7 MHz
-========  ================  ================  ========================================  ======
-``VDD``   1.97% (13.8 mV)   2.25% (15.8 mV)   ``u_core.front.queue.words_high``,        2.4%
-                                              (21.244, 169.44) um
-``VSS``   1.74% (12.2 mV)   1.98% (13.8 mV)   ``clkbuf_0__018881_``,                    2.4%
-                                              (14.688, 115.56) um
-========  ================  ================  ========================================  ======
+========  ===============  =================  =====================================  =====
+rail      static drop,     static drop,       worst at                               limit
+          933 MHz          1,066.7 MHz
+========  ===============  =================  =====================================  =====
+``VDD``   2.02% (14.1 mV)  2.30% (16.1 mV)    supply pin of ``words_high``, the      2.4%
+                                              upper queue macro, at (21.244,
+                                              169.440) um
+``VSS``   1.72% (12.1 mV)  1.97% (13.8 mV)    supply pin of ``words_low``, the       2.4%
+                                              lower queue macro, at (21.244,
+                                              139.200) um
+========  ===============  =================  =====================================  =====
+
+Release 1.4 took 1.97% on ``VDD`` and 1.74% on ``VSS`` at 933 MHz, and
+2.25% and 1.98% at 1,066.7 MHz.
 
 The drop was measured at the workload power of each grade, full-rate gets
-and puts together (the workload run, func mode, TT): 76.4 mW at 933 MHz and
-87.2 mW at 1,066.7 MHz, each with the workload clocked at the grade's
-period. The limit at 933 MHz is 3% at 1.25 times that power. Static drop
-scales with current, so at 95.5 mW the block takes 2.47% on ``VDD`` and
-2.17% on ``VSS``, which leaves the rest of the 3% for the levels above it;
-at 1,066.7 MHz the same rule (109.0 mW) gives 2.81% and 2.47%. The SRAMs
-carry estimated powers per access, scaled with the clock: 3.0 mW for each
-256x128 and 64x256 macro and 1.5 mW for each two-clock macro at 933 MHz,
-3.44 and 1.72 mW at 1,066.7 MHz. The activity comes from a simulation
-without delays, so the drop is an estimate. Release 1.0 took 94.5 mW at the
-same workload, without clock gates.
+and puts together (the workload run, func mode, TT), each with the workload
+clocked at the grade's period. The limit is 3% at 1.25 times that power.
+Static drop scales with current, so that is 2.4% at the workload's own
+power, and the rest of the 3% is left for the levels above the block. The
+SRAMs carry estimated powers per access, scaled with the clock: 3.0 mW for
+each 256x128 and 64x256 macro and 1.5 mW for each two-clock macro at
+933 MHz, 3.44 and 1.72 mW at 1,066.7 MHz. The activity comes from a
+simulation without delays, so the drop is an estimate. Release 1.0 took
+94.5 mW at the same workload, without clock gates.
 
-===========  ==========  ===========  ============  ====================
-grade        total       of it SRAMs  of it cells'  limit
-                                      leakage
-===========  ==========  ===========  ============  ====================
-933 MHz      76.41 mW    60.75 mW     1.31 mW       82.0 mW
-1,066.7 MHz  87.19 mW    69.33 mW     1.31 mW       93.7 mW
-===========  ==========  ===========  ============  ====================
+===================  ========  ===========  ====================  ========
+grade                total     of it SRAMs  of it cells' leakage  limit
+===================  ========  ===========  ====================  ========
+933 MHz              76.82 mW  60.74 mW     1.31 mW               82.0 mW
+1,066.7 MHz          87.66 mW  69.32 mW     1.31 mW               93.7 mW
+933 MHz, 1.4         76.41 mW  60.75 mW     1.31 mW
+1,066.7 MHz, 1.4     87.19 mW  69.33 mW     1.31 mW
+===================  ========  ===========  ====================  ========
 
-The speed ECO's 1,184 swapped cells raised the leakage at TT by 0.002 mW
-(1.3061 to 1.3079 mW); sign-off measures power at TT, and leakage at SS is
-some seven times higher and was not measured.
+The spare cells only leak, since every input of a group is tied low. Sign-off
+measures power at TT, and leakage at SS is some seven times higher and was
+not measured. The final netlist holds 84,836 cells, of which 72,546 are RVT
+and 12,290 LVT, with no SLVT.
 
 Speed grades
 ------------
 
-Release 1.4 is one layout, signed off at two speed grades (plan, Release
-1.4: the 8,533 MT/s speed grade). Everything else in these notes holds at
-both, unless a figure names its grade.
+Release 2.0 is one layout, built at the faster grade's constraints and
+signed off at both grades, as release 1.4 was (plan, Release 1.4: the
+8,533 MT/s speed grade). Everything else in these notes holds at both,
+unless a figure names its grade.
 
-==============  =========  ==============  ===========================  ========  ==============
+==============  =========  ==============  ===========================  ========  ===========
 grade           ``clk``    configuration   constraints                  power     setup at SS
-==============  =========  ==============  ===========================  ========  ==============
-8,533 MT/s,     0.9375 ns  ``mfc_1067``    ``mfc_func_1067.sdc``,       87.19 mW  +51.9 ps
+==============  =========  ==============  ===========================  ========  ===========
+8,533 MT/s,     0.9375 ns  ``mfc_1067``    ``mfc_func_1067.sdc``,       87.66 mW  +51.7 ps
 1,066.7 MHz                                ``mfc_shift_1067.sdc``,
                                            ``mfc_capture_1067.sdc``,
                                            ``mfc_bist_1067.sdc``
-933 MHz         1.072 ns   ``mfc_eco``     ``mfc_func_933.sdc`` and     76.41 mW  +186.4 ps
+933 MHz         1.072 ns   ``mfc``         ``mfc_func_933.sdc`` and     76.82 mW  +186.2 ps
                                            the other three ``_933``
-==============  =========  ==============  ===========================  ========  ==============
+==============  =========  ==============  ===========================  ========  ===========
+
+Release 1.4 gave 87.19 mW and +51.9 ps at 1,066.7 MHz, and 76.41 mW and
++186.4 ps at 933 MHz.
 
 The constraints differ only in the ``clk`` period of func, capture and bist
 and in the bounds on ``rst_n``, ``trst_n`` and the crossings, which are the
 grade's at-speed period in every mode, shift included. Shift runs both clocks
 at 100 MHz at either grade, and ``tck`` keeps 40 ns outside shift. Take the
-SDC files of the grade that the chip runs; the Liberty views serve both.
-Written with the 1,066.7 MHz constraints, each of the nine models (func,
-shift and capture at SS, TT and FF) came out the same as the 933 MHz one
-apart from its date line, in a trial on the 1.4 database that is not part
-of ``make handoff``. The models' ``clk`` minimum period at SS is 882.6 ps
-(933.3 ps on 1.3), within the faster grade's 937.5 ps.
+SDC files of the grade that the chip runs. The Liberty views are written
+from the 933 MHz constraints and serve both, because their port arcs do not
+depend on the ``clk`` period. In a trial on the 1.4 database, not part of
+``make handoff``, each of the nine models written with the 1,066.7 MHz
+constraints came out the same as the 933 MHz one apart from its date line.
+The models' ``clk`` minimum period at SS is
+875.0 ps in func and 858.4 ps in shift and capture (882.6 ps on 1.4), within
+the faster grade's 937.5 ps.
 
 The block covers a fabric round trip of 8 x ``OUTSTANDING`` = 192 cycles,
 as the requirements count it, at full rate in both directions:
@@ -192,48 +222,86 @@ Clocks
 =========  ================  ================  ============================================
 clock      period            pin (north edge)  sinks
 =========  ================  ================  ============================================
-``clk``    1.072 ns, 10 ns   x 88.812 um       17,433 registers (12,964 behind 336 clock
-           in shift                            gates), 1 lockup latch, 10 SRAMs (14 clock
-                                               pins)
+``clk``    1.072 or          x 88.812 um       17,433 registers (12,964 behind 336 clock
+           0.9375 ns, 10 ns                    gates), 1 lockup latch, 10 SRAMs (14 clock
+           in shift                            pins)
 ``tck``    40 ns, 10 ns      x 114.828 um      62 registers, 1 lockup latch
            in shift
 =========  ================  ================  ============================================
 
+The spare flops are not sinks of either tree. Their clock pins are tied low
+with the rest of their inputs (see Spare cells).
+
 The two clocks are asynchronous in func, capture and bist. In shift both must
-come from one 100 MHz source, in phase at the pins, because chain 8 passes
+come from one 100 MHz source, in phase at the pins, because chain 3 passes
 from one clock to the other and the shift mode times those paths as
 synchronous.
 
 Insertion delays are from the pin to the clock pins of the sinks on the
-routed parasitics, in ps, from the clock report of the release layout, gated
+routed parasitics, in ps, from the clock report of the release run, gated
 branches included. They are the same in all four modes, except that in func
 and bist the 1,216 collar bypass registers take no clock (their gates carry
-test mode), so those modes count 16,218 sinks of ``clk`` against 17,434. The gates stand
-near the root of their branches, and their own clock pins see the clock from
-295.6 ps at SS. No SRAM clock pin has a gate above it (clock report check).
-The mean is the arrival at the registers that the port budgets count from.
+test mode), so those modes count 16,218 sinks of ``clk`` against 17,434.
+The register figures below are those of func. The gates stand near the root
+of their branches. The ten collar bypass gates, the only ones that the
+report times apart, see the clock from 280.2 ps at SS. No SRAM clock pin has
+a gate above it (clock report check).
 
-=====  ======  ================  ========  =====  ================  ==========
-clock  corner  registers         register  mean   SRAM clock pins   worst slew
-                                 skew                               in the tree
-=====  ======  ================  ========  =====  ================  ==========
-clk    SS      386.2 to 486.6    42.4      442.6   259.9 to 509.2    114.2
-clk    TT      269.5 to 339.4    29.1      308.6   181.0 to 354.6    74.1
-clk    FF      202.0 to 257.8    24.5      232.5   136.7 to 266.6    52.4
-tck    SS      159.4 to 201.0    20.7      181.3   none              44.6
-tck    TT      110.9 to 135.1    9.7       125.7   none              34.8
-tck    FF      82.5 to 102.7     8.4       94.4    none              30.4
-=====  ======  ================  ========  =====  ================  ==========
+The mean is the arrival at the registers that the port budgets count from,
+and the chip balances its clock to it. Release 2.0's trees are built to
+release 1.4's means within 10 ps at SS and FF, and the clock report fails
+outside that band, so a chip that balanced its clock to 1.4 needs no change
+for 2.0. The clock report takes the mean at SS and FF only, so the TT means
+of 2.0 are those of sign-off's clock check. That check reads 1.8 to 3.9 ps above
+the clock report at SS and FF (437.2 and 229.0 ps for ``clk``, 182.4 and
+89.1 ps for ``tck``). Both releases' means are given.
 
-The worst slew of ``clk`` is at the output of an SRAM's own clock buffer. At
-the register clock pins it is at most 24.6 ps at TT, against 60 ps. The
-registers on port paths lie within 22.9 ps of the mean at SS.
+=======  ======  ===============  ========  ============  =========
+clock    corner  registers        register  mean          mean, 1.4
+                                  skew
+=======  ======  ===============  ========  ============  =========
+``clk``  SS      382.5 to 487.2   46.4      434.7         442.6
+``clk``  TT      269.2 to 345.5   36.1      304.9         308.6
+``clk``  FF      201.7 to 264.1   33.7      227.2         232.5
+``tck``  SS      152.6 to 195.2   15.5      178.5         181.3
+``tck``  TT      105.2 to 132.1   8.8       122.6         125.7
+``tck``  FF      76.8 to 96.8     8.2       86.7          94.4
+=======  ======  ===============  ========  ============  =========
+
+=======  ======  ===============  ===========
+clock    corner  SRAM clock pins  worst slew
+                                  in the tree
+=======  ======  ===============  ===========
+``clk``  SS      274.9 to 495.6   111.6
+``clk``  TT      187.7 to 341.4   72.6
+``clk``  FF      138.0 to 258.6   62.5
+``tck``  SS      none             78.2
+``tck``  TT      none             51.7
+``tck``  FF      none             38.4
+=======  ======  ===============  ===========
+
+At SS and TT the worst slew of ``clk`` is at the output of an SRAM's own
+clock buffer, and at FF at the input of a tree buffer. At the register clock
+pins it is at most 25.7 ps at TT, against 60 ps. The 2,465 registers on
+``clk`` port paths lie within 19.3 ps of the mean at SS in func (19.7 ps in
+shift and capture). Both figures are from sign-off's clock check.
+
+The tree builder's own trees came out faster than 1.4's at 937.5 ps. On a
+trial layout the means were 407.3 and 214.5 ps for ``clk`` at SS and FF
+(442.6 and 232.5 on 1.4) and 161.3 and 82.5 ps for ``tck`` (181.3 and 94.4).
+The clock-tree script therefore puts a ``BUFx3_ASAP7_75t_R`` between the
+``clk`` port and the root of its tree, where it drives the wire to the root,
+and gives the ``tck`` tree a ``BUFx4f_ASAP7_75t_R`` as its root buffer. Both
+cells are ``dont_touch``, and a chip flow that repairs across the block
+should leave them alone too, because they set the insertion that the chip is
+balanced to.
 
 Resets
 ------
 
-``rst_n`` and ``trst_n`` are asynchronous, and each is bounded only to
-1,072 ps from its pin, without a hold check. ``ahb_hresetn`` is synchronous
+``rst_n`` and ``trst_n`` are asynchronous, and each is bounded only to the
+grade's ``clk`` period (1,072 or 937.5 ps) from its pin, without a hold
+check. ``ahb_hresetn`` is synchronous
 to ``clk``. Their minimum
 lengths are given in the interface note (Tomar-MFC interface, Resets).
 
@@ -264,7 +332,7 @@ load the hold at the edge after the synchronized ``rst_n`` ends. With
 ``rst_n`` released eight cycles after ``trst_n`` falls, that is the eleventh
 edge, and the hold is known from the seventh. The sequence is
 therefore the same as in release 1.2, and the four-state reset run from X on
-the 1.3 and 1.4 netlists leaves no control output unknown. The MBIST run bit has no
+the 1.3, 1.4 and 2.0 netlists leaves no control output unknown. The MBIST run bit has no
 asynchronous reset either. It is
 cleared by a falling edge of ``tck`` while the TAP is in reset, so ``tck``
 must run during ``trst_n``. A chip that never uses the TAP can hold
@@ -303,17 +371,35 @@ assumed faster at 1,066.7 MHz, so the inside share of each port path is
 grades). The worst port margins of the release layout, from the sign-off
 reports of the release run, are:
 
-=================================  ===========  ===========  ========================================
-margin                             933 MHz      1,066.7 MHz  path
-=================================  ===========  ===========  ========================================
-worst setup of any path, SS        +186.4 ps    +51.9 ps     ``fab_rsp_data[122]`` into the get path
-output setup, SS                   +240.3 ps    +105.8 ps    ``fab_req_len[4]``
-hold, FF                           +9.3 ps      +9.3 ps      ``ahb_hwdata[20]`` into the AHB-Lite
-                                                             slave's SLB write data
-output hold, FF                    +54.9 ps     +54.9 ps     ``fab_wd_strb[12]``
-=================================  ===========  ===========  ========================================
+===========================  =========  ===========  ===============================================
+margin                       933 MHz    1,066.7 MHz  path
+===========================  =========  ===========  ===============================================
+worst setup of any path, SS  +186.2 ps  +51.7 ps     ``fab_rsp_data[81]`` into the get path
+                                                     (``u_core.back.get_path.rsp_data[81]``)
+output setup, SS             +281.9 ps  +147.4 ps    ``fab_wd_data[51]``
+hold, FF                     +10.7 ps   +10.7 ps     a scan hop inside the AHB-Lite registers,
+                                                     ``vsid_low[217]`` to ``vsid_low[153]``
+output hold, FF              +49.7 ps   +49.7 ps     ``ls_wr_data[8]``
+===========================  =========  ===========  ===============================================
 
-Release 1.3 gave +143.4 ps of setup (+8.9 ps at 1,066.7 MHz) on
+The figures are those of func, which bist equals. Capture reads within 2 ps
+of them (+188.0 and +53.5 ps of setup, +49.3 ps of output hold), and shift
+keeps +551.2 and +416.7 ps of setup. The worst hold at FF lies inside the
+block. At SS the worst hold is on ``tdi`` into the TAP's instruction shift
+register (+18.9 ps).
+
+The flow pads hold to 5 ps at FF and the ECO stage repairs every path below
+5 ps, because sign-off read hold a few picoseconds kinder than the flow on
+trial layouts, where the fabric inputs into the get path were both the worst
+setup and the worst hold paths. The flow's own timing reads +8.8 ps of hold
+at FF on the final layout, against sign-off's +10.7 ps. Release 1.4 kept
++9.3 ps in sign-off.
+
+Release 1.4 gave +186.4 ps of setup (+51.9 ps at 1,066.7 MHz) on
+``fab_rsp_data[122]`` into the get path, +240.3 ps (+105.8 ps) of output
+setup on ``fab_req_len[4]``, +9.3 ps of hold on ``ahb_hwdata[20]`` and
++54.9 ps of output hold on ``fab_wd_strb[12]``, at both grades. Release 1.3
+gave +143.4 ps of setup (+8.9 ps at 1,066.7 MHz) on
 ``fab_ack_tag[5]`` into the put path, +220.5 ps of output setup, +9.3 ps of
 hold and +54.8 ps of output hold. Release 1.2 gave +218.7, +8.9 and +55.1
 ps, and +144.3 ps of setup inside the block. Release 1.1 gave +220.5, +8.6
@@ -322,13 +408,13 @@ and +55.4 ps, and +143.6 ps on ``fab_ack_tag[5]``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.4 into
-``build/mfc_eco/handoff/``, from the speed ECO's database, SPEF and GDS
-(``make handoff LAYOUT=mfc`` writes release 1.1's into ``build/mfc/handoff/``).
-The abstract and the pin order are also committed under ``views/``, and are
-the same for both releases. The abstract leaves out the threshold-voltage
-implant layers, which say nothing to a router and would change with the
-flavours of the cells inside.
+``make handoff`` writes the views of release 2.0 into
+``build/mfc/handoff/``, from the final layout's database, SPEF and GDS. The
+abstract and the pin order are also committed under ``views/``. They are the
+same for releases 1.1, 1.4 and 2.0, and sign-off holds the built ones equal
+to them. The abstract leaves out the threshold-voltage implant layers, which
+say nothing to a router and would change with the flavours of the cells
+inside.
 
 ===========================  ==============================================  ==============================================
 file                         holds                                           leaves out
@@ -345,7 +431,7 @@ file                         holds                                           lea
 ``mfc_<mode>_<grade>.sdc``   the constraints of func, shift, capture and     the other grade: ``_933`` files set ``clk``
                              bist, with the clocks propagated through the    to 1.072 ns, ``_1067`` files to 0.9375 ns,
                              built trees, one set for each grade             each bounding the asynchronous inputs by
-                                                                             its own grade's period (1.1: ``_933`` only)
+                                                                             its own grade's period
 ``mfc_<mode>_<corner>.lib``  port timing of func, shift and capture at       the paths inside the block, the input
                              ``ss``, ``tt`` and ``ff``, one session each;    driving cell, and ``scan_en`` in func and
                              in shift, ``scan_en`` has setup and hold arcs   capture, which hold it constant; bist has
@@ -355,6 +441,8 @@ file                         holds                                           lea
                              TT and FF)                                      minimum period is an estimate
 ``mfc_pins.csv``             the pin order, with each pin's edge, layer      supply pins
                              and position (``views/mfc_pins.csv``)
+``mfc_spares.csv``           the spare table, one row a group with its       every other cell
+                             location and cells (see Spare cells)
 ===========================  ==============================================  ==============================================
 
 The shift SDC holds ``scan_en`` at 1 on each scan flop's ``SE`` pin, one
@@ -363,23 +451,83 @@ line a flop, and leaves the clock gates' test pins free. A timer that reads
 OpenSTA 3.1.0 and leaves its registers untimed (Tomar-MFC, Limits of the tools),
 so the chip's shift constraints should set the value the same way.
 
-On the release layout the sign-off gives the same worst port figures in func,
-capture and bist. The capture view differs from func in the ``rst_n`` setup arc (by 209
-ps at SS, at the smallest input slew), because test mode bypasses the reset synchronizer. The exceptions
+On the release layout the sign-off gives the same worst port figures in func
+and bist, and capture's lie within 2 ps of them (see Port budgets and loads).
+The capture view differs from func in the ``rst_n`` setup
+arc, because test mode bypasses the reset synchronizer. At SS and the
+smallest slews the capture arc is 419.1 ps longer on the rising and
+437.8 ps longer on the falling constraint (209 ps on 1.4). The exceptions
 given with ``-through`` or ``-to`` (the MBIST synchronizer bounds and their
 hold false paths) end inside the block, and each model session checks that no
 port path reaches them, so no port arc is missing for them.
 
-The ``tck`` minimum period of the models (1252.4 ps at SS) comes from a
-half-cycle path. The TAP's instruction register loads on the falling edge of
-``tck`` and feeds the status shift register, which loads on the rising edge.
+The ``tck`` minimum period of the models, 1187.5 ps at SS (1252.4 ps on
+1.1 to 1.4), comes from a half-cycle path. The TAP's instruction register loads on
+the falling edge of ``tck`` and feeds the status shift register, which loads on the rising edge.
 On the layout of release 1.3 the worst such path, from
 ``u_tap.instruction[1]`` to ``u_tap.status_shift[5]``, has 19,380.65 ps of
 slack in func at SS against the 20 ns half period, so it needs 619.35 ps of
 the half period after a clock reconvergence credit of 6.63 ps. The model
 writer doubles the path without the credit, 2 x (619.35 + 6.63) = 1252.0 ps,
-which agrees with the model's 1252.4 ps within 0.4 ps. With a 50% duty cycle
-``tck`` may therefore not run faster than 1252.4 ps. Neither functional ECO
-touched the TAP or the ``tck`` part of chain 8, and the 1.1, 1.2 and 1.4
-models give the same figure; the path was not timed again by hand on 1.4. The 1.0 figures (1121.9 ps in
-the model against 1104.9 ps) were not derived again on the 1.0 layout.
+which agrees with the model's 1252.4 ps within 0.4 ps. Neither functional
+ECO touched the TAP or the ``tck`` part of chain 8, and the 1.1, 1.2 and 1.4
+models give the same figure. On 2.0 the path was not timed again by hand.
+With a 50% duty cycle ``tck`` may not run faster than the model's minimum
+period. The 1.0 figures (1121.9 ps in the model against 1104.9 ps) were not derived
+again on the 1.0 layout.
+
+Spare cells
+-----------
+
+Release 2.0 carries 84 groups of spare cells for metal-only ECOs (plan,
+Release 2.0: base respin with spare cells). The groups stand on a grid of 11
+columns by 12 rows over the core, 16.31 um by 19.49 um apart, at the points
+clear of the macros, their halos and the staging column's channel. Each group
+holds 16 RVT cells within 10 um of its point:
+
+==========================  =====
+cell                        count
+==========================  =====
+``SDFHx1_ASAP7_75t_R``      4
+``INVx2_ASAP7_75t_R``       2
+``BUFx2_ASAP7_75t_R``       1
+``NAND2xp5_ASAP7_75t_R``    2
+``NOR2xp33_ASAP7_75t_R``    2
+``NOR3xp33_ASAP7_75t_R``    1
+``AOI22xp5_ASAP7_75t_R``    1
+``OAI22xp5_ASAP7_75t_R``    1
+``XOR2xp5_ASAP7_75t_R``     1
+``TIELOx1_ASAP7_75t_R``     1
+==========================  =====
+
+A group is enough to remake either functional ECO of releases 1.2 and 1.3,
+a compare and three registers with their synchronous clears. The cells are
+named ``spare_C_R_CELL_I`` by column, row, cell and index (for example
+``spare_4_7_SDFHx1_2``), the tie cell ``spare_C_R_TIELOx1_0`` and its net
+``spare_C_R_tie``. That net drives every input of the group, the flops'
+clock, scan-enable, scan and data pins included, so the spares never switch,
+take no clock and are on no scan chain. The flow keeps the spare gates and
+the tie nets ``dont_touch``, and a chip flow that repairs across the block
+should too.
+
+``make handoff`` writes the spare table, ``build/mfc/handoff/mfc_spares.csv``,
+from the final layout. It has one row a group, with the group's location and
+its cells.
+
+A metal-only ECO uses a group as follows:
+
+1. Take the group nearest the logic to be changed, and draw each change from
+   one group where it fits.
+2. Move the inputs of the cells used from the tie net to the logic, and
+   connect their outputs. The unused cells stay on the tie net.
+3. Keep every base layer. No cell is added, moved or resized, so only metal
+   and via layers change.
+4. Take each flop's clock pin from a nearby leaf net of the ``clk`` tree, on
+   a branch whose clock gate, if any, matches the register's load condition.
+   A leaf with no gate above it serves a register that loads every cycle.
+5. Stitch each flop used into the nearest chain (``SE`` from ``scan_en``,
+   ``SI`` from the chain's previous flop). The scan flop has only an
+   inverted output, so one more flop flips the chain's polarity, and the
+   test description's chain table changes with it.
+6. Sign off the changed layout again at both grades, with the clock report,
+   the gate-level runs and sign-off's frozen check against the 2.0 layout.

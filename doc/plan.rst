@@ -183,7 +183,8 @@ Test
   and its reset flag, the instruction register, and the MBIST run bit and the
   TDO flop, both on the falling edge of ``tck``. They hold the test mode and
   the TAP state while the chains shift. The first nine take the asynchronous
-  ``trst_n``, which ASAP7's scan flop lacks. The block has no clock gates.
+  ``trst_n``, which ASAP7's scan flop lacks. The clock gates of release 1.1
+  take ``scan_en`` as their test enable (see Clock gating).
 * Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
   by location after the first global placement, the longest within 2% of the
   shortest, with a DLLx1 lockup latch where a chain passes between ``clk`` and
@@ -320,7 +321,9 @@ stream registers that load every cycle, and every SRAM clock.
 * Equivalence. Sign-off proves the netlist equal to the RTL with the gates in
   it. The 1.1 RTL is also proved equal to the 1.0 RTL with each gate read as a
   register enable, register for register, so a missing or extra enable term
-  fails (``make release-equivalence``).
+  fails. That proof (``make release-equivalence``) judged releases 1.1 to 1.4
+  and stays with the 1.x commits, because the RTL of release 2.0 carries both
+  functional changes as well (see Release 2.0: base respin with spare cells).
 
 Floorplan
 ---------
@@ -451,6 +454,19 @@ capture, MBIST and reset runs pass on the final netlist (run record Release
 1.1). From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
 
+Releases 1.2 to 1.4 kept ``rtl/`` and ``tb/`` at that freeze. Their RTL and
+bench changes lived as patches under ``eco/``, and three scripted ECO stages
+on the routed database built them (``make eco-link``, ``make eco-reset`` and
+``make eco-speed``), judged by the ``mfc_eco`` configuration. The next three
+sections give how they were designed. The patches, the stages and ``mfc_eco``
+now live only in the 1.x commits. Release 1.4 is built by checking out
+commit ``3b0d732``, as release 1.0 is from ``f24e105``.
+
+Release 2.0 folds both functional patches into ``rtl/`` and both bench
+patches into ``tb/``, so the RTL on main is release 1.4's twice-patched RTL.
+It stays frozen with the 1.1 outline, and the lock holds it (see Release 2.0:
+base respin with spare cells).
+
 Release 1.2: link window ECO
 ----------------------------
 
@@ -469,15 +485,15 @@ from before the reset. Release 1.2 gives both links 12 cycles:
 Both links now rise at the eighth edge after ``rst_n`` rises, within eight
 cycles of the end of the functional reset. Nothing else changes behaviour.
 
-The 1.1 layout is signed off with +143.6 ps of setup at SS, and the change is
-a handful of gates and three registers at two places in the core. A full run
-of the flow would place, build the tree and route every other cell again, and
-an earlier trial of the same RTL change that way lost 8 ps of setup at SS. The
-change is therefore a functional ECO on the routed 1.1 database, and the 1.1
-RTL, constraints and layout scripts stay as they are. The RTL change lives
-only as a patch, which is applied to a copy of the RTL, synthesized with the
-1.1 settings for the equivalence proof, and copied into the layout by a
-script.
+The 1.1 layout was signed off with +143.6 ps of setup at SS, and the change
+is a handful of gates and three registers at two places in the core. A full
+run of the flow would place, build the tree and route every other cell again,
+and an earlier trial of the same RTL change that way lost 8 ps of setup at
+SS. The change was therefore made as a functional ECO on the routed 1.1
+database, and the 1.1 RTL, constraints and layout scripts stayed as they were.
+The RTL change lived only as a patch, which was applied to a copy of the RTL,
+synthesized with the 1.1 settings for the equivalence proof, and copied into
+the layout by a script. Release 2.0 folds it into the RTL.
 
 In the layout the ECO touches only the two places:
 
@@ -539,8 +555,8 @@ status and cycle count. The functional logic leaves reset two cycles later
 after an MBIST hold than in 1.2.
 
 Like 1.2, the change is a functional ECO, now on the routed and signed-off 1.2
-database. A second RTL patch and a second bench patch are applied after the
-link-window patches to the same copies, and a second scripted stage edits the
+database. A second RTL patch and a second bench patch were applied after the
+link-window patches to the same copies, and a second scripted stage edited the
 1.2 layout:
 
 * Fabric link. The link-window ECO's NOR3 compare feeds only
@@ -560,9 +576,9 @@ link-window patches to the same copies, and a second scripted stage edits the
   which grows to 1,094 flops, behind the TAP segment.
 
 The stage adds seven cells, moves no start cell and changes the inputs of three
-(the NOR3 compare, ``link_early``'s NOR2 and the hold's inverter). Release 1.2
-stays buildable as the first stage's output, and its DEF is the start of the
-frozen check.
+(the NOR3 compare, ``link_early``'s NOR2 and the hold's inverter). In the 1.x
+commits release 1.2 stays buildable as the first stage's output, and its DEF
+was the start of the frozen check.
 
 Release 1.4: the 8,533 MT/s speed grade
 ---------------------------------------
@@ -579,7 +595,7 @@ clock tree of 1.3.
 
 Names and configurations. The level stays ``mfc`` with clocks ``clk`` and
 ``tck``, modes ``func``, ``shift``, ``capture`` and ``bist``, and the port
-prefixes of release 1.0. Three sign-off configurations judge the two
+prefixes of release 1.0. Three sign-off configurations judged the two
 layouts:
 
 =============  =============  ============  =============================================
@@ -590,10 +606,11 @@ configuration  layout         ``clk``       limits
 ``mfc_1067``   1.4            0.9375 ns     1,066.7 MHz limits, 93.7 mW
 =============  =============  ============  =============================================
 
-The two 1.4 configurations differ only in the ``clk`` period of ``func``,
+The two 1.4 configurations differed only in the ``clk`` period of ``func``,
 ``capture`` and ``bist``, the longest ``set_max_delay``, the macros' power
-estimates and the power goal. Release 1.3 stays buildable as the
-reset-window stage's output, and its DEF is the start of both frozen checks.
+estimates and the power goal. In the 1.x commits release 1.3 stays buildable
+as the reset-window stage's output, and its DEF was the start of both frozen
+checks. Release 2.0 keeps ``mfc`` and ``mfc_1067`` and drops ``mfc_eco``.
 
 Periods by configuration. The constraints are one clock and interface file
 and one file a mode, and each mode reads the grade's at-speed ``clk`` period
@@ -603,10 +620,10 @@ clocks, but its bounds on ``rst_n`` and ``trst_n``, like every other mode's,
 are the grade's at-speed period, never shift's 10 ns. Each configuration
 has its own design description, since every bench run and the power
 workload take the first clock's period from it, and the power check needs
-the workload within 1% of the SDC's period: ``mfc_1067``'s is the
+the workload within 1% of the SDC's period. In 1.4 ``mfc_1067``'s was the
 twice-patched copy's with ``clk`` at 0.9375 ns. The shared sign-off file
-holds only what all three configurations share; the 82.0 mW goal belongs to
-the 933 MHz configurations and the 93.7 mW goal to ``mfc_1067``.
+holds only what the configurations share, so the 82.0 mW goal belongs to
+the 933 MHz configuration and the 93.7 mW goal to ``mfc_1067``.
 
 The ECO. A third scripted stage on the routed 1.3 database, after the
 reset-window stage:
@@ -689,3 +706,257 @@ setup at least +50 ps at SS in every at-speed mode at 1,066.7 MHz, hold met
 at FF in every mode, power at most 93.7 mW at 1,066.7 MHz and 82.0 mW at 933
 MHz, drop at most 2.4% on each rail at both grades, and every 1.3 target
 held.
+
+Release 2.0: base respin with spare cells
+-----------------------------------------
+
+Release 1.4 is the 1.1 base with two functional ECOs and a threshold-voltage
+ECO on top. It has no spare cells, so any later fix of its logic needs new
+base layers, and its +51.9 ps at 1,066.7 MHz rests on 1,184 swaps made after
+routing, 1.9 ps above the target. Release 2.0 is the next base. It has
+exactly the function of 1.4, implemented again from synthesis at the
+1,066.7 MHz constraints on the frozen 1.1 outline, with 1.4's pins, pin order
+and abstract, so that it replaces 1.4 in the chip in place. It adds 84 groups
+of spare cells for metal-only ECOs. One GDS serves both grades, as in 1.4.
+
+Fold. We applied the two functional RTL patches to ``rtl/`` and the two bench
+patches to ``tb/`` in release order, link window first. The files now equal
+the twice-patched copies that 1.4 was signed off with, and the lock holds
+them in place of the 1.1 files and ``mfc_eco``'s limits. Nothing else in the
+RTL or the bench changes, so the lock itself shows that 2.0's function is
+1.4's. The TAP's IDCODE stays ``0x4D464301``. The block's TAP is reached
+through the chip's TAP, whose IDCODE carries the chip's revision, and a new
+base means a new chip mask set anyway. ``OUTSTANDING`` stays 24, so the ID
+register, the bench's 192-cycle fabric round trip and every interface figure
+of 1.4 hold. ``design.json`` is unchanged.
+
+Names and configurations. The level stays ``mfc``, with clocks ``clk`` and
+``tck``, modes ``func``, ``shift``, ``capture`` and ``bist``, and the port
+prefixes of release 1.0. Two sign-off configurations judge the one layout
+in ``build/mfc``:
+
+=============  =========  ==========================  ==========
+configuration  ``clk``    limits (locked)             power goal
+=============  =========  ==========================  ==========
+``mfc``        1.072 ns   933 MHz                     82.0 mW
+``mfc_1067``   0.9375 ns  1,066.7 MHz                 93.7 mW
+=============  =========  ==========================  ==========
+
+``mfc_1067`` keeps its own design description, ``design.json`` with ``clk``
+at 0.9375 ns, which the Makefile writes (``make grade-design``). ``mfc_eco``,
+the ``eco/`` patches and the three 1.x ECO stages leave main (see RTL
+freeze). The flow's own timing-ECO stage of 1.1, which repairs what the
+extracted wires still miss, stays in the base flow, and a threshold-voltage
+swap stage now follows it as the last stage (see Implementation clock).
+
+Implementation clock. Synthesis, placement, the clock tree, routing and every
+repair run at the 1,066.7 MHz constraints (``CLK_PERIOD_PS`` = 937.5), with
+the same 32 ps and 8 ps of uncertainty and 5% OCV. The 933 MHz grade is timed
+on the same layout and has 134.5 ps more.
+
+* Setup at SS must be at least +50 ps in func, capture and bist at
+  1,066.7 MHz. ``mfc_1067`` carries it as a goal (``setup_slack_ns`` at least
+  0.050). The goal binds on the at-speed modes, because sign-off's figure is
+  the worst over all modes and shift keeps over +400 ps.
+* Hold at FF must be at least +5 ps in sign-off's own figure
+  (``hold_slack_ns`` at least 0.005, a goal in both configurations), on top
+  of the locked 8 ps of uncertainty. We first meant the flow to aim at 1.4's
+  +9.3 ps, since the flow's report can read hold a few picoseconds kinder
+  than sign-off's extraction. That aim was not kept (see Hold as built).
+
+Hold as built. The flow pads hold to 5 ps (``HOLD_MARGIN``), and the ECO
+stage repairs every path below 5 ps (``ECO_HOLD_TARGET``). On two trial
+layouts sign-off read hold 2.7 and 4.3 ps kinder than the flow, so the flow
+needs no margin above sign-off's 5 ps. The fabric inputs into the get path
+(``fab_rsp_data`` into ``u_core.back.get_path.rsp_data``) are both the
+worst setup and the worst hold paths, and each picosecond of padding at FF
+costs them about 2 ps of setup at SS, so padding to 9.3 ps would cost them
+some 8 ps of setup. Hold
+repair keeps 55 ps of setup on the paths that it pads
+(``HOLD_SETUP_FLOOR``). At the end of the flow hold reads +8.8 ps at FF,
+below 1.4's +9.3 ps. Sign-off's own figure in the release run of 2.0 is
++10.7 ps at both grades, above its +5 ps goal.
+
+The threshold voltage is the first lever at every step, since a swap costs
+no area (see the area budget below). Synthesis maps to RVT and LVT. Repair
+swaps a cell to a faster threshold voltage of the same footprint before it
+sizes up or buffers, and SLVT comes in only where LVT cannot close a path,
+within 32% of the cells. Registers stay RVT where hold allows, because a
+faster flop shortens every hold path that starts at it. If the flow still
+ends short of +50 ps inside the utilization band, the last scripted stage on
+the routed database closes the rest by 1.4's method (swaps in place, no
+rerouting), and the run record says how much it did.
+
+Swap stage as built. The last flow stage is ``flow/vt_swap.tcl``
+(``make swap``), release 1.4's swap procedure run as a stage of the base
+flow after the ECO stage. The cells on the worst path to every endpoint
+below +55 ps at SS go from RVT to LVT in place. A swap that leaves any path
+through the cell under 3 ps of hold is taken back, and SLVT is not used. On
+2.0 one round swapped 24 cells, all on the fabric inputs into the get path:
+17 hold buffers (``HB1`` to ``HB4``), six buffers and one rebuffer. Setup in
+the flow's timing went from +42.3 to +55.1 ps, hold stayed at +8.8 ps, and
+no wire changed. The final netlist of the flow has 84,836 cells (72,546
+RVT, 12,290 LVT and no SLVT), and the flow's area report gives 22,738 um2
+of cells and macros, a utilization of 54.2% in the floorplan check.
+
+Area budget. The outline, core and macro placement are 1.1's, so the cells
+must fit the same area, and the final utilization stays in the band of 53 to
+55% of the core:
+
+======================================  ===========  ======
+item                                    area, um2    core
+======================================  ===========  ======
+core, 179.388 x 233.820 um              41,944.5     100%
+cells and macros at 55%                 23,069       55%
+release 1.4, cells and macros           22,588       53.9%
+room above 1.4                          481          1.1%
+spare cells, 84 groups of 2.30 um2      193.5        0.5%
+left for the faster clock               about 287    0.7%
+======================================  ===========  ======
+
+The 287 um2 is about 2% of 1.4's 12,828 um2 of standard cells (22,588 less
+the macros' 9,760), which is why sizing and buffering come after the swaps.
+The spare area is the stage's figure at the first placement.
+
+Spare cells. A stage of its own (``make spares``) runs after placement and
+scan stitching and before the clock tree. It lays a grid of 11 columns by 12
+rows over the core, 16.31 x 19.49 um a cell, and uses the 84 of its 132
+points that stand clear of the macros, their halos and the staging column's
+channel. Each group is laid out in two rows around its point. The placed
+design is locked meanwhile, so legalization moves only the spares, each onto
+the nearest free legal site. The stage fails when a spare ends more than
+10 um from its point or inside a keep-out, and it writes the table of groups.
+
+A group holds 16 RVT cells:
+
+=========================  =====  ==================================
+cell                       count  instances
+=========================  =====  ==================================
+``SDFHx1_ASAP7_75t_R``     4      ``spare_C_R_SDFHx1_0`` to ``_3``
+``INVx2_ASAP7_75t_R``      2      ``spare_C_R_INVx2_0``, ``_1``
+``BUFx2_ASAP7_75t_R``      1      ``spare_C_R_BUFx2_0``
+``NAND2xp5_ASAP7_75t_R``   2      ``spare_C_R_NAND2xp5_0``, ``_1``
+``NOR2xp33_ASAP7_75t_R``   2      ``spare_C_R_NOR2xp33_0``, ``_1``
+``NOR3xp33_ASAP7_75t_R``   1      ``spare_C_R_NOR3xp33_0``
+``AOI22xp5_ASAP7_75t_R``   1      ``spare_C_R_AOI22xp5_0``
+``OAI22xp5_ASAP7_75t_R``   1      ``spare_C_R_OAI22xp5_0``
+``XOR2xp5_ASAP7_75t_R``    1      ``spare_C_R_XOR2xp5_0``
+``TIELOx1_ASAP7_75t_R``    1      ``spare_C_R_TIELOx1_0``, driving
+                                  the net ``spare_C_R_tie``
+=========================  =====  ==================================
+
+``C`` and ``R`` are the group's column and row on the grid, so that a later
+metal-only ECO and sign-off's frozen check find the spares by name.
+
+* Four flops. Release 1.2 added three refill-link registers, and 1.3 a wait
+  stage and a two-register tail, so either change needs three flops with a
+  compare and their synchronous clears. Groups stand 16 to 20 um apart, too
+  far to draw one change from two groups, so one group must remake either
+  ECO of 1.2 or 1.3 alone, with a flop to spare.
+* Tie cell. The group's tie-low cell drives every input of the group, the
+  flops' clock, scan enable, scan input and data pins included. The spares
+  never switch, load no clock tree, take no clock power and stay off the
+  scan chains.
+* Repair and the tree builder leave the spare gates and the tie nets alone
+  (``dont_touch``). The flops stay free, since a ``dont_touch`` flop stops
+  the tree builder.
+* The project's own checks that count scan flops, unclocked registers or
+  utilization find the spares by the name pattern and give the reason
+  wherever they set them apart.
+
+Floorplan, grid and clock tree. The 1.1 floorplan, pin, grid and clock-tree
+scripts run and find what they need by query, with the two changes given
+below. The spare stage and the swap stage are the new stages. The port
+budgets count from the registers' mean clock arrival, to which the chip
+balances its clock. The tree is therefore built to
+1.4's mean register insertion within 10 ps at SS and at FF, and the clock
+report fails outside that band:
+
+=========  ======  =============  ================
+clock      corner  1.4 mean, ps   band, ps
+=========  ======  =============  ================
+``clk``    SS      442.6          432.6 to 452.6
+``clk``    FF      232.5          222.5 to 242.5
+``tck``    SS      181.3          171.3 to 191.3
+``tck``    FF      94.4           84.4 to 104.4
+=========  ======  =============  ================
+
+A new tree can move the mean by tens of picoseconds (the buffers' threshold
+voltage alone moves a tree of this size by about 40 ps), and the chip's port
+paths have only the 8 ps of hold uncertainty (design review, row K1). If the
+faster clock cannot be closed within the band, the integration notes give
+both releases' insertion delays, say that the chip's clock must be balanced
+again, and drop the in-place claim. Any change that the faster clock calls
+for (a keep-out, a placement density, a tree target) is made in those
+scripts and recorded. Pins, pin order and the abstract stay equal to the
+committed views, which sign-off's rebuilt check holds. Two changes were
+needed on 2.0:
+
+* Pins. The pin placer moved most pins on the 2.0 netlist, so the floorplan
+  now places every pin from the committed pin order (``views/mfc_pins.csv``).
+  The built abstract then equals ``views/mfc.lef``.
+* Clock insertion. The builder's trees came out faster than 1.4's at
+  937.5 ps: 407.3 and 214.5 ps for ``clk`` at SS and FF against 442.6 and
+  232.5, and 161.3 and 82.5 ps for ``tck`` against 181.3 and 94.4. The
+  clock-tree script now puts a ``BUFx3_ASAP7_75t_R`` between the ``clk``
+  port and the root of the tree, where it drives the wire to the root, and
+  gives the ``tck`` tree a ``BUFx4f_ASAP7_75t_R`` as its root buffer. Both
+  are ``dont_touch``. The clock report of 2.0 gives 434.7 and 227.2 ps for
+  ``clk`` and 178.5 and 86.7 ps for ``tck``, within the band.
+
+Routing. One M6 track stood over after the repair at the west face of the
+lower get bank, where a strap and every east-west wire over the staging
+column meet, and more overflow rounds did not remove it. The route
+therefore goes on to detailed routing with up to 2 tracks of overflow after
+the repair, and detailed routing must end with no violation.
+
+Test. Sixteen chains within 2%, restitched from the 2.0 placement, with
+shift at 100 MHz on both clocks and capture and MBIST at speed. Every flop
+changes its place in the chains, so 1.4's scan patterns do not apply to a
+2.0 die. Every gate-level run (scan shift, capture, MBIST within 50,000
+cycles, resets with both link windows at 12 or more) is on the 2.0 final
+netlist. The spare flops are on no chain.
+
+Equivalence. Sign-off proves the 2.0 netlist equal to the folded RTL, and the
+lock shows that RTL equal to the copy that 1.4 signed off. The release proof
+of 1.1 against 1.0 stays with the 1.x commits, because 2.0's RTL differs from
+1.0's by both functional changes as well as by the clock gates, so that proof
+would fail by design.
+
+Hand-off. ``make handoff`` writes the views of 2.0 into
+``build/mfc/handoff/`` from the final layout: the GDS, the netlists, the SPEF,
+the abstract and the pin order (both equal to 1.4's), Liberty by mode and
+corner, each mode's SDC for both grades, and a spare table,
+``mfc_spares.csv``, with each group's location and cells. The test
+description of 2.0 gives its chains from the final netlist, the TAP
+instructions and the BIST procedure. The integration notes say that 2.0
+replaces 1.4 in place, with the same function, pins, abstract and clock
+insertion, and that 1.4's scan patterns do not apply.
+
+Targets. ``make spares`` and ``make swap`` run the new stages and
+``make final`` the whole layout. ``make signoff`` writes the hand-off views,
+runs ``mfc`` and ``mfc_1067`` side by side on the one layout and then the
+own checks. One
+release run from a clean checkout (``make signoff SIGNOFF_FLAGS=--release``)
+must meet:
+
+=================  ==========================================================
+target             requirement
+=================  ==========================================================
+sign-off           SIGNOFF PASS for ``mfc`` and ``mfc_1067``, every own check
+                   passing on the 2.0 layout
+setup at SS        at least +50 ps in func, capture and bist at 1,066.7 MHz
+hold at FF         at least +5 ps in sign-off's own figure (1.4 had +9.3 ps)
+workload power     at most 82.0 mW at 933 MHz and 93.7 mW at 1,066.7 MHz
+static drop        at most 2.4% on each rail at both grades
+utilization        53 to 55% on the frozen outline
+clock insertion    ``clk`` and ``tck`` means within 10 ps of 1.4's at SS and FF
+SLVT share         at most 32% of the cells
+spare cells        84 groups of 16 cells, none in a halo or the channel
+the rest           every other target of 1.4 held
+=================  ==========================================================
+
+At 1,066.7 MHz the drop binds before the power goal. On 1.4 the drop on
+``VDD`` rose from 1.97% to 2.25% as the workload went from 76.41 to
+87.19 mW, about 0.026% a mW, so 2.4% is reached near 93 mW, below the
+93.7 mW goal (design review, row K4). We expect about 88 mW.

@@ -3,22 +3,31 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-release 1.4 holds 17,495 registers (17,489 in release 1.1, 17,492 in release
-1.2 after the link-window ECO, three more from the reset-window ECO of 1.3,
-and none from the speed ECO of 1.4, which only swapped cells to faster
-threshold voltages).
-17,484 of them are scan flops
-(``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two lockup latches
-(``DLLx1_ASAP7_75t_R``, one resized to ``DLLx2`` by the repair) stand where a chain passes between ``clk`` and ``tck``. The
-other 11 registers are on ``tck`` and stay off the chains: the TAP
-controller's state and its reset flop, the instruction register, the MBIST
-run bit and the falling-edge TDO flop. They hold the TAP state and the test
-mode while the chains shift.
+release 2.0 holds 17,495 functional registers, as release 1.4 did. 17,484
+of them are scan flops (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two
+lockup latches stand where a chain passes between ``clk`` and ``tck``
+(``DLLx1_ASAP7_75t_R``, the one on ``tck`` sized up to ``DLLx2`` by the
+repair). The other 11 registers are on ``tck`` and stay off the
+chains: the TAP controller's state and its reset flop, the instruction
+register, the MBIST run bit and the falling-edge TDO flop. They hold the TAP
+state and the test mode while the chains shift.
+
+The netlist also holds 336 spare flops, four in each of the 84 spare groups
+(plan, Release 2.0: base respin with spare cells). They are on no chain.
+Their clock, data, scan-enable and scan inputs are tied low, and their
+outputs drive nothing, so no test sees them. A metal-only ECO that uses one
+stitches it into a chain (Tomar-MFC integration notes, Spare cells).
+
+Release 2.0 is laid out again from synthesis and its chains are stitched
+again from its own placement, so every flop changes its place in the chains.
+The scan patterns of release 1.4, or of any 1.x release, do not apply to a
+2.0 die. The chains below are 2.0's.
 
 Ports and reset lengths are given in the interface note (Tomar-MFC
-interface, Test access and Resets). Every figure below is from the
-final netlist and layout of release 1.1, judged by its release run (run
-record Release 1.1, Release run), unless another run is named.
+interface, Test access and Resets). Every figure below is from the final
+netlist and layout of release 2.0, judged by the release run of 2.0 (commit
+``19348e7``, run record Release 2.0: base respin), unless another run is
+named.
 
 Test mode
 ---------
@@ -34,7 +43,7 @@ things:
   inputs, in every cycle in which a functional enable is set, so scan
   observes the address and control logic of each macro as well as its data.
 
-The block has no clock gates. A collar's engine select is itself a scan flop,
+A collar's engine select is itself a scan flop,
 so a pattern that loads it with 1 hands the macro to the MBIST command
 register of that collar instead. With it at 0 the macro is neither read nor
 written during shift or capture.
@@ -72,8 +81,9 @@ Scan protocol
 -------------
 
 Shift runs ``clk`` and ``tck`` at 100 MHz from one source, rising together,
-with ``scan_en`` high. A load of the longest chain takes 1,097 shifts
-(10.96 us), and the unload of one pattern overlaps the load of the next.
+with ``scan_en`` high. A load of the longest chain takes
+1,093 shifts at 10 ns each, and the unload of one
+pattern overlaps the load of the next.
 
 Launch and capture are two ``clk`` pulses one at-speed period apart with
 ``scan_en`` low: 1.072 ns at 933 MHz and 0.9375 ns at 1,066.7 MHz, the speed
@@ -101,17 +111,16 @@ other inputs       any       pattern   taken by port registers
 =================  ========  ========  ================================================
 
 The scan ports have 40% of the ``clk`` period on each side of the block
-(4 ns in shift). On the 1.1 layout the worst shift margins are +615.7 ps of
-setup at SS and +8.6 ps of hold at FF (sign-off report of the second release
-run), with every gated register's chain hop timed.
+(4 ns in shift). The worst shift margins are given with the other modes under
+What has not been shown, with every gated register's chain hop timed.
 
 Chains
 ------
 
 The chains are stitched after the first global placement by this rule. The
-table below is the stitching of release 1.3, which is release 1.1's with
-four registers added to chain 0 by the two ECOs and two to chain 8 by the
-reset-window ECO.
+table below is the stitching of release 2.0, read from its final netlist.
+The registers that the ECOs of 1.2 and 1.3 added are now in the RTL and are
+stitched by location like every other flop.
 
 * The ``clk`` flops are sorted in a serpentine over bands 10 um high, from the
   south edge of the core up, west to east in even bands and east to west in
@@ -119,8 +128,9 @@ reset-window ECO.
   along the south edge and chain 15 along the north edge.
 * The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
   registers and the done synchronizer) form one segment in the chain that
-  passes nearest to them, chain 8. That chain takes 51 fewer
-  ``clk`` flops, so the lengths stay within one flop of each other.
+  passes nearest to them, chain 3. That
+  chain takes 51 fewer ``clk`` flops, so the lengths stay within one flop of
+  each other.
 * Every chain starts and ends on a ``clk`` flop, and none ends on the first
   stage of a synchronizer.
 * A ``DLLx1`` lockup latch, clocked by the launching clock, stands at each
@@ -131,38 +141,33 @@ flops delivers the complement of what entered it. Lengths and polarities were
 traced in the final netlist and confirmed by the gate-level scan run.
 Positions count from the flop next to ``scan_in``.
 
-=====  ===============  ================  ======  =======  =====================  ============================================
-chain  input            output            flops   inverts  clocks                 lockup latches
-=====  ===============  ================  ======  =======  =====================  ============================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,097   yes      ``clk``
+=====  ===============  ================  ======  =======  ===========================
+chain  input            output            flops   inverts  clocks
+=====  ===============  ================  ======  =======  ===========================
+0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``, ``tck``, ``clk``
 4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   1,092   no       ``clk``
-7      ``scan_in[7]``   ``scan_out[7]``   1,092   no       ``clk``
-8      ``scan_in[8]``   ``scan_out[8]``   1,094   no       ``clk``, ``tck``,      ``scan_lockup_8_0`` (``clk`` to ``tck``)
-                                                           ``clk``                after position 502; ``scan_lockup_8_1``
-                                                                                  (``tck`` to ``clk``) after position 553
-9      ``scan_in[9]``   ``scan_out[9]``   1,092   no       ``clk``
-10     ``scan_in[10]``  ``scan_out[10]``  1,092   no       ``clk``
-11     ``scan_in[11]``  ``scan_out[11]``  1,092   no       ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   1,093   yes      ``clk``
+7      ``scan_in[7]``   ``scan_out[7]``   1,093   yes      ``clk``
+8      ``scan_in[8]``   ``scan_out[8]``   1,093   yes      ``clk``
+9      ``scan_in[9]``   ``scan_out[9]``   1,093   yes      ``clk``
+10     ``scan_in[10]``  ``scan_out[10]``  1,093   yes      ``clk``
+11     ``scan_in[11]``  ``scan_out[11]``  1,093   yes      ``clk``
 12     ``scan_in[12]``  ``scan_out[12]``  1,092   no       ``clk``
 13     ``scan_in[13]``  ``scan_out[13]``  1,092   no       ``clk``
 14     ``scan_in[14]``  ``scan_out[14]``  1,092   no       ``clk``
 15     ``scan_in[15]``  ``scan_out[15]``  1,092   no       ``clk``
-=====  ===============  ================  ======  =======  =====================  ============================================
+=====  ===============  ================  ======  =======  ===========================
 
-In chain 0, positions 169 to 172 are the ECOs' ``link_wait`` registers,
-right after ``link_early`` at position 168 and in their functional order. The
-chain held 1,093 flops in release 1.1 and 1,096 in release 1.2, where it did
-not invert. In chain 8, positions 503 to 553 are the ``tck`` flops, and the
-two ``hold_tail`` registers follow the MBIST hold register at positions 577
-and 578.
-``scan_lockup_8_0`` stands at (53.622, 138.780) um and ``scan_lockup_8_1`` at
-(54.432, 200.880) um. The stitcher writes every chain in order into
-``scan_chains.txt`` with the layout.
+The chains hold 1,092 to 1,093 flops. Every chain is clocked by ``clk``
+but chain 3, which holds the ``tck`` segment at positions 353 to 403.
+``scan_lockup_3_0`` (``clk`` to ``tck``) stands after position 352, at
+(103.140, 71.550) um, and ``scan_lockup_3_1`` (``tck`` to ``clk``) after
+position 403, at (103.194, 145.530) um. The stitcher writes every
+chain in order into ``scan_chains.txt`` with the layout.
 
 TAP
 ---
@@ -287,10 +292,9 @@ TAP through a two-flop synchronizer on ``tck`` (two ``tck`` cycles, 80 ns or
 75 ``clk`` cycles), so no status scan can see done before about 2,663
 ``clk`` cycles.
 
-The gate-level MBIST run read done 3,395 ``clk`` cycles after the run bit was
-set (run record Frozen outline, Third sign-off on the frozen outline, layout
-D). That is an upper bound, since one status scan takes 16 ``tck`` cycles,
-about 600 ``clk`` cycles. Both figures are far inside the 50,000 cycles
+The gate-level MBIST run on the 2.0 netlist read done 3,395 ``clk`` cycles
+after the run bit was set, as on layout D and on 1.4. That is an upper bound, since one status
+scan takes 16 ``tck`` cycles, about 600 ``clk`` cycles. Both figures are far inside the 50,000 cycles
 allowed.
 
 Functional logic during MBIST
@@ -313,25 +317,25 @@ What has been shown
 
 The gate-level runs simulate the final netlist without taps and fill, with
 the kit's cell models (the clock gate among them), the project's SRAM models
-and no delays, in four states from an all-X start. They passed on the layout
-of release 1.1 (run record Release 1.1, Release run), on that of release 1.2
-(run record Link-window ECO), on that of release 1.3 (run record
-Reset-window ECO) and pass on that of release 1.4 (run record Speed ECO),
-each with its own chains and link windows. The figures below are from the
-1.4 layout and equal those of 1.3: the speed ECO changed threshold voltages
-only, and the runs have no delays, so they do not depend on the speed
-grade. The SLVT and LVT cells are simulated with the RVT cells' models,
-which have the same function.
+and no delays, in four states from an all-X start. They passed on the layouts
+of releases 1.1 to 1.4 (run records Release 1.1, Link-window ECO,
+Reset-window ECO and Speed ECO), each with its own chains and link windows,
+and they pass on the 2.0 layout with 2.0's chains. The runs have no delays,
+so they do not depend on the speed grade. The LVT and any SLVT cells are
+simulated with the RVT cells' models, which have the same function. The
+spare flops hold X throughout, since their clocks never rise, and drive
+nothing.
 
 =======  ======================================================  ==================================================
-run      stimulus                                                result on the 1.4 layout
+run      stimulus                                                result on the 2.0 layout
 =======  ======================================================  ==================================================
-scan     TAP reset, SCAN_MODE, 4,476 shifts at 10 ns on both     every chain shifts at its traced length and
+scan     TAP reset, SCAN_MODE, 4,460 shifts at 10 ns on both     every chain shifts at its traced length and
          clocks: 0011 repeated, then a single one in each chain  polarity, with no mismatch and no X
-MBIST    TAP reset, IDCODE read, the procedure above             done after 3,395 ``clk`` cycles, no fail flag
+MBIST    TAP reset, IDCODE read, the procedure above             done after the cycles given under Duration, no
+                                                                 fail flag
 capture  TAP reset, SCAN_MODE, load of every chain, one          every flop unloads as its gate and D pin or its
-         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 37,178
-         forced on one address bit and one enable of each        loads behind an open gate and 27,642 behind a
+         ``clk`` edge with ``scan_en`` low, unload; then faults  collar rule predict, with no X, over 49,149
+         forced on one address bit and one enable of each        loads behind an open gate and 41,599 behind a
          collar and on the single-port collars' own macro        closed one; each of the 30 faults changes its
          address and write-enable pin nets                       own collar's bypass register
 reset    all three resets together at their minimum lengths,     none of the 12 control outputs is unknown in
@@ -363,15 +367,16 @@ options ``+fab_link_low_cycles=N`` and ``+rfl_link_low_cycles=N``, and a run
 without them fails at the start. The run prints the least low window of each
 link for each kind of case and over the run.
 
-=======  =================  ==============  ==================  ============
-release  minimum ``rst_n``  7-edge          MBIST start ended   options
+=======  =================  ==============  ===================  =======
+release  minimum ``rst_n``  7-edge          MBIST start ended    options
                             ``rst_n``       at ``k = 0``
-=======  =================  ==============  ==================  ============
-1.1      11, 9              10, 8           8, 6                8, 6
-1.2      12, 12             11, 11          9, 9                9, 9
-1.3      13, 13             12, 12          12, 12              12, 12
-1.4      13, 13             12, 12          12, 12              12, 12
-=======  =================  ==============  ==================  ============
+=======  =================  ==============  ===================  =======
+1.1      11, 9              10, 8           8, 6                 8, 6
+1.2      12, 12             11, 11          9, 9                 9, 9
+1.3      13, 13             12, 12          12, 12               12, 12
+1.4      13, 13             12, 12          12, 12               12, 12
+2.0      13, 13             12, 12          12, 12               12, 12
+=======  =================  ==============  ===================  =======
 
 Each pair gives ``fab_link_up`` and then ``rfl_link_up``. Release 1.1 passes
 with its own least windows. On the 1.2 netlist the run fails with 12 and 12,
@@ -379,7 +384,13 @@ and on the 1.3 netlist it fails with 13 and 13.
 
 Sign-off also runs the twelve testbench tests on the final netlist from four
 starting states, the MBIST test among them, and all pass. There the MBIST test
-reads done after 2,892 cycles.
+reads done after 2,892 cycles at 933 MHz and 3,305 at 1,066.7 MHz, as on
+1.4. On the synthesized netlist, which sign-off runs the same way, every
+test failed in the release run of 2.0 from the second random start (seed 2)
+at both grades: ``rfl_link_up`` rose one cycle after it fell, at cycle 2,
+before the table walker's last discard. Sign-off's gate-level check
+therefore failed, with 12 of its 24 items passed. The counts differ because ``tck`` keeps 40 ns, so the status scans
+take more ``clk`` cycles at the faster grade.
 
 Random start of the RTL
 -----------------------
@@ -446,23 +457,24 @@ What has not been shown
   not how many faults a pattern set would detect.
 * Every mode is timed by static timing only, at SS, TT and FF on the routed
   parasitics, and no run simulates scan or MBIST with delays. The worst
-  figures per mode at each grade are below (sign-off reports of the 1.4
-  release run, ``mfc_eco`` and ``mfc_1067``, in ps; shift runs at 100 MHz
-  at both grades, and only its bounds on ``rst_n`` and ``trst_n`` follow the
-  grade).
+  figures per mode at each grade are below, in ps, from the sign-off
+  reports of the 2.0 release run (``mfc`` and ``mfc_1067``). Shift runs at
+  100 MHz at both grades, and only its bounds on ``rst_n`` and ``trst_n``
+  follow the grade.
 * MBIST ran on simulation models of the macros. It shows the engine, the
   collars and the TAP path, not the memories. The macros have typical timing
   views only, so every path through them is an estimate.
 
-=======  ===================  ===========  ===========  ===========  ===========
-mode     ``clk``, ``tck``     setup at SS  setup at SS  hold at FF,  setup at SS
-                              933 MHz      1,066.7 MHz  both         1.3, 933 MHz
-=======  ===================  ===========  ===========  ===========  ===========
-func     1.072 or 0.9375 ns,  +186.4       +51.9        +9.3         +143.4
-         40 ns
-shift    10 ns, 10 ns         +591.8       +457.3       +9.4         +591.8
-capture  1.072 or 0.9375 ns,  +186.6       +52.1        +9.4         +143.7
-         40 ns
-bist     1.072 or 0.9375 ns,  +186.4       +51.9        +9.3         +143.4
-         40 ns
-=======  ===================  ===========  ===========  ===========  ===========
+=======  ==========  ===========  ==========  ===========  ===========  ===========
+mode     setup SS,   setup SS,    hold FF,    hold FF,     1.4 setup    1.4 hold
+         933 MHz     1,066.7 MHz  933 MHz     1,066.7 MHz  SS, 1,066.7  FF
+                                                           MHz
+=======  ==========  ===========  ==========  ===========  ===========  ===========
+func     +186.2      +51.7        +10.7       +10.7        +51.9        +9.3
+shift    +551.2      +416.7       +10.7       +10.7        +457.3       +9.4
+capture  +188.0      +53.5        +10.7       +10.7        +52.1        +9.4
+bist     +186.2      +51.7        +10.7       +10.7        +51.9        +9.3
+=======  ==========  ===========  ==========  ===========  ===========  ===========
+
+``clk`` runs at 1.072 ns (933 MHz) or 0.9375 ns (1,066.7 MHz) and ``tck`` at
+40 ns in func, capture and bist, and both run at 10 ns in shift.
