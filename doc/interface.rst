@@ -261,8 +261,9 @@ the write, and every request seen at edge ``D + 5`` or later uses newer
 translations. The four edges cover the registered invalidate, a transfer
 handed to the request stage in that cycle, and up to two requests that wait
 there for their turn. The request stage takes a transfer only while its
-credits cover every waiting request and two more, so no request waits there
-for a credit. A lookup in flight is repeated, a refill outstanding at the
+credits, one returned in that cycle included, cover every waiting request and
+each transfer that it takes in the cycle, so no request waits there for a
+credit. A lookup in flight is repeated, a refill outstanding at the
 time is marked stale so that its response is dropped and the miss is
 requested again, and a refill being written at the time is not installed.
 ``TLB_STATUS`` bit 0 rises once every transfer requested under an older
@@ -287,7 +288,9 @@ index. A 4 KB page crossing starts a new lookup.
 
 * Requests need a request credit. The counter starts at zero after reset and
   counts ``fab_req_credit`` pulses. A credit returned in a cycle can be used
-  from the next cycle on.
+  from the next cycle on. No credit is held back: with any pool of one or
+  more request credits a request leaves whenever a credit is held and a
+  transfer is ready.
 * Put data beats need a data credit each, counted the same way. The beats of
   one put transfer are sent in ascending beat order after its request, with
   ``fab_wd_last`` on the highest, and the transfers' data is sent in request
@@ -360,9 +363,12 @@ offset      name             access  reset        contents
 
 ``QUEUE_STATUS`` reads 64 free queue slots and ``N + 4`` free slots in each
 direction when the block is idle. A write to PROXY_CMD0 to PROXY_CMD3 while
-PROXY_STATUS bit 0 is set is held with ``ahb_hreadyout`` low until the earlier
-proxy command has been enqueued. While CONFIG bit 0 is clear no command
-starts; commands already started run to completion.
+PROXY_STATUS bit 0 is set gets the two-cycle ERROR response and changes
+nothing, so no transfer waits on the queue: software reads PROXY_STATUS until
+bit 0 is clear before it writes the next proxy command. The flag is taken in
+the wait state, so a write in whose wait state the earlier proxy command has
+been enqueued takes effect. While CONFIG bit 0 is clear no command starts;
+commands already started run to completion.
 
 The command port takes a command only while a queue slot is free for it
 beyond those that its earlier commands and a waiting proxy command will use.
@@ -438,10 +444,9 @@ reset at the next edge.
 Power-up
 ~~~~~~~~
 
-The TAP has no power-on reset. Its controller state, its instruction register
-and the MBIST run bit start with arbitrary values, and test mode is decoded
-from the instruction register. Until the TAP is reset, the block may be in
-test mode, in which ``rst_n`` bypasses its synchronizer and every SRAM is
+The TAP has no power-on reset. Its controller state, its instruction
+register, the MBIST run bit and the test-mode flop start with arbitrary
+values. Until the TAP is reset, the block may be in test mode, in which ``rst_n`` bypasses its synchronizer and every SRAM is
 replaced by its collar's bypass register, or MBIST may be running and holding
 the functional logic in reset. No output is defined in either case, and
 ``rst_n`` alone cannot define them.
@@ -473,7 +478,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 code        instruction    data register
 ==========  =============  ======================================================================
 ``0001``    IDCODE         32 bits, ``0x4D464301``; selected after reset
-``1000``    SCAN_MODE      BYPASS; test mode is on while this instruction is current
+``1000``    SCAN_MODE      BYPASS; test mode is on while this instruction is current (see below)
 ``1001``    MBIST_CTRL     1 bit: run
 ``1010``    MBIST_STATUS   11 bits, captured: bit 0 done, bits 10:1 fail of each macro
 ``1111``    BYPASS         1 bit
@@ -494,6 +499,13 @@ MBIST runs March C- on all ten macros at once. To run it:
 
 MBIST ends within 50,000 ``clk`` cycles of the Update-DR. Its status holds
 until the TAP is reset or the run bit is set again. ``rst_n`` does not clear it.
+
+Test mode is a flop of its own on the falling edge of ``tck``. It takes
+whether the new instruction is SCAN_MODE at the Update-IR edge that loads the
+instruction register, and it clears with ``trst_n`` and in Test-Logic-Reset.
+It therefore changes only when SCAN_MODE is entered or left, without glitches,
+and every other instruction change, such as those of the MBIST procedure,
+leaves it steady while ``clk`` runs.
 
 In test mode the reset synchronizer is bypassed (``rst_n`` acts directly)
 and each SRAM is bypassed by its collar, which returns its registered write data combined with its address and

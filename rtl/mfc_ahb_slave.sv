@@ -68,7 +68,6 @@ module mfc_ahb_slave (
   logic       request_write;
   logic [2:0] request_size;
   logic       error_first;    // first cycle of an ERROR response on the bus
-  logic       hold;           // proxy write held until the earlier proxy command is enqueued
   logic       write_phase;    // last data-phase cycle of a write
   logic [9:0] write_index;
   logic       live;           // the state above belongs to the current bus session
@@ -129,7 +128,6 @@ module mfc_ahb_slave (
   logic next_ready;
   logic next_hresp;
   logic next_error_first;
-  logic next_hold;
   logic next_write_phase;
   logic load_read;
 
@@ -137,30 +135,17 @@ module mfc_ahb_slave (
     next_ready = 1'b1;
     next_hresp = 1'b0;
     next_error_first = 1'b0;
-    next_hold = 1'b0;
     next_write_phase = 1'b0;
     load_read = 1'b0;
     if (live && error_first) begin
       next_hresp = 1'b1;
-    end else if (live && hold) begin
-      if (rst) begin
-        next_ready = 1'b0;
-        next_hresp = 1'b1;
-        next_error_first = 1'b1;
-      end else if (proxy_pending) begin
-        next_ready = 1'b0;
-        next_hold = 1'b1;
-      end else begin
-        next_write_phase = 1'b1;
-      end
     end else if (live && request) begin
-      if (rst || !mapped || request_size != 3'b010) begin
+      // A write to a proxy word while the earlier proxy command waits is refused and has no effect,
+      // so that no bus transfer waits on the queue.
+      if (rst || !mapped || request_size != 3'b010 || (request_write && proxy_address && proxy_pending)) begin
         next_ready = 1'b0;
         next_hresp = 1'b1;
         next_error_first = 1'b1;
-      end else if (request_write && proxy_address && proxy_pending) begin
-        next_ready = 1'b0;
-        next_hold = 1'b1;
       end else if (request_write) begin
         next_write_phase = 1'b1;
       end else begin
@@ -178,7 +163,6 @@ module mfc_ahb_slave (
     ahb_hreadyout <= !ahb_hresetn || (next_ready && !address_phase);
     ahb_hresp <= ahb_hresetn && next_hresp;
     error_first <= next_error_first;
-    hold <= next_hold;
     write_phase <= next_write_phase;
   end
 
@@ -414,10 +398,10 @@ module mfc_ahb_slave (
       checks_armed <= 1'b1;
     end
     if (checks_armed && live) begin
-      assert (!(hold && write_phase));
       assert (!(proxy_take && proxy_write_now));
-      assert (!(error_first && (hold || write_phase)));
-      assert (!(request && (error_first || hold || write_phase)));
+      assert (!(error_first && write_phase));
+      assert (!(request && (error_first || write_phase)));
+      assert (!(write_phase && proxy_pending && write_index[9:2] == 8'd0));
     end
   end
 

@@ -90,19 +90,22 @@ module mfc_fabric_request (
     end
   end
 
-  // CREDIT RESERVE
-  // A transfer is taken only while the credits cover every waiting request and two new ones, so a
-  // waiting request always leaves within two cycles. That bounds how long a request taken before a
-  // TLB invalidate can still appear on the pins.
-  logic credit_reserve;
+  // CREDIT COVER
+  // A transfer is taken only while the credits, the one returned in this cycle included, cover every
+  // waiting request and each transfer taken in the cycle, so a waiting request never waits for a
+  // credit and leaves within two cycles. That bounds how long a request taken before a TLB invalidate
+  // can still appear on the pins. With one spare credit and transfers offered in both directions,
+  // the direction whose turn it is is taken.
+  logic [8:0] credits_held;
+  logic [8:0] credits_owed;
+  logic       spare_one;
+  logic       spare_two;
+  logic [1:0] offered;
 
-  always_comb begin
-    unique case (pending)
-      2'b00: credit_reserve = credits >= 8'd2;
-      2'b11: credit_reserve = credits >= 8'd4;
-      default: credit_reserve = credits >= 8'd3;
-    endcase
-  end
+  assign credits_held = {1'b0, credits} + 9'(credit_new);
+  assign credits_owed = 9'(pending[0]) + 9'(pending[1]);
+  assign spare_one = credits_held >= credits_owed + 9'd1;
+  assign spare_two = credits_held >= credits_owed + 9'd2;
 
   // ARBITRATION
   // A waiting request goes before a new one, and the two directions alternate when both wait.
@@ -110,7 +113,11 @@ module mfc_fabric_request (
     room = {put_room, 1'b1};
     for (int d = 0; d < 2; d++) begin
       leave[d] = pending[d] & can_send & (!pending[1-d] | (turn == 1'(d)));
-      xfer_ready[d] = slot_ready[d] & room[d] & (!pending[d] | leave[d]) & credit_reserve;
+      offered[d] = xfer_valid[d] & slot_ready[d] & room[d] & (!pending[d] | leave[d]);
+    end
+    for (int d = 0; d < 2; d++) begin
+      xfer_ready[d] = slot_ready[d] & room[d] & (!pending[d] | leave[d]) & spare_one
+                      & (spare_two | !offered[1-d] | (turn == 1'(d)));
     end
     xfer_take = xfer_valid & xfer_ready;
     for (int d = 0; d < 2; d++) begin
@@ -192,6 +199,7 @@ module mfc_fabric_request (
       assert (!(leave[0] && leave[1]));
       assert (!(direct[0] && direct[1]));
       assert (credits >= 8'(pending[0]) + 8'(pending[1]));
+      assert (!(|pending) || send);
     end
   end
 

@@ -69,15 +69,25 @@ module mfc_tap (
     end
   end
 
-  // Test mode only changes between scan loads, so the clk domain takes it
-  // without a synchronizer.
-  logic scan_mode_decode;
+  // TEST MODE
+  // Test mode is a flop of its own, loaded with the decode of the new instruction at the same
+  // falling edge as the instruction register, so the level that enters the clk domain without a
+  // synchronizer changes only when SCAN_MODE is entered or left, and without glitches.
+  logic scan_mode;
 
-  assign scan_mode_decode = (instruction == SCAN_MODE);
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      scan_mode <= 1'b0;
+    end else if (tap_reset) begin
+      scan_mode <= 1'b0;
+    end else if (update_ir) begin
+      scan_mode <= (ir_shift == SCAN_MODE);
+    end
+  end
 
   // Kit buffer so that the test modes' case analysis has one leaf pin to name
   BUFx2_ASAP7_75t_R u_test_mode_buffer (
-    .A(scan_mode_decode),
+    .A(scan_mode),
     .Y(test_mode)
   );
 
