@@ -20,8 +20,9 @@ Conventions
 * Bytes are little-endian. Byte ``i`` of a 16-byte line is bits
   ``8*i+7:8*i`` of a 128-bit data word, and local-store byte address ``A`` is
   byte ``A mod 16`` of line ``A / 16``.
-* ``N`` is the sizing parameter ``OUTSTANDING``. Each direction has ``N + 4``
-  tracker slots, numbered from 0.
+* ``N`` is the sizing parameter ``OUTSTANDING`` (24). Each direction has
+  ``N + 4`` tracker slots, numbered from 0, and up to ``N + 4`` = 28
+  transfers on the fabric in each direction.
 
 Ports
 -----
@@ -176,6 +177,9 @@ A plain command is legal when one of these holds:
   ``LSA[3:0] = EA[3:0]``;
 * size is a multiple of 16 from 16 to 16384, and ``LSA[3:0] = EA[3:0] = 0``.
 
+A plain command whose bytes cross EA 2^64 must not be issued. The block
+does not check it, and its outcome is undefined.
+
 A list command is legal when its length is a multiple of 8 from 8 to 16384
 and its list address is a multiple of 8. A list holds ``length / 8``
 elements of 8 bytes each. Element bits 31:0 are EA bits 31:0, bits 46:32 are
@@ -185,7 +189,9 @@ the element at the lower address is the lower half of a local-store line.
 Element ``k`` moves data at ``EA = {command EA[63:32], element[31:0]}`` and
 at ``LSA_k = {R_k[17:4], EA[3:0]}``, where ``R_0`` is the command's ``LSA`` and
 ``R_(k+1)`` is ``LSA_k + size_k`` rounded up to a multiple of 16. Each
-element must meet the size and alignment rules of a plain command. Local-store
+element must meet the size and alignment rules of a plain command. An
+element whose EA[31:0] plus its size carries into EA[32] must not be issued.
+The block does not check it, and its outcome is undefined. Local-store
 addresses wrap at 256 KB.
 
 A command that breaks a rule, or whose segment misses the SLB, completes with
@@ -195,8 +201,9 @@ complete normally and no later element is read. A fabric error, an
 acknowledgement error, a refill fault or a permission error also ends the
 command with an error once its issued transfers have completed. A get beat
 with ``fab_rsp_err`` set is not written to the local store. After a fabric or
-acknowledgement error, the bytes of the command's later transfers are
-undetermined, because those transfers may already have been requested.
+acknowledgement error, the command's remaining transfers are still requested,
+and it completes with the error once all of them have completed. The bytes
+of its later transfers are then undetermined.
 
 Ordering
 ~~~~~~~~
@@ -238,16 +245,21 @@ no command that uses it is in flight.
 
 The TLB holds 256 translations of 4 KB pages in 64 sets of four ways, indexed
 by EA bits 17:12 and tagged with the VSID and EA bits 27:18. The real address
-is ``{RPN, EA[11:0]}``. A get needs permission bit 0 and a put bit 1. The
-replacement choice is free within a set.
+is ``{RPN, EA[11:0]}``. A get needs permission bit 0 and a put bit 1. A refill
+takes an invalid way of its set if there is one, and otherwise the choice is
+free.
 
 On a miss the block sends one refill request with the VSID and EA bits 27:12
 and waits for the response. Only one refill is outstanding at a time. A
-response whose VSID and page equal those of the outstanding refill is taken:
-with ``rfl_rsp_fault`` clear it is written into the TLB and the command
-replays, with it set the command ends with an error. Any other response is
-taken and dropped. ``rfl_rsp_ready`` is high whenever no refill response is
-being written, including while no refill is outstanding.
+stale refill (see below) stays outstanding until its response is taken, so no
+other refill is requested before then. A response whose VSID and page equal
+those of the outstanding refill is taken: with ``rfl_rsp_fault`` clear it is
+written into the TLB and the command replays, with it set the command ends
+with an error. Any other response is taken and dropped. ``rfl_rsp_ready`` is
+high whenever no refill response is being written, including while no refill
+is outstanding. It is low for the five cycles after a response is taken for an
+install, also when an invalidate then cancels the install. A response that is
+dropped or faults does not lower it.
 
 ``rfl_link_up`` is low from the functional reset until the block is clean. The
 table walker must discard every response that it owes from before the reset
@@ -267,10 +279,14 @@ credit. A lookup in flight is repeated, a refill outstanding at the
 time is marked stale so that its response is dropped and the miss is
 requested again, and a refill being written at the time is not installed.
 ``TLB_STATUS`` bit 0 rises once every transfer requested under an older
-translation has completed.
+translation has completed. With nothing in flight it reads 0 in reads whose
+address phase is at edge ``D + 4`` or earlier.
 
 * A refill response taken in the cycle of an invalidate's data phase is not
-  installed.
+  installed, even with ``rfl_rsp_fault`` set, which then does not end the
+  command, and the miss is requested again.
+* A refill request first offered at edge ``D + 1`` may or may not be marked
+  stale.
 * After a stale refill, the new request for the same miss waits until the
   stale response has been taken, because the echo cannot tell the two apart.
 * A transfer waiting in a context's transfer register when the invalidate
@@ -294,25 +310,31 @@ index. A 4 KB page crossing starts a new lookup.
 * Put data beats need a data credit each, counted the same way. The beats of
   one put transfer are sent in ascending beat order after its request, with
   ``fab_wd_last`` on the highest, and the transfers' data is sent in request
-  order without interleaving. Strobes mark the bytes of the command.
+  order without interleaving. Strobes mark the bytes of the command. A put
+  is acknowledged only after its last beat, so a ring stop that returns data
+  credits only with the acknowledgement must grant at least eight.
 * Get data beats arrive in any order within and across transfers, without
   back-pressure. Their data is the whole line; only the command's bytes are
   written to the local store.
 * A put acknowledgement arrives only after the transfer's last data beat has
   been sent.
-* A beat or acknowledgement whose tag has no outstanding transfer, or a
-  second beat of one index, is ignored and sets ``FABRIC_STATUS`` bit 1. A
-  return for a slot in the cycle that the slot is freed is such a return: a
-  freed slot is reused from the next cycle on.
+* These returns are protocol errors, which are ignored and set
+  ``FABRIC_STATUS`` bit 1: a beat or acknowledgement whose tag has no
+  outstanding transfer, a second beat of one index, a beat whose index lies
+  outside its transfer's lines, and a get beat whose tag has bit 6 set or an
+  acknowledgement whose tag has bit 6 clear. A return for a slot in the cycle
+  that the slot is freed is such a return, because a freed slot is reused
+  from the next cycle on.
 
-``fab_link_up`` is low from the functional reset until the block is clean,
-and rises within eight cycles of the end of the reset. After every functional
-reset, whether ``rst_n`` or an MBIST hold caused it, it stays low for at least
-the minimum reset length plus four cycles (12 cycles), and the ring stop must
-finish discarding within that time. ``rfl_link_up`` also rises within eight
-cycles of the end of the reset and stays low for at least 12 cycles after
-every functional reset, and the table walker must finish discarding within
-that time. Earlier releases gave shorter windows:
+``fab_link_up`` is low from the functional reset until the block is clean.
+After an ``rst_n`` it rises at the eighth ``clk`` edge after the first edge
+that samples ``rst_n`` high.
+After every functional reset, whether ``rst_n`` or an MBIST hold caused it,
+it stays low for at least the minimum reset length plus four cycles (12
+cycles), and the ring stop must finish discarding within that time.
+``rfl_link_up`` rises at the same edge and also stays low for at least 12
+cycles after every functional reset, and the table walker must finish
+discarding within that time. Earlier releases gave shorter windows:
 
 =======  =====================  =========================  ===========================
 release  minimum ``rst_n``      ``rst_n`` seen one edge    MBIST start that ``trst_n``
@@ -335,8 +357,10 @@ Every transfer to the AHB-Lite slave takes one wait state, because the address
 decode and the read multiplexer sit between registers. The slave decodes
 ``ahb_haddr[11:2]`` and takes only word transfers. An unmapped address, a size
 other than a word, and every transfer while the functional logic is in reset
-(or MBIST runs) get a two-cycle ERROR response and change nothing. Reads of a
-write-only register return 0.
+(or MBIST runs) get a two-cycle ERROR response and change nothing. An ERROR
+follows the wait state: one cycle with ``ahb_hreadyout`` low and OKAY, then
+the two ERROR cycles. Reads of a write-only register return 0. A write to a
+read-only register gets OKAY and changes nothing.
 
 ==========  ===============  ======  ===========  ===============================================
 offset      name             access  reset        contents
@@ -361,22 +385,31 @@ offset      name             access  reset        contents
 0x10C+16i   SLB_VSID_HI[i]   RW      0            bits 7:0 VSID bits 39:32
 ==========  ===============  ======  ===========  ===============================================
 
+Bits not listed read 0 and ignore writes. A clear of a ``TAG_ERROR`` or
+``FABRIC_STATUS`` bit that meets a new error in the same cycle leaves the bit
+set.
+
 ``QUEUE_STATUS`` reads 64 free queue slots and ``N + 4`` free slots in each
-direction when the block is idle. A write to PROXY_CMD0 to PROXY_CMD3 while
+direction when the block is idle. A get slot is freed once all its beats
+have drained, errored ones included. A write to PROXY_CMD0 to PROXY_CMD3 while
 PROXY_STATUS bit 0 is set gets the two-cycle ERROR response and changes
-nothing, so no transfer waits on the queue: software reads PROXY_STATUS until
-bit 0 is clear before it writes the next proxy command. The flag is taken in
-the wait state, so a write in whose wait state the earlier proxy command has
-been enqueued takes effect. While CONFIG bit 0 is clear no command starts;
-commands already started run to completion.
+nothing, so no transfer waits on the queue. The slave reads the flag in the
+write's wait state, and software reads PROXY_STATUS until bit 0 is clear
+before it writes the next proxy command. While CONFIG bit 0 is clear no
+command starts; commands already started run to completion.
 
 The command port takes a command only while a queue slot is free for it
 beyond those that its earlier commands and a waiting proxy command will use.
-A command taken at the port therefore enters the queue within a few cycles
-and is counted in ``TAG_COUNT`` from then on. The proxy command takes a slot
-only beyond those of the port's commands, and it waits while the queue is
-full. It is younger than every command that the port took before the edge
-that ends its PROXY_CMD3 write.
+A command taken at the port therefore enters the queue, and it is counted in
+``TAG_COUNT`` in reads whose address phase is at the third edge after its
+handshake or later. The proxy command takes a slot only beyond
+those of the port's commands, and it waits while the queue is full. It is
+counted once it has been enqueued, in reads whose address phase is at the
+second edge after its PROXY_CMD3 write or later when the queue has room,
+while ``TAG_COMPLETE`` shows its group incomplete from the PROXY_CMD3 write
+on. It is younger than every command that the port took before the edge that
+ends its PROXY_CMD3 write, and its order against commands that the port takes
+from that edge on is free.
 
 Where requests meet
 -------------------
@@ -384,7 +417,7 @@ Where requests meet
 ==================================================  =======================================================================
 case                                                outcome
 ==================================================  =======================================================================
-command port and proxy enqueue in one cycle         one is taken; the other waits one cycle, and the two alternate while both wait; the first taken is older
+command port and proxy enqueue in one cycle         one is taken; the other waits one cycle, and the two alternate while both wait; the first taken is older; with the queue full, a waiting proxy command takes each freed slot before the port
 five updates to one tag-group counter in a cycle    all apply: the count moves by enqueues minus completions
 list fetch against put data on the read port        a list read wins while its context holds fewer than eight elements, put data otherwise
 refill write, invalidate and lookup on one set      the invalidate wins and the refill is not installed; a lookup meeting the refill's read-modify-write waits for it and sees the new entry
@@ -394,6 +427,12 @@ fabric return for a slot in the cycle it is freed   the return is a protocol err
 TLB invalidate against a transfer request           requests from edge ``D + 5`` on use only newer translations (see Translation)
 two completions of one queue slot                   impossible: a slot completes once and is free from the next cycle
 ==================================================  =======================================================================
+
+Plain commands move one beat a cycle in each direction. List reads and put
+data share the one local-store read port, so a put list whose elements are
+``e`` beats long moves at most ``2e/(2e + 1)`` beats a cycle (16/17 for
+128-byte elements), and a get list's element reads take read-port cycles
+from put data beside it.
 
 Resets
 ------
@@ -439,7 +478,9 @@ for their window. The TAP is also reset by five ``tck`` cycles with
 ``ahb_hresetn`` is sampled at the rising edge of ``clk``. The slave drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the first edge that samples
 it low, so a one-cycle bus reset is seen at the outputs, and its state is
-reset at the next edge.
+reset at the next edge. A write whose data phase ends at the edge that first
+samples ``ahb_hresetn`` low takes effect. A transfer whose wait state the bus
+reset cuts has no effect.
 
 Power-up
 ~~~~~~~~
@@ -496,6 +537,11 @@ MBIST runs March C- on all ten macros at once. To run it:
 4. Scan MBIST_CTRL with 0 to release the functional logic, which then starts
    as after ``rst_n``. The hold ends four ``clk`` cycles after the engine
    stops and the reset's tail two cycles later.
+
+Seen at the ports, the hold acts at the fifth ``clk`` edge after the Update-DR
+that sets the run bit, and the functional logic leaves reset at the eleventh
+edge after the Update-DR that clears it (one edge later where the synchronizer
+resolves late).
 
 MBIST ends within 50,000 ``clk`` cycles of the Update-DR. Its status holds
 until the TAP is reset or the run bit is set again. ``rst_n`` does not clear it.

@@ -37,11 +37,12 @@ TAP                    IEEE 1149.1, IDCODE, SCAN_MODE, MBIST_CTRL, MBIST_STATUS 
 Sizing
 ------
 
-``N`` (``OUTSTANDING`` in the RTL package) is the number of transfers that
-each direction can have on the fabric at once. A transfer carries up to eight
-beats, so at one beat a cycle a direction needs ``8N`` cycles of round trip
-covered. Each tracker slot is also held for the cycles that the block spends
-on it before the request leaves and after the data returns:
+``N`` (``OUTSTANDING`` in the RTL package) sizes the tracker at ``N + 4``
+slots a direction, so up to ``N + 4`` = 28 transfers are on the fabric in each
+direction. A transfer carries up to eight beats, so at one beat a cycle ``N``
+slots cover ``8N`` cycles of round trip. Each tracker slot is also held for
+the cycles that the block spends on it before the request leaves and after
+the data returns:
 
 * a get slot from D4 to its release is the round trip plus about 8 cycles
   (request register, east edge register, write register, forward or bank
@@ -549,8 +550,8 @@ lets ``rst_n`` end (design review, row H4). With the tail cleared while
 the power-up sequence is unchanged.
 
 Nothing else changes. The ``rst_n`` entry and exit latencies are the same,
-each link still rises within eight cycles of the end of the functional reset
-(now at the ninth edge after ``rst_n`` rises), and a full MBIST run keeps its
+each link still rises at the eighth edge after the first edge that samples
+``rst_n`` high, and a full MBIST run keeps its
 status and cycle count. The functional logic leaves reset two cycles later
 after an MBIST hold than in 1.2.
 

@@ -360,7 +360,9 @@ run bit, one edge before it and then every edge from ``k = 0`` to 20), two full
 MBIST runs (one with a minimum ``rst_n`` during the run) and 13 ``rst_n``
 pulses around the end of an MBIST hold. A case one edge before ``k = 0`` must
 leave both links up, and every other case must take both links down once.
-Each link must rise within eight cycles of the end of an ``rst_n`` and stay low
+Each link must rise by the twelfth edge after the first edge that samples
+``rst_n`` high (the interface gives the eighth, and the check allows four edges
+more) and stay low
 for at least the window of the release under test after every functional
 reset. The windows differ between releases, so the run takes them as the
 options ``+fab_link_low_cycles=N`` and ``+rfl_link_low_cycles=N``, and a run

@@ -3,9 +3,9 @@
 Tomar-MFC is the memory flow controller of one tile of a 16-tile local-store
 processor. It moves data between the tile's 256 KB local store and the chip
 fabric for queued get and put commands, with a 64-entry command queue, a list
-engine, an 8-entry SLB and a 256-entry TLB with refill, up to 24 transfers
-on the fabric in each direction (`OUTSTANDING` = 24) held in 28 tracker slots,
-and 32 tag groups read back over AHB-Lite. It is one flat level, `mfc`, on
+engine, an 8-entry SLB and a 256-entry TLB with refill, up to `N + 4` = 28
+transfers on the fabric in each direction (`N` is `OUTSTANDING`, 24), one in
+each tracker slot, and 32 tag groups read back over AHB-Lite. It is one flat level, `mfc`, on
 ASAP7 with ten SRAM macros, full scan, memory BIST and an IEEE 1149.1 TAP,
 and one layout serves two speed grades: `clk` at 933 MHz (1.072 ns) and at
 1,066.7 MHz (0.9375 ns) for the 8,533 MT/s memory grade.
@@ -60,7 +60,7 @@ release 1.4's beside them.
 | scan | 16 chains within 2% | 16 chains of 1,092 to 1,093 flops; shift and capture pass on the final netlist | capture at 0.9375 ns | |
 | BIST | within 50,000 cycles on the final netlist | done read 3,395 cycles after the run bit at gate level, no fail flag | the bench's MBIST run reads done after 3,305 cycles | |
 | link windows | both links low at least 12 cycles after every functional reset | at least 12 and 12 over every bench run and on the final netlist | at least 12 and 12 | |
-| throughput | 99 beats per 100 cycles each way | get 100, put 100 | get 100, put 100 | |
+| throughput | 99 beats per 100 cycles each way | plain commands: get 100, put 100; a put list of 128-byte elements 94.12 (bound 16/17), a put stream beside a get list 94.46 | the same bench | |
 | coverage | 90% of lines and branches | 98.9% lines, 97.0% branches | the same | |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | the same | |
 | bench on netlists | every bench run on the synthesized and final netlists | final netlist: all pass; synthesized netlist: 12 fail from the second random start (pending) | the same | passed |
@@ -142,7 +142,7 @@ own checks alone:
 | scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
 | scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar change that collar's bypass register |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
-| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least 12 cycles after every functional reset, and up within eight cycles of the end of an `rst_n` |
+| reset | `gate-reset` | no control output is unknown after the resets, in four states; each reset alone leaves the other domains running; each link low at least 12 cycles after every functional reset, and up at the eighth edge after the first edge that samples `rst_n` high (the check allows four edges more) |
 
 The constraints set no slew limit on clock paths, so no clock slew check of
 the project's own applies. The block is one level, so flat timing across a
