@@ -444,7 +444,7 @@ module mfc_tb;
       ahb_hwdata <= 32'(rand32());
       case (ahb_req_kind)
         1: if (ahb_rsp_error) fail($sformatf("AHB-Lite write of %h to %h got ERROR", ahb_req_wdata, ahb_req_addr));
-           else if (ahb_waits != 1 && ahb_req_addr[11:0] > 12'h00C)
+           else if (ahb_waits != 1)
              fail($sformatf("AHB-Lite write to %h took %0d wait states", ahb_req_addr, ahb_waits));
         2, 3: if (ahb_rsp_error) fail($sformatf("AHB-Lite read of %h got ERROR", ahb_req_addr));
               else if (ahb_waits != 1) fail($sformatf("AHB-Lite read of %h took %0d wait states", ahb_req_addr, ahb_waits));
@@ -501,6 +501,73 @@ module mfc_tb;
     logic [31:0] unused;
     bit error;
     ahb_request(4, write, addr, 32'(rand32()), size, '0, '0, unused, error);
+  endtask
+
+  function automatic string response_name(bit error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // Two writes back to back, the second's address phase held through the first's data phase. The
+  // master goes on with the second after an ERROR on the first, which AHB-Lite allows. A data phase
+  // that has not ended after limit wait states is given up with a one-cycle bus reset, so that a
+  // slave that keeps ahb_hreadyout low fails the run instead of hanging it.
+  task automatic ahb_write_pair(logic [31:0] addr[2], logic [31:0] data[2], int limit,
+                                output bit error[2], output int waits[2], output bit hung);
+    ahb_lock.get(1);
+    hung = 0;
+    error = '{0, 0};
+    waits = '{0, 0};
+    @(negedge clk);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= addr[0];
+    ahb_hwrite <= 1;
+    ahb_hsize <= 3'd2;
+    do @(posedge clk); while (!ahb_hready && ahb_hresetn);
+    ahb_addr_edge = cycle;
+    @(negedge clk);
+    ahb_haddr <= addr[1];
+    ahb_hwdata <= data[0];
+
+    // data phase of each, the second's address taken at the edge that ends the first
+    for (int i = 0; i < 2 && !hung; i++) begin
+      forever begin
+        @(posedge clk);
+        if (ahb_hresp && !ahb_hreadyout) begin
+          @(posedge clk);
+          if (!(ahb_hresp && ahb_hreadyout)) fail($sformatf("AHB-Lite ERROR response to %h is not two cycles", addr[i]));
+          error[i] = 1;
+          break;
+        end
+        if (ahb_hreadyout) begin
+          if (ahb_hresp) fail($sformatf("AHB-Lite ERROR response to %h in one cycle", addr[i]));
+          break;
+        end
+        if (++waits[i] > limit) begin
+          hung = 1;
+          break;
+        end
+      end
+      ahb_data_edge = cycle;
+      @(negedge clk);
+      if (i == 0) begin
+        ahb_hsel <= 0;
+        ahb_htrans <= 2'b00;
+        ahb_haddr <= 32'(rand32());
+        ahb_hwdata <= data[1];
+      end else ahb_hwdata <= 32'(rand32());
+    end
+
+    if (hung) begin
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_hresetn <= 0;
+      @(negedge clk);
+      ahb_hresetn <= 1;
+      @(negedge clk);
+    end
+    ahb_lock.put(1);
   endtask
 
   // TAP DRIVER

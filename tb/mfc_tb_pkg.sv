@@ -141,6 +141,7 @@ package mfc_tb_pkg;
   int ack_err_pct;
   int dup_pct;
   int credit_delay;
+  int req_pool;                                    // request credits granted at each link-up
   int ls_wr_ready_pct;
   int ls_rd_ready_pct;
   bit latency_check;
@@ -251,6 +252,7 @@ package mfc_tb_pkg;
       ack_err_pct = 0;
       dup_pct = 0;
       credit_delay = 2;
+      req_pool = FULL_REQ_CREDITS;
       ls_wr_ready_pct = 100;
       ls_rd_ready_pct = 100;
       latency_check = 0;
@@ -713,6 +715,13 @@ package mfc_tb_pkg;
           end
       release_ls(commands[c].region_lsa, commands[c].region_bytes);
       if (commands[c].list) release_ls(commands[c].list_addr, commands[c].size);
+    endfunction
+
+    static function int transfers_of(int c);
+      int n = 0;
+      for (int p = commands[c].first_piece; p < commands[c].first_piece + commands[c].pieces; p++)
+        if (pieces[p].stop_ea > pieces[p].ea) n += int'(((pieces[p].stop_ea - 1) >> 7) - (pieces[p].ea >> 7)) + 1;
+      return n;
     endfunction
 
     static function int incomplete_in(int g);

@@ -43,6 +43,7 @@ module mfc_tb_ring_stop (
   longint wd_credit_due[$];
   int     req_credits;
   int     wd_credits;
+  int     req_granted;                              // request pool of the current link-up
   bit     link_was_up;
   int     due_line[$];
   longint due_edge[$];
@@ -77,6 +78,7 @@ module mfc_tb_ring_stop (
     end
     req_credits = 0;
     wd_credits = 0;
+    req_granted = FULL_REQ_CREDITS;
     link_was_up = 0;
     junk_while_down = 0;
     injected = 0;
@@ -485,13 +487,15 @@ module mfc_tb_ring_stop (
           discarding = 0;
         end
         link_was_up = 1;
-        for (int i = 0; i < FULL_REQ_CREDITS; i++) req_credit_due.push_back(t + 1);
+        // The request pool is taken at the rise, so a test changes it across a functional reset.
+        req_granted = req_pool;
+        for (int i = 0; i < req_granted; i++) req_credit_due.push_back(t + 1);
         for (int i = 0; i < FULL_WD_CREDITS; i++) wd_credit_due.push_back(t + 1);
       end
       // credits held by the block, on the wire and owed must make up the total
-      if (checks_on && req_credits + int'(fab_req_credit) + req_credit_due.size() != FULL_REQ_CREDITS)
+      if (checks_on && req_credits + int'(fab_req_credit) + req_credit_due.size() != req_granted)
         fail($sformatf("block holds %0d request credits with %0d owed, against a total of %0d",
-                       req_credits + int'(fab_req_credit), req_credit_due.size(), FULL_REQ_CREDITS));
+                       req_credits + int'(fab_req_credit), req_credit_due.size(), req_granted));
       if (checks_on && wd_credits + int'(fab_wd_credit) + wd_credit_due.size() != FULL_WD_CREDITS)
         fail($sformatf("block holds %0d data credits with %0d owed, against a total of %0d",
                        wd_credits + int'(fab_wd_credit), wd_credit_due.size(), FULL_WD_CREDITS));

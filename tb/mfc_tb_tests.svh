@@ -310,6 +310,163 @@
     scoreboard::new_epoch(ahb_data_edge);
   endtask
 
+  // SMALL REQUEST POOLS
+  // The ring stop grants its pool as the link rises, so a pool is set across a functional reset.
+  task automatic set_request_pool(int credits);
+    req_pool = credits;
+    pulse_rst(8);
+    if (u_ring_stop.req_granted != credits) fail($sformatf("bench: the ring stop granted %0d request credits, not %0d", u_ring_stop.req_granted, credits));
+  endtask
+
+  // longest run of requests of one direction while both directions still had transfers to request
+  function automatic int direction_run(int gets[$], int puts[$], ref int switches);
+    int longest = 0;
+    int run = 0;
+    int last = -1;
+    int left[2] = '{0, 0};
+    bit mine[int];
+    switches = 0;
+    foreach (gets[i]) begin
+      mine[gets[i]] = 1;
+      left[0] += scoreboard::transfers_of(gets[i]);
+    end
+    foreach (puts[i]) begin
+      mine[puts[i]] = 1;
+      left[1] += scoreboard::transfers_of(puts[i]);
+    end
+    foreach (request_log[i]) begin
+      int d;
+      if (!mine.exists(request_log[i].command)) continue;
+      d = commands[request_log[i].command].put;
+      if (left[0] > 0 && left[1] > 0) begin
+        if (d == last) run++;
+        else begin
+          if (last >= 0) switches++;
+          run = 1;
+        end
+        if (run > longest) longest = run;
+      end
+      left[d]--;
+      last = d;
+    end
+    return longest;
+  endfunction
+
+  task automatic small_pool_check();
+    longint unsigned ea;
+    longint start;
+    longint widest;
+    request_t found[$];
+    int c;
+    int gets[$];
+    int puts[$];
+    int switches;
+    int longest;
+    int near;
+    int latest_old;
+    int requests_before;
+    limit_cycles = cycle + 200000;
+    lat_min = 12;
+    lat_max = 40;
+    credit_delay = 4;
+
+    // one credit: a get of four transfers on one page
+    // A credit that reaches the block at edge t counts from the next cycle, so the next request is
+    // seen at edge t + 2 when none is held back.
+    set_request_pool(1);
+    request_log.delete();
+    ea = scoreboard::page_base(1, 1);
+    c = scoreboard::plain_at(0, 2, 512, ea);
+    requests_before = fab_requests;
+    send(c);
+    start = cycle;
+    while (commands[c].done < 0 && cycle - start < 5000) @(posedge clk);
+    if (commands[c].done < 0) begin
+      fail($sformatf("512-byte get with a pool of one request credit not done after 5000 cycles, %0d of its 4 requests sent",
+                     fab_requests - requests_before));
+      set_request_pool(FULL_REQ_CREDITS);
+      credit_delay = 2;
+      return;
+    end
+    wait_done(32'h4);
+    requests_of(c, found);
+    widest = 0;
+    for (int i = 1; i < found.size(); i++) if (found[i].at - found[i - 1].at > widest) widest = found[i].at - found[i - 1].at;
+    if (found.size() != 4) fail($sformatf("512-byte get with one request credit sent %0d requests for its 4 transfers", found.size()));
+    if (widest > credit_delay + 2)
+      fail($sformatf("requests of one get %0d cycles apart with one request credit returned %0d cycles after each, expected %0d",
+                     widest, credit_delay, credit_delay + 2));
+    $display("pool of 1 request credit: 512-byte get done %0d cycles after it was offered, requests %0d cycles apart",
+             commands[c].done - start, widest);
+
+    // gets and puts side by side, both directions offering transfers with one spare credit
+    // A first pass leaves the pages in the TLB, so that no refill keeps a direction from offering. With
+    // one credit the direction whose turn it is takes it, so the requests must alternate.
+    for (int pool = 1; pool <= 3; pool++) begin
+      longint unsigned get_ea[3];
+      longint unsigned put_ea[3];
+      set_request_pool(pool);
+      for (int i = 0; i < 3; i++) begin
+        get_ea[i] = scoreboard::page_base(1 + i, 1);
+        put_ea[i] = scoreboard::page_base(1 + i, 1);
+        send(scoreboard::plain_at(0, 4 + i, 1024, get_ea[i]));
+        send(scoreboard::plain_at(1, 8 + i, 1024, put_ea[i]));
+      end
+      wait_sent();
+      wait_done(32'h0000_0770, 20000);
+
+      request_log.delete();
+      gets.delete();
+      puts.delete();
+      for (int i = 0; i < 3; i++) begin
+        gets.push_back(scoreboard::plain_at(0, 4 + i, 1024, get_ea[i]));
+        puts.push_back(scoreboard::plain_at(1, 8 + i, 1024, put_ea[i]));
+        send(gets[i]);
+        send(puts[i]);
+      end
+      start = cycle;
+      wait_sent();
+      wait_done(32'h0000_0770, 20000);
+      longest = direction_run(gets, puts, switches);
+      if (pool == 1 && longest > 1)
+        fail($sformatf("%0d requests of one direction in a row with one request credit while both directions had transfers to request", longest));
+      if (longest > 3)
+        fail($sformatf("%0d requests of one direction in a row with a pool of %0d while both directions had transfers to request", longest, pool));
+      $display("pool of %0d request credits: 3 gets and 3 puts of 1 KB in %0d cycles, %0d direction changes, at most %0d requests of one direction in a row",
+               pool, cycle - start, switches, longest);
+    end
+
+    // invalidates during traffic, against the D + 5 check of every request
+    for (int pool = 1; pool <= 3; pool++) begin
+      set_request_pool(pool);
+      near = 0;
+      latest_old = -1;
+      for (int k = 0; k < 6; k++) begin
+        longint data_edge;
+        request_log.delete();
+        send(scoreboard::plain(0, 19, 4096, 1));
+        send(scoreboard::plain(1, 20, 4096, 2));
+        repeat (range(60, 160)) @(posedge clk);
+        invalidate_at(cycle + 2);
+        data_edge = epoch_end[epoch - 1];
+        wait_done(32'h0018_0000);
+        foreach (request_log[i]) begin
+          if (request_log[i].at > data_edge && request_log[i].at <= data_edge + 8) near++;
+          if (request_log[i].epoch < epoch && request_log[i].at - data_edge > latest_old) latest_old = int'(request_log[i].at - data_edge);
+        end
+      end
+      if (near == 0) fail($sformatf("bench: no request within eight edges of an invalidate with a pool of %0d", pool));
+      $display("pool of %0d request credits: 6 invalidates under traffic, %0d requests from D + 1 to D + 8, old translations up to D + %0d",
+               pool, near, latest_old);
+    end
+    set_request_pool(1);
+    counterexample_p1(0, 14);
+    counterexample_p1(1, 15);
+
+    credit_delay = 2;
+    set_request_pool(FULL_REQ_CREDITS);
+  endtask
+
   task automatic test_translation();
     // R7, R8: misses, faults, permissions, invalidates and stale responses
     longint unsigned ea;
@@ -466,6 +623,7 @@
     wait_done(32'h0100_0000);
     walker_keep = 0;
     walker_ready_pct = 100;
+    small_pool_check();
     check_idle();
     link_window_report();
   endtask
@@ -689,6 +847,83 @@
     wait_done(32'h0000_E000);
   endtask
 
+  // software's wait for the proxy command to leave for the queue
+  task automatic wait_proxy_taken(int c, int limit = 20000);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      reg_read(PROXY_STATUS, status);
+      if (!status[0]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("proxy command %0d still waiting for the queue after %0d cycles", c, limit));
+        return;
+      end
+      repeat (range(0, 20)) @(posedge clk);
+    end
+    commands[c].enq_hi = ahb_addr_edge;
+  endtask
+
+  // PROXY WRITE WITH THE QUEUE FULL AND DISPATCH OFF
+  // Every queue slot holds a get that cannot start and the proxy command waits for a slot, so only
+  // the CONFIG write pipelined behind the PROXY_CMD0 write can free the queue. A slave that held the
+  // PROXY_CMD0 write until the proxy command was enqueued would lock the bus here.
+  task automatic proxy_write_with_queue_full();
+    logic [31:0] addr[2];
+    logic [31:0] data[2];
+    logic [31:0] v;
+    logic [31:0] word;
+    bit error[2];
+    int waits[2];
+    bit hung;
+    int proxy;
+    int first = command_count;
+    longint start;
+    longint enable_edge;
+    int limit = 16;
+
+    reg_write(CONFIG, 0);
+    for (int i = 0; i < 64; i++) send(scoreboard::plain(0, 29, 16));
+    wait_sent();
+    start = cycle;
+    do reg_read(QUEUE_STATUS, v); while (v[6:0] != 0 && cycle - start < 40);
+    if (v[6:0] != 0) fail($sformatf("QUEUE_STATUS reads %0d free slots after 64 commands were taken, expected 0", v[6:0]));
+    proxy = scoreboard::plain(0, 30, 16);
+    send_proxy(proxy, 100000);
+    reg_expect(PROXY_STATUS, 1, 32'h1);
+    reg_read(PROXY_CMD0, word);
+
+    // PROXY_CMD0 written, CONFIG = 1 behind it
+    addr = '{PROXY_CMD0, CONFIG};
+    data = '{~word, 32'h1};
+    ahb_write_pair(addr, data, limit, error, waits, hung);
+    if (hung) begin
+      fail($sformatf("write to PROXY_CMD0 with the queue full and dispatch off: ahb_hreadyout low for over %0d wait states, the bus is locked",
+                     limit));
+      reg_write(CONFIG, 1);
+    end else begin
+      if (!error[0] || waits[0] != 1)
+        fail($sformatf("write to PROXY_CMD0 while the proxy command waited: %s after %0d wait states, expected ERROR after 1",
+                       response_name(error[0]), waits[0]));
+      if (error[1] || waits[1] != 1)
+        fail($sformatf("CONFIG write behind the refused proxy write: %s after %0d wait states, expected OKAY after 1",
+                       response_name(error[1]), waits[1]));
+    end
+    enable_edge = ahb_data_edge;
+    reg_expect(CONFIG, 1, 32'h1);
+    reg_expect(PROXY_CMD0, word);
+
+    // the 64 gets and the proxy command all run once dispatch is on
+    wait_proxy_taken(proxy);
+    wait_done(32'h6000_0000, 20000);
+    if (command_count - first != 65) fail($sformatf("bench: %0d commands in the full-queue check, expected 65", command_count - first));
+    for (int c = first; c < command_count; c++)
+      if (commands[c].done < 0) fail($sformatf("command %0d of the full queue never completed", c));
+      else if (commands[c].start <= enable_edge)
+        fail($sformatf("command %0d started at %0d, before the CONFIG write at %0d", c, commands[c].start, enable_edge));
+    if (!hung) $display("proxy write with the queue full and dispatch off: %s after %0d wait states, CONFIG write behind it %s, %0d commands done by %0d",
+             response_name(error[0]), waits[0], response_name(error[1]), command_count - first, cycle);
+  endtask
+
   // Every entry gets its own ESID bits 35:32 and the parity of its index as the valid bit, so a
   // read of any other entry differs in the nibble and, for a one-bit index change, in the valid bit.
   task automatic slb_high_readback();
@@ -720,6 +955,8 @@
     int p1;
     int p2;
     bit error;
+    logic [31:0] held[4];
+    logic [127:0] next;
     logic [31:0] unmapped[10] = '{32'h014, 32'h018, 32'h01C, 32'h040, 32'h07C, 32'h180, 32'h200, 32'h400, 32'h800, 32'hFFC};
     logic [2:0] sizes[3] = '{3'd0, 3'd1, 3'd3};
     limit_cycles = cycle + 200000;
@@ -859,25 +1096,43 @@
     reg_write(CONFIG, 1);
     wait_done(32'h0200_0000);
 
-    // queue full, a waiting proxy command and a held proxy write
+    // queue full, a waiting proxy command and refused proxy writes
+    // The gets of group 26 keep their long latency until the refused writes have been checked,
+    // because each waits for its own refill and the later ones would otherwise free a slot early.
     group_lat[26] = 600;
     for (int i = 0; i < 70; i++) send(scoreboard::plain(0, 26, 16));
     repeat (200) @(posedge clk);
     reg_expect(QUEUE_STATUS, 0, 32'h7F);
     if (cmd_ready) fail("cmd_ready high with the queue full");
-    group_lat[26] = -1;
     p1 = scoreboard::plain(1, 27, 64);
     send_proxy(p1, 100000);
     reg_expect(PROXY_STATUS, 1, 32'h1);
+    for (int i = 0; i < 4; i++) reg_read(PROXY_CMD0 + 4 * i, held[i]);
+
+    // every word of the next command gets ERROR after the wait state and changes nothing
     p2 = scoreboard::plain(0, 27, 64);
-    w = scoreboard::encode(p2)[31:0];
-    ahb_transfer(1, PROXY_CMD0, w, 3'd2, v, error);
-    if (error) fail("held proxy write got ERROR");
-    if (ahb_waits == 0) fail("proxy write not held while the earlier proxy command waited for the queue");
-    commands[p1].enq_hi = ahb_data_edge;
+    next = scoreboard::encode(p2);
+    for (int i = 0; i < 4; i++) begin
+      ahb_transfer(1, PROXY_CMD0 + 4 * i, next[32 * i +: 32], 3'd2, v, error);
+      if (!error || ahb_waits != 1)
+        fail($sformatf("write to PROXY_CMD%0d while the earlier proxy command waited: %s after %0d wait states, expected ERROR after 1",
+                       i, response_name(error), ahb_waits));
+    end
+    for (int i = 0; i < 4; i++) reg_expect(PROXY_CMD0 + 4 * i, held[i]);
+    reg_expect(PROXY_STATUS, 1, 32'h1);
+    for (int c = command_base; c < command_count; c++)
+      if (commands[c].group == 26 && commands[c].done >= 0 && commands[c].done <= ahb_addr_edge)
+        fail("bench: a queue slot freed before the refused proxy writes were checked");
+    group_lat[26] = -1;
+
+    // the waiting command is the one enqueued, and the next is taken once PROXY_STATUS reads 0
+    wait_proxy_taken(p1);
+    for (int i = 0; i < 4; i++) reg_expect(PROXY_CMD0 + 4 * i, held[i]);
     send_proxy(p2);
     wait_sent();
     wait_done(32'h0C00_0000, 200000);
+    if (commands[p1].done < 0) fail($sformatf("proxy command %0d, which waited for the queue, never completed", p1));
+    if (commands[p2].done < 0) fail($sformatf("proxy command %0d, written once PROXY_STATUS read 0, never completed", p2));
     check_idle();
     slb_high_readback();
   endtask
@@ -1547,8 +1802,8 @@
       end
     end
     foreach (stage_hit[s]) if (!stage_hit[s]) fail($sformatf("bench: no invalidate met a %s transfer in D%0d", put ? "put" : "get", s));
-    $display("P1 %s: %s invalidate swept over %0d cycles through D0 to D5: each transfer requested once, %0d requests from D + 5 on under new translations, old ones up to D + %0d",
-             verdict(errors_before), put ? "put" : "get", sweeps, late, latest_old);
+    $display("P1 %s: %s invalidate swept over %0d cycles through D0 to D5, pool of %0d request credits: each transfer requested once, %0d requests from D + 5 on under new translations, old ones up to D + %0d",
+             verdict(errors_before), put ? "put" : "get", sweeps, u_ring_stop.req_granted, late, latest_old);
   endtask
 
   task automatic counterexample_p2();
@@ -1661,6 +1916,8 @@
     counterexample_p1(1, 15);
     counterexample_p2();
     counterexample_p3();
+    check_idle();
+    proxy_write_with_queue_full();
     check_idle();
 
     // Survivors of the clock-gated draw
