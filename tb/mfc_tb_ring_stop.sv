@@ -456,7 +456,9 @@ module mfc_tb_ring_stop (
         req_owed_at_fall = req_credit_due.size();
         wd_owed_at_fall = wd_credit_due.size();
         fall_edge = t;
-        discarding = 1;
+        // A fall before the checks are on comes from the power-up state, before the reset has
+        // acted, so it opens no window.
+        discarding = checks_on;
       end
       link_was_up = 0;
 

@@ -120,7 +120,9 @@ module mfc_tb_walker (
     if (!rfl_link_up) begin
       if (checks_on && rfl_req_valid) fail("rfl_req_valid while rfl_link_up is low");
       if (checks_on && rfl_rsp_ready) fail("rfl_rsp_ready while rfl_link_up is low");
-      if (link_was_up) begin
+      // A fall before the checks are on comes from the power-up state, before the reset has acted,
+      // so it opens no window.
+      if (link_was_up && checks_on) begin
         fall_edge = t;
         discarding = 1;
       end
