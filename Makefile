@@ -253,7 +253,7 @@ grade-design: $(FAST_GRADE_DESIGN)
 # four-state reset) take the final netlist and are defined with the simulator's commands.
 SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_CONFIG ?= signoff/mfc_1067.toml
-LAYOUT_CHECKS = check-vt check-final clock-report gate-scan gate-capture gate-bist gate-reset
+LAYOUT_CHECKS = check-vt check-final clock-report check-test-mode gate-scan gate-capture gate-bist gate-reset
 SIGNOFF_LOGS := $(abspath $(BUILD))/signoff_logs
 
 # The hand-off views come first, because sign-off holds the committed abstract and pin order
@@ -288,6 +288,15 @@ check-final: $(LAYOUT_FINAL)/$(TOP).gds
 	python3 scripts/check_floorplan.py --final --def $(LAYOUT_FINAL)/$(TOP).def --config flow/config.mk \
 	    --chains $(LAYOUT_CHAINS) --swap-report $(FLOORPLAN_DIR)/scan_swap.txt \
 	    --lef $(TECH_LEF) $(LAYOUT_CELL_LEF) $(MACRO_LEF)
+
+# TEST-MODE CROSSING
+# Sign-off's crossings check on the final layout with test mode left free, where the test-mode
+# level must come from a single flop of the TAP. The sign-off configurations hold test mode
+# constant in every mode, so they never see it.
+check-test-mode: $(LAYOUT_FINAL)/$(TOP).gds
+	@test "$(realpath $(BUILD))" = "$(realpath build)" \
+	    || { echo "the test-mode crossings run reads build/, not $(BUILD)"; exit 1; }
+	signoff run signoff/mfc_test_mode.toml --only crossings --out $(STAGES)/test_mode_crossings
 
 # CLOCK REPORT
 # Insertion delay, skew and slew of both trees in every mode at every corner, from the ECO

@@ -165,9 +165,8 @@ instance                          cell                    purpose
                                                           bypass
 ================================  ======================  ======================================
 
-The test mode is decoded from the TAP's instruction register, and synthesis
-spreads that decode into the logic that reads it. A constant on one
-instruction bit then cuts the wrong paths, or none. The AND gate is needed
+Test mode is a flop of the TAP, and the buffer gives the case analysis one
+pin that synthesis keeps between that flop and the logic that reads it. The AND gate is needed
 because synthesis merges the bypass multiplexer with the synchronizer's
 output. Without it, ``rst_n`` reaches the functional registers through gates
 that test mode alone does not block. The crossings check then sees ``rst_n``
@@ -254,8 +253,12 @@ related and the same paths are timed with setup and hold.
   stitching have no such latch, and the SDC then sets nothing here.
 
 Test mode also crosses from ``tck`` into ``clk``, but it is a case-analysis
-constant in every mode, so no timed path and no crossing remains. It changes
-only at Update-IR, between scan loads.
+constant in every mode, so no timed path and no crossing remains. It leaves a
+flop of its own (``u_tap.scan_mode``) that changes only when SCAN_MODE is
+entered or left. To see the crossing at all, ``constraints/mfc_test_mode.sdc``
+is the func mode without that case analysis. The crossings check runs on it
+alone (``make check-test-mode``), where the test-mode level must come from
+that one flop and is listed as static.
 
 Spare cells
 -----------
