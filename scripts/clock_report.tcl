@@ -181,8 +181,10 @@ if {[info exists ::env(CLOCK_SCENE)]} {
 # in the open timer that sign-off and the integration are timed with, so its registers go
 # untimed there while the router's own timer still times them. Each mode is therefore also
 # read in the open timer, on the final netlist, and every register, latch and macro clock pin
-# is counted whose active edge no clock reaches. Only a register behind a gate that the mode
-# holds closed (enable and test enable both at 0) may be among them.
+# is counted whose active edge no clock reaches. Only a register or a scan lockup latch behind a
+# gate that the mode holds closed (enable and test enable both at 0) may be among them. A lockup
+# latch takes the gated clock of the flop ahead of it in the chain, so a hop out of a collar's
+# bypass registers sits behind that collar's gate.
 
 # The clock gate, if any, on the buffered path from a sink's clock pin towards its port
 proc clock_path_gate {pin} {
@@ -420,7 +422,7 @@ foreach corner {slow fast} {
                 continue
             }
             dict incr counts $kind
-            if {$kind eq "register" && $cause eq "closed"} {
+            if {$kind in {register latch} && $cause eq "closed"} {
                 dict incr closed $gate
             } else {
                 dict lappend causes $cause [list $kind $pin $gate]
@@ -431,7 +433,7 @@ foreach corner {slow fast} {
         lappend reach_rows [format "%-8s %-6s %7d %9d %7d %7d %14d %7d %8d" $mode $corner $sinks \
             [dict get $counts register] [dict get $counts latch] [dict get $counts macro] $allowed $spares $failing]
         if {$allowed} {
-            lappend reach_allowed "  $mode $corner: $allowed registers behind [dict size $closed] gates held closed:"
+            lappend reach_allowed "  $mode $corner: $allowed registers and latches behind [dict size $closed] gates held closed:"
             dict for {gate count} $closed {
                 lappend reach_allowed "    $gate ($count)"
             }
@@ -541,8 +543,9 @@ dict for {name by_corner} $measured {
 }
 puts $report ""
 puts $report "Clock pins of registers, latches and macros whose active edge no clock reaches in the open timer"
-puts $report "(final netlist, routed parasitics). Only registers behind a gate that the mode holds closed may"
-puts $report "be among them, and the spare flops, whose clock pins are tied low. These are counted apart."
+puts $report "(final netlist, routed parasitics). Only registers and scan lockup latches behind a gate that the"
+puts $report "mode holds closed may be among them, and the spare flops, whose clock pins are tied low. These are"
+puts $report "counted apart."
 puts $report ""
 puts $report [format "%-8s %-6s %7s %9s %7s %7s %14s %7s %8s" mode corner sinks registers latches macros "closed gates" spares others]
 puts $report [join $reach_rows \n]

@@ -138,7 +138,8 @@ own checks alone:
 |---|---|---|
 | SLVT share | `check-vt` | at most 32% of the final netlist's cells |
 | floorplan and scan | `check-final` | frozen outline, utilization, pin sides, macro orientation and keep-outs, routing layers, scan flops, 16 chains within 2%, and the spare groups (count, grid, contents, names, ties, off the chains and clock nets) |
-| clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS; each clock's mean register insertion within 10 ps of release 1.4's at SS and FF; no clock pin unreached in the open timer but behind a gate the mode holds closed or on a spare flop |
+| clock trees | `clock-report` | insertion delay, skew and slew of both trees in every mode at SS, TT and FF; register skew at SS; each clock's mean register insertion within 10 ps of release 1.4's at SS and FF; no clock pin unreached in the open timer but a register's or lockup latch's behind a gate the mode holds closed or a spare flop's |
+| test-mode crossing | `check-test-mode` | sign-off's crossings check with the case analysis on test mode taken off (`signoff/mfc_test_mode.toml`): the test-mode level into `clk` leaves one flop of the TAP |
 | scan shift | `gate-scan` | every chain shifts at its traced length and polarity on the final netlist |
 | scan capture | `gate-capture` | one capture through every chain, each flop predicted from its clock gates; a stuck address bit and enable at each collar change that collar's bypass register |
 | MBIST | `gate-bist` | all ten macros pass through the TAP within 50,000 cycles on the final netlist |
@@ -159,8 +160,9 @@ hierarchy does not apply either.
   value on a gate's pins (Tomar-MFC timing constraints, Clock gates), and the clock
   report stands in as the project's check: it fails on any register, latch
   or macro clock pin that no clock reaches in the open timer, in any mode at
-  SS or FF, other than the registers behind a gate that the mode holds
-  closed and the spare flops, whose clock pins are tied low.
+  SS or FF, other than the registers and scan lockup latches behind a gate
+  that the mode holds closed and the spare flops, whose clock pins are tied
+  low.
 - The timer carries no constant out of a tie cell, so the constraints state
   the spare groups' tie outputs at 0 by case analysis (Tomar-MFC timing
   constraints, Spare cells).
