@@ -95,13 +95,16 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Drives one SRAM's clock pins (25 fF each, two on the two-clock macros)
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
-# Root cells that bring the trees' mean register insertion to release 1.4's: one cell ahead of
-# the clk tree and the tck tree's root buffer. On a routed trial a BUFx16f there added only
-# 6 ps at SS (414.2 ps against 442.6), and a BUFx3 adds some 24 ps more at SS and 6 ps at FF.
-# BUFx4f at the tck root read 178.6 ps at SS and 86.9 ps at FF, against the builder's BUFx12
-# at 161.2 and 82.7 ps.
-export CLK_ROOT_DELAY = BUFx3_ASAP7_75t_R
-export TCK_ROOT_BUFFER = BUFx4f_ASAP7_75t_R
+# Root cells that bring the trees' mean register insertion to release 1.4's (442.6 and 232.5 ps
+# for clk, 181.3 and 94.4 ps for tck, at SS and FF). The builder's trees move with the netlist:
+# on the repaired RTL clk read 454.4 and 243.9 ps with a BUFx3 ahead of its root and tck 152.3
+# and 78.0 ps with a BUFx4f root. With the cells swapped on that routed layout, clk read 442.3
+# and 232.6 ps with no cell ahead and a BUFx4f root, and tck 186.7 and 91.2 ps with a BUFx2 root
+# and a BUFx4f ahead of it.
+export CLK_ROOT_BUFFER = BUFx4f_ASAP7_75t_R
+export CLK_ROOT_DELAY =
+export TCK_ROOT_BUFFER = BUFx2_ASAP7_75t_R
+export TCK_ROOT_DELAY = BUFx4f_ASAP7_75t_R
 # Release 1.4's mean register insertion in func at SS and FF, in ps, as sign-off's port budgets
 # count it. The chip balances its clock to it, so the 2.0 trees are held within the band.
 export INSERTION_TARGETS = clk slow 442.6 clk fast 232.5 tck slow 181.3 tck fast 94.4

@@ -148,10 +148,10 @@ global_connect
 
 # INSERTION
 # The chip balances its clock to release 1.4's mean register insertion (integration notes,
-# Clocks), and the builder's trees come out faster at 937.5 ps (a routed trial read clk at
-# 408 ps against 442.6 at SS, and tck at 161 ps against 181.3). clk therefore gets a small
-# buffer between its port and its tree, which drives the wire to the tree's root, and the root
-# buffer of tck a smaller drive. Repair leaves both alone.
+# Clocks), and the builder's trees miss it by tens of ps either way. Each clock's root buffer
+# therefore gets a drive of its own (CLK_ROOT_BUFFER, TCK_ROOT_BUFFER), and where that is not
+# enough a buffer between the port and the root (CLK_ROOT_DELAY, TCK_ROOT_DELAY, empty for
+# none). Repair leaves them alone.
 proc port_loads {port} {
     set loads {}
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
@@ -161,21 +161,27 @@ proc port_loads {port} {
     }
     return $loads
 }
-insert_buffer -net clk -buffer_cell $::env(CLK_ROOT_DELAY) -buffer_name clock_delay_clk -net_name clock_delay_clk_net
-set clk_delays [port_loads clk]
-if {[llength $clk_delays] != 1 || [[[lindex $clk_delays 0] getMaster] getName] ne $::env(CLK_ROOT_DELAY)} {
-    error "insertion: clk drives [llength $clk_delays] cells, not the one delay buffer"
+foreach {port root_cell delay_cell} [list clk $::env(CLK_ROOT_BUFFER) $::env(CLK_ROOT_DELAY) \
+                                          tck $::env(TCK_ROOT_BUFFER) $::env(TCK_ROOT_DELAY)] {
+    set roots [port_loads $port]
+    if {[llength $roots] != 1 || ![string match BUF* [[[lindex $roots 0] getMaster] getName]]} {
+        error "insertion: $port drives [llength $roots] cells, not one root buffer"
+    }
+    set root [lindex $roots 0]
+    $root swapMaster [[ord::get_db] findMaster $root_cell]
+    set_dont_touch [get_cells [$root getName]]
+    set inserted ""
+    if {$delay_cell ne ""} {
+        insert_buffer -net $port -buffer_cell $delay_cell -buffer_name clock_delay_$port -net_name clock_delay_${port}_net
+        set delays [port_loads $port]
+        if {[llength $delays] != 1 || [[[lindex $delays 0] getMaster] getName] ne $delay_cell} {
+            error "insertion: $port drives [llength $delays] cells, not the one delay buffer"
+        }
+        set inserted [[lindex $delays 0] getName]
+        set_dont_touch [get_cells $inserted]
+    }
+    puts "insertion: $port root [$root getName] now $root_cell[expr {$inserted eq "" ? "" : ", $inserted ($delay_cell) ahead of it"}]"
 }
-set clk_delay [lindex $clk_delays 0]
-set_dont_touch [get_cells [$clk_delay getName]]
-set tck_roots [port_loads tck]
-if {[llength $tck_roots] != 1 || ![string match BUF* [[[lindex $tck_roots 0] getMaster] getName]]} {
-    error "insertion: tck drives [llength $tck_roots] cells, not one root buffer"
-}
-set tck_root [lindex $tck_roots 0]
-$tck_root swapMaster [[ord::get_db] findMaster $::env(TCK_ROOT_BUFFER)]
-set_dont_touch [get_cells [$tck_root getName]]
-puts "insertion: [$clk_delay getName] ($::env(CLK_ROOT_DELAY)) ahead of the clk tree, [$tck_root getName] now $::env(TCK_ROOT_BUFFER)"
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
