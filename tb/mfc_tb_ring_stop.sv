@@ -456,9 +456,7 @@ module mfc_tb_ring_stop (
         req_owed_at_fall = req_credit_due.size();
         wd_owed_at_fall = wd_credit_due.size();
         fall_edge = t;
-        // A fall before the checks are on comes from the power-up state, before the reset has
-        // acted, so it opens no window.
-        discarding = checks_on;
+        discarding = 1;
       end
       link_was_up = 0;
 
@@ -482,9 +480,12 @@ module mfc_tb_ring_stop (
       wd_credit_out <= junk_while_down && chance(50);
     end else begin
       if (!link_was_up) begin
+        // A fall and rise before the checks are on come from the power-up state, before the
+        // resets have acted, so only the discard is done.
         if (discarding) begin
-          fail($sformatf("fab_link_up rose %0d cycles after it fell, before the ring stop's last discard in cycle %0d",
-                         t - fall_edge, DISCARD_CYCLES));
+          if (checks_on)
+            fail($sformatf("fab_link_up rose %0d cycles after it fell, before the ring stop's last discard in cycle %0d",
+                           t - fall_edge, DISCARD_CYCLES));
           flush();
           discarding = 0;
         end

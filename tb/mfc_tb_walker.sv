@@ -120,9 +120,7 @@ module mfc_tb_walker (
     if (!rfl_link_up) begin
       if (checks_on && rfl_req_valid) fail("rfl_req_valid while rfl_link_up is low");
       if (checks_on && rfl_rsp_ready) fail("rfl_rsp_ready while rfl_link_up is low");
-      // A fall before the checks are on comes from the power-up state, before the reset has acted,
-      // so it opens no window.
-      if (link_was_up && checks_on) begin
+      if (link_was_up) begin
         fall_edge = t;
         discarding = 1;
       end
@@ -149,9 +147,12 @@ module mfc_tb_walker (
       rfl_req_ready <= chance(walker_ready_pct);
     end else begin
       if (!link_was_up) begin
+        // A fall and rise before the checks are on come from the power-up state, before the
+        // resets have acted, so only the discard is done.
         if (discarding) begin
-          fail($sformatf("rfl_link_up rose %0d cycles after it fell, before the table walker's last discard in cycle %0d",
-                         t - fall_edge, DISCARD_CYCLES));
+          if (checks_on)
+            fail($sformatf("rfl_link_up rose %0d cycles after it fell, before the table walker's last discard in cycle %0d",
+                           t - fall_edge, DISCARD_CYCLES));
           if (!walker_keep) owed.delete();
           discarding = 0;
         end
