@@ -446,7 +446,11 @@
         request_log.delete();
         send(scoreboard::plain(0, 19, 4096, 1));
         send(scoreboard::plain(1, 20, 4096, 2));
-        repeat (range(60, 160)) @(posedge clk);
+
+        // The invalidate follows the fourth request by up to eight cycles, so that requests are
+        // still leaving around it at every pool and from every start state.
+        while (request_log.size() < 4) @(posedge clk);
+        repeat (range(0, 8)) @(posedge clk);
         invalidate_at(cycle + 2);
         data_edge = epoch_end[epoch - 1];
         wait_done(32'h0018_0000);
