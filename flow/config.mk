@@ -136,6 +136,13 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # The routed design is repaired for hold where the flow reads under 5 ps at either corner (see
 # HOLD_MARGIN).
 export ECO_HOLD_TARGET = 5
+# Sign-off counts the port budgets from the mean arrival in its own extraction, and on the
+# repaired netlist it read hold at SS in shift and capture 3.6 ps on ahb_hwdata[5] into the SLB
+# registers (through a port buffer and one AND gate), where the flow read 13.3 ps. These ports
+# get a buffer after their port buffer in the ECO stage. Their setup at SS read +85 ps at
+# 937.5 ps.
+export HOLD_PORT_PADS = ahb_hwdata[5]
+export HOLD_PORT_PAD_CELL = BUFx2_ASAP7_75t_R
 
 # THRESHOLD-VOLTAGE SWAPS
 # Every endpoint is raised to 55 ps of setup at SS in the at-speed modes: the specification's

@@ -36,8 +36,10 @@ set hold [worst min [concat $slow_scenes $fast_scenes]]
 set limits [limit_violations]
 
 # Sign-off's own extraction reads hold a few picoseconds harsher than the flow's, so the
-# routed design is repaired below ECO_HOLD_TARGET, not only below zero.
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TARGET) && $limits == 0} {
+# routed design is repaired below ECO_HOLD_TARGET, not only below zero. The input ports in
+# HOLD_PORT_PADS get a buffer between their port buffer and its loads (see the settings).
+set port_pads $::env(HOLD_PORT_PADS)
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TARGET) && $limits == 0 && ![llength $port_pads]} {
     puts "eco: nothing to repair"
 } else {
     # REPAIR
@@ -48,6 +50,21 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TARGET) && $limits == 0} {
     }
     set pins_before [net_pins]
     global_route -start_incremental
+    foreach port $port_pads {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+            error "eco: $port in HOLD_PORT_PADS is no input port"
+        }
+        set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+            error "eco: $port drives [llength $loads] cells, not one port buffer"
+        }
+        set port_buffer_net [[[lindex $loads 0] findITerm Y] getNet]
+        set name [regsub -all {\W} $port _]
+        insert_buffer -net [$port_buffer_net getName] -buffer_cell $::env(HOLD_PORT_PAD_CELL) \
+            -buffer_name hold_pad_$name -net_name hold_pad_${name}_net
+        puts "eco: $port padded with $::env(HOLD_PORT_PAD_CELL) after [[lindex $loads 0] getName]"
+    }
     if {$limits > 0} {
         repair_design
     }
