@@ -24,7 +24,9 @@ Rows K1 to K6 come from the review of release 2.0, which implements 1.4's
 function afresh at the 1,066.7 MHz constraints with spare cells (plan,
 Release 2.0: base respin with spare cells). They are covered by the checks
 of the release run of 2.0 (commit ``19348e7``, run record Release 2.0: base
-respin). The runs that rows before K1
+respin). Rows L1 to L5 come from the RTL repairs of release 2.0, laid out again from
+synthesis (plan, Release 2.0: RTL repairs), and their bench runs fail on the
+RTL before the repairs. The runs that rows before K1
 name from the ECOs (their bench and configuration, the ECO stages and
 ``make release-equivalence``) stay with the 1.x commits. The folded bench
 and the link-window goals of both configurations carry their tests on main.
@@ -299,6 +301,31 @@ and the link-window goals of both configurations carry their tests on main.
      - removing ``mfc_eco``'s limits or changing ``rtl/`` and ``tb/`` fails the lock check while the lock still holds the 1.1 files
      - the lock changes with the fold and holds the folded ``rtl/`` and ``tb/``
      - the lock check of ``mfc`` and ``mfc_1067`` in the 2.0 release run, and in ``make ci`` on the folded checkout
+   * - L1
+     - high
+     - a PROXY_CMD write while a proxy command waited was held with ``ahb_hreadyout`` low until that command was enqueued. With CONFIG bit 0 clear and the queue full the hold never ended, and the CONFIG write that would free the queue could only come over the same bus
+     - the write gets the two-cycle ERROR response and changes nothing, and software reads PROXY_STATUS before the next proxy command
+     - ``test=ahb`` (refused writes leave the words and PROXY_STATUS as they were) and ``test=counterexamples`` (PROXY_CMD0 with a CONFIG write pipelined behind it on a full queue with dispatch off must end within 16 wait states; before the repair the bus stayed locked)
+   * - L2
+     - high
+     - the request stage took a transfer only while its credits covered the waiting requests and two more, so a ring stop that grants one request credit never saw a request
+     - a transfer is taken while the credits, one returned in the cycle included, cover the waiting requests and each transfer taken in the cycle. A waiting request still leaves within two cycles, so the invalidate window stays at ``D + 5``
+     - ``test=translation`` with pools of one to three credits: a 512-byte get with one credit (before the repair none of its four requests left in 5,000 cycles), gets and puts side by side, and TLB invalidates under that traffic
+   * - L3
+     - high
+     - test mode was the decode of the four instruction flops, buffered straight into ``clk``. Instruction changes whose bits pass through ``1000`` could pulse it with ``clk`` running and drop a macro write or return a collar's bypass register for a read. No zero-delay simulation shows it, and every mode holds test mode constant
+     - test mode is a flop of the TAP on the falling edge of ``tck``, loaded at Update-IR and cleared by the TAP resets
+     - ``make check-test-mode``: sign-off's crossings check with test mode left free. It fails on the first 2.0 layout (5,448 unlisted crossings from ``u_tap.instruction``) and passes on the repaired one, where the level leaves ``u_tap.scan_mode`` alone
+   * - L4
+     - medium
+     - the bench's ring stop and table walker opened their discard window on any link fall, also one from the random power-up state before the resets had acted, and the first release run of 2.0 failed gatesim on the synthesized netlist that way
+     - they judge only falls after the checks are on
+     - sign-off's gatesim check of the release run (every run from four start states on both netlists)
+   * - L5
+     - low
+     - a scan lockup latch takes the gated clock of the flop ahead of it, so a chain that leaves ``clk`` from a collar's bypass registers has its latch behind a gate that func and bist hold closed, and the clock report failed it as unreached
+     - the clock report allows a lockup latch behind a closed gate as it allows a register there
+     - the clock report among the own checks (``make clock-report``)
 
 R12 asks for a workload run at the chosen ``N`` and one at ``N = 24``. The
 cell count set ``N`` to 24, so the workload run is both. It measures 100 get

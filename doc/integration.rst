@@ -18,9 +18,14 @@ serves both speed grades with one layout (see Speed grades). What the ports
 do is given in the interface note (Tomar-MFC interface), and the test
 procedures in the test description (Tomar-MFC test description).
 
-Release 2.0 replaces release 1.4 in place. It has 1.4's function, pins, pin
-order and abstract, and its trees are built to 1.4's mean register insertion
-within 10 ps (see Clocks). It is a new base, laid out again from synthesis
+Release 2.0 replaces release 1.4 in place. It has 1.4's pins, pin order and
+abstract, and its trees are built to 1.4's mean register insertion within
+10 ps (see Clocks). Its function is 1.4's with three repairs (plan, Release
+2.0: RTL repairs), of which software sees one: a write to PROXY_CMD0 to
+PROXY_CMD3 while PROXY_STATUS bit 0 is set now gets an ERROR response and
+changes nothing, where 1.4 held it with ``ahb_hreadyout`` low. Software must
+read PROXY_STATUS until bit 0 is clear before it writes a proxy command. A
+ring stop may now grant any number of request credits from one up. It is a new base, laid out again from synthesis
 (plan, Release 2.0: base respin with spare cells), so every cell and every
 scan flop's place in the chains differs from 1.4. The scan patterns of 1.4 do
 not apply to a 2.0 die, and the test description gives 2.0's chains. The
@@ -286,13 +291,11 @@ pins it is at most 25.7 ps at TT, against 60 ps. The 2,465 registers on
 ``clk`` port paths lie within 19.3 ps of the mean at SS in func (19.7 ps in
 shift and capture). Both figures are from sign-off's clock check.
 
-The tree builder's own trees came out faster than 1.4's at 937.5 ps. On a
-trial layout the means were 407.3 and 214.5 ps for ``clk`` at SS and FF
-(442.6 and 232.5 on 1.4) and 161.3 and 82.5 ps for ``tck`` (181.3 and 94.4).
-The clock-tree script therefore puts a ``BUFx3_ASAP7_75t_R`` between the
-``clk`` port and the root of its tree, where it drives the wire to the root,
-and gives the ``tck`` tree a ``BUFx4f_ASAP7_75t_R`` as its root buffer. Both
-cells are ``dont_touch``, and a chip flow that repairs across the block
+The tree builder's own trees miss 1.4's means by tens of ps. The
+clock-tree script therefore gives the ``clk`` tree a ``BUFx4f_ASAP7_75t_R``
+root buffer, and the ``tck`` tree a ``BUFx2_ASAP7_75t_R`` root buffer with a
+``BUFx4f_ASAP7_75t_R`` between it and the ``tck`` port. These cells are
+``dont_touch``, and a chip flow that repairs across the block
 should leave them alone too, because they set the insertion that the chip is
 balanced to.
 

@@ -562,4 +562,4 @@ scan flop has only an inverted output, so a chain inverts where it holds an
 odd count of inverting stages. The stitcher writes each chain's order and
 length with the layout (``scan_chains.txt``), and ``scripts/scan_chains.py``
 traces each chain's polarity in the final netlist. On the frozen outline the
-chains hold 1,092 or 1,093 flops, and six of them invert.
+chains hold 1,092 or 1,093 flops, and eleven of them invert.

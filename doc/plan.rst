@@ -69,7 +69,8 @@ clock      period                                      domain
 ``clk`` and ``tck`` are asynchronous in every mode but shift, where both come
 from one 100 MHz source. Three signals cross: the MBIST run level (two-flop
 synchronized into ``clk``), the MBIST status (held data, qualified by its done
-level synchronized into ``tck``) and the test mode (static while it is used).
+level synchronized into ``tck``) and the test mode (static while it is used,
+from a flop of its own).
 The TAP's reset also crosses into ``clk`` through a two-flop synchronizer.
 
 =========  ========================================================
@@ -180,17 +181,20 @@ drop every response that it owes before the block sends a new request.
 Test
 ----
 
-* Every flop is a scan flop except eleven in the TAP: the controller's state
-  and its reset flag, the instruction register, and the MBIST run bit and the
-  TDO flop, both on the falling edge of ``tck``. They hold the test mode and
-  the TAP state while the chains shift. The first nine take the asynchronous
-  ``trst_n``, which ASAP7's scan flop lacks. The clock gates of release 1.1
+* Every flop is a scan flop except twelve in the TAP: the controller's state
+  and its reset flag, the instruction register and the test-mode flop, and
+  the MBIST run bit and the TDO flop. All but the controller's five are on
+  the falling edge of ``tck``. They hold the test mode and the TAP state while
+  the chains shift. The first ten take the asynchronous ``trst_n``, which
+  ASAP7's scan flop lacks. The clock gates of release 1.1
   take ``scan_en`` as their test enable (see Clock gating).
 * Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
   by location after the first global placement, the longest within 2% of the
   shortest, with a DLLx1 lockup latch where a chain passes between ``clk`` and
   ``tck``, and no chain ends on a synchronizer's first stage.
-* Test mode comes from the SCAN_MODE instruction. It bypasses the reset
+* Test mode is a flop of the TAP that loads whether the new instruction is
+  SCAN_MODE at Update-IR, so it changes only when SCAN_MODE is entered or
+  left, without glitches, even while ``clk`` runs. It bypasses the reset
   synchronizer, and switches each SRAM collar to a bypass register that
   captures the write data combined with the macro's address and control
   inputs. Scan therefore observes the functional address and enable logic of
@@ -464,9 +468,9 @@ now live only in the 1.x commits. Release 1.4 is built by checking out
 commit ``3b0d732``, as release 1.0 is from ``f24e105``.
 
 Release 2.0 folds both functional patches into ``rtl/`` and both bench
-patches into ``tb/``, so the RTL on main is release 1.4's twice-patched RTL.
-It stays frozen with the 1.1 outline, and the lock holds it (see Release 2.0:
-base respin with spare cells).
+patches into ``tb/``, so the RTL on main is release 1.4's twice-patched RTL
+with the three repairs of Release 2.0: RTL repairs. The outline stays the
+frozen 1.1 outline.
 
 Release 1.2: link window ECO
 ----------------------------
@@ -715,17 +719,16 @@ Release 1.4 is the 1.1 base with two functional ECOs and a threshold-voltage
 ECO on top. It has no spare cells, so any later fix of its logic needs new
 base layers, and its +51.9 ps at 1,066.7 MHz rests on 1,184 swaps made after
 routing, 1.9 ps above the target. Release 2.0 is the next base. It has
-exactly the function of 1.4, implemented again from synthesis at the
-1,066.7 MHz constraints on the frozen 1.1 outline, with 1.4's pins, pin order
+the function of 1.4 with three repairs (see Release 2.0: RTL repairs),
+implemented again from synthesis at the 1,066.7 MHz constraints on the frozen 1.1 outline, with 1.4's pins, pin order
 and abstract, so that it replaces 1.4 in the chip in place. It adds 84 groups
 of spare cells for metal-only ECOs. One GDS serves both grades, as in 1.4.
 
 Fold. We applied the two functional RTL patches to ``rtl/`` and the two bench
-patches to ``tb/`` in release order, link window first. The files now equal
-the twice-patched copies that 1.4 was signed off with, and the lock holds
-them in place of the 1.1 files and ``mfc_eco``'s limits. Nothing else in the
-RTL or the bench changes, so the lock itself shows that 2.0's function is
-1.4's. The TAP's IDCODE stays ``0x4D464301``. The block's TAP is reached
+patches to ``tb/`` in release order, link window first. The files then equal
+the twice-patched copies that 1.4 was signed off with, and ``mfc_eco``'s
+limits leave the lock. The three repairs of the next section are the only
+later change to the RTL, and the lock no longer holds ``rtl/`` and ``tb/``. The TAP's IDCODE stays ``0x4D464301``. The block's TAP is reached
 through the chip's TAP, whose IDCODE carries the chip's revision, and a new
 base means a new chip mask set anyway. ``OUTSTANDING`` stays 24, so the ID
 register, the bench's 192-cycle fabric round trip and every interface figure
@@ -896,14 +899,18 @@ needed on 2.0:
 * Pins. The pin placer moved most pins on the 2.0 netlist, so the floorplan
   now places every pin from the committed pin order (``views/mfc_pins.csv``).
   The built abstract then equals ``views/mfc.lef``.
-* Clock insertion. The builder's trees came out faster than 1.4's at
-  937.5 ps: 407.3 and 214.5 ps for ``clk`` at SS and FF against 442.6 and
-  232.5, and 161.3 and 82.5 ps for ``tck`` against 181.3 and 94.4. The
-  clock-tree script now puts a ``BUFx3_ASAP7_75t_R`` between the ``clk``
-  port and the root of the tree, where it drives the wire to the root, and
-  gives the ``tck`` tree a ``BUFx4f_ASAP7_75t_R`` as its root buffer. Both
-  are ``dont_touch``. The clock report of 2.0 gives 434.7 and 227.2 ps for
-  ``clk`` and 178.5 and 86.7 ps for ``tck``, within the band.
+* Clock insertion. The builder's trees miss 1.4's insertion by tens of ps,
+  and by different amounts on each netlist. The clock-tree script therefore
+  sets each tree's root buffer and, where needed, a buffer between the port
+  and the root (``CLK_ROOT_BUFFER``, ``CLK_ROOT_DELAY``, ``TCK_ROOT_BUFFER``,
+  ``TCK_ROOT_DELAY``), all ``dont_touch``. They are chosen by swapping the
+  cells on a routed layout in the open timer and reading the means. On the
+  repaired netlist the builder's trees read 454.4 and 243.9 ps for ``clk``
+  at SS and FF (with the ``BUFx3_ASAP7_75t_R`` ahead of its root that the
+  first netlist needed) and 152.3 and 78.0 ps for ``tck``, against 442.6,
+  232.5, 181.3 and 94.4. The ``clk`` tree now has a
+  ``BUFx4f_ASAP7_75t_R`` root and nothing ahead of it, and the ``tck`` tree a
+  ``BUFx2_ASAP7_75t_R`` root with a ``BUFx4f_ASAP7_75t_R`` ahead of it.
 
 Routing. One M6 track stood over after the repair at the west face of the
 lower get bank, where a strap and every east-west wire over the staging
@@ -918,8 +925,8 @@ changes its place in the chains, so 1.4's scan patterns do not apply to a
 cycles, resets with both link windows at 12 or more) is on the 2.0 final
 netlist. The spare flops are on no chain.
 
-Equivalence. Sign-off proves the 2.0 netlist equal to the folded RTL, and the
-lock shows that RTL equal to the copy that 1.4 signed off. The release proof
+Equivalence. Sign-off proves the 2.0 netlist equal to the RTL on main, which
+is 1.4's with the three repairs. The release proof
 of 1.1 against 1.0 stays with the 1.x commits, because 2.0's RTL differs from
 1.0's by both functional changes as well as by the clock gates, so that proof
 would fail by design.
@@ -956,6 +963,75 @@ SLVT share         at most 32% of the cells
 spare cells        84 groups of 16 cells, none in a halo or the channel
 the rest           every other target of 1.4 held
 =================  ==========================================================
+
+Release 2.0: RTL repairs
+------------------------
+
+Three faults of the folded RTL were found after the first layout of 2.0,
+each against the interface note or IEEE 1149.1. The lock no longer holds
+``rtl/`` and ``tb/``, so 2.0 takes the repairs in its RTL, and its layout is
+built again from synthesis.
+
+* Proxy write. A write to PROXY_CMD0 to PROXY_CMD3 while the earlier proxy
+  command waited for the queue was held with ``ahb_hreadyout`` low until that
+  command was enqueued. With CONFIG bit 0 clear and the queue full the hold
+  never ended, and the write that would have freed the queue could only come
+  over the same bus. Such a write now gets the two-cycle ERROR response and
+  changes nothing, and software reads PROXY_STATUS before the next proxy
+  command. The bus state machine loses its hold state.
+* Request credits. The request stage took a transfer only while its credits
+  covered every waiting request and two more. That bounds the TLB invalidate
+  window at edge ``D + 5``, but a ring stop that grants a single credit never
+  saw a request. The stage now takes a transfer while its credits, one
+  returned in that cycle included, cover every waiting request and each
+  transfer taken in the cycle. With one spare credit and transfers offered in
+  both directions, the direction whose turn it is goes first. A waiting
+  request still never waits for a credit and leaves within two cycles, so the
+  window stays at ``D + 5`` for any pool. No other count is reserved ahead:
+  a put data beat leaves whenever a data credit is held, and the tracker
+  slots and the put path's read queue are internal.
+* Test mode. Test mode was the compare of the four instruction flops with
+  SCAN_MODE, buffered straight to the collars and the reset synchronizer's
+  bypass. An instruction change whose bits pass through ``1000`` on their
+  skew (``1001`` to ``1010``, ``0001`` to ``1010``, a TAP reset from ``1010``
+  or ``1100``) could pulse it while ``clk`` runs, and drop a macro write or
+  return a collar's bypass register for a read. Test mode is now a flop of
+  its own on the falling edge of ``tck``, loaded at Update-IR and cleared by
+  ``trst_n`` and Test-Logic-Reset. The other levels from the TAP into
+  ``clk``, the TAP reset and the MBIST run bit, already leave flops.
+
+The proxy rule is the only change that software sees. The ports, pins,
+abstract and timing budgets stay those of 1.4, so 2.0 still replaces 1.4 in
+place, with that one difference in the register rules.
+
+Layout. 2.0 was never released, so we lay it out again with the same flow
+rather than by a metal-only ECO on the first layout. The repairs touch the
+bus state machine, the request stage's arbitration and one TAP flop, which
+together need more cells than one spare group holds, and a new base keeps
+all 84 spare groups free for later ECOs. The flow's stages, settings and the
+targets of Release 2.0 stand, with one change: the clock trees of the new
+netlist came out at other insertions than the first layout's, so the root
+cells are chosen again (the Clock insertion item of Release 2.0 above).
+
+Checks. The bench adds a proxy write against a full queue with dispatch off,
+which must end with ERROR within a few wait states, and ring stops with one,
+two and three request credits, under which gets, puts and a TLB invalidate
+must complete with the invalidate window held. Both fail on the RTL before
+the repair. No simulation without delays shows a glitch on test mode, so
+sign-off's crossings check runs once more with the case analysis on test
+mode taken off (``make check-test-mode``, configuration
+``signoff/mfc_test_mode.toml``). There the test-mode level must leave one
+flop, ``u_tap.scan_mode``, listed as static. On the first 2.0 layout the
+check fails, since the level leaves the decode of the instruction register.
+
+Two more changes came with the new layout. The bench's ring stop and table
+walker opened their discard window on a link fall before the checks were on,
+so a gate-level run from a random start could fail before the resets had
+acted, as the first release run of 2.0 did on the synthesized netlist. They
+now judge only falls after the checks are on. On the new layout one chain
+leaves ``clk`` from a collar's bypass registers, so its lockup latch sits
+behind that collar's gate, which func and bist hold closed, and the clock
+report now allows such a latch as it allows the registers there.
 
 At 1,066.7 MHz the drop binds before the power goal. On 1.4 the drop on
 ``VDD`` rose from 1.97% to 2.25% as the workload went from 76.41 to

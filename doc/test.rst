@@ -3,14 +3,14 @@ Tomar-MFC test description
 
 Tomar-MFC is tested through full scan, a March C- memory BIST of its ten SRAM
 macros and an IEEE 1149.1 TAP that controls both. The final netlist of
-release 2.0 holds 17,495 functional registers, as release 1.4 did. 17,484
-of them are scan flops (``SDFHx1_ASAP7_75t_R``) in sixteen chains, and two
-lockup latches stand where a chain passes between ``clk`` and ``tck``
-(``DLLx1_ASAP7_75t_R``, the one on ``tck`` sized up to ``DLLx2`` by the
-repair). The other 11 registers are on ``tck`` and stay off the
+release 2.0 holds 17,495 functional registers, as release 1.4 did (the
+repairs take one register out of the bus state machine and add the test-mode
+flop). 17,483 of them are scan flops (``SDFHx1_ASAP7_75t_R``) in sixteen
+chains, and two lockup latches (``DLLx1_ASAP7_75t_R``) stand where a chain
+passes between ``clk`` and ``tck``. The other 12 registers are on ``tck`` and stay off the
 chains: the TAP controller's state and its reset flop, the instruction
-register, the MBIST run bit and the falling-edge TDO flop. They hold the TAP
-state and the test mode while the chains shift.
+register, the test-mode flop, the MBIST run bit and the falling-edge TDO
+flop. They hold the TAP state and the test mode while the chains shift.
 
 The netlist also holds 336 spare flops, four in each of the 84 spare groups
 (plan, Release 2.0: base respin with spare cells). They are on no chain.
@@ -32,8 +32,10 @@ named.
 Test mode
 ---------
 
-Test mode is on while SCAN_MODE is the current TAP instruction. It does two
-things:
+Test mode is on while SCAN_MODE is the current TAP instruction. It is a flop
+of its own on the falling edge of ``tck``, loaded at Update-IR and cleared by
+the TAP resets, so it changes only when SCAN_MODE is entered or left. It does
+two things:
 
 * The functional reset bypasses its synchronizer. ``rst_n`` reaches every
   functional register directly, through ``u_reset_sync.u_bypass_gate``.
@@ -55,9 +57,11 @@ To enter test mode:
    on at the falling edge of ``tck`` in Update-IR.
 3. Take the TAP to Run-Test/Idle and keep ``tms`` low from then on.
 
-Test mode enters the ``clk`` domain without a synchronizer, so the
-instruction must change only between scan loads, with ``clk`` stopped. The
-gate-level runs keep ``clk`` low during every TAP access.
+Test mode enters the ``clk`` domain without a synchronizer, so SCAN_MODE
+must be entered and left only between scan loads, with ``clk`` stopped. Other
+instruction changes leave test mode steady and may be made with ``clk``
+running, as the MBIST procedure does. The gate-level runs keep ``clk`` low
+during every TAP access.
 
 To leave test mode, reset the TAP and then apply ``rst_n`` for its minimum
 length. The TAP reset also clears the MBIST engine, whose state, done flag and
@@ -128,7 +132,7 @@ stitched by location like every other flop.
   along the south edge and chain 15 along the north edge.
 * The 51 ``tck`` flops (instruction, bypass, IDCODE, run and status shift
   registers and the done synchronizer) form one segment in the chain that
-  passes nearest to them, chain 3. That
+  passes nearest to them, chain 4. That
   chain takes 51 fewer ``clk`` flops, so the lengths stay within one flop of
   each other.
 * Every chain starts and ends on a ``clk`` flop, and none ends on the first
@@ -147,15 +151,15 @@ chain  input            output            flops   inverts  clocks
 0      ``scan_in[0]``   ``scan_out[0]``   1,093   yes      ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   1,093   yes      ``clk``
 2      ``scan_in[2]``   ``scan_out[2]``   1,093   yes      ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``, ``tck``, ``clk``
-4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   1,093   yes      ``clk``
+4      ``scan_in[4]``   ``scan_out[4]``   1,093   yes      ``clk``, ``tck``, ``clk``
 5      ``scan_in[5]``   ``scan_out[5]``   1,093   yes      ``clk``
 6      ``scan_in[6]``   ``scan_out[6]``   1,093   yes      ``clk``
 7      ``scan_in[7]``   ``scan_out[7]``   1,093   yes      ``clk``
 8      ``scan_in[8]``   ``scan_out[8]``   1,093   yes      ``clk``
 9      ``scan_in[9]``   ``scan_out[9]``   1,093   yes      ``clk``
 10     ``scan_in[10]``  ``scan_out[10]``  1,093   yes      ``clk``
-11     ``scan_in[11]``  ``scan_out[11]``  1,093   yes      ``clk``
+11     ``scan_in[11]``  ``scan_out[11]``  1,092   no       ``clk``
 12     ``scan_in[12]``  ``scan_out[12]``  1,092   no       ``clk``
 13     ``scan_in[13]``  ``scan_out[13]``  1,092   no       ``clk``
 14     ``scan_in[14]``  ``scan_out[14]``  1,092   no       ``clk``
@@ -163,10 +167,12 @@ chain  input            output            flops   inverts  clocks
 =====  ===============  ================  ======  =======  ===========================
 
 The chains hold 1,092 to 1,093 flops. Every chain is clocked by ``clk``
-but chain 3, which holds the ``tck`` segment at positions 353 to 403.
-``scan_lockup_3_0`` (``clk`` to ``tck``) stands after position 352, at
-(103.140, 71.550) um, and ``scan_lockup_3_1`` (``tck`` to ``clk``) after
-position 403, at (103.194, 145.530) um. The stitcher writes every
+but chain 4, which holds the ``tck`` segment at positions 1,042 to 1,092.
+``scan_lockup_4_0`` (``clk`` to ``tck``) stands after position 1,041, at
+(105.192, 108.270) um, and ``scan_lockup_4_1`` (``tck`` to ``clk``) after
+position 1,092, at (103.356, 139.860) um. The flop at position 1,041 is a
+bypass register of the collar of put staging bank 0, so ``scan_lockup_4_0`` takes
+that collar's gated clock. The stitcher writes every
 chain in order into ``scan_chains.txt`` with the layout.
 
 TAP
