@@ -141,6 +141,7 @@ package mfc_tb_pkg;
   int ack_err_pct;
   int dup_pct;
   int credit_delay;
+  int credit_spread;                               // request credits return up to this many cycles late
   int req_pool;                                    // request credits granted at each link-up
   int ls_wr_ready_pct;
   int ls_rd_ready_pct;
@@ -252,6 +253,7 @@ package mfc_tb_pkg;
       ack_err_pct = 0;
       dup_pct = 0;
       credit_delay = 2;
+      credit_spread = 0;
       req_pool = FULL_REQ_CREDITS;
       ls_wr_ready_pct = 100;
       ls_rd_ready_pct = 100;

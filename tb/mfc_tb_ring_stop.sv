@@ -249,7 +249,7 @@ module mfc_tb_ring_stop (
     fab_requests++;
     if (req_credits <= 0) fail("fab_req_valid without a request credit");
     else req_credits--;
-    req_credit_due.push_back(t + credit_delay);
+    req_credit_due.push_back(t + credit_delay + range(0, credit_spread));
 
     if (dir != fab_req_write) fail($sformatf("request tag %h does not match fab_req_write %b", fab_req_tag, fab_req_write));
     if (slot >= outstanding + 4) fail($sformatf("request tag %h beyond the %0d tracker slots", fab_req_tag, outstanding + 4));

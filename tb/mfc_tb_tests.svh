@@ -401,7 +401,9 @@
 
     // gets and puts side by side, both directions offering transfers with one spare credit
     // A first pass leaves the pages in the TLB, so that no refill keeps a direction from offering. With
-    // one credit the direction whose turn it is takes it, so the requests must alternate.
+    // one credit the direction whose turn it is takes it, so the requests must alternate. The credits
+    // come back after 4 to 7 cycles, so that the turn is also held across idle cycles of every length.
+    credit_spread = 3;
     for (int pool = 1; pool <= 3; pool++) begin
       longint unsigned get_ea[3];
       longint unsigned put_ea[3];
@@ -435,6 +437,7 @@
       $display("pool of %0d request credits: 3 gets and 3 puts of 1 KB in %0d cycles, %0d direction changes, at most %0d requests of one direction in a row",
                pool, cycle - start, switches, longest);
     end
+    credit_spread = 0;
 
     // invalidates during traffic, against the D + 5 check of every request
     for (int pool = 1; pool <= 3; pool++) begin
