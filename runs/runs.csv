@@ -35,3 +35,6 @@ release run from a clean checkout (layout D rebuilt),final,85.6,0.0,5.4,0,0,2300
 2.0 run 9 RVT delay cells again (stopped),route,38.0,0.0,5.4,0,0,22665,54
 2.0 run 10 hold padded to 5 ps,final,42.3,0.0,8.8,0,0,22738,54
 2.0 run 11 swap stage on run 10 (4696422 and later),final,55.1,0.0,8.8,0,0,22738,54
+2.0 run 12 repaired RTL with run 11's root cells,final,49.8,0.0,5.7,0,0,22679,54
+2.0 run 13 root cells chosen again,final,55.2,0.0,5.9,0,0,22686,54
+2.0 run 14 ahb_hwdata[5] padded in the ECO stage,final,55.2,0.0,10.3,0,0,22821,54
