@@ -22,11 +22,12 @@ release 1.4 by a threshold-voltage ECO on the routed 1.3 database and a third
 sign-off configuration (plan, Release 1.4: the 8,533 MT/s speed grade).
 Rows K1 to K6 come from the review of release 2.0, which implements 1.4's
 function afresh at the 1,066.7 MHz constraints with spare cells (plan,
-Release 2.0: base respin with spare cells). They are covered by the checks
-of the release run of 2.0 (commit ``19348e7``, run record Release 2.0: base
-respin). Rows L1 to L5 come from the RTL repairs of release 2.0, laid out again from
-synthesis (plan, Release 2.0: RTL repairs), and their bench runs fail on the
-RTL before the repairs. The runs that rows before K1
+Release 2.0: base respin with spare cells). Rows L1 to L5 come from the RTL
+repairs of release 2.0, laid out again from synthesis (plan, Release 2.0:
+RTL repairs), and their bench runs fail on the RTL before the repairs. Both
+are covered by the checks of the release run of 2.0 (commit ``6f4cab1``,
+run record Release 2.0: RTL repairs), which gave SIGNOFF PASS at both
+grades. The runs that rows before K1
 name from the ECOs (their bench and configuration, the ECO stages and
 ``make release-equivalence``) stay with the 1.x commits. The folded bench
 and the link-window goals of both configurations carry their tests on main.
@@ -275,11 +276,11 @@ and the link-window goals of both configurations carry their tests on main.
      - high
      - the port budgets count from the registers' mean clock arrival, to which the chip balances its clock. A new tree built at 937.5 ps can move that mean by tens of ps (the buffers' threshold voltage alone moves a tree of this size by about 40 ps), and with 8 ps of hold uncertainty the chip's port paths could miss hold while 2.0 is called a drop-in for 1.4
      - the tree is built to 1.4's mean register insertion within 10 ps at SS and FF (``clk`` 442.6 and 232.5 ps, ``tck`` 181.3 and 94.4 ps), and the clock report fails outside that band. Should the faster clock not close within it, the integration notes give both releases' delays and drop the in-place claim
-     - the clock report among the own checks of the 2.0 release run (``make clock-report``): ``clk`` 434.7 and 227.2 ps, ``tck`` 178.5 and 86.7 ps at SS and FF. Seen to fail on a trial layout whose trees were faster (``clk`` 407.3 ps at SS) and on that layout with the ``clk`` target at SS moved to 425 ps (run record Release 2.0: base respin, Clock insertion)
+     - the clock report among the own checks of the 2.0 release run (``make clock-report``): ``clk`` 448.0 and 235.3 ps, ``tck`` 190.7 and 95.8 ps at SS and FF. Seen to fail on a trial layout whose trees were faster (``clk`` 407.3 ps at SS), on that layout with the ``clk`` target at SS moved to 425 ps (run record Release 2.0: base respin, Clock insertion), and on the repaired netlist's first layout (``clk`` +11.8 ps, ``tck`` -29.0 ps at SS; run record Release 2.0: RTL repairs)
    * - K2
      - high
      - every flop moves in the restitched chains, but the hand-off had no test description of the new release, so 1.4's chains and patterns would have shipped with a 2.0 die
-     - the test description of 2.0 gives its chains from its final netlist, and it and the integration notes say that 1.4's patterns do not apply. The IDCODE stays, because the chip's TAP carries the revision and the RTL, byte for byte 1.4's, shows the function
+     - the test description of 2.0 gives its chains from its final netlist, and it and the integration notes say that 1.4's patterns do not apply. The IDCODE stays, because the chip's TAP carries the revision
      - the gate-level scan and capture runs among the own checks of the 2.0 release run (``make gate-scan``, ``make gate-capture``) on its final netlist, with the chain lengths of the test description (1,092 to 1,093 flops)
    * - K3
      - medium
@@ -290,17 +291,17 @@ and the link-window goals of both configurations carry their tests on main.
      - low
      - the drop grows by about 0.026% a mW (1.97% at 76.41 mW and 2.25% at 87.19 mW on 1.4), so 2.4% is reached near 93 mW while the power goal allows 93.7 mW
      - none. Sign-off's drop check binds first, at the grade's own workload
-     - the power and drop checks of ``mfc_1067`` in the 2.0 release run (87.66 mW against 93.7 mW, 2.30% on ``VDD`` and 1.97% on ``VSS``, against 2.4%)
+     - the power and drop checks of ``mfc_1067`` in the 2.0 release run (87.61 mW against 93.7 mW, 2.24% on ``VDD`` and 2.00% on ``VSS``, against 2.4%)
    * - K5
      - medium
      - the hold target stood only in the flow's own report, which can read a few ps kinder than sign-off's extraction
      - ``hold_slack_ns`` at least 0.005 is a goal in both configurations, and ``setup_slack_ns`` at least 0.050 in ``mfc_1067``
-     - the goals check of ``mfc`` and ``mfc_1067`` in the 2.0 release run (hold +10.7 ps at both grades, setup +51.7 ps at 1,066.7 MHz)
+     - the goals check of ``mfc`` and ``mfc_1067`` in the 2.0 release run (hold +8.0 ps at both grades, setup +64.1 ps at 1,066.7 MHz). It failed on the repaired netlist's first full run, at +3.6 ps of hold on an input port, which the ECO stage now pads
    * - K6
      - low
      - removing ``mfc_eco``'s limits or changing ``rtl/`` and ``tb/`` fails the lock check while the lock still holds the 1.1 files
-     - the lock changes with the fold and holds the folded ``rtl/`` and ``tb/``
-     - the lock check of ``mfc`` and ``mfc_1067`` in the 2.0 release run, and in ``make ci`` on the folded checkout
+     - the lock changed with the fold and held the folded ``rtl/`` and ``tb/``. It now holds ``design.json`` and the limits only, so that the repairs could change ``rtl/`` and ``tb/``
+     - the lock check of ``mfc`` and ``mfc_1067`` in the 2.0 release run, and in ``make ci``
    * - L1
      - high
      - a PROXY_CMD write while a proxy command waited was held with ``ahb_hreadyout`` low until that command was enqueued. With CONFIG bit 0 clear and the queue full the hold never ended, and the CONFIG write that would free the queue could only come over the same bus
@@ -319,8 +320,8 @@ and the link-window goals of both configurations carry their tests on main.
    * - L4
      - medium
      - the bench's ring stop and table walker opened their discard window on any link fall, also one from the random power-up state before the resets had acted, and the first release run of 2.0 failed gatesim on the synthesized netlist that way
-     - they judge only falls after the checks are on
-     - sign-off's gatesim check of the release run (every run from four start states on both netlists)
+     - they still discard, but check the window only for falls after the checks are on
+     - sign-off's gatesim check of the release run: 24 of 24 items at each grade, every run from four start states on both netlists
    * - L5
      - low
      - a scan lockup latch takes the gated clock of the flop ahead of it, so a chain that leaves ``clk`` from a collar's bypass registers has its latch behind a gate that func and bist hold closed, and the clock report failed it as unreached

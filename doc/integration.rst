@@ -6,14 +6,10 @@ command and local-store ports on the west edge, the fabric on the east, the
 refill port on the south, and AHB-Lite, clocks, resets and test on the north.
 Power comes in on M8 and M9 from bumps over the block. Every figure here is
 from the layout of release 2.0, built from the RTL at the 1,066.7 MHz
-constraints and judged by the release run of 2.0 (commit ``19348e7``, run
-record Release 2.0: base respin), at 933 MHz unless the 1,066.7 MHz grade is
-named, and unless another run is named. That run gave SIGNOFF FAIL for both
-configurations, with 28 checks passed and two failed: the gate-level runs of
-the synthesized netlist from one random start (Tomar-MFC test description,
-What has been shown), and the record check, because the figures recorded
-at that commit were still those of releases 1.1 and 1.4. Every own check of
-the run passed. Release 2.0
+constraints and judged by the release run of 2.0 (commit ``6f4cab1``, run
+record Release 2.0: RTL repairs), at 933 MHz unless the 1,066.7 MHz grade is
+named, and unless another run is named. That run gave SIGNOFF PASS for both
+configurations, and every own check of the run passed. Release 2.0
 serves both speed grades with one layout (see Speed grades). What the ports
 do is given in the interface note (Tomar-MFC interface), and the test
 procedures in the test description (Tomar-MFC test description).
@@ -131,12 +127,11 @@ positions relative to the block's origin.
 rail      static drop,     static drop,       worst at                               limit
           933 MHz          1,066.7 MHz
 ========  ===============  =================  =====================================  =====
-``VDD``   2.02% (14.1 mV)  2.30% (16.1 mV)    supply pin of ``words_high``, the      2.4%
+``VDD``   1.96% (13.7 mV)  2.24% (15.7 mV)    supply pin of ``words_high``, the      2.4%
                                               upper queue macro, at (21.244,
                                               169.440) um
-``VSS``   1.72% (12.1 mV)  1.97% (13.8 mV)    supply pin of ``words_low``, the       2.4%
-                                              lower queue macro, at (21.244,
-                                              139.200) um
+``VSS``   1.75% (12.2 mV)  2.00% (14.0 mV)    the clock buffer of list macro 0,      2.4%
+                                              at (13.824, 122.040) um
 ========  ===============  =================  =====================================  =====
 
 Release 1.4 took 1.97% on ``VDD`` and 1.74% on ``VSS`` at 933 MHz, and
@@ -156,16 +151,16 @@ simulation without delays, so the drop is an estimate. Release 1.0 took
 ===================  ========  ===========  ====================  ========
 grade                total     of it SRAMs  of it cells' leakage  limit
 ===================  ========  ===========  ====================  ========
-933 MHz              76.82 mW  60.74 mW     1.31 mW               82.0 mW
-1,066.7 MHz          87.66 mW  69.32 mW     1.31 mW               93.7 mW
+933 MHz              76.72 mW  60.73 mW     1.32 mW               82.0 mW
+1,066.7 MHz          87.61 mW  69.32 mW     1.32 mW               93.7 mW
 933 MHz, 1.4         76.41 mW  60.75 mW     1.31 mW
 1,066.7 MHz, 1.4     87.19 mW  69.33 mW     1.31 mW
 ===================  ========  ===========  ====================  ========
 
 The spare cells only leak, since every input of a group is tied low. Sign-off
 measures power at TT, and leakage at SS is some seven times higher and was
-not measured. The final netlist holds 84,836 cells, of which 72,546 are RVT
-and 12,290 LVT, with no SLVT.
+not measured. The final netlist holds 86,010 cells, of which 72,271 are RVT
+and 13,739 LVT, with no SLVT.
 
 Speed grades
 ------------
@@ -178,11 +173,11 @@ unless a figure names its grade.
 ==============  =========  ==============  ===========================  ========  ===========
 grade           ``clk``    configuration   constraints                  power     setup at SS
 ==============  =========  ==============  ===========================  ========  ===========
-8,533 MT/s,     0.9375 ns  ``mfc_1067``    ``mfc_func_1067.sdc``,       87.66 mW  +51.7 ps
+8,533 MT/s,     0.9375 ns  ``mfc_1067``    ``mfc_func_1067.sdc``,       87.61 mW  +64.1 ps
 1,066.7 MHz                                ``mfc_shift_1067.sdc``,
                                            ``mfc_capture_1067.sdc``,
                                            ``mfc_bist_1067.sdc``
-933 MHz         1.072 ns   ``mfc``         ``mfc_func_933.sdc`` and     76.82 mW  +186.2 ps
+933 MHz         1.072 ns   ``mfc``         ``mfc_func_933.sdc`` and     76.72 mW  +198.6 ps
                                            the other three ``_933``
 ==============  =========  ==============  ===========================  ========  ===========
 
@@ -238,18 +233,19 @@ The spare flops are not sinks of either tree. Their clock pins are tied low
 with the rest of their inputs (see Spare cells).
 
 The two clocks are asynchronous in func, capture and bist. In shift both must
-come from one 100 MHz source, in phase at the pins, because chain 3 passes
+come from one 100 MHz source, in phase at the pins, because chain 4 passes
 from one clock to the other and the shift mode times those paths as
 synchronous.
 
 Insertion delays are from the pin to the clock pins of the sinks on the
 routed parasitics, in ps, from the clock report of the release run, gated
 branches included. They are the same in all four modes, except that in func
-and bist the 1,216 collar bypass registers take no clock (their gates carry
-test mode), so those modes count 16,218 sinks of ``clk`` against 17,434.
+and bist the 1,216 collar bypass registers and the lockup latch behind one
+of their gates take no clock (the gates carry test mode), so those modes
+count 16,216 sinks of ``clk`` against 17,433.
 The register figures below are those of func. The gates stand near the root
 of their branches. The ten collar bypass gates, the only ones that the
-report times apart, see the clock from 280.2 ps at SS. No SRAM clock pin has
+report times apart, see the clock from 288.9 ps at SS. No SRAM clock pin has
 a gate above it (clock report check).
 
 The mean is the arrival at the registers that the port budgets count from,
@@ -257,39 +253,40 @@ and the chip balances its clock to it. Release 2.0's trees are built to
 release 1.4's means within 10 ps at SS and FF, and the clock report fails
 outside that band, so a chip that balanced its clock to 1.4 needs no change
 for 2.0. The clock report takes the mean at SS and FF only, so the TT means
-of 2.0 are those of sign-off's clock check. That check reads 1.8 to 3.9 ps above
-the clock report at SS and FF (437.2 and 229.0 ps for ``clk``, 182.4 and
-89.1 ps for ``tck``). Both releases' means are given.
+of 2.0 are those of sign-off's clock check. That check reads within 2.4 ps
+of the clock report at SS and FF (450.0 and 237.7 ps for ``clk``, 190.5 and
+96.3 ps for ``tck``). Both releases' means are given.
 
 =======  ======  ===============  ========  ============  =========
 clock    corner  registers        register  mean          mean, 1.4
                                   skew
 =======  ======  ===============  ========  ============  =========
-``clk``  SS      382.5 to 487.2   46.4      434.7         442.6
-``clk``  TT      269.2 to 345.5   36.1      304.9         308.6
-``clk``  FF      201.7 to 264.1   33.7      227.2         232.5
-``tck``  SS      152.6 to 195.2   15.5      178.5         181.3
-``tck``  TT      105.2 to 132.1   8.8       122.6         125.7
-``tck``  FF      76.8 to 96.8     8.2       86.7          94.4
+``clk``  SS      398.5 to 495.8   34.8      448.0         442.6
+``clk``  TT      280.7 to 344.5   23.6      314.2         308.6
+``clk``  FF      208.6 to 260.7   23.0      235.3         232.5
+``tck``  SS      168.3 to 206.2   15.0      190.7         181.3
+``tck``  TT      112.0 to 140.7   13.4      130.0         125.7
+``tck``  FF      81.0 to 104.1    12.1      95.8          94.4
 =======  ======  ===============  ========  ============  =========
 
 =======  ======  ===============  ===========
 clock    corner  SRAM clock pins  worst slew
                                   in the tree
 =======  ======  ===============  ===========
-``clk``  SS      274.9 to 495.6   111.6
-``clk``  TT      187.7 to 341.4   72.6
-``clk``  FF      138.0 to 258.6   62.5
-``tck``  SS      none             78.2
-``tck``  TT      none             51.7
-``tck``  FF      none             38.4
+``clk``  SS      242.0 to 530.7   111.1
+``clk``  TT      167.3 to 369.2   72.1
+``clk``  FF      126.0 to 278.2   51.3
+``tck``  SS      none             54.9
+``tck``  TT      none             35.8
+``tck``  FF      none             26.2
 =======  ======  ===============  ===========
 
-At SS and TT the worst slew of ``clk`` is at the output of an SRAM's own
-clock buffer, and at FF at the input of a tree buffer. At the register clock
-pins it is at most 25.7 ps at TT, against 60 ps. The 2,465 registers on
-``clk`` port paths lie within 19.3 ps of the mean at SS in func (19.7 ps in
-shift and capture). Both figures are from sign-off's clock check.
+The worst slew of ``clk`` is at the output of an SRAM's own clock buffer at
+every corner, and that of ``tck`` at the input of a tree buffer. At the
+register clock pins it is at most 25.1 ps at TT, against 60 ps. The 2,465
+registers on ``clk`` port paths lie within 14.8 ps of the mean at SS in func
+(15.1 ps in shift and capture). Both figures are from sign-off's clock
+check.
 
 The tree builder's own trees miss 1.4's means by tens of ps. The
 clock-tree script therefore gives the ``clk`` tree a ``BUFx4f_ASAP7_75t_R``
@@ -309,9 +306,9 @@ to ``clk``. Their minimum
 lengths are given in the interface note (Tomar-MFC interface, Resets).
 
 The TAP must be reset at power-up before the functional reset ends. Until it
-is, the instruction register is unknown, and with it the test mode, which
-bypasses the reset synchronizer and the SRAM read data, and the MBIST hold on
-the functional reset. No output is known after ``rst_n`` alone. At power-up:
+is, the instruction register, the test-mode flop and the MBIST run bit are
+unknown. Test mode bypasses the reset synchronizer and the SRAM read data,
+and the run bit holds the functional reset. No output is known after ``rst_n`` alone. At power-up:
 
 1. Start ``clk`` and ``tck`` and hold ``tms`` high.
 2. Assert ``trst_n`` no later than ``rst_n``, and assert ``ahb_hresetn``.
@@ -377,26 +374,27 @@ reports of the release run, are:
 ===========================  =========  ===========  ===============================================
 margin                       933 MHz    1,066.7 MHz  path
 ===========================  =========  ===========  ===============================================
-worst setup of any path, SS  +186.2 ps  +51.7 ps     ``fab_rsp_data[81]`` into the get path
-                                                     (``u_core.back.get_path.rsp_data[81]``)
-output setup, SS             +281.9 ps  +147.4 ps    ``fab_wd_data[51]``
-hold, FF                     +10.7 ps   +10.7 ps     a scan hop inside the AHB-Lite registers,
-                                                     ``vsid_low[217]`` to ``vsid_low[153]``
-output hold, FF              +49.7 ps   +49.7 ps     ``ls_wr_data[8]``
+worst setup of any path, SS  +198.6 ps  +64.1 ps     read data of the upper queue macro into a
+                                                     context's SLB flag (``slb_found``)
+output setup, SS             +274.8 ps  +140.3 ps    ``fab_wd_data[126]``
+hold, FF                     +8.0 ps    +8.0 ps      ``fab_rsp_data[77]`` into the get path
+                                                     (``u_core.back.get_path.rsp_data[77]``)
+output hold, FF              +51.8 ps   +51.8 ps     ``ls_wr_data[19]``
 ===========================  =========  ===========  ===============================================
 
-The figures are those of func, which bist equals. Capture reads within 2 ps
-of them (+188.0 and +53.5 ps of setup, +49.3 ps of output hold), and shift
-keeps +551.2 and +416.7 ps of setup. The worst hold at FF lies inside the
-block. At SS the worst hold is on ``tdi`` into the TAP's instruction shift
-register (+18.9 ps).
+The figures are those of func, which bist equals. Capture reads within 1 ps
+of them (+199.3 and +64.8 ps of setup on ``ahb_hwdata[27]``, +51.2 ps of
+output hold), and shift keeps +675.3 and +540.8 ps of setup. At SS the
+worst hold is +28.3 ps in func, on ``ahb_hresetn``, and +12.5 ps in shift
+and capture, on ``scan_in[2]``.
 
-The flow pads hold to 5 ps at FF and the ECO stage repairs every path below
-5 ps, because sign-off read hold a few picoseconds kinder than the flow on
-trial layouts, where the fabric inputs into the get path were both the worst
-setup and the worst hold paths. The flow's own timing reads +8.8 ps of hold
-at FF on the final layout, against sign-off's +10.7 ps. Release 1.4 kept
-+9.3 ps in sign-off.
+The flow pads hold to 5 ps and the ECO stage repairs every path below 5 ps.
+Sign-off counts the port budgets from the mean arrival in its own
+extraction, and on the repaired layout it read hold at SS 9.7 ps harsher
+than the flow on ``ahb_hwdata[5]``, so the ECO stage puts a buffer after
+that port's buffer (plan, Release 2.0: RTL repairs). The flow's own timing
+reads +10.3 ps of hold at FF on the final layout, against sign-off's
++8.0 ps. Release 1.4 kept +9.3 ps in sign-off.
 
 Release 1.4 gave +186.4 ps of setup (+51.9 ps at 1,066.7 MHz) on
 ``fab_rsp_data[122]`` into the get path, +240.3 ps (+105.8 ps) of output
@@ -455,17 +453,17 @@ OpenSTA 3.1.0 and leaves its registers untimed (Tomar-MFC, Limits of the tools),
 so the chip's shift constraints should set the value the same way.
 
 On the release layout the sign-off gives the same worst port figures in func
-and bist, and capture's lie within 2 ps of them (see Port budgets and loads).
+and bist, and capture's lie within 1 ps of them (see Port budgets and loads).
 The capture view differs from func in the ``rst_n`` setup
 arc, because test mode bypasses the reset synchronizer. At SS and the
-smallest slews the capture arc is 419.1 ps longer on the rising and
-437.8 ps longer on the falling constraint (209 ps on 1.4). The exceptions
+smallest slews the capture arc is 314.6 ps longer on the rising and
+323.8 ps longer on the falling constraint (209 ps on 1.4). The exceptions
 given with ``-through`` or ``-to`` (the MBIST synchronizer bounds and their
 hold false paths) end inside the block, and each model session checks that no
 port path reaches them, so no port arc is missing for them.
 
-The ``tck`` minimum period of the models, 1187.5 ps at SS (1252.4 ps on
-1.1 to 1.4), comes from a half-cycle path. The TAP's instruction register loads on
+The ``tck`` minimum period of the models, 1373.0 ps at SS (1187.5 ps on the
+first 2.0 layout, 1252.4 ps on 1.1 to 1.4), comes from a half-cycle path. The TAP's instruction register loads on
 the falling edge of ``tck`` and feeds the status shift register, which loads on the rising edge.
 On the layout of release 1.3 the worst such path, from
 ``u_tap.instruction[1]`` to ``u_tap.status_shift[5]``, has 19,380.65 ps of

@@ -777,9 +777,11 @@ worst setup and the worst hold paths, and each picosecond of padding at FF
 costs them about 2 ps of setup at SS, so padding to 9.3 ps would cost them
 some 8 ps of setup. Hold
 repair keeps 55 ps of setup on the paths that it pads
-(``HOLD_SETUP_FLOOR``). At the end of the flow hold reads +8.8 ps at FF,
-below 1.4's +9.3 ps. Sign-off's own figure in the release run of 2.0 is
-+10.7 ps at both grades, above its +5 ps goal.
+(``HOLD_SETUP_FLOOR``). On the repaired netlist sign-off read hold at FF
+0.5 ps kinder than the flow, but 9.7 ps harsher at SS on one input port, so
+the ECO stage pads that port (``HOLD_PORT_PADS``, see Release 2.0: RTL
+repairs), and its hold repair then takes the whole layout to +11.8 ps at FF.
+At the end of the flow hold reads +10.3 ps at FF.
 
 The threshold voltage is the first lever at every step, since a swap costs
 no area (see the area budget below). Synthesis maps to RVT and LVT. Repair
@@ -796,12 +798,11 @@ Swap stage as built. The last flow stage is ``flow/vt_swap.tcl``
 flow after the ECO stage. The cells on the worst path to every endpoint
 below +55 ps at SS go from RVT to LVT in place. A swap that leaves any path
 through the cell under 3 ps of hold is taken back, and SLVT is not used. On
-2.0 one round swapped 24 cells, all on the fabric inputs into the get path:
-17 hold buffers (``HB1`` to ``HB4``), six buffers and one rebuffer. Setup in
-the flow's timing went from +42.3 to +55.1 ps, hold stayed at +8.8 ps, and
-no wire changed. The final netlist of the flow has 84,836 cells (72,546
-RVT, 12,290 LVT and no SLVT), and the flow's area report gives 22,738 um2
-of cells and macros, a utilization of 54.2% in the floorplan check.
+the repaired layout one round swapped 177 cells on the fabric inputs and
+the other port paths below +55 ps. Setup in the flow's timing went from
++15.6 to +55.2 ps, hold from +11.8 to +10.3 ps at FF, and no wire changed.
+The final netlist of the flow has 86,010 cells (72,271 RVT, 13,739 LVT and
+no SLVT), and the flow's area report gives 22,821 um2 of cells and macros.
 
 Area budget. The outline, core and macro placement are 1.1's, so the cells
 must fit the same area, and the final utilization stays in the band of 53 to
@@ -1009,15 +1010,24 @@ rather than by a metal-only ECO on the first layout. The repairs touch the
 bus state machine, the request stage's arbitration and one TAP flop, which
 together need more cells than one spare group holds, and a new base keeps
 all 84 spare groups free for later ECOs. The flow's stages, settings and the
-targets of Release 2.0 stand, with one change: the clock trees of the new
+targets of Release 2.0 stand, with two changes. The clock trees of the new
 netlist came out at other insertions than the first layout's, so the root
-cells are chosen again (the Clock insertion item of Release 2.0 above).
+cells are chosen again (the Clock insertion item of Release 2.0 above). And
+sign-off read hold at SS 9.7 ps harsher than the flow on one input port,
+``ahb_hwdata[5]``, into the SLB registers (+3.6 ps against the +5 ps goal),
+because it counts the port budget from the mean arrival in its own
+extraction. The ECO stage now puts a buffer after the buffer of each port in
+``HOLD_PORT_PADS``, that one alone, whose paths kept +85 ps of setup at
+937.5 ps. The release run of the repaired layout (commit ``6f4cab1``) gave
+SIGNOFF PASS at both grades, with +64.1 ps of setup at 1,066.7 MHz and
++8.0 ps of hold.
 
 Checks. The bench adds a proxy write against a full queue with dispatch off,
 which must end with ERROR within a few wait states, and ring stops with one,
-two and three request credits, under which gets, puts and a TLB invalidate
-must complete with the invalidate window held. Both fail on the RTL before
-the repair. No simulation without delays shows a glitch on test mode, so
+two and three request credits, returned after four to seven cycles, under
+which gets, puts and a TLB invalidate must complete with the invalidate
+window held and, with one credit, the directions alternate. Both fail on the
+RTL before the repair. No simulation without delays shows a glitch on test mode, so
 sign-off's crossings check runs once more with the case analysis on test
 mode taken off (``make check-test-mode``, configuration
 ``signoff/mfc_test_mode.toml``). There the test-mode level must leave one
@@ -1025,10 +1035,10 @@ flop, ``u_tap.scan_mode``, listed as static. On the first 2.0 layout the
 check fails, since the level leaves the decode of the instruction register.
 
 Two more changes came with the new layout. The bench's ring stop and table
-walker opened their discard window on a link fall before the checks were on,
-so a gate-level run from a random start could fail before the resets had
+walker checked their discard window on a link fall before the checks were
+on, so a gate-level run from a random start could fail before the resets had
 acted, as the first release run of 2.0 did on the synthesized netlist. They
-now judge only falls after the checks are on. On the new layout one chain
+still discard, but check the window only for falls after the checks are on. On the new layout one chain
 leaves ``clk`` from a collar's bypass registers, so its lockup latch sits
 behind that collar's gate, which func and bist hold closed, and the clock
 report now allows such a latch as it allows the registers there.

@@ -26,7 +26,7 @@ The scan patterns of release 1.4, or of any 1.x release, do not apply to a
 Ports and reset lengths are given in the interface note (Tomar-MFC
 interface, Test access and Resets). Every figure below is from the final
 netlist and layout of release 2.0, judged by the release run of 2.0 (commit
-``19348e7``, run record Release 2.0: base respin), unless another run is
+``6f4cab1``, run record Release 2.0: RTL repairs), unless another run is
 named.
 
 Test mode
@@ -478,10 +478,10 @@ mode     setup SS,   setup SS,    hold FF,    hold FF,     1.4 setup    1.4 hold
          933 MHz     1,066.7 MHz  933 MHz     1,066.7 MHz  SS, 1,066.7  FF
                                                            MHz
 =======  ==========  ===========  ==========  ===========  ===========  ===========
-func     +186.2      +51.7        +10.7       +10.7        +51.9        +9.3
-shift    +551.2      +416.7       +10.7       +10.7        +457.3       +9.4
-capture  +188.0      +53.5        +10.7       +10.7        +52.1        +9.4
-bist     +186.2      +51.7        +10.7       +10.7        +51.9        +9.3
+func     +198.6      +64.1        +8.0        +8.0         +51.9        +9.3
+shift    +675.3      +540.8       +8.6        +8.6         +457.3       +9.4
+capture  +199.3      +64.8        +8.6        +8.6         +52.1        +9.4
+bist     +198.6      +64.1        +8.0        +8.0         +51.9        +9.3
 =======  ==========  ===========  ==========  ===========  ===========  ===========
 
 ``clk`` runs at 1.072 ns (933 MHz) or 0.9375 ns (1,066.7 MHz) and ``tck`` at
