@@ -965,6 +965,11 @@ spare cells        84 groups of 16 cells, none in a halo or the channel
 the rest           every other target of 1.4 held
 =================  ==========================================================
 
+At 1,066.7 MHz the drop binds before the power goal. On 1.4 the drop on
+``VDD`` rose from 1.97% to 2.25% as the workload went from 76.41 to
+87.19 mW, about 0.026% a mW, so 2.4% is reached near 93 mW, below the
+93.7 mW goal (design review, row K4). We expect about 88 mW.
+
 Release 2.0: RTL repairs
 ------------------------
 
@@ -1007,9 +1012,8 @@ place, with that one difference in the register rules.
 
 Layout. 2.0 was never released, so we lay it out again with the same flow
 rather than by a metal-only ECO on the first layout. The repairs touch the
-bus state machine, the request stage's arbitration and one TAP flop, which
-together need more cells than one spare group holds, and a new base keeps
-all 84 spare groups free for later ECOs. The flow's stages, settings and the
+bus state machine, the request stage's arbitration and one TAP flop, and a
+new base keeps all 84 spare groups free for later ECOs. The flow's stages, settings and the
 targets of Release 2.0 stand, with two changes. The clock trees of the new
 netlist came out at other insertions than the first layout's, so the root
 cells are chosen again (the Clock insertion item of Release 2.0 above). And
@@ -1027,8 +1031,8 @@ which must end with ERROR within a few wait states, and ring stops with one,
 two and three request credits, returned after four to seven cycles, under
 which gets, puts and a TLB invalidate must complete with the invalidate
 window held and, with one credit, the directions alternate. Both fail on the
-RTL before the repair. No simulation without delays shows a glitch on test mode, so
-sign-off's crossings check runs once more with the case analysis on test
+RTL before the repair. No simulation without delays shows a glitch on test
+mode, so sign-off's crossings check runs once more with the case analysis on test
 mode taken off (``make check-test-mode``, configuration
 ``signoff/mfc_test_mode.toml``). There the test-mode level must leave one
 flop, ``u_tap.scan_mode``, listed as static. On the first 2.0 layout the
@@ -1038,12 +1042,8 @@ Two more changes came with the new layout. The bench's ring stop and table
 walker checked their discard window on a link fall before the checks were
 on, so a gate-level run from a random start could fail before the resets had
 acted, as the first release run of 2.0 did on the synthesized netlist. They
-still discard, but check the window only for falls after the checks are on. On the new layout one chain
-leaves ``clk`` from a collar's bypass registers, so its lockup latch sits
-behind that collar's gate, which func and bist hold closed, and the clock
-report now allows such a latch as it allows the registers there.
-
-At 1,066.7 MHz the drop binds before the power goal. On 1.4 the drop on
-``VDD`` rose from 1.97% to 2.25% as the workload went from 76.41 to
-87.19 mW, about 0.026% a mW, so 2.4% is reached near 93 mW, below the
-93.7 mW goal (design review, row K4). We expect about 88 mW.
+still discard, but check the window only for falls after the checks are
+on. On the new layout one chain leaves ``clk`` from a collar's bypass
+registers, so its lockup latch sits behind that collar's gate, which func
+and bist hold closed, and the clock report now allows such a latch as it
+allows the registers there.
